@@ -28,7 +28,7 @@ lint:
 	  echo "lint $$level"; \
 	  verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $$level \
 	    $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$$level.json) \
-	    $(CELL_MODELS) || exit 1; \
+	    macros/fakeram_32x46.sv macros/fakeram7_2048x39.sv macros/fakeregfile_128x64.sv $(CELL_MODELS) || exit 1; \
 	done
 
 units:

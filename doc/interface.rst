@@ -286,7 +286,7 @@ CLAIM
 
 Counters
   Each counts completions taken at the completion port since the core reset,
-  and wraps.
+  and wraps. A completion is counted in the clk cycle after it is taken.
 
 A write to ``STATUS`` or ``CTX_DATA`` changes how later operations complete.
 It applies to every operation accepted after the write response, and to none
@@ -310,8 +310,9 @@ rst_n      8 cycles of clk              core: engines, lists, table (swept after
                                         low from the second clk edge after assertion until released; the
                                         AXI port keeps running
 axi_rst_n  8 cycles of clk              AXI slave and its registers (CTX_INDEX, MIGRATE and CLAIM results);
-                                        the AXI clock stops from the second clk edge after assertion, so
-                                        the AXI port takes no transfer and ``axi_phase`` stays low; the
+                                        the AXI clock stops from the second clk edge after assertion and
+                                        the AXI ready and valid outputs are low from the third, so the
+                                        AXI port takes no transfer and ``axi_phase`` stays low; the
                                         core keeps running, and a table write, migration or claim that it
                                         has taken completes
 trst_n     4 cycles of tck              test access port; a running memory BIST keeps running
@@ -319,8 +320,12 @@ trst_n     4 cycles of tck              test access port; a running memory BIST 
 
 No port accepts a transfer while the logic behind it is in reset. A
 completion that was offered and not taken when ``rst_n`` is asserted is
-lost with the rest of the core's state. An AXI write or read in progress when
-``rst_n`` is asserted completes with SLVERR if it needed the core. After an
+lost with the rest of the core's state. An AXI access that needs the core
+completes with SLVERR when the core is in reset or sweeping its table at the
+AXI clock edge that raises its response. The AXI slave sees the core reset
+from the second clk edge after ``rst_n`` is asserted, so every such response
+raised from the third edge on is SLVERR, and one raised earlier may still be
+OKAY. After an
 AXI reset the AXI clock restarts on the third ``clk`` edge after release, and
 the AXI logic leaves reset on that edge, so the AXI master must follow
 ``axi_phase`` anew.

@@ -186,7 +186,7 @@ are in, the arbiter decides:
 
 The conditions for storing are given in *Andradite-TMU interface*, Broadcast
 posts. The top keeps each engine's count of free posted entries and a pool of
-24 broadcast ids, one for each posted entry that an engine can hold. A
+20 broadcast ids, one for each posted entry that an engine can hold. A
 broadcast post that finds the pool empty only because ids are on their way
 back from kills waits for one rather than overflowing. Software can take a
 live broadcast receive out of the hardware through the ``CLAIM`` register,

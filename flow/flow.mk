@@ -7,6 +7,10 @@ FLOW_PYTHON ?= python3
 FLOW_CORES_tmu_engine := 8
 FLOW_CORES_andradite_tmu := 8
 
+# The top is placed by wirelength alone (see its configuration), so its
+# placement stage ends with a timing repair.
+FLOW_PLACE_REPAIR_andradite_tmu := 1
+
 # DFFHQx4 has no scan twin, and the platform's own list is replaced on make's
 # command line, so the whole list is given here.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
@@ -36,16 +40,34 @@ $(call flow_results,$(1))/2_floorplan.odb: $(call flow_results,$(1))/1_synth.odb
 
 $(call flow_results,$(1))/3_place.odb: $(call flow_results,$(1))/2_floorplan.odb $(call flow_stamp,$(1),place)
 	$(call flow_orfs,$(1)) do-place
+	$(if $(FLOW_PLACE_REPAIR_$(1)),$(call flow_orfs,$(1)) do-3_6_place_repair_timing && \
+	  cp $(call flow_results,$(1))/3_6_place_repair_timing.odb $$@)
 
 $(call flow_results,$(1))/4_cts.odb: $(call flow_results,$(1))/3_place.odb $(call flow_stamp,$(1),cts)
 	$(call flow_orfs,$(1)) do-cts
 
+$(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_cts.odb $(call flow_stamp,$(1),route)
+	$(call flow_orfs,$(1)) do-5_1_grt
+
+$(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/5_1_grt.odb
+	$(call flow_orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(call flow_results,$(1))/6_final.odb: $(call flow_results,$(1))/5_route.odb $(call flow_stamp,$(1),final)
+	$(call flow_orfs,$(1)) do-finish
+
+$(call flow_results,$(1))/6_final.gds: $(call flow_results,$(1))/6_final.odb
+	$(call flow_orfs,$(1)) do-gds
+
 .PHONY: flow-$(1)-netlist flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-place flow-$(1)-cts flow-$(1)-clean
+.PHONY: flow-$(1)-grt flow-$(1)-route flow-$(1)-final
 flow-$(1)-netlist: $(call flow_results,$(1))/1_2_yosys.v
 flow-$(1)-synth: $(call flow_results,$(1))/1_synth.odb
 flow-$(1)-floorplan: $(call flow_results,$(1))/2_floorplan.odb
 flow-$(1)-place: $(call flow_results,$(1))/3_place.odb
 flow-$(1)-cts: $(call flow_results,$(1))/4_cts.odb
+flow-$(1)-grt: $(call flow_results,$(1))/5_1_grt.odb
+flow-$(1)-route: $(call flow_results,$(1))/5_route.odb
+flow-$(1)-final: $(call flow_results,$(1))/6_final.gds
 flow-$(1)-clean:
 	rm -rf $(FLOW_OUT)/$(1)
 endef

@@ -219,6 +219,7 @@ module andradite_tmu
   logic              access_grant;
   logic [2:0]        access_rdata;
   logic              table_ready;
+  logic              core_up;
   logic              sram_bist_sel;
   logic              sram_bist_ce;
   logic              sram_bist_we;
@@ -386,6 +387,10 @@ module andradite_tmu
 
   assign drained = !skid_valid && !stage1_valid && dispatch_idle && !results_pending && !marking && arbiter_idle;
   assign accept_enable = table_ready && !migrate_busy && !top_mbist_busy;
+
+  // The AXI slave treats the core as down from the synchronized reset on,
+  // one edge before the table sweep starts.
+  assign core_up = table_ready && core_rst_n;
 
   tmu_top_migrate u_migrate (
     .clk                  (top_clk),
@@ -573,7 +578,7 @@ module andradite_tmu
     .command_context      (command_context),
     .command_done         (command_done),
     .command_rdata        (command_rdata),
-    .core_up              (table_ready),
+    .core_up              (core_up),
     .block_software       (block_software),
     .context_software     (context_software),
     .epoch_count          (epoch_count),

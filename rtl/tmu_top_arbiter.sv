@@ -202,28 +202,27 @@ module tmu_top_arbiter
   logic [ENGINES-1:0] claim_grant;
   logic [ENGINES-1:0] claim_lost;
 
-  // Each engine looks up its own id, so that the post epoch compare runs
-  // beside the age check instead of behind it. The id is decoded first to
-  // keep the fanout of the clm_bid ports low.
+  // The claim's post epoch is compared with every stored one while its id
+  // is decoded, and the id then picks one result bit. A lookup followed by
+  // one compare was the longest path of the block after placement.
   for (genvar k = 0; k < ENGINES; k++) begin : g_claim
     logic [BID_W-1:0]   bid;
     logic [IDS-1:0]     select;
-    logic [EPOCH_W-1:0] stored;
+    logic [IDS-1:0]     same;
 
     assign bid = clm_bid[k*BID_W +: BID_W];
 
     always_comb begin
-      stored = '0;
       for (int i = 0; i < IDS; i++) begin
         select[i] = bid == BID_W'(i);
-        stored = stored | (select[i] ? post_epoch[i] : '0);
+        same[i] = post_epoch[i] == clm_post_epoch[k*EPOCH_W +: EPOCH_W];
       end
     end
 
     assign claim[k] = clm_valid[k] && !clm_report[k];
     assign claim_live[k] = |(select & alive);
     assign claim_oldest[k] = oldest_valid && clm_epoch[k*EPOCH_W +: NEAR_W] == oldest_epoch;
-    assign claim_same_post[k] = stored == clm_post_epoch[k*EPOCH_W +: EPOCH_W];
+    assign claim_same_post[k] = |(select & same);
     assign claim_grant[k] = claim[k] && claim_oldest[k] && claim_live[k] && claim_same_post[k];
     assign claim_lost[k] = claim[k] && (!claim_live[k] || (claim_oldest[k] && !claim_same_post[k]));
   end

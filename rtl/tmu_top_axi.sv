@@ -76,6 +76,7 @@ module tmu_top_axi
   logic [3:0]  write_strobe;
   logic [15:0] read_address;
   logic        serving_write;
+  logic        serving_core;
   logic        bvalid_q;
   logic        rvalid_q;
 
@@ -87,25 +88,14 @@ module tmu_top_axi
   logic [BID_W-1:0] claim_bid;
   logic [1:0]       claim_result;
 
-  // The port gate is a clk flop right behind the reset synchronizers, so
-  // only one AND lies before each ready and valid port. It cannot be an
-  // axi_clk flop, because axi_clk stops during an AXI reset and such a flop
-  // would still hold its open state when the clock restarts. The extra clk
-  // cycle falls on a clk edge without an axi_clk edge on release, and on
-  // assertion it lets through at most the last edge before the clock stops,
-  // while the AXI logic is not yet in reset.
-  logic port_open;
-
-  always_ff @(posedge clk) begin
-    port_open <= port_enable;
-  end
-
   // channel capture
-  assign s_axi_awready = !aw_held && port_open;
-  assign s_axi_wready = !w_held && port_open;
-  assign s_axi_arready = !ar_held && port_open;
-  assign s_axi_bvalid = bvalid_q && port_open;
-  assign s_axi_rvalid = rvalid_q && port_open;
+  // The port gate comes straight from the reset synchronizers, so ready and
+  // valid fall on the same clk edge as the AXI clock stops.
+  assign s_axi_awready = !aw_held && port_enable;
+  assign s_axi_wready = !w_held && port_enable;
+  assign s_axi_arready = !ar_held && port_enable;
+  assign s_axi_bvalid = bvalid_q && port_enable;
+  assign s_axi_rvalid = rvalid_q && port_enable;
 
   logic write_finish;
   logic read_finish;
@@ -234,6 +224,7 @@ module tmu_top_axi
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;
       serving_write <= 1'b0;
+      serving_core <= 1'b0;
       s_axi_bresp <= OKAY;
       s_axi_rresp <= OKAY;
     end else begin
@@ -241,6 +232,7 @@ module tmu_top_axi
         IDLE: begin
           if (start_write || start_read) begin
             serving_write <= start_write;
+            serving_core <= needs_core;
             if (needs_core && !core_up) begin
               state <= RESPOND;
               s_axi_bresp <= SLVERR;
@@ -268,6 +260,12 @@ module tmu_top_axi
           end
         end
         default: begin
+          // A core reset that began after the access was started still
+          // turns its response into an error.
+          if (serving_core && !core_up) begin
+            s_axi_bresp <= SLVERR;
+            s_axi_rresp <= SLVERR;
+          end
           if (serving_write) begin
             bvalid_q <= 1'b1;
           end else begin

@@ -217,9 +217,24 @@ module tmu_top_reorder
   assign cpl_valid = cpl_valid_q && rst_n;
 
   // counters
+  // A completion is counted in the cycle after it is taken, so that
+  // cpl_ready, which arrives late in the cycle, does not reach the adders.
+  logic       counted;
   logic [1:0] status;
 
-  assign status = cpl_data[CPL_STATUS_LO +: 2];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counted <= 1'b0;
+    end else begin
+      counted <= completion_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (completion_fire) begin
+      status <= cpl_data[CPL_STATUS_LO +: 2];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -227,7 +242,7 @@ module tmu_top_reorder
       count_matched <= '0;
       count_queued <= '0;
       count_overflowed <= '0;
-    end else if (completion_fire) begin
+    end else if (counted) begin
       count_operations <= count_operations + 1'b1;
       if (status == STATUS_MATCHED) begin
         count_matched <= count_matched + 1'b1;

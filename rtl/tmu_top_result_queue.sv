@@ -28,7 +28,7 @@ module tmu_top_result_queue
   localparam int ENTRY_W = SEQ_W + CPL_STORED_W - 2;
 
   logic [ENTRY_W-1:0] store [DEPTH];
-  logic [PTR_W-1:0]   read_pointer;
+  logic [DEPTH-1:0]   read_select;
   logic [PTR_W-1:0]   write_pointer;
   logic [PTR_W:0]     count;
   logic [PTR_W:0]     count_next;
@@ -39,7 +39,7 @@ module tmu_top_result_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
-      read_pointer <= '0;
+      read_select <= DEPTH'(1);
       write_pointer <= '0;
       res_ready <= 1'b0;
     end else begin
@@ -49,7 +49,7 @@ module tmu_top_result_queue
         write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
     end
   end
@@ -74,7 +74,14 @@ module tmu_top_result_queue
     assign store[i] = entry;
   end
 
-  assign head = store[read_pointer];
+  // The read side keeps its position one-hot, so the head multiplexer in
+  // front of the reorder buffer starts at a flop without a decoder.
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head = head | (read_select[i] ? store[i] : '0);
+    end
+  end
   assign head_valid_next = count_next != '0;
   assign head_seq = head[ENTRY_W-1 -: SEQ_W];
   assign head_data = {head[CPL_STORED_W-3:4], 2'b00, head[3:0]};

@@ -8,7 +8,7 @@ set die [[ord::get_db_block] getDieArea]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set middle [expr {round(($core_ymin + $core_ymax) / 2 / 0.048) * 0.048 + 0.012}]
 place_pin -pin_name clk -layer M4 -location [list [expr {double([$die xMin]) / $units}] $middle] \
-  -pin_size {0.024 0.096} -force_to_die_boundary
+  -pin_size {0.096 0.024} -force_to_die_boundary
 
 # Every other pin anywhere along its side
 foreach {side patterns} [dict get $::flow_settings pin_sides] {
