@@ -52,4 +52,4 @@ include flow/flow.mk
 ci: ci-signoff ci-flow
 
 ci-signoff:
-	signoff run signoff/andradite_tmu.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-andradite_tmu
+	signoff run signoff/andradite_tmu.toml -j 8 --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-andradite_tmu

@@ -1,8 +1,9 @@
 Runs
 ====
 
-Every figure is at the slow corner with ideal clocks unless stated. Routing
-has not been reached, so overflow and DRC are not yet measured.
+Every figure is at the slow corner with ideal clocks unless stated. No run
+has finished routing yet, so overflow and DRC are not yet measured. Hold is
+at the fast corner, as the flow repairs it (10 ps margin).
 
 ============================= ========== ============ ======== ============ ========== ===== ============
 Run                           Level      Stage        WNS      TNS          Hold       DRC   Cells
@@ -13,6 +14,10 @@ trial, ENTRIES 20             engine     clock tree   +1.0 ps  0            met 
 trial, first                  top        placement    -987 ps  -235 ns      not run    n/a   36,507
 trial, second round (best)    top        placement    -448 ps  -73 ns       not run    n/a   not recorded
 trial, second round (last)    top        placement    -463 ps  -89 ns       not run    n/a   37,647
+trial, third round            top        placement    -18.8 ps -1.1 ns      met        n/a   32,052
+trial, clock pin on M4 track  engine     placement    +21.1 ps 0            not run    n/a   24,628
+trial, delay cells for hold   engine     clock tree   +1.0 ps  0            met        n/a   24,643 + 706 hold cells
+trial, clock pin on M4 track  engine     clock tree   +1.3 ps  0            met        n/a   24,628 + 256 hold cells
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 The record of these runs is in ``trial/placement.rst``.

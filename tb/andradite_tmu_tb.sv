@@ -699,7 +699,7 @@ module andradite_tmu_tb;
   endfunction
 
   function automatic int last_bid();
-    int record = int'(stimulus.record_count - 1);
+    int record = int'(stimulus.last_record);
     if (bid_of_record.exists(record)) return bid_of_record[record];
     return -1;
   endfunction
@@ -1052,6 +1052,7 @@ module andradite_tmu_tb;
     logic [TAG_W-1:0] tag;
     logic [TAG_W-1:0] second;
     logic [CTX_W-1:0] full_ctx[3];
+    logic [CTX_W-1:0] busy_ctx[10];
     int result;
     required = '{"overflow_posted_full", "overflow_unexpected_full", "overflow_context_software",
                  "overflow_block_software", "broadcast_overflow_engine_full", "broadcast_overflow_no_id",
@@ -1145,6 +1146,24 @@ module andradite_tmu_tb;
     for (int i = 0; i < LIST_ENTRIES; i++) send(header(full_ctx[i % 3], 1, base + TAG_W'(i)));
     close_all_keys();
 
+    // three contexts of one engine marked in turn
+    base = new_tag();
+    for (int i = 0; i < LIST_ENTRIES; i++) send(post(full_ctx[i % 3], 1, base + TAG_W'(i)));
+    stimulus.tag_count += LIST_ENTRIES;
+    settle();
+    for (int i = 0; i < 3; i++) begin
+      send(post(full_ctx[i], 2, new_tag()));
+      settle();
+    end
+    check_status();
+    for (int i = 0; i < 3; i++) check_context(full_ctx[i]);
+    for (int i = 0; i < 3; i++) write_context(full_ctx[i], {29'd0, 1'b0, model.table_engine[full_ctx[i]]});
+    write_status(32'h2);
+    check_status();
+    for (int i = 0; i < 3; i++) check_context(full_ctx[i]);
+    for (int i = 0; i < LIST_ENTRIES; i++) send(header(full_ctx[i % 3], 1, base + TAG_W'(i)));
+    close_all_keys();
+
     // id pool empty
     base = new_tag();
     for (int i = 0; i < LIST_ENTRIES; i++) store_broadcast(base + TAG_W'(i));
@@ -1154,6 +1173,40 @@ module andradite_tmu_tb;
     check_status();
     write_status(32'h1);
     for (int bid = 0; bid < LIST_ENTRIES; bid++) software_claim(bid, result);
+    check_status();
+    check_counters();
+
+    // ten contexts of one engine overflow back to back
+    for (int i = 0; i < 10; i++) busy_ctx[i] = context_in(3, i);
+    base = new_tag();
+    for (int i = 0; i < LIST_ENTRIES; i++) send(post(busy_ctx[i % 10], 1, base + TAG_W'(i)));
+    stimulus.tag_count += LIST_ENTRIES;
+    settle();
+    for (int i = 0; i < 10; i++) send(post(busy_ctx[i], 2, new_tag()));
+    settle();
+    check_status();
+    for (int i = 0; i < 10; i++) check_context(busy_ctx[i]);
+    for (int i = 0; i < 10; i++) write_context(busy_ctx[i], {29'd0, 1'b0, model.table_engine[busy_ctx[i]]});
+    write_status(32'h2);
+    for (int i = 0; i < LIST_ENTRIES; i++) send(header(busy_ctx[i % 10], 1, base + TAG_W'(i)));
+    close_all_keys();
+
+    // A post that waits on a full list holding a copy must keep the header
+    // of its own key behind it.
+    ctx = context_in(1, 4);
+    store_broadcast(new_tag());
+    settle();
+    while (stimulus.plan.posted_count(1) < LIST_ENTRIES) send(post(ctx, 1, new_tag()));
+    settle();
+    tag = new_tag();
+    send(post(ctx, 2, tag));
+    send(header(ctx, 2, tag));
+    settle();
+    check_status();
+    check_context(ctx);
+    write_context(ctx, {29'd0, 1'b0, model.table_engine[ctx]});
+    write_status(32'h3);
+    close_all_keys();
     check_status();
     check_counters();
   endtask
@@ -1315,6 +1368,8 @@ module andradite_tmu_tb;
     logic [TAG_W-1:0] t2;
     logic [TAG_W-1:0] t3;
     logic [TAG_W-1:0] t4;
+    logic [TAG_W-1:0] t5;
+    logic [TAG_W-1:0] t6;
     required = '{"epoch_quarter_crossed", "broadcast_stale_before_fresh", "broadcast_stale_free_order"};
     start();
     for (int e = 0; e < ENGINES; e++) ctx[e] = context_in(e, 0);
@@ -1368,6 +1423,27 @@ module andradite_tmu_tb;
     send(broadcast(0, t4, 1, 0));
     send(post(ctx[1], 1, t3));
     settle();
+    check_read(REG_EPOCH, 32'(next_epoch), 32'h00FF_FFFF);
+
+    // quarter 0 again: a message in a high slot of engine 3
+    t5 = new_tag();
+    for (int i = 0; i < 12; i++) send(header(ctx[3], 3, new_tag()));
+    send(header(ctx[3], 1, t5));
+    preset_epoch(24'h3F_FFF8);
+    filler(8);
+
+    // quarter 2, far enough on that the stale flag alone orders the two messages
+    preset_epoch(24'h7F_FFF8);
+    filler(8);
+    preset_epoch(24'hA0_0000);
+    t6 = new_tag();
+    send(header(ctx[3], 2, t6));
+    send(post(ctx[3], 2, t6));
+    send(header(ctx[2], 1, t5));
+    filler(4);
+    send(broadcast(0, t5, 1, 0));
+    settle();
+    close_all_keys();
     check_read(REG_EPOCH, 32'(next_epoch), 32'h00FF_FFFF);
   endtask
 
@@ -1774,6 +1850,31 @@ module andradite_tmu_tb;
         check_counters();
       end
     end
+
+    // both resets in each cycle of an EPOCH write
+    for (int delay = 0; delay < 8; delay++) begin
+      reset_traffic(20);
+      fork
+        u_axi.write(REG_EPOCH, 32'h00A5_0000 | 32'(delay), 4'hF, response);
+        begin
+          cycles(delay);
+          #(0.15 * period);
+          rst_n = 0;
+          axi_rst_n = 0;
+          #(RESET_CYCLES * period);
+          rst_n = 1;
+          #(4 * period);
+          axi_rst_n = 1;
+        end
+      join
+      u_in.cancel();
+      ctx_index = 0;
+      after_core_reset();
+
+      // An EPOCH write cut by the AXI reset must not reach the core after its own reset.
+      check_read(REG_EPOCH, 32'(next_epoch), 32'h00FF_FFFF);
+      check_counters();
+    end
   endtask
 
   // 11. test access port and memory BIST
@@ -1784,7 +1885,7 @@ module andradite_tmu_tb;
     logic [63:0] pattern;
     longint started;
     bit done;
-    required = '{"idcode_after_trst", "idcode_after_tms_reset", "bypass", "mbist_engines_done"};
+    required = '{"idcode_after_trst", "idcode_after_tms_reset", "bypass", "mbist_engines_done", "mbist_top_done"};
     start();
     scan_clock_running = 1;
     u_tap.reset_by_pin(5);
@@ -1828,7 +1929,7 @@ module andradite_tmu_tb;
       end
       if (!done) begin
         $display("note: memory BIST group %0d not done after %0d cycles", group, cycle - started);
-        if (group == 0) fail("memory BIST of the engines did not finish");
+        fail(group == 0 ? "memory BIST of the engines did not finish" : "memory BIST of the top did not finish");
       end else begin
         if (group == 0) $display("FIGURE mbist_engines_cycles %0d", cycle - started);
         else $display("FIGURE mbist_top_cycles %0d", cycle - started);
@@ -1838,6 +1939,7 @@ module andradite_tmu_tb;
       u_tap.shift_ir(4'h8, captured);
       u_tap.shift_dr(64'd0, 5, out);
     end
+
     scan_clock_running = 0;
   endtask
 

@@ -55,12 +55,17 @@ package tmu_stimulus_pkg;
     tmu_model plan = new();
     logic [EPOCH_W-1:0] plan_epoch = 0;
     int unsigned record_count = 1;
+    logic [REC_W-1:0] last_record;
     logic [TAG_W-1:0] tag_count = 32'h0001_0000;
     open_key_t open_keys[$];
     item_t outgoing[$];
 
+    // The count stays in the low half to keep records unique, and the high
+    // half is a multiple of it so that every record bit toggles.
     function logic [REC_W-1:0] new_record();
-      return REC_W'(record_count++);
+      last_record = {(REC_W - 16)'(record_count * 5), 16'(record_count)};
+      record_count++;
+      return last_record;
     endfunction
 
     function logic [TAG_W-1:0] new_tag();

@@ -109,12 +109,12 @@ set_max_delay 5000 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
 # BIST start and status between tck and the core clock
-# Both pass through level synchronizers. We bound each crossing to one period
+# Both pass through level synchronizers, the only paths between these clocks.
+# The exceptions name the clocks, not the synchronizer pins, so that they
+# stay bound after the flow swaps in the scan flops. We bound each crossing to one period
 # of the clock it enters, so the bits of one word arrive within a cycle, and
 # drop their hold check.
-set start_sync [get_pins u_start_sync.stage*/D]
-set status_sync [get_pins u_status_sync.stage*/D]
-set_max_delay 1120 -ignore_clock_latency -from [get_clocks tck] -to $start_sync
-set_false_path -hold -from [get_clocks tck] -to $start_sync
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to $status_sync
-set_false_path -hold -from [get_clocks clk] -to $status_sync
+set_max_delay 1120 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

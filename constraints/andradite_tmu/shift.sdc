@@ -98,11 +98,11 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n trst_
 set_false_path -hold -from [get_ports {rst_n axi_rst_n trst_n}]
 
 # BIST start and status between tck and the shift clocks
-# Both pass through level synchronizers. We bound each crossing to one period
+# Both pass through level synchronizers, the only paths between these clocks.
+# The exceptions name the clocks, not the synchronizer pins, so that they
+# stay bound after the flow swaps in the scan flops. We bound each crossing to one period
 # of the clock it enters and drop its hold check.
-set start_sync [get_pins u_start_sync.stage*/D]
-set status_sync [get_pins u_status_sync.stage*/D]
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks tck] -to $start_sync
-set_false_path -hold -from [get_clocks tck] -to $start_sync
-set_max_delay 5000 -ignore_clock_latency -from [get_clocks scan_clk_g*] -to $status_sync
-set_false_path -hold -from [get_clocks scan_clk_g*] -to $status_sync
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks scan_clk_g*]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks scan_clk_g*]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks scan_clk_g*] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks scan_clk_g*] -to [get_clocks tck]

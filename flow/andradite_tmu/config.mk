@@ -53,6 +53,10 @@ export MAX_ROUTING_LAYER = M7
 # wirelength and its fences, and timing is repaired after the tree.
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 0
+# The routability pass inflated the cells of the small stagger fences four
+# times over and diverged (GPL-0305). Logic fills only 16% of the free core,
+# so the top is placed without it.
+export GPL_ROUTABILITY_DRIVEN = 0
 # The pin constraints are set once, right before the pins are placed.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_LEVEL_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL_DIR)/place.tcl

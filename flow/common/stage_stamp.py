@@ -57,8 +57,14 @@ def referenced_files(path, root, seen):
     if path.suffix not in (".tcl", ".sdc") or root not in path.parents:
         return
     for token in TCL_REFERENCE.findall(path.read_text(errors="replace")):
+        # A path under the project root is taken as it stands. Otherwise the
+        # name is looked up beside the file and in flow/common.
+        direct = root / token.lstrip("/")
+        if token.startswith("/") and direct.is_file():
+            referenced_files(direct.resolve(), root, seen)
+            continue
         name = Path(token).name
-        for folder in (path.parent, root / "flow" / "common", *root.glob("constraints/*")):
+        for folder in (path.parent, root / "flow" / "common"):
             candidate = folder / name
             if candidate.is_file():
                 referenced_files(candidate.resolve(), root, seen)

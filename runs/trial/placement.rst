@@ -28,6 +28,20 @@ It read -8 ps and -19 ps in the two earlier versions of the engine, so the
 0.55 ns input budget has little to spare. After the clock tree, setup WNS
 was +1.0 ps and hold was repaired with 3,627 buffers.
 
+Nearly all of those buffers sat on scan chain links (``Q`` to ``SI``), where
+the gated clocks of neighbouring entries arrive up to 52 ps apart at the fast
+corner. The platform's low-drive pattern bars the delay cells, so the hold
+repair after the tree now frees the ``HB`` cells: the same tree needed 706
+cells instead of 3,627, for about the same area (+5.0% against +5.5%).
+
+Global routing then stopped on the engine's clock pin::
+
+    [ERROR DRT-0074] No access point for PIN/clk.
+
+The pin had been drawn 24 nm wide and 96 nm tall on M4, whose tracks run
+east to west. Drawn 96 nm along the track, it has access points, and the
+engine placed again at +21.1 ps; its tree then needed 256 hold cells.
+
 Top level
 ---------
 
@@ -75,6 +89,62 @@ ready outputs miss by 25 to 104 ps. The next fixes are a comparison of
 each claim's post epoch against all 20 stored epochs at once, a fence that
 holds, and an AXI port gate clocked on the AXI clock with the clock stopped
 later.
+
+Third round on the top
+----------------------
+
+The report of the second round's placement showed that most of the 463 ps
+was sizing, not logic depth. The top was placed by wirelength alone and had
+no timing repair before the clock tree, so the claim path ran through
+``BUFx2`` cells driving ten loads at 200 ps of slew::
+
+    u_engine3/clm_bid[2] (tmu_engine)          151.77
+    _42768_/Y (BUFx2_ASAP7_75t_SL)             681.58
+    _42878_/Y (BUFx2_ASAP7_75t_SL)             822.93
+    u_arbiter.gnt_kill$_SDFF_PN0_/D           1515.87   data arrival time
+                                              -462.63   slack (VIOLATED)
+
+The changes of this round:
+
+* The top's placement stage ends with the flow's timing repair
+  (``3_6_place_repair_timing``) on the detailed placement.
+* The arbiter compares a claim's post epoch with all 20 stored epochs while
+  the id is decoded, so the lookup no longer sits in front of the compare.
+* The result queues keep their read position one-hot, and the completion
+  counters count one cycle after the completion is taken, so ``cpl_ready``
+  no longer reaches the 32-bit adders.
+* The AXI port gate is taken straight from the reset synchronizers (this
+  also fixed the bench's reset finding, see below).
+
+The first placement with these changes stopped in global placement::
+
+    [INFO GPL-1012] Total routability artificial inflation: 22156.47 (+399.12%)
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
+
+The routability pass had inflated the cells of the small stagger fences
+four times over. The top's logic fills 16% of the free core, so the top is
+now placed without the routability pass. The next placement passed, but the
+flow's repair reported -1,017 ps on ``u_tap.state[5]``. The scan flop swap
+after the floorplan recreates the BIST start synchronizer's flops, and the
+exception that named their pins lost its ``-to`` list when the flow wrote its
+SDC, so it bound every path from ``tck`` to 1.12 ns. The synchronizer
+exceptions now name the two clocks instead of the pins. After that:
+
+====================================== ============ ============
+Figure                                 Second round Third round
+====================================== ============ ============
+Placed WNS, ``clk``                    -463 ps      +2.5 ps
+Placed WNS, AXI outputs                -104 ps      -9.4 ps
+Placed WNS, flow's ``scan_en`` bound   met          -18.8 ps
+Placed cells (no taps)                 37,647       32,052
+SLVT share                             8.0%         12.7%
+====================================== ============ ============
+
+The ``scan_en`` bound is the flow's own 5 ns limit on the scan enable's
+buffer tree (the sign-off modes time it at the shift clock), and the worst
+AXI output goes from the reset synchronizer through one AND gate. Both are
+within the -56 ps goal of the trial stage. The engine, placed again with its
+clock pin on its M4 track, reads +21.1 ps with 24,628 cells.
 
 Results
 -------

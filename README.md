@@ -11,7 +11,7 @@ receives in an epoch-ordered arbiter and merges results through a reorder
 buffer. It is built in ASAP7 at 893 MHz (1.12 ns) with 20 SRAM macros,
 staggered-shift scan in five groups and memory BIST through a 1149.1 TAP.
 
-![Top level after the first trial placement: engines in the middle column, context-table SRAMs west, reorder buffer east](runs/trial/andradite_tmu_place_before.png)
+![Top level at placement: engines in the middle column, context-table SRAMs west, reorder buffer east](runs/trial/andradite_tmu_place.png)
 
 The specification is in [doc/](doc/index.rst): the design and its sizes in
 *Andradite-TMU specification*, everything seen at the ports and registers in
@@ -21,65 +21,65 @@ the protocol models in *Protocol models*, and the review findings in
 
 ## Targets and results
 
-Figures are from the RTL at commit be79602 unless a row says otherwise.
+Figures are from the RTL at commit a8c4a03 unless a row says otherwise.
 Placement figures are at the slow corner (SS, 0.63 V, 100 C) with ideal
 clocks, scan flops, clock gates, 5% derates and 35 ps of uncertainty, from
-the runs in [runs/](runs/index.rst). Nothing has been routed yet, so no
+the runs in [runs/](runs/index.rst). No run has finished routing, so no
 figure below comes from extracted parasitics, and nothing is signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, engine | 1.12 ns | placed WNS +8.0 ps, TNS 0 | trial placement (engine RTL of 70b4f72, unchanged since) |
-| Core clock, top | 1.12 ns | placed WNS -463 ps, TNS -89 ns (best -448 ps) | trial placement, second round |
-| Placed WNS goal of the trial stage | -56 ps | engine met, top missed | as above |
-| Cells, engine | about 27,000 | 24,643 placed (taps aside), 24,901 synthesized | trial placement |
-| Cells, top's own logic | 36,000 ceiling | 37,647 placed (taps aside), 32,033 synthesized | trial placement |
-| Cells, all levels | about 126,000 | about 136,000 placed (4 x 24,643 + 37,647) | trial placement |
+| Core clock, engine | 1.12 ns | placed WNS +21.1 ps, TNS 0; +1.3 ps after the clock tree | trial placement, clock pin on its M4 track |
+| Core clock, top | 1.12 ns | placed WNS +2.5 ps on `clk`, -9.4 ps on the AXI outputs, -18.8 ps on the flow's `scan_en` bound | trial placement, third round |
+| Placed WNS goal of the trial stage | -56 ps | met at both levels | as above |
+| Cells, engine | about 27,000 | 24,628 placed (taps aside) | trial placement |
+| Cells, top's own logic | 36,000 ceiling | 32,052 placed (taps aside) | trial placement, third round |
+| Cells, all levels | about 126,000 | about 130,600 placed (4 x 24,628 + 32,052), before clock trees | as above |
 | ENTRIES | 16 to 32 | 20 | first synthesis, see *Andradite-TMU specification* |
-| SLVT share | at most 28% | engine 8.8%, top 8.0% | trial placement |
-| Scan chains | at most 350 flops, balanced | engine 20 x 303-304, top 26 x 313-314 | trial placement |
+| SLVT share | at most 28% | engine 8.8%, top 12.7% | trial placement |
+| Scan chains | at most 350 flops, balanced | engine 20 x 303-304, top 26 x 313-314 | trial placement (second round) |
 | Header in to completion out | at most 14 cycles | 12 | bench `test=latency` |
 | Operations per 1,000 cycles | at least 667 | 786 | bench `test=workload` |
 | Stall cycles in the stream phase | 0 | 0 | bench `test=workload` |
-| Bench runs on the RTL | 12 of 12 | 11 of 12 (`test=resets` fails) | `make bench` |
+| Bench runs on the RTL | 12 of 12 | 12 of 12 | `signoff run --only design,bench` |
+| Mutants caught | 85% of 30, 70% of 20 in control | 24 of 30 (80%) over all, 16 of 20 (80%) in control | [runs/bench/mutants.rst](runs/bench/mutants.rst) |
 | Memory BIST of all 20 macros through the TAP | passes | passes on the RTL (41,027 cycles) | `make check-bist-sim-rtl` |
 | Four-state reset simulation | no unknown control output | passes on the RTL | `make check-fourstate-rtl` |
 | Protocol models | no error | both pass (6.6 and 1.8 million states) | `make model` |
-| Hold at FF, routing, DRC, LVS, IR drop, power | as specified | not run | - |
+| Hold at FF, routing, DRC, LVS, IR drop, power | as specified | not run to the end | - |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the design review table, the
 protocol models, the full RTL at its final size (four engines of 20 entries
 and the top with all 20 SRAM macros), the reference model and the
-self-checking bench, the constraints of all four modes at both levels, the
-flow through placement for both levels with the engines as abstracts, the
-floorplan and flow checks in CI, and the project's own check scripts with
-their failing inputs.
+self-checking bench (all twelve runs pass), the constraints of all four
+modes at both levels, placement of both levels within the trial stage's
+timing goal, the floorplan and flow checks in CI, and the project's own
+check scripts with their failing inputs.
 
 Open, each with its figure in [signoff/pending](signoff/pending) where the
 `signoff` command judges it:
 
-* The top level misses timing at placement by 463 ps. The worst paths run
-  from the claim inputs through the arbiter's post-epoch lookup into the
-  kill and answer registers, and from the reorder buffer's head pointer into
-  the regfile's write data, both mostly long wires between the engine
-  column and the strips. The AXI ready outputs miss by 25 to 104 ps.
-* `test=resets` fails: the AXI ready and valid outputs fall one `clk` edge
-  later than specified after `axi_rst_n`, and some counter reads at the
-  start of a core reset answer OKAY where SLVERR is specified.
-* Mutants and coverage are not run yet (mutants join CI once every bench run
-  passes).
-* The clock trees of the top, routing, extraction, GDS, the hand-off views,
+* Mutants: 24 of 30 caught over all modules against 85%. Two survivors
+  need a memory fault for the BIST to report, two change only the stagger
+  clocks in test mode, and the rest are believed equivalent or unobservable
+  (listed in [runs/bench/mutants.rst](runs/bench/mutants.rst)).
+* The clock tree of the top, routing, extraction, GDS, the hand-off views,
   the fast-corner hold, IR drop and the sign-off runs of both levels are not
-  done. The engine has been taken through its clock tree only.
+  done. The engine has been taken through its clock tree and into detailed
+  routing, which had not finished when these figures were taken. The flow
+  has the route and final stages (`make flow-LEVEL-final`).
+* Coverage is not measured yet, and the RTL is not frozen.
 * The first shift pulse after `scan_en` rises reaches the five stagger
   groups together (one unstaggered edge per scan load).
 * OpenSTA infers no clock-gating check on the AO22 cells of the stagger
   multiplexers, so the check that the constraints ask for checks nothing yet.
-* The block as a whole places about 136,000 cells against about 126,000,
-  because the top's own logic is twice its estimate (wide result queues and
-  repeaters on the long wires).
+* The block places about 130,600 cells before its clock trees against about
+  126,000, because the top's own logic is nearly twice its estimate (wide
+  result queues and repeaters on the long wires).
+* `make lint` stops on Verilator's `-Wall` warnings (unused package
+  parameters and the kit's cell models) and is not part of CI.
 
 ## Building
 
@@ -91,12 +91,13 @@ Debian for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`): the locked limits, the design file and the bench on the RTL under `signoff`, the engine through placement with the floorplan and scan checks, and `signoff run --early` on both levels (14 minutes from a clean clone of be79602) |
+| `make ci` | what CI runs (`.ci/run`): the locked limits, the design file, the bench and its mutants on the RTL under `signoff`, the engine through placement with the floorplan and scan checks, and `signoff run --early` on both levels (CITIME) |
 | `make lint` | Verilator lint of both levels |
 | `make bench` | the top-level testbench's twelve runs on the RTL |
 | `make units` | unit benches of the memories, BIST, TAP and clock units, each with a planted fault |
 | `make model` | the protocol models (rumur, outside CI) |
 | `make flow-tmu_engine-place`, `make flow-andradite_tmu-place` | a level through placement; stages are redone when their inputs' content changes |
+| `make flow-LEVEL-cts`, `-grt`, `-route`, `-final` | the later stages, `-final` ending in the GDS |
 | `make own-checks` | the project's own checks of what `signoff` does not measure (`checks/`) |
 
 Build outputs go to `build/`, which is best made a link to a folder outside
