@@ -1,9 +1,10 @@
 Runs
 ====
 
-Every figure is at the slow corner with ideal clocks unless stated. No run
-has finished routing yet, so overflow and DRC are not yet measured. Hold is
-at the fast corner, as the flow repairs it (10 ps margin).
+Every figure is at the slow corner with ideal clocks unless stated. Hold is
+at the fast corner, as the flow repairs it (10 ps margin). The routed row is
+``signoff``'s reading of the extracted layout, with propagated clocks; its
+DRC figure is the router's, since the sign-off DRC was not run.
 
 ============================= ========== ============ ======== ============ ========== ===== ============
 Run                           Level      Stage        WNS      TNS          Hold       DRC   Cells
@@ -18,6 +19,7 @@ trial, third round            top        placement    -18.8 ps -1.1 ns      met 
 trial, clock pin on M4 track  engine     placement    +21.1 ps 0            not run    n/a   24,628
 trial, delay cells for hold   engine     clock tree   +1.0 ps  0            met        n/a   24,643 + 706 hold cells
 trial, clock pin on M4 track  engine     clock tree   +1.3 ps  0            met        n/a   24,628 + 256 hold cells
+first route                   engine     GDS          -17.4 ps -174 ps      +6.0 ps    0     28,221
 ============================= ========== ============ ======== ============ ========== ===== ============
 
-The record of these runs is in ``trial/placement.rst``.
+The records are ``trial/placement.rst`` and ``route/tmu_engine.rst``.

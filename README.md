@@ -24,12 +24,15 @@ the protocol models in *Protocol models*, and the review findings in
 Figures are from the RTL at commit a8c4a03 unless a row says otherwise.
 Placement figures are at the slow corner (SS, 0.63 V, 100 C) with ideal
 clocks, scan flops, clock gates, 5% derates and 35 ps of uncertainty, from
-the runs in [runs/](runs/index.rst). No run has finished routing, so no
-figure below comes from extracted parasitics, and nothing is signed off.
+the runs in [runs/](runs/index.rst). The engine has been routed once and
+read by `signoff` for its layout and timing checks; every other figure is
+from placement. Nothing is signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, engine | 1.12 ns | placed WNS +21.1 ps, TNS 0; +1.3 ps after the clock tree | trial placement, clock pin on its M4 track |
+| Core clock, engine | 1.12 ns | routed WNS -17.4 ps at SS (43 endpoints, `gnt_valid` to `res_data`); placed +21.1 ps | first route of the engine, `signoff` slack |
+| Hold, engine | at FF, met | +6.0 ps routed | first route of the engine |
+| Clock skew, engine | 100 ps through the hierarchy | 50 ps inside the engine | first route of the engine |
 | Core clock, top | 1.12 ns | placed WNS +2.5 ps on `clk`, -9.4 ps on the AXI outputs, -18.8 ps on the flow's `scan_en` bound | trial placement, third round |
 | Placed WNS goal of the trial stage | -56 ps | met at both levels | as above |
 | Cells, engine | about 27,000 | 24,628 placed (taps aside) | trial placement |
@@ -46,7 +49,8 @@ figure below comes from extracted parasitics, and nothing is signed off.
 | Memory BIST of all 20 macros through the TAP | passes | passes on the RTL (41,027 cycles) | `make check-bist-sim-rtl` |
 | Four-state reset simulation | no unknown control output | passes on the RTL | `make check-fourstate-rtl` |
 | Protocol models | no error | both pass (6.6 and 1.8 million states) | `make model` |
-| Hold at FF, routing, DRC, LVS, IR drop, power | as specified | not run to the end | - |
+| Routing of the engine | no overflow, no DRC | no overflow, 0 router violations, 0 antenna violations; sign-off DRC not run | first route of the engine |
+| Top clock tree and routing, DRC, LVS, IR drop, power | as specified | not run | - |
 
 ## What is closed and what is open
 
@@ -65,11 +69,12 @@ Open, each with its figure in [signoff/pending](signoff/pending) where the
   need a memory fault for the BIST to report, two change only the stagger
   clocks in test mode, and the rest are believed equivalent or unobservable
   (listed in [runs/bench/mutants.rst](runs/bench/mutants.rst)).
-* The clock tree of the top, routing, extraction, GDS, the hand-off views,
-  the fast-corner hold, IR drop and the sign-off runs of both levels are not
-  done. The engine has been taken through its clock tree and into detailed
-  routing, which had not finished when these figures were taken. The flow
-  has the route and final stages (`make flow-LEVEL-final`).
+* The engine is routed to GDS and misses setup by 17.4 ps on the grant
+  input path, and its 20 scan outputs need buffers. Its DRC, LVS,
+  equivalence, gate-level simulation, IR drop and power have not been run.
+* The top's clock tree, routing, GDS, the hand-off views and the sign-off
+  runs of the top are not done. The flow has the route and final stages
+  (`make flow-LEVEL-final`).
 * Coverage is not measured yet, and the RTL is not frozen.
 * The first shift pulse after `scan_en` rises reaches the five stagger
   groups together (one unstaggered edge per scan load).
@@ -91,7 +96,7 @@ Debian for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`): the locked limits, the design file, the bench and its mutants on the RTL under `signoff`, the engine through placement with the floorplan and scan checks, and `signoff run --early` on both levels (CITIME) |
+| `make ci` | what CI runs (`.ci/run`): the locked limits, the design file, the bench and its mutants on the RTL under `signoff`, the engine through placement with the floorplan and scan checks, and `signoff run --early` on both levels (24 minutes from a clean clone of 25527fc, 11 of them in the mutants) |
 | `make lint` | Verilator lint of both levels |
 | `make bench` | the top-level testbench's twelve runs on the RTL |
 | `make units` | unit benches of the memories, BIST, TAP and clock units, each with a planted fault |
