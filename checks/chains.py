@@ -24,16 +24,27 @@ def rtl_instances(path):
             for match in pattern.finditer(text)]
 
 
+def connections(text):
+    """Port and parameter connections of one instance, by name."""
+    return {port: " ".join(net.split()) for port, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", text)}
+
+
 def top_rules():
-    """Flops kept out of the chains, and synchronizer first stages, from the top's RTL.
+    """Flops kept out of the chains, synchronizer first stages and reset synchronizers, from the top's RTL.
 
     The TAP side of a synchronizer runs on tck, so it counts as part of the TAP.
     """
     excluded = []
     first_stages = []
+    resets = {}
+    module_text = open(os.path.join(ROOT, "rtl/tmu_reset_sync.sv")).read()
+    default_stages = int(re.search(r"parameter\s+int\s+STAGES\s*=\s*(\d+)", module_text).group(1))
     for module, name, text in rtl_instances(os.path.join(ROOT, "rtl/andradite_tmu.sv")):
         if module in ("tmu_tap", "tmu_reset_sync"):
             excluded.append(name + ".")
+            if module == "tmu_reset_sync":
+                ports = connections(text)
+                resets[name] = (ports["clk"], ports["rst_n_in"], int(ports.get("STAGES", default_stages)))
         elif module == "tmu_stagger":
             excluded.append(name + ".shift_select")
         elif module == "tmu_sync":
@@ -42,7 +53,26 @@ def top_rules():
             else:
                 width = re.search(r"\.WIDTH\s*\(\s*(\d+)\s*\)", text)
                 first_stages.append((name, int(width.group(1)) if width else 1))
-    return excluded, first_stages
+    return excluded, first_stages, resets
+
+
+def merged_into(name, resets, flops):
+    """The reset synchronizer that holds the stages of name, if synthesis merged the two.
+
+    Synthesis merges registers with the same clock and data, so two
+    synchronizers of one reset on one clock share their first stages, under
+    the name of one of them. The other must have at least as many stages, and
+    each of them must be in the netlist.
+    """
+    if name not in resets:
+        return None
+    clock, source, stages = resets[name]
+    for other, (other_clock, other_source, other_stages) in sorted(resets.items()):
+        if other == name or (other_clock, other_source) != (clock, source) or other_stages < stages:
+            continue
+        if all(any(flop.startswith("%s.stage[%d]" % (other, k)) for flop in flops) for k in range(stages)):
+            return other
+    return None
 
 
 def is_first_stage(flop, first_stages):
@@ -77,7 +107,7 @@ def clock_roots(module):
 
 # The chain description is the flow's scan_chains.json: for each scan port
 # pair, its flops in order from scan_in, named as in the netlist.
-def check_level(label, chains_path, netlist_path, excluded, first_stages, problems):
+def check_level(label, chains_path, netlist_path, excluded, first_stages, resets, problems):
     for path in (chains_path, netlist_path):
         if not os.path.isfile(path):
             sys.exit("FAIL: %s not found" % path)
@@ -92,7 +122,13 @@ def check_level(label, chains_path, netlist_path, excluded, first_stages, proble
 
     # exclusions must name real flops, or a renamed unit would slip through
     for prefix in excluded:
-        if not any(flop.startswith(prefix) for flop in flops):
+        if any(flop.startswith(prefix) for flop in flops):
+            continue
+        holder = merged_into(prefix.rstrip("."), resets, flops)
+        if holder:
+            print("note: %s: %s has no flops of its own; %s, on the same clock and reset input, holds its stages"
+                  % (label, prefix.rstrip("."), holder))
+        else:
             problems.append("%s: no flop matches the exclusion %s" % (label, prefix))
     for name, _width in first_stages:
         if not any(is_first_stage(flop, first_stages) and flop.startswith(name + ".") for flop in flops):
@@ -128,6 +164,24 @@ def check_level(label, chains_path, netlist_path, excluded, first_stages, proble
     return [len(chain["order"]) for chain in chains], module
 
 
+def best_split(top_flops, engine_flops, engines, ports):
+    """Chains per engine and at the top with the shortest longest chain, and whether any split gives one length.
+
+    Every chain stays inside its stagger group, and the engines are identical.
+    """
+    best = None
+    one_length = False
+    for per_engine in range(1, ports // engines + 1):
+        for top in range(1, ports - engines * per_engine + 1):
+            longest = max(-(-engine_flops // per_engine), -(-top_flops // top))
+            if best is None or longest < best[0]:
+                best = (longest, per_engine, top)
+            shortest = min(engine_flops // per_engine, top_flops // top)
+            if longest - shortest <= 1:
+                one_length = True
+    return best, one_length
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-chains", required=True)
@@ -138,9 +192,9 @@ def main():
     args = parser.parse_args()
 
     problems = []
-    excluded, first_stages = top_rules()
-    top_lengths, top = check_level("top", args.top_chains, args.top_netlist, excluded, first_stages, problems)
-    engine_lengths, _engine = check_level("engine", args.engine_chains, args.engine_netlist, [], [], problems)
+    excluded, first_stages, resets = top_rules()
+    top_lengths, top = check_level("top", args.top_chains, args.top_netlist, excluded, first_stages, resets, problems)
+    engine_lengths, _engine = check_level("engine", args.engine_chains, args.engine_netlist, [], [], {}, problems)
 
     # every scan port pair carries one chain
     engines = sum(1 for cell, _n, _p in top.instances if cell == "tmu_engine")
@@ -163,11 +217,18 @@ def main():
                                          max(engine_lengths)))
     if max(lengths) - min(lengths) > 1:
         problems.append("chain lengths run from %d to %d, not one length" % (min(lengths), max(lengths)))
+        if engines and width > engines:
+            (longest, per_engine, top_chains), one_length = best_split(sum(top_lengths), sum(engine_lengths),
+                                                                       engines, width)
+            print("note: %s split of %d scan ports gives one length; the shortest longest chain is %d"
+                  " (%d chains an engine, %d at the top)"
+                  % ("some" if one_length else "no", width, longest, per_engine, top_chains))
     if max(lengths) > args.max_length:
         problems.append("longest chain has %d flops, over %d" % (max(lengths), args.max_length))
 
     for problem in problems:
         print("FAIL " + problem)
+    sys.stdout.flush()
     if problems:
         sys.exit("FAIL: %d scan chain problems" % len(problems))
     print("PASS: %d chains of %d to %d flops" % (len(lengths), min(lengths), max(lengths)))

@@ -2,9 +2,64 @@
 source [file join [file dirname [info script]] corner.tcl]
 
 set corner [check_env STAGGER_CORNER]
+
+# Liberty, clock gates mended
+# In shift, scan_en holds every ICG's SE at 1. OpenSTA then takes the true
+# condition of the gate's falling-only arc as a reason to disable its default
+# arc, the only one with a rising edge, and the registers behind the gate get
+# no shift edge. We read each Liberty file through a copy without that
+# condition, since signoff times these registers too. Both arcs have the same
+# falling delay.
+rename read_liberty read_kit_liberty
+set mended_arcs 0
+proc read_liberty {file} {
+  if {[file extension $file] eq ".lib"} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {$count > 0} {
+      set handle [file tempfile copy [file rootname [file tail $file]]]
+      puts -nonewline $handle $text
+      close $handle
+      incr ::mended_arcs $count
+      read_kit_liberty $copy
+      file delete $copy
+      return
+    }
+  }
+  read_kit_liberty $file
+}
 read_corner_libs $corner [check_env STAGGER_LIBS none]
+rename read_liberty ""
+rename read_kit_liberty read_liberty
+if {$mended_arcs == 0} { check_fail "no clock gate arc found to mend in the Liberty" }
+puts "note: $mended_arcs clock gate arcs read without their open-gate condition"
+
 read_design [check_env STAGGER_DESIGN] [check_env STAGGER_TOP andradite_tmu]
 read_sdc [check_env STAGGER_SDC]
+
+# Stagger select at its shift value
+# The select flop holds 1 through shift. Left free, its clock (the falling
+# edge at the end of the delay lines) reaches the engine multiplexers as a
+# late rising edge of every engine clock, 2.8 ns in at FF.
+set select [get_pins -quiet {u_stagger.shift_select*/QN}]
+if {[llength $select] == 1} {
+  set_case_analysis 0 $select
+} elseif {[check_env STAGGER_MODE top] ne "engine"} {
+  check_fail "no single stagger select flop (u_stagger.shift_select*/QN)"
+}
+
+# One shift clock
+# The groups' generated clocks start their paths at the multiplexers, so the
+# delay line that two adjacent groups share would get no common path credit.
+# We delete them and time scan_clk through the multiplexers, which gives the
+# same arrivals.
+foreach clock [get_clocks -quiet [check_env STAGGER_CLOCKS scan_clk*]] {
+  if {[get_property $clock is_generated]} {
+    delete_generated_clock $clock
+  }
+}
 
 # Parasitics: signoff's SPEF where given (FILE or FILE@INSTANCE), else placement estimates
 set spef [check_env STAGGER_SPEF none]
@@ -64,7 +119,20 @@ set latest {}
 set earliest_pin {}
 set latest_pin {}
 set counts {}
-set unclocked 0
+set unclocked {}
+
+# A register that no clock reaches would otherwise drop out of its group
+set clocked {}
+foreach pin [all_registers -clock [all_clocks] -clock_pins] {
+  dict set clocked [get_full_name $pin] 1
+}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {![dict exists $clocked $name] && ![string match u_stagger* $name]} {
+    lappend unclocked $name
+  }
+}
+
 foreach pin [all_registers -clock $clocks -clock_pins] {
   set name [get_full_name $pin]
   if {[string match u_stagger* $name]} continue
@@ -82,7 +150,7 @@ foreach pin [all_registers -clock $clocks -clock_pins] {
   set late [arrival_ps $pin max]
   set early [arrival_ps $pin min]
   if {$late eq "" || $early eq ""} {
-    incr unclocked
+    lappend unclocked $name
     continue
   }
   set late [expr {$late + $offset_max}]
@@ -97,7 +165,12 @@ foreach pin [all_registers -clock $clocks -clock_pins] {
     dict set earliest_pin $group $pin
   }
 }
-if {$unclocked > 0} { check_fail "$unclocked register clock pins have no shift clock arrival" }
+if {[llength $unclocked] > 0} {
+  foreach name [lrange [lsort $unclocked] 0 9] {
+    puts "no shift edge: $name"
+  }
+  check_fail "[llength $unclocked] register clock pins have no shift clock arrival"
+}
 
 # The engine alone: its insertion range, for the top read with abstracts
 if {[check_env STAGGER_MODE top] eq "engine"} {
@@ -112,6 +185,8 @@ puts [format "%-8s %9s %12s %12s" group registers "earliest ps" "latest ps"]
 foreach group $groups {
   if {![dict exists $counts $group]} { check_fail "no shift registers found in group $group" }
   puts [format "%-8s %9d %12.1f %12.1f" $group [dict get $counts $group] [dict get $earliest $group] [dict get $latest $group]]
+  puts "  earliest [get_full_name [dict get $earliest_pin $group]]"
+  puts "  latest   [get_full_name [dict get $latest_pin $group]]"
 }
 set limit [check_env STAGGER_MIN_PS 200]
 set failed 0

@@ -79,7 +79,17 @@ module tmu_mbist_top (
 
   // combined status
   assign busy = sram_busy || regfile_busy;
-  assign done = sram_done && regfile_done;
-  assign fail = sram_fail || regfile_fail;
+
+  // Done and fail cross to tck. They are registered after the combine, so
+  // that each synchronizer takes its bit straight from a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+      fail <= 1'b0;
+    end else begin
+      done <= sram_done && regfile_done;
+      fail <= sram_fail || regfile_fail;
+    end
+  end
 
 endmodule

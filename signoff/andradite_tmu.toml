@@ -74,3 +74,83 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n", "trst_n"]
 modes = ["func", "mbist"]
 reason = "outside pins, synchronized in assertion and release in their own domains"
+
+# scan ports in functional mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_engine*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held low outside shift (Andradite-TMU specification, Modes), so every engine flop takes D and never SI. The engines' chains are stitched inside the hardened block (Andradite-TMU specification, Scan chains), where the search cannot see that case analysis."
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "each scan_out bit is driven only by the last flop of its chain (Andradite-TMU specification, Scan chains). The test controller reads scan_out only in shift, and scan_clk is held low in functional mode (Integration notes, Clocks), so the value is never sampled. The scan ports are timed against the shift clock in every mode (Andradite-TMU specification, Timing budgets)."
+
+# BIST start and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_engine*.mbist_done", "u_engine*.mbist_fail"]
+to = ["u_status_sync.stage"]
+modes = ["func"]
+reason = "each engine drives its done and fail bits straight from a flop, and they hold until the next start. Each bit has its own two-flop synchronizer on tck into MBIST_STATUS (Andradite-TMU specification, Memory BIST and TAP)."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_start"]
+to = ["u_start_sync.stage"]
+modes = ["func"]
+reason = "the MBIST_CTRL bits are TAP register levels (Andradite-TMU interface, Test access port). Each bit has its own two-flop synchronizer on the core clock and starts only its own controller, so the five bits need not arrive on one edge (Andradite-TMU specification, Memory BIST and TAP)."
+
+# migration counts
+[[crossing]]
+scheme = "static"
+from = ["u_engine*.mig_posted_count[5]", "u_engine*.mig_unexpected_count[5]", "u_engine*.mig_posted_free[5]", "u_engine*.mig_unexpected_free[5]"]
+to = ["u_migrate.*"]
+modes = ["func"]
+reason = "bit 5 of each count is a tie-low cell in the engine's netlist, because a list holds 20 entries and no count reaches 32 (Andradite-TMU specification, Operation and ordering). The engine's timing views give a tied output no arc, so the top sees the pin without a clock. Bits 4:0 are timed on clk."
+
+# test modes
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_engine*.scan_in"]
+modes = ["mbist"]
+reason = "BIST runs with test_mode and scan_en low (Andradite-TMU specification, Modes), so every engine flop takes D and never SI. The engines' chains are stitched inside the hardened block (Andradite-TMU specification, Scan chains), where the search cannot see that case analysis."
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["mbist"]
+reason = "each scan_out bit is driven only by the last flop of its chain (Andradite-TMU specification, Scan chains). BIST runs in the functional configuration, with scan_clk held low (Integration notes, Clocks), and the test controller reads scan_out only in shift, so the value is never sampled."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_engine*.mbist_done", "u_engine*.mbist_fail"]
+to = ["u_status_sync.stage"]
+modes = ["mbist", "capture"]
+reason = "each engine drives its done and fail bits straight from a flop, and they hold until the next start. Each bit has its own two-flop synchronizer on tck into MBIST_STATUS (Andradite-TMU specification, Memory BIST and TAP). In capture the engine side runs on scan_clk."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_start"]
+to = ["u_start_sync.stage"]
+modes = ["mbist", "capture"]
+reason = "the MBIST_CTRL bits are TAP register levels (Andradite-TMU interface, Test access port). Each bit has its own two-flop synchronizer on the top's clock (clk in BIST, scan_clk in capture) and starts only its own controller (Andradite-TMU specification, Memory BIST and TAP)."
+
+[[crossing]]
+scheme = "static"
+from = ["u_engine*.mig_posted_count[5]", "u_engine*.mig_unexpected_count[5]", "u_engine*.mig_posted_free[5]", "u_engine*.mig_unexpected_free[5]"]
+to = ["u_migrate.*"]
+modes = ["mbist", "capture"]
+reason = "bit 5 of each count is a tie-low cell in the engine's netlist, because a list holds 20 entries and no count reaches 32 (Andradite-TMU specification, Operation and ordering). The engine's timing views give a tied output no arc, so the top sees the pin without a clock."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n", "trst_n"]
+modes = ["capture"]
+reason = "in capture the reset synchronizers still sample their pins, on scan_clk and tck, but test_mode forces their outputs inactive (Andradite-TMU specification, Resets), so no reset reaches the logic during a scan test."

@@ -1,4 +1,5 @@
 # andradite_tmu: clock tree settings
+source [file join [file dirname [info script]] setup.tcl]
 
 # Clock nets are estimated on M5, where the tree is routed, rather than at the
 # platform's average layer, which has nearly three times the resistance.
@@ -34,3 +35,202 @@ foreach inst [[ord::get_db_block] getInsts] {
   lappend clock_muxes $name
 }
 puts "clock: [llength $clock_muxes] clock multiplexers resized"
+
+# Regions of the top's tree
+# The engine column splits the top's registers into a west strip, an east
+# strip and the channels. One tree over all of them put its upper branches
+# over the column, where the routed wires had to detour through the channels,
+# and the first route spread the registers over 290 ps at the fast corner.
+# Each region now gets trees of its own, one for its free registers and one
+# for its clock gates, each from a driver placed in the region. A buffered
+# trunk reaches the west drivers directly and the east ones along the south
+# strip. The groups and the engines are levelled after the tree is built
+# (post_cts.tcl).
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set ::clock_cell BUFx12f_ASAP7_75t_L
+set trunk_step 70.0
+set min_group 16
+
+set ::engine_boxes {}
+foreach k {0 1 2 3} {
+  set box [[fp_find_instance u_engine$k] getBBox]
+  lappend ::engine_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    expr {double($value) / $units}
+  }]
+}
+lassign [lindex $::engine_boxes 0] ::column_west ::south_edge ::column_east
+set ::column_middle [expr {($::column_west + $::column_east) / 2.0}]
+
+proc clock_region {x y} {
+  if {$x < $::column_west} { return west }
+  if {$x >= $::column_east} { return east }
+  set side [expr {$x < $::column_middle ? "west" : "east"}]
+  for {set k 0} {$k < 3} {incr k} {
+    if {$y >= [lindex $::engine_boxes $k 3] && $y < [lindex $::engine_boxes [expr {$k + 1}] 1]} {
+      return channel${k}_$side
+    }
+  }
+  return [expr {$x < $::column_middle ? "west" : "east"}]
+}
+
+proc iterm_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
+proc clock_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# insert_buffer appends a number to the names that it is given, so the new
+# buffer is found by its input and renamed. The tree builder skips a net that
+# a buffer inserted for timing drives (CTS-0105), so these count as netlist
+# cells.
+proc clock_buffer {net loads name location} {
+  set block [ord::get_db_block]
+  insert_buffer -buffer_cell $::clock_cell -net [get_nets [$net getName]] -load_pins $loads \
+    -location $location -buffer_name $name
+  set found ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match ${name}* [[$iterm getInst] getName]]} {
+      set found [$iterm getInst]
+    }
+  }
+  if {$found eq ""} { error "clock: buffer $name not found on [$net getName]" }
+  $found rename $name
+  $found setSourceType NETLIST
+  return $found
+}
+
+# Loads of the multiplexer's net, by region and kind
+set top_mux [$block findInst u_stagger.u_top_mux.u_mux]
+set top_net [[$top_mux findITerm Y] getNet]
+set groups [dict create]
+foreach iterm [$top_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [iterm_location $iterm] x y
+  set region [clock_region $x $y]
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    dict lappend groups [lindex [split $region _] end]_gates [list $iterm $x $y]
+  } elseif {[string match channel* $region]} {
+    dict lappend groups $region [list $iterm $x $y]
+  } else {
+    dict lappend groups ${region}_regs [list $iterm $x $y]
+  }
+}
+
+# Small channel groups join the strip on their side.
+foreach name [dict keys $groups] {
+  set loads [dict get $groups $name]
+  if {![string match channel* $name] || [llength $loads] >= $min_group} continue
+  dict unset groups $name
+  foreach load $loads {
+    lassign $load iterm x y
+    dict lappend groups [lindex [split $name _] end]_regs $load
+  }
+}
+
+# Group drivers: strip groups at the centroid of their loads, kept off the
+# column, and channel groups at the channel's mouth on their side
+set drivers [dict create]
+foreach name [lsort [dict keys $groups]] {
+  set loads [dict get $groups $name]
+  set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
+  if {[string match *west* $name]} {
+    set x [expr {[string match channel* $name] ? $::column_west - 4.0 : min($x, $::column_west - 4.0)}]
+  } else {
+    set x [expr {[string match channel* $name] ? $::column_east + 4.0 : max($x, $::column_east + 4.0)}]
+  }
+  set driver [clock_buffer $top_net [lmap load $loads {clock_pin [lindex $load 0]}] clock_group_$name [list $x $y]]
+  [[$driver findITerm Y] getNet] rename clock_$name
+  dict set drivers $name [list $driver $x $y]
+  puts [format "clock: group %s, %d loads, driver at (%.1f, %.1f)" $name [llength $loads] $x $y]
+}
+
+# Trunk
+# A hub on each side drives its groups. Repeaters stand every 70 um along
+# the trunk's path, counted back from the hub: straight into the west strip,
+# and through the south strip to the east.
+proc trunk_points {path step} {
+  set lengths {}
+  set total 0.0
+  for {set k 0} {$k + 3 < [llength $path]} {incr k 2} {
+    lassign [lrange $path $k [expr {$k + 3}]] x0 y0 x1 y1
+    set total [expr {$total + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set points {}
+  for {set distance [expr {$total - $step}]} {$distance > 0.5 * $step} {set distance [expr {$distance - $step}]} {
+    set left $distance
+    for {set k 0} {$k + 3 < [llength $path]} {incr k 2} {
+      lassign [lrange $path $k [expr {$k + 3}]] x0 y0 x1 y1
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$left <= $length} {
+        set fraction [expr {$length > 0 ? $left / $length : 0.0}]
+        lappend points [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+        break
+      }
+      set left [expr {$left - $length}]
+    }
+  }
+  return $points
+}
+
+lassign [iterm_location [$top_mux findITerm Y]] mux_x mux_y
+set trunk_buffers 0
+foreach side {west east} {
+  set loads {}
+  set xs {}
+  set ys {}
+  dict for {name entry} $drivers {
+    lassign $entry driver x y
+    set on_west [string match *west* $name]
+    if {($side eq "west") != $on_west} continue
+    lappend loads [clock_pin [$driver findITerm A]]
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $loads]} continue
+  set hub_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set hub_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set hub [clock_buffer $top_net $loads clock_hub_$side [list $hub_x $hub_y]]
+  set next [clock_pin [$hub findITerm A]]
+  if {$side eq "west"} {
+    set path [list $mux_x $mux_y $hub_x $mux_y $hub_x $hub_y]
+  } else {
+    set south_y [expr {$::south_edge / 2.0}]
+    set path [list $mux_x $mux_y $mux_x $south_y $hub_x $south_y $hub_x $hub_y]
+  }
+  set k 0
+  foreach point [trunk_points $path $trunk_step] {
+    set repeater [clock_buffer $top_net [list $next] clock_trunk_${side}_$k $point]
+    set next [clock_pin [$repeater findITerm A]]
+    incr k
+    incr trunk_buffers
+  }
+  puts [format "clock: %s hub at (%.1f, %.1f), %d repeaters" $side $hub_x $hub_y $k]
+}
+
+# The multiplexer is a small cell, so one buffer beside it drives both sides.
+set loads {}
+foreach iterm [$top_net getITerms] {
+  if {[$iterm isInputSignal]} { lappend loads [clock_pin $iterm] }
+}
+clock_buffer $top_net $loads clock_root [list $mux_x $mux_y]
+
+# Nets that get a tree: every net that reaches two or more clock pins of
+# registers or clock gates, except the multiplexers' nets and the trunk
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} continue
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![[[$iterm getInst] getMaster] isSequential] || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    incr sinks
+  }
+  if {$sinks >= 2} { lappend tree_nets [$net getName] }
+}
+puts "clock: [llength $tree_nets] nets get a tree"
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "]]]

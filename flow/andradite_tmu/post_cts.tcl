@@ -44,66 +44,137 @@ if {[llength $delay_buffers]} {
 puts "clock: $shift_count delay buffers removed on the shift clock,\
  [expr {[llength $delay_buffers] - $shift_count}] ahead of the AXI clock divider"
 
-# Engine clock pins
-# The tree builder takes an engine's clock pin for a register, but the
-# engine's own registers sit about 270 ps (SS) behind it. Each pin gets
-# buffers at its multiplexer until it is reached that much before the median
-# of the top's registers at the slow corner. The buffers' delay scales between
-# the corners about as the top's tree does.
+# Levelling
+# The groups' trees (clock.tcl) differ in depth and trunk length, and an
+# engine's registers sit about 270 ps (SS) behind its clock pin. Each group
+# driver and each engine's multiplexer gets buffers ahead of it until its
+# registers' median arrival at the slow corner is within 10 ps of the latest
+# group's.
+# The buffers' delay scales between the corners about as the tree's does.
 set engine_latency [dict get $::flow_settings engine_clock_latency]
-proc slow_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
+
+# Register clock pins below one driver, through buffers and clock gates
+proc tree_sinks {inst} {
+  set sinks {}
+  set frontier [list [[$inst findITerm Y] getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      # dummy loads of the tree builder drive nothing
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[string match ICG* $master]} {
+          lappend next [[$load findITerm GCLK] getNet]
+        } elseif {[[$load getMaster] isSequential]} {
+          lappend sinks $iterm
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+          lappend next [[$load findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $sinks
 }
-proc top_median_arrival {} {
+
+proc median_arrival {iterms} {
   set arrivals {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    if {[string match u_engine* [get_full_name $pin]]} continue
-    set arrival [get_property $pin arrival_max_rise]
+  foreach iterm $iterms {
+    set arrival [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
     if {$arrival ne ""} { lappend arrivals $arrival }
   }
+  if {![llength $arrivals]} { error "clock: no arrival below a group driver" }
   set arrivals [lsort -real $arrivals]
   return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
-set muxes {}
-foreach inst [$block getInsts] {
-  if {[string match {u_stagger.*u_mode_mux.u_mux} [$inst getName]]} { lappend muxes $inst }
+
+proc pad_clock {inst name} {
+  set iterm [$inst findITerm A]
+  if {$iterm eq "NULL"} { set iterm [$inst findITerm Y] }
+  lassign [$inst getLocation] x y
+  set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+  if {[$iterm isInputSignal]} {
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
+      -buffer_name $name -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  } else {
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [[$iterm getNet] getName]] \
+      -buffer_name $name -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
 }
+
+set drivers [dict create]
+foreach inst [$block getInsts] {
+  if {[string match clock_group_* [$inst getName]]} {
+    dict set drivers [$inst getName] [list $inst [tree_sinks $inst]]
+  }
+}
+set muxes [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_stagger\.g_engine\\?\[(\d+)\\?\]\.u_mode_mux\.u_mux$} [$inst getName] -> engine]} {
+    dict set muxes $engine $inst
+  }
+}
+if {[dict size $drivers] == 0 || [dict size $muxes] != 4} {
+  error "clock: [dict size $drivers] group drivers and [dict size $muxes] engine multiplexers found"
+}
+
 set inserted 0
-for {set round 0} {$round < 12} {incr round} {
+for {set round 0} {$round < 24} {incr round} {
   estimate_parasitics -placement
-  set target [expr {[top_median_arrival] - $engine_latency}]
-  set short 0
-  foreach mux $muxes {
-    regexp {g_engine\\?\[(\d+)\\?\]} [$mux getName] -> engine
-    set arrival [slow_arrival u_engine$engine/clk]
-    if {$round > 0 && $arrival >= $target - 10.0} continue
-    incr short
-    lassign [$mux getLocation] x y
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [[[$mux findITerm Y] getNet] getName]] \
-      -buffer_name engine_clock_buffer_${engine}_$round -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  set arrivals [dict create]
+  dict for {name entry} $drivers {
+    dict set arrivals $name [median_arrival [lindex $entry 1]]
+  }
+  dict for {engine mux} $muxes {
+    set pin_arrival [get_property [get_pins u_engine$engine/clk] arrival_max_rise]
+    dict set arrivals engine$engine [expr {$pin_arrival + $engine_latency}]
+  }
+  # The latest group at the start sets the target. A buffer adds about
+  # 20 ps, so a padded group ends at most 10 ps past it.
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  }
+  set short {}
+  dict for {name arrival} $arrivals {
+    if {$arrival < $target - 10.0} { lappend short $name }
+  }
+  puts [format "clock: round %d, target %.1f ps, short: %s" $round $target $short]
+  if {![llength $short]} break
+  foreach name $short {
+    if {[regexp {^engine(\d)$} $name -> engine]} {
+      pad_clock [dict get $muxes $engine] engine_clock_buffer_${engine}_$round
+    } else {
+      pad_clock [lindex [dict get $drivers $name] 0] ${name}_pad_$round
+    }
     incr inserted
   }
-  puts [format "clock: round %d, target %.1f ps, %d engine pins short" $round $target $short]
-  if {$short == 0} break
 }
-foreach mux $muxes {
-  regexp {g_engine\\?\[(\d+)\\?\]} [$mux getName] -> engine
-  puts [format "clock: u_engine%d/clk at %.1f ps (slow corner)" $engine [slow_arrival u_engine$engine/clk]]
+dict for {name arrival} $arrivals {
+  puts [format "clock: %s at %.1f ps (slow corner)" $name $arrival]
 }
-puts "clock: $inserted buffers ahead of the engines' clock pins"
+puts "clock: $inserted levelling buffers"
 
-# SRAM clock pins back on the register tree. Each joins the leaf net that
-# passes nearest to it, judged by the pins on that net, so that the SRAM is
-# clocked with the registers around it. This comes after the buffers above,
-# since the database edits leave the parasitics estimate stale.
+# SRAM clock pins back on the register tree. Each takes a buffer of its own
+# beside it, driven from the net above the register leaf that passes nearest,
+# so that it is clocked with the registers around it. Hung on the leaf itself,
+# the SRAMs' pins and wires made the leaf 50 to 110 ps late at SS.
+set leaves {}
+dict for {name entry} $drivers {
+  if {![string match *_gates $name]} {
+    foreach iterm [lindex $entry 1] { lappend leaves [$iterm getNet] }
+  }
+}
+set leaves [lsort -unique $leaves]
+set sram_index 0
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![string match clknet_leaf_*_${root}_regs $name]} continue
+  foreach net $leaves {
     foreach other [$net getITerms] {
       lassign [$other getAvgXY] other_found ox oy
       if {!$other_found} continue
@@ -115,11 +186,26 @@ foreach entry $::sram_clock_pins {
     }
   }
   if {$best eq ""} {
-    error "clock: no leaf net of the $root tree for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    error "clock: no register leaf net for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect $best
-  puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName],\
- [expr {$best_distance / 1000.0}] um from its nearest pin"
+  set leaf_driver ""
+  foreach other [$best getITerms] {
+    if {[$other isOutputSignal]} { set leaf_driver [$other getInst] }
+  }
+  set above [[$leaf_driver findITerm A] getNet]
+  $iterm connect $above
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] -net [get_nets [$above getName]] -load_pins $pin \
+    -buffer_name sram_clock_buffer_$sram_index -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  incr sram_index
+  puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] below [$above getName],\
+ [expr {$best_distance / 1000.0}] um from the nearest register leaf pin"
 }
+
+# Slew and capacitance
+# Repair at global routing is off (config.mk), so long nets and weak drivers
+# are mended here, before timing repair.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 
 source $::env(FLOW_ROOT)/flow/common/post_cts.tcl

@@ -36,8 +36,9 @@ module andradite_tmu(clk, scan_clk, test_mode, scan_en, tck, scan_in, scan_out);
   DFFLQNx1_ASAP7_75t_R \u_tap.tdo$_DFF_N_  (.CLK(tck), .D(q[7]), .QN(q[8]));
   DFFHQNx1_ASAP7_75t_R \u_status_sync.stage[0]$_DFF_P_  (.CLK(tck), .D(q[4]), .QN(q[9]));
   DFFHQNx1_ASAP7_75t_R \u_core_reset.stage[0]$_DFF_P_  (.CLK(top_clk), .D(q[10]), .QN(q[10]));
-  DFFHQNx1_ASAP7_75t_R \u_axi_port_reset.stage[0]$_DFF_P_  (.CLK(top_clk), .D(q[11]), .QN(q[11]));
-  DFFHQNx1_ASAP7_75t_R \u_axi_logic_reset.stage[0]$_DFF_P_  (.CLK(top_clk), .D(q[12]), .QN(q[12]));
+  // u_axi_port_reset merged into u_axi_logic_reset, as synthesis leaves it
+  DFFHQNx1_ASAP7_75t_R \u_axi_logic_reset.stage[0]$_DFF_P_  (.CLK(top_clk), .D(q[12]), .QN(q[11]));
+  DFFHQNx1_ASAP7_75t_R \u_axi_logic_reset.stage[1]$_DFF_P_  (.CLK(top_clk), .D(q[11]), .QN(q[12]));
   DFFHQNx1_ASAP7_75t_R \u_tap_reset.stage[0]$_DFF_P_  (.CLK(tck), .D(q[13]), .QN(q[13]));
   DFFASRHQNx1_ASAP7_75t_R \u_stagger.shift_select$_DFF_NN0_  (.CLK(delayed), .D(test_mode), .RESETN(scan_en), .SETN(q[15]), .QN(q[14]));
   TIEHIx1_ASAP7_75t_R tie (.H(q[15]));

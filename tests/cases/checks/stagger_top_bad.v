@@ -1,15 +1,19 @@
 // Stagger netlist with two delay cells per line, too short a step
-module tmu_engine(clk, d, q);
+module tmu_engine(clk, scan_en, d, q);
   input clk;
+  input scan_en;
   input d;
   output q;
-  wire clk_buffered;
+  wire clk_buffered, entry_clk;
   wire [1:0] n;
 
   BUFx4_ASAP7_75t_R clkbuf_0_clk (.A(clk), .Y(clk_buffered));
   DFFHQNx1_ASAP7_75t_R \s1_valid$_DFF_P_  (.CLK(clk_buffered), .D(d), .QN(n[0]));
-  DFFHQNx1_ASAP7_75t_R \s2_valid$_DFF_P_  (.CLK(clk_buffered), .D(n[0]), .QN(n[1]));
-  DFFHQNx1_ASAP7_75t_R \s3_valid$_DFF_P_  (.CLK(clk_buffered), .D(n[1]), .QN(q));
+
+  // gated entry, open through shift
+  ICGx1_ASAP7_75t_R \u_posted.g_entry[0].u_gate.u_icg  (.CLK(clk_buffered), .ENA(n[0]), .SE(scan_en), .GCLK(entry_clk));
+  DFFHQNx1_ASAP7_75t_R \u_posted.g_entry[0].entry_valid$_DFF_P_  (.CLK(entry_clk), .D(n[0]), .QN(n[1]));
+  DFFHQNx1_ASAP7_75t_R \u_posted.g_entry[0].entry_tag[0]$_DFF_P_  (.CLK(entry_clk), .D(n[1]), .QN(q));
 endmodule
 
 module andradite_tmu(clk, scan_clk, test_mode, scan_en, d, q);
@@ -19,11 +23,11 @@ module andradite_tmu(clk, scan_clk, test_mode, scan_en, d, q);
   input scan_en;
   input d;
   output q;
-  wire test_mode_n, select, select_n, top_clk, top_clk_buffered;
+  wire test_mode_n, select, select_n, top_clk, top_clk_buffered, epoch_clk;
   wire [8:0] line;
   wire [3:0] test_clk;
   wire [3:0] engine_clk;
-  wire [5:0] n;
+  wire [6:0] n;
 
   // clock multiplexers and delay lines
   INVx1_ASAP7_75t_R \u_stagger.u_invert  (.A(test_mode), .Y(test_mode_n));
@@ -52,11 +56,13 @@ module andradite_tmu(clk, scan_clk, test_mode, scan_en, d, q);
   // top registers
   BUFx4_ASAP7_75t_R clkbuf_0_top_clk (.A(top_clk), .Y(top_clk_buffered));
   DFFHQNx1_ASAP7_75t_R \u_input.ready_q$_DFF_P_  (.CLK(top_clk_buffered), .D(d), .QN(n[0]));
-  DFFHQNx1_ASAP7_75t_R \u_control.active$_DFF_P_  (.CLK(top_clk), .D(n[0]), .QN(n[1]));
+  DFFHQNx1_ASAP7_75t_R \u_control.active$_DFF_P_  (.CLK(top_clk), .D(n[0]), .QN(n[6]));
+  ICGx1_ASAP7_75t_R \u_arbiter.g_post_epoch[0].u_gate.u_icg  (.CLK(top_clk_buffered), .ENA(n[6]), .SE(scan_en), .GCLK(epoch_clk));
+  DFFHQNx1_ASAP7_75t_R \u_arbiter.g_post_epoch[0].entry[0]$_DFF_P_  (.CLK(epoch_clk), .D(n[6]), .QN(n[1]));
 
   // engines
-  tmu_engine u_engine0 (.clk(engine_clk[0]), .d(n[1]), .q(n[2]));
-  tmu_engine u_engine1 (.clk(engine_clk[1]), .d(n[2]), .q(n[3]));
-  tmu_engine u_engine2 (.clk(engine_clk[2]), .d(n[3]), .q(n[4]));
-  tmu_engine u_engine3 (.clk(engine_clk[3]), .d(n[4]), .q(q));
+  tmu_engine u_engine0 (.clk(engine_clk[0]), .scan_en(scan_en), .d(n[1]), .q(n[2]));
+  tmu_engine u_engine1 (.clk(engine_clk[1]), .scan_en(scan_en), .d(n[2]), .q(n[3]));
+  tmu_engine u_engine2 (.clk(engine_clk[2]), .scan_en(scan_en), .d(n[3]), .q(n[4]));
+  tmu_engine u_engine3 (.clk(engine_clk[3]), .scan_en(scan_en), .d(n[4]), .q(q));
 endmodule
