@@ -639,7 +639,9 @@ two groups that start together. BIST runs at the core clock in ``mbist``
 mode, with solid and checkerboard data backgrounds. The TAP (IEEE 1149.1)
 starts the five controllers through ``MBIST_CTRL`` and reads their done and
 fail bits through ``MBIST_STATUS``, with synchronizers between ``tck`` and
-``clk`` in both directions. Its instructions are given in *Andradite-TMU
+``clk`` in both directions. Every status bit comes straight from a flop, so
+the top's controller registers the combined done and fail of its two groups,
+which then follow its busy by one cycle. Its instructions are given in *Andradite-TMU
 interface*, Test access port. Scan shift through every chain and BIST
 through the TAP are simulated on the final netlists.
 

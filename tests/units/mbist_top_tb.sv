@@ -111,6 +111,9 @@ module mbist_top_tb;
     @(posedge clk);
     @(negedge clk);
     start = 1'b0;
+    // the combined status is registered, so it clears one cycle after busy rises
+    @(negedge clk);
+    cycles++;
     if (!busy || done || fail) begin
       errors++;
       $display("FAIL run did not start cleanly: busy %b done %b fail %b", busy, done, fail);
@@ -137,7 +140,7 @@ module mbist_top_tb;
 
     run(cycles, failed);
     $display("FIGURE mbist_cycles_top %0d", cycles);
-    if (failed || cycles != 40962) begin
+    if (failed || cycles != 40963) begin
       errors++;
       $display("FAIL clean run: fail %b after %0d cycles", failed, cycles);
     end

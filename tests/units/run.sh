@@ -93,7 +93,7 @@ faults=(
   "sram|rtl/tmu_regfile_128x64.sv|s/assign macro_wen = !scan_en && /assign macro_wen = /"
   "mbist|rtl/tmu_mbist.sv|s/fail <= fail \|\| \(check_valid && mismatch\);/fail <= fail;/"
   "mbist|rtl/tmu_mbist.sv|s/element == 3'd2 \|\| element == 3'd3 \?/element == 3'd2 ?/"
-  "mbist_top|rtl/tmu_mbist_top.sv|s/assign done = sram_done && regfile_done;/assign done = sram_done || regfile_done;/"
+  "mbist_top|rtl/tmu_mbist_top.sv|s/done <= sram_done && regfile_done;/done <= sram_done || regfile_done;/"
   "tap|rtl/tmu_tap.sv|s/(always_ff \@\()negedge( tck\) begin\n    if \(state == SHIFT_IR\))/\${1}posedge\$2/"
   "tap|rtl/tmu_tap.sv|s/32'h1A7D0001/32'h1A7D0003/"
   "sync|rtl/tmu_reset_sync.sv|s/stage\[STAGES-1\] \|\| test_mode/stage[STAGES-1]/"
