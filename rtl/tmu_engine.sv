@@ -1153,10 +1153,22 @@ module tmu_engine
   // The flow stitches the scan chains, so the RTL ties scan_out low.
   assign scan_out = '0;
 
+  // The reset synchronizer at the top has no reset of its own, so rst_n can
+  // be high for two edges after power-up while every flop here holds its
+  // power-up value. Checks start after the first edge in reset, and a check
+  // that looks back one cycle needs that cycle to be after it as well.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A waiting operation in cycle 8 never has a younger one behind it.
-  operation_kept: assert property (@(posedge clk) disable iff (!rst_n) !(s7_valid && !s8_load));
+  operation_kept: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(s7_valid && !s8_load));
 
   // Every claim is answered in the next cycle.
-  claim_answered: assert property (@(posedge clk) disable iff (!rst_n) !$past(clm_valid && !clm_report) || gnt_valid);
+  claim_answered: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !$past(reset_seen && clm_valid && !clm_report) || gnt_valid);
 
 endmodule

@@ -463,12 +463,23 @@ module tmu_top_arbiter
   assign claim_busy = software_pending;
   assign idle = !broadcast_pending && !software_pending && !any_returning;
 
+  // The core reset synchronizer has no reset of its own, so rst_n can
+  // be high for two edges after power-up while every flop here holds its
+  // power-up value. Checks start after the first edge in reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // at most one grant a cycle
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({claim_grant, software_grant}));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0({claim_grant, software_grant}));
 
   // registered minimum never younger than a live report
   for (genvar i = 0; i < SOURCES; i++) begin : g_oldest_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       oldest_valid && source_valid[i] |-> !older_near(source_epoch[i], oldest_epoch));
   end
 

@@ -29,6 +29,17 @@ module tmu_top_marks
 
   localparam int DEPTH = 1 << PTR_W;
 
+  // The core reset synchronizer has no reset of its own, so rst_n can
+  // be high for two edges after power-up while every flop here holds its
+  // power-up value. Checks start after the first edge in reset.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [ENGINES-1:0] busy;
 
   for (genvar k = 0; k < ENGINES; k++) begin : g_engine
@@ -77,7 +88,7 @@ module tmu_top_marks
     assign busy[k] = count != 0;
 
     // The engine keeps at most four contexts in its overflow set.
-    assert property (@(posedge clk) disable iff (!rst_n) !(ovf_valid[k] && count == (PTR_W+1)'(DEPTH) && !pop));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(ovf_valid[k] && count == (PTR_W+1)'(DEPTH) && !pop));
   end
 
   assign marking = |busy || |ovf_valid;

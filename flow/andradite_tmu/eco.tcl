@@ -64,7 +64,26 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(FLOW_ECO_RESULTS)/eco_route_drc.rpt -verbose 1
+
+# Detailed route
+# The incremental route stopped on the first route (DRT-1231) at a pin of a
+# cell that the ECO had not moved, whose access was blocked by a new
+# neighbour. If it stops so, every signal wire is destroyed and the whole
+# design is routed again on the guides that global routing left.
+if {[catch {detailed_route -output_drc $::env(FLOW_ECO_RESULTS)/eco_route_drc.rpt -verbose 1} message]} {
+  puts "eco: incremental detailed route stopped ($message), routing every signal net again"
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: $destroyed wires destroyed"
+  detailed_route -output_drc $::env(FLOW_ECO_RESULTS)/eco_route_drc.rpt -verbose 1
+}
 filler_placement $fillers
 check_placement
 global_connect

@@ -157,10 +157,11 @@ dict for {name arrival} $arrivals {
 }
 puts "clock: $inserted levelling buffers"
 
-# SRAM clock pins back on the register tree. Each takes a buffer of its own
-# beside it, driven from the net above the register leaf that passes nearest,
-# so that it is clocked with the registers around it. Hung on the leaf itself,
-# the SRAMs' pins and wires made the leaf 50 to 110 ps late at SS.
+# SRAM clock pins back on the register tree. Each gets a buffer of its own
+# beside it, a copy of the buffer of the nearest register leaf, driven from
+# the same net, so that it is clocked with the registers around it. Hung on
+# the leaf itself, the SRAMs' pins and wires made the leaf 50 to 110 ps late
+# at SS.
 set leaves {}
 dict for {name entry} $drivers {
   if {![string match *_gates $name]} {
@@ -193,10 +194,14 @@ foreach entry $::sram_clock_pins {
     if {[$other isOutputSignal]} { set leaf_driver [$other getInst] }
   }
   set above [[$leaf_driver findITerm A] getNet]
-  $iterm connect $above
-  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  insert_buffer -buffer_cell [[$leaf_driver getMaster] getName] -net [get_nets [$above getName]] -load_pins $pin \
-    -buffer_name sram_clock_buffer_$sram_index -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] sram_clock_buffer_$sram_index]
+  set net [odb::dbNet_create $block sram_clock_$sram_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $above
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   incr sram_index
   puts "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] below [$above getName],\
  [expr {$best_distance / 1000.0}] um from the nearest register leaf pin"
