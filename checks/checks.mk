@@ -125,6 +125,7 @@ $(CHECK_FLAT_RUNS): check-flat-timing-%:
 check-flat-timing-bad:
 	@$(call check_run,$(call check_flat,func,slow,$(CHECK_CASES)/flat_top.v $(CHECK_CASES)/flat_engine.v,none,$(CHECK_CASES)/flat_func.sdc),flat_timing_small,6)
 	@$(call check_expect_fail,$(call check_flat,func,slow,$(CHECK_CASES)/flat_top.v $(CHECK_CASES)/flat_engine_bad.v,none,$(CHECK_CASES)/flat_func.sdc),flat_timing_bad,skew over 100)
+	@$(call check_expect_fail,$(call check_flat,func,slow,$(CHECK_CASES)/flat_top.v $(CHECK_CASES)/flat_engine_unclocked.v,none,$(CHECK_CASES)/flat_func.sdc),flat_timing_unclocked,without a clock arrival)
 
 # Clock-path slew, where an SDC limits it
 .PHONY: check-clock-slew check-clock-slew-bad

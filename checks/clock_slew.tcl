@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] corner.tcl]
 
 set corner [check_env SLEW_CORNER]
-read_corner_libs $corner none
+read_mended_corner_libs $corner none
 read_design [check_env SLEW_NETLISTS] [check_env SLEW_TOP]
 set spef [check_env SLEW_SPEF]
 if {$spef eq "none"} {

@@ -16,14 +16,14 @@ proc check_env {name {default ""}} {
 }
 
 # Kit cells of every Vt flavor, the SRAM views and any extra Liberty
-proc read_corner_libs {corner extra {srams ""}} {
+proc read_corner_libs {corner extra {srams ""} {reader read_liberty}} {
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   set tag [dict get {slow SS fast FF typical TT} $corner]
   foreach vt {RVT LVT SLVT} {
     foreach file [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
                     OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
                     SEQ_${vt}_${tag}_nldm_220123.lib] {
-      read_liberty $lib_dir/asap7sc7p5t_$file
+      $reader $lib_dir/asap7sc7p5t_$file
     }
   }
   if {$srams eq ""} {
@@ -32,12 +32,45 @@ proc read_corner_libs {corner extra {srams ""}} {
     }
   }
   foreach lib $srams {
-    read_liberty $lib
+    $reader $lib
   }
   foreach lib [lsearch -all -inline -not -exact $extra none] {
     if {![file exists $lib]} { check_fail "$lib not found" }
-    read_liberty $lib
+    $reader $lib
   }
+}
+
+# Clock gates mended
+# With SE held at 1 (scan_en in shift), OpenSTA takes the true condition of
+# the ICG's falling-only CLK to GCLK arc as a reason to disable its default
+# arc, the only one with a rising edge, and the registers behind the gate get
+# no clock edge. We read each Liberty file through a copy without that
+# condition, since signoff times these registers too. Both arcs have the same
+# falling delay.
+proc read_gate_mended_liberty {file} {
+  if {[file extension $file] eq ".lib"} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {$count > 0} {
+      set handle [file tempfile copy [file rootname [file tail $file]]]
+      puts -nonewline $handle $text
+      close $handle
+      incr ::mended_gate_arcs $count
+      read_liberty $copy
+      file delete $copy
+      return
+    }
+  }
+  read_liberty $file
+}
+
+proc read_mended_corner_libs {corner extra} {
+  set ::mended_gate_arcs 0
+  read_corner_libs $corner $extra "" read_gate_mended_liberty
+  if {$::mended_gate_arcs == 0} { check_fail "no clock gate arc found to mend in the Liberty" }
+  puts "note: $::mended_gate_arcs clock gate arcs read without their open-gate condition"
 }
 
 # A database (OpenROAD), or Verilog netlists linked at their top

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] corner.tcl]
 
 set mode [check_env FLAT_MODE]
 set corner [check_env FLAT_CORNER]
-read_corner_libs $corner none
+read_mended_corner_libs $corner none
 read_design [check_env FLAT_NETLISTS] [check_env FLAT_TOP andradite_tmu]
 
 # Each level's own parasitics, the engine's once for each instance
@@ -22,6 +22,21 @@ if {$spef eq "none"} {
   }
 }
 read_sdc [check_env FLAT_SDC]
+
+# Stagger select at its mode value
+# The select flop holds 1 through shift and clears while scan_en is low. Left
+# free, its output, launched on the falling edge at the end of the delay lines,
+# passes the engine multiplexers as a late false edge at every engine register.
+if {$mode in {shift capture}} {
+  set select [get_pins -quiet {u_stagger.shift_select*/QN}]
+  if {[llength $select] == 1} {
+    set_case_analysis [expr {$mode eq "shift" ? 0 : 1}] $select
+  } elseif {[llength [get_cells -quiet u_stagger*]] > 0} {
+    check_fail "no single stagger select flop (u_stagger.shift_select*/QN)"
+  } else {
+    puts "note: no stagger in the design, no select held"
+  }
+}
 set_propagated_clock [all_clocks]
 
 # Setup and hold over every path of the mode
@@ -41,20 +56,70 @@ foreach {check min_max} {setup max hold min} {
   }
 }
 
-# Skew through the hierarchy: clk arrivals at the flops on either side of
-# every engine port, functional mode only
-proc clock_pin_of {pin} {
-  set cell [get_cells -of_objects $pin]
-  return [get_pins -quiet [get_full_name $cell]/CLK]
+# Clock arrivals at a register clock pin
+# Only clock arrivals count, never a data arrival at a clock pin, and each is
+# read on the edge that clocks the register. Behind a clock gate whose rising
+# arc is disabled, a rising-edge flop still sees the clock, but on its falling
+# edge only, and is not timed.
+proc active_edge {pin} {
+  set active ""
+  set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q"}} {
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+      break
+    }
+  }
+  $edges finish
+  return $active
 }
 
-proc arrival_ps {pin} {
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  if {$path eq "NULL"} { return "" }
-  return [expr {[$path arrival] * 1e12}]
+# {clock latency_ps}, the latest arrival of each clock's edge less the edge's time
+proc clock_latencies {pin} {
+  set edge [active_edge $pin]
+  if {$edge eq ""} { set edge {rise fall} }
+  set found {}
+  foreach pin_edge $edge {
+    set paths [[lindex [$pin vertices] 0] path_iterator $pin_edge max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock} [$path tag] -> clock mark]} continue
+      set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+      set latency [expr {([$path arrival] - [[sta::find_clock $clock] time $source_edge]) * 1e12}]
+      if {![dict exists $found $clock] || $latency > [dict get $found $clock]} {
+        dict set found $clock $latency
+      }
+    }
+    $paths finish
+  }
+  return $found
 }
 
+# Register clock pins that no clock reaches
+set unclocked {}
+set registers_total 0
+foreach pin [all_registers -clock_pins] {
+  incr registers_total
+  if {[dict size [clock_latencies $pin]] == 0} { lappend unclocked [get_full_name $pin] }
+}
+if {[llength $unclocked] > 0} {
+  foreach name [lrange [lsort $unclocked] 0 19] {
+    puts "no clock: $name"
+  }
+  puts [format "%-8s %-6s %d of %d register clock pins without a clock arrival on their active edge" \
+    $mode $corner [llength $unclocked] $registers_total]
+  set failed 1
+} else {
+  puts [format "%-8s %-6s every one of %d register clock pins has a clock arrival" $mode $corner $registers_total]
+}
+
+# Skew through the hierarchy: core clock latency at the registers on either
+# side of every engine port, functional mode only
+# Registers of other clocks on these paths (the BIST status synchronizers on
+# tck) and clock gate enables are left out.
 if {$mode eq "func"} {
+  set clock [check_env FLAT_SKEW_CLOCK clk]
   set inputs {}
   set outputs {}
   foreach engine [get_cells -quiet u_engine*] {
@@ -65,33 +130,61 @@ if {$mode eq "func"} {
     }
   }
   if {[llength $inputs] == 0 || [llength $outputs] == 0} { check_fail "no engine ports found" }
+
+  set on_clock {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    dict set on_clock [get_full_name $pin] $pin
+  }
   set registers {}
+  set left_out {}
   foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
     if {[get_property $pin is_port]} continue
-    lappend registers $pin
+    set name [get_full_name $pin]
+    if {[dict exists $on_clock $name]} { dict set registers $name $pin } else { dict set left_out $name 1 }
   }
   foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]] {
     if {[get_property $pin is_port]} continue
-    set clock [clock_pin_of $pin]
-    if {$clock ne ""} { lappend registers $clock }
+    set found 0
+    foreach cell_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+      set name [get_full_name $cell_pin]
+      if {[dict exists $on_clock $name]} {
+        dict set registers $name $cell_pin
+        set found 1
+      }
+    }
+    if {!$found} { dict set left_out [get_full_name $pin] 1 }
   }
-  set earliest ""
-  set latest ""
-  set count 0
-  foreach pin [lsort -unique $registers] {
-    set arrival [arrival_ps $pin]
-    if {$arrival eq ""} continue
-    incr count
-    if {$earliest eq "" || $arrival < [lindex $earliest 0]} { set earliest [list $arrival [get_full_name $pin]] }
-    if {$latest eq "" || $arrival > [lindex $latest 0]} { set latest [list $arrival [get_full_name $pin]] }
+  if {[dict size $registers] == 0} { check_fail "no register of $clock on the engine ports" }
+
+  set range {}
+  dict for {name pin} $registers {
+    set latencies [clock_latencies $pin]
+    if {![dict exists $latencies $clock]} { check_fail "no arrival of $clock read at $name" }
+    set arrival [dict get $latencies $clock]
+    set level [expr {[string match u_engine*/* $name] ? "engines" : "top"}]
+    foreach group [list all $level] {
+      if {![dict exists $range $group]} {
+        dict set range $group [list $arrival $name $arrival $name 0]
+      }
+      lassign [dict get $range $group] low low_name high high_name count
+      if {$arrival < $low} { set low $arrival; set low_name $name }
+      if {$arrival > $high} { set high $arrival; set high_name $name }
+      dict set range $group [list $low $low_name $high $high_name [incr count]]
+    }
   }
-  if {$count == 0} { check_fail "no clocked register on the engine ports" }
-  set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+  lassign [dict get $range all] low low_name high high_name count
+  set skew [expr {$high - $low}]
   set limit [check_env FLAT_SKEW_PS 100]
-  puts [format "skew     %-6s %d port registers, clk arrivals %.1f to %.1f ps, spread %.1f ps (limit %d)" \
-    $corner $count [lindex $earliest 0] [lindex $latest 0] $skew $limit]
-  puts "  earliest [lindex $earliest 1]"
-  puts "  latest   [lindex $latest 1]"
+  puts [format "skew     %-6s %d port registers on %s, arrivals %.1f to %.1f ps, spread %.1f ps (limit %d)" \
+    $corner $count $clock $low $high $skew $limit]
+  puts "  earliest $low_name"
+  puts "  latest   $high_name"
+  foreach group {top engines} {
+    if {![dict exists $range $group]} continue
+    lassign [dict get $range $group] low low_name high high_name count
+    puts [format "skew     %-6s %-7s %5d port registers, arrivals %.1f to %.1f ps" $corner $group $count $low $high]
+  }
+  puts "note: [dict size $left_out] ends of engine port paths left out of the skew (other clocks, clock gate enables, tie cells)"
   if {$skew > $limit} {
     puts "skew over $limit ps"
     set failed 1

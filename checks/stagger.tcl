@@ -4,37 +4,7 @@ source [file join [file dirname [info script]] corner.tcl]
 set corner [check_env STAGGER_CORNER]
 
 # Liberty, clock gates mended
-# In shift, scan_en holds every ICG's SE at 1. OpenSTA then takes the true
-# condition of the gate's falling-only arc as a reason to disable its default
-# arc, the only one with a rising edge, and the registers behind the gate get
-# no shift edge. We read each Liberty file through a copy without that
-# condition, since signoff times these registers too. Both arcs have the same
-# falling delay.
-rename read_liberty read_kit_liberty
-set mended_arcs 0
-proc read_liberty {file} {
-  if {[file extension $file] eq ".lib"} {
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-    if {$count > 0} {
-      set handle [file tempfile copy [file rootname [file tail $file]]]
-      puts -nonewline $handle $text
-      close $handle
-      incr ::mended_arcs $count
-      read_kit_liberty $copy
-      file delete $copy
-      return
-    }
-  }
-  read_kit_liberty $file
-}
-read_corner_libs $corner [check_env STAGGER_LIBS none]
-rename read_liberty ""
-rename read_kit_liberty read_liberty
-if {$mended_arcs == 0} { check_fail "no clock gate arc found to mend in the Liberty" }
-puts "note: $mended_arcs clock gate arcs read without their open-gate condition"
+read_mended_corner_libs $corner [check_env STAGGER_LIBS none]
 
 read_design [check_env STAGGER_DESIGN] [check_env STAGGER_TOP andradite_tmu]
 read_sdc [check_env STAGGER_SDC]
