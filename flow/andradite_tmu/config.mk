@@ -77,13 +77,14 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # Global route
-# The flow's session loads both corners, which gives the divided clock the
-# slow corner's latency up to its divider at the fast corner too, and its
-# repair at global route put thousands of hold buffers on the clock tree's
-# detours while it missed the real crossings between clk and axi_clk. Hold is
-# meant to be repaired after routing at the fast corner alone (eco.tcl, make
-# flow-andradite_tmu-eco), whose detailed route still stops with DRT-1231.
-export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL_DIR)/pre_route.tcl
+# Repair at global route is on again since the tree is built per region.
+# On the first route, with one tree over the whole top, it had put thousands
+# of hold buffers on the tree's detours. The session loads both corners, so
+# the divided clock gets the slow corner's latency up to its divider at the
+# fast corner too. Hold between clk and axi_clk is therefore judged and
+# repaired after routing, at the fast corner alone (eco.tcl, make
+# flow-andradite_tmu-eco).
 
 # GDS
 # The engines come in as their routed GDS. The SRAMs' views have no layout.

@@ -8,16 +8,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# Bumps sit on a 50 um grid from (25, 25), VDD and VSS alternating, so every
-# bump row and column has one M8 or M9 strap of each net under it.
+# Bumps sit on a 50 um grid from (25, 25), VDD and VSS alternating. M8 and M9
+# carry nothing but power, so they are a dense mesh, half of each layer's
+# area. With one strap of each net under every bump row and column, the first
+# route dropped 7.1% on VDD and 8.1% on VSS from the bumps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 50 -offset 22.6
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 50 -offset 22.6
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

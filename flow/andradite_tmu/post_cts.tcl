@@ -49,91 +49,18 @@ puts "clock: $shift_count delay buffers removed on the shift clock,\
 # engine's registers sit about 270 ps (SS) behind its clock pin. Each group
 # driver and each engine's multiplexer gets buffers ahead of it until its
 # registers' median arrival at the slow corner is within 10 ps of the latest
-# group's.
-# The buffers' delay scales between the corners about as the tree's does.
-set engine_latency [dict get $::flow_settings engine_clock_latency]
-
-# Register clock pins below one driver, through buffers and clock gates
-proc tree_sinks {inst} {
-  set sinks {}
-  set frontier [list [[$inst findITerm Y] getNet]]
-  while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-      # dummy loads of the tree builder drive nothing
-      if {$net eq "NULL"} continue
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set load [$iterm getInst]
-        set master [[$load getMaster] getName]
-        if {[string match ICG* $master]} {
-          lappend next [[$load findITerm GCLK] getNet]
-        } elseif {[[$load getMaster] isSequential]} {
-          lappend sinks $iterm
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-          lappend next [[$load findITerm Y] getNet]
-        }
-      }
-    }
-    set frontier $next
-  }
-  return $sinks
-}
-
-proc median_arrival {iterms} {
-  set arrivals {}
-  foreach iterm $iterms {
-    set arrival [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-    if {$arrival ne ""} { lappend arrivals $arrival }
-  }
-  if {![llength $arrivals]} { error "clock: no arrival below a group driver" }
-  set arrivals [lsort -real $arrivals]
-  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-}
-
-proc pad_clock {inst name} {
-  set iterm [$inst findITerm A]
-  if {$iterm eq "NULL"} { set iterm [$inst findITerm Y] }
-  lassign [$inst getLocation] x y
-  set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-  if {[$iterm isInputSignal]} {
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [[$iterm getNet] getName]] -load_pins $pin \
-      -buffer_name $name -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-  } else {
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [[$iterm getNet] getName]] \
-      -buffer_name $name -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-  }
-}
-
-set drivers [dict create]
-foreach inst [$block getInsts] {
-  if {[string match clock_group_* [$inst getName]]} {
-    dict set drivers [$inst getName] [list $inst [tree_sinks $inst]]
-  }
-}
-set muxes [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {^u_stagger\.g_engine\\?\[(\d+)\\?\]\.u_mode_mux\.u_mux$} [$inst getName] -> engine]} {
-    dict set muxes $engine $inst
-  }
-}
-if {[dict size $drivers] == 0 || [dict size $muxes] != 4} {
-  error "clock: [dict size $drivers] group drivers and [dict size $muxes] engine multiplexers found"
-}
-
+# group's. The buffers' delay scales between the corners about as the tree's
+# does. The groups are levelled again on routed estimates before global
+# routing (pre_route.tcl).
+source [file join [file dirname [info script]] levelling.tcl]
+set entries [clock_levelled]
 set inserted 0
 for {set round 0} {$round < 24} {incr round} {
   estimate_parasitics -placement
-  set arrivals [dict create]
-  dict for {name entry} $drivers {
-    dict set arrivals $name [median_arrival [lindex $entry 1]]
-  }
-  dict for {engine mux} $muxes {
-    set pin_arrival [get_property [get_pins u_engine$engine/clk] arrival_max_rise]
-    dict set arrivals engine$engine [expr {$pin_arrival + $engine_latency}]
-  }
+  set arrivals [clock_arrivals $entries]
+
   # The latest group at the start sets the target. A buffer adds about
-  # 20 ps, so a padded group ends at most 10 ps past it.
+  # 17 ps, so a padded group ends at most 10 ps past it.
   if {$round == 0} {
     set target [tcl::mathfunc::max {*}[dict values $arrivals]]
   }
@@ -144,11 +71,7 @@ for {set round 0} {$round < 24} {incr round} {
   puts [format "clock: round %d, target %.1f ps, short: %s" $round $target $short]
   if {![llength $short]} break
   foreach name $short {
-    if {[regexp {^engine(\d)$} $name -> engine]} {
-      pad_clock [dict get $muxes $engine] engine_clock_buffer_${engine}_$round
-    } else {
-      pad_clock [lindex [dict get $drivers $name] 0] ${name}_pad_$round
-    }
+    clock_pad [dict get $entries $name] $round
     incr inserted
   }
 }
@@ -163,8 +86,8 @@ puts "clock: $inserted levelling buffers"
 # the leaf itself, the SRAMs' pins and wires made the leaf 50 to 110 ps late
 # at SS.
 set leaves {}
-dict for {name entry} $drivers {
-  if {![string match *_gates $name]} {
+dict for {name entry} $entries {
+  if {[string match clock_group_*_regs $name] || [string match clock_group_channel* $name]} {
     foreach iterm [lindex $entry 1] { lappend leaves [$iterm getNet] }
   }
 }
@@ -208,9 +131,13 @@ foreach entry $::sram_clock_pins {
 }
 
 # Slew and capacitance
-# Repair at global routing is off (config.mk), so long nets and weak drivers
-# are mended here, before timing repair.
+# Long nets and weak drivers are mended here, before timing repair. The
+# select nets of the stagger, which run the length of the engine column, kept
+# 1.2 ns of slew at SS through this repair and the one at global routing
+# while test_mode was held at 0, so test_mode is left free for it.
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 
 source $::env(FLOW_ROOT)/flow/common/post_cts.tcl

@@ -64,6 +64,10 @@ proc bus_corridors {} {
 # ps, from the routed engine's final report
 dict set ::flow_settings engine_clock_latency 270.0
 
+# Delay of one levelling buffer (BUFx12f) at the slow corner, in ps, read on
+# the tree stage's paths
+dict set ::flow_settings clock_pad_delay 17.0
+
 # Pin sides
 dict set ::flow_settings pin_sides {
   west {in_* bus_in*}
