@@ -101,9 +101,10 @@ flow-tmu_engine-eco: $(FLOW_ENGINE_ECO)/6_final.gds
 
 # ECO on the routed top: hold repair at the fast corner alone, placed and
 # routed incrementally (flow/andradite_tmu/eco.tcl), as the flow variant
-# "eco". Its detailed route stops with DRT-1231 (a pin without access point on
-# a net that the ECO did not touch), so make signoff and the top's sign-off
-# still read the routed database without it.
+# "eco". Its detailed route stops with DRT-1231 on a scan-enable pin that the
+# ECO did not touch, and routing that pin's net again did not converge on the
+# second route, so make signoff and the top's sign-off still read the routed
+# database without it.
 FLOW_TOP_ECO := $(FLOW_OUT)/andradite_tmu/results/asap7/andradite_tmu/eco
 FLOW_TOP_ECO_INPUTS := flow/andradite_tmu/eco.tcl flow/andradite_tmu/setup.tcl flow/common/load.tcl \
   flow/common/scan.tcl flow/common/floorplan.tcl constraints/andradite_tmu/func.sdc

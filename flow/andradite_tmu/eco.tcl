@@ -44,7 +44,27 @@ unset_dont_use [get_lib_cells */HB*]
 # The kit's scan flops check SI hold whatever SE holds, so the functional
 # constraints also cover the chain links.
 repair_timing -hold -hold_margin 5 -verbose
+
+# Only the new buffers move, one site clear of their neighbours. On the first
+# route a new buffer that abutted an unchanged cell took the access point of
+# its pin (DRT-1231).
+set new_cells {}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_cells [$inst getName]
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[llength $new_cells]} {
+  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Nets whose pins moved or are new lose their wires and are routed again
@@ -66,23 +86,29 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 
 # Detailed route
-# The incremental route stopped on the first route (DRT-1231) at a pin of a
-# cell that the ECO had not moved, whose access was blocked by a new
-# neighbour. If it stops so, every signal wire is destroyed and the whole
-# design is routed again on the guides that global routing left.
-if {[catch {detailed_route -output_drc $::env(FLOW_ECO_RESULTS)/eco_route_drc.rpt -verbose 1} message]} {
-  puts "eco: incremental detailed route stopped ($message), routing every signal net again"
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
+# The incremental route stopped on the first route (DRT-1231) at the scan
+# enable pin of a flop that the ECO had not touched. The nets of such pins
+# lose their wires too, and the route runs again.
+set route_log $::env(FLOW_ECO_RESULTS)/eco_route.log
+for {set attempt 1} {1} {incr attempt} {
+  set route [list detailed_route -output_drc $::env(FLOW_ECO_RESULTS)/eco_route_drc.rpt -verbose 1]
+  if {![catch {tee -file $route_log $route} message]} {
+    break
   }
-  puts "eco: $destroyed wires destroyed"
-  detailed_route -output_drc $::env(FLOW_ECO_RESULTS)/eco_route_drc.rpt -verbose 1
+  set handle [open $route_log]
+  set text [read $handle]
+  close $handle
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {$attempt >= 4 || ![llength $pins]} {
+    error "eco: detailed route stopped ($message)"
+  }
+  foreach {line name} $pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net on $name" }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "eco: [[$iterm getNet] getName] of $name routed again"
+  }
 }
 filler_placement $fillers
 check_placement
