@@ -61,6 +61,7 @@ ci-signoff:
 signoff:
 	$(MAKE) flow-tmu_engine-final flow-tmu_engine-eco
 	$(MAKE) flow-andradite_tmu-final
+	python3 scripts/bump_sources.py
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j 8 --record --out $(SIGNOFF_OUT)/$$level || status=1; \

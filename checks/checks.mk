@@ -141,10 +141,14 @@ check-clock-slew-bad:
 	  --out $(CHECKS_OUT)/clock_slew_bad,clock_slew_bad,over their slew limit)
 
 # Static IR drop at both levels, func at 1.25 times the workload's peak and shift
+# The databases are the ones signoff exported the netlists and parasitics from,
+# so that all of them still agree when a level's flow is run again.
+CHECK_IR_ENGINE_ODB ?= build/signoff/tmu_engine/layout/final.odb
+CHECK_IR_TOP_ODB ?= build/signoff/andradite_tmu/layout/final.odb
 CHECK_IR_BAD_ODB ?= build/flow/tmu_engine/results/asap7/tmu_engine/base/3_place.odb
 .PHONY: check-ir check-ir-bad
 check-ir:
-	$(CHECKS_PYTHON) checks/ir.py $(CHECKS_OUT)/ir --engine-odb $(CHECK_ENGINE_ODB) --top-odb $(CHECK_TOP_ODB) \
+	$(CHECKS_PYTHON) checks/ir.py $(CHECKS_OUT)/ir --engine-odb $(CHECK_IR_ENGINE_ODB) --top-odb $(CHECK_IR_TOP_ODB) \
 	  --engine-spef $(subst {corner},TT,$(CHECK_ENGINE_SPEF)) --top-spef $(subst {corner},TT,$(CHECK_TOP_SPEF)) \
 	  --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_ENGINE_NETLIST)
 check-ir-bad:

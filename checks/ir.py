@@ -4,6 +4,7 @@ import argparse
 import json
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -18,6 +19,7 @@ ENGINE_SHARE = 0.6
 TOP_SHARE = 1.8
 TOTAL = 3.0
 PEAK_FACTOR = 1.25
+MAX_FLOPS_MISSED = 0.01
 
 
 def powerless_sram_libs(out):
@@ -47,11 +49,20 @@ def powerless_sram_libs(out):
     return " ".join(paths)
 
 
+def write_if_changed(path, text):
+    """Leave a file with the same text untouched, so that Verilator's
+    --skip-identical reuses the earlier build."""
+    if os.path.isfile(path) and open(path).read() == text:
+        return
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
 def workload_vcd(out, netlists, instance):
     """VCD of the bench's workload on the netlists, over its peak window only.
 
     The bench writes no files, so we build it again with a trace module of our
-    own beside it: a first run gives the window, a second dumps just that.
+    own bound into it: a first run gives the window, a second dumps just that.
     """
     design_file = json.load(open(os.path.join(ROOT, "designs/andradite_tmu.json")))
     bench = design_file.get("bench")
@@ -61,9 +72,11 @@ def workload_vcd(out, netlists, instance):
     # The netlists replace the RTL, but the bench still needs the design's packages.
     packages = [name for name in design_file["files"] if name.endswith("_pkg.sv")]
     keep = packages + [name for name in bench["files"] if not name.startswith("rtl/") and name not in packages]
+    # Verilator elaborates only what --top-module reaches, so the trace module
+    # is bound into the bench rather than left beside it as a second top.
     trace = os.path.join(out, "ir_trace.sv")
-    with open(trace, "w") as handle:
-        handle.write("""module ir_trace;
+    write_if_changed(trace, """`timescale 1ns/1ps
+module ir_trace;
   real start_ns;
   real end_ns;
   string file;
@@ -79,25 +92,62 @@ def workload_vcd(out, netlists, instance):
     end
   end
 endmodule
-""" % (top, instance))
-    cells = asap7_models.write_models(os.path.join(out, "cells"), ["HB4xp67_ASAP7_75t_R"], verilator=True)
+
+bind %s ir_trace ir_trace_instance ();
+""" % (top, instance, top))
+    staged = asap7_models.write_models(os.path.join(out, "cells_staged"), ["HB4xp67_ASAP7_75t_R"], verilator=True)
+    cells = os.path.join(out, "cells", os.path.basename(staged))
+    os.makedirs(os.path.dirname(cells), exist_ok=True)
+    write_if_changed(cells, open(staged).read())
     design = sources(["tests/cases/delay_cell_model.sv"] + MACRO_MODELS + keep, []) + sources(netlists, [])
     build = os.path.join(out, "obj")
+    # Verilator leaves names with a leading underscore out of the trace, and
+    # Yosys names most combinational cells _N_. Their activity is propagated
+    # from the traced flops instead: --trace-underscore would double the
+    # trace code, and with it a build of one to two hours and some 20 GB.
     run(["verilator", "--binary", "--timing", "--trace", "-j", "4", "--build-jobs", "4", "-Wno-fatal", "-Wno-lint",
          "-Wno-style", "-Wno-MULTIDRIVEN", "--no-assert", "-O1", "-CFLAGS", "-O1", "--Mdir", build,
-         "--top-module", top, cells] + design + [trace], os.path.join(out, "workload_build.log"), 7200)
+         "--top-module", top, cells] + design + [trace], os.path.join(out, "workload_build.log"), 4 * 3600)
     binary = os.path.join(build, "V" + top)
-    plusargs = bench.get("plusargs", ["+test=workload"])
+    plusargs = ["+test=workload"]
+    if plusargs[0] not in bench.get("plusargs", []):
+        sys.exit("FAIL: the bench has no run %s" % plusargs[0])
     first = os.path.join(out, "workload.log")
     run([binary] + plusargs, first, 7200)
     figures = dict(re.findall(r"FIGURE (peak_start_ns|peak_end_ns) (\d+)", open(first).read()))
     if len(figures) != 2:
         sys.exit("FAIL: the workload run printed no peak window, see %s" % first)
-    vcd = os.path.join(out, "workload_peak.vcd")
+    dump = os.path.join(out, "workload_peak.dump.vcd")
+    if os.path.exists(dump):
+        os.remove(dump)
     run([binary] + plusargs + ["+peak_start_ns=" + figures["peak_start_ns"], "+peak_end_ns=" + figures["peak_end_ns"],
-                               "+vcd=" + vcd], os.path.join(out, "workload_trace.log"), 7200)
+                               "+vcd=" + dump], os.path.join(out, "workload_trace.log"), 7200)
+    if not os.path.isfile(dump):
+        sys.exit("FAIL: the trace run wrote no %s, see %s" % (dump, os.path.join(out, "workload_trace.log")))
+    vcd = os.path.join(out, "workload_peak.vcd")
+    mark_initial_values(dump, vcd)
+    os.remove(dump)
     print("workload peak window %s to %s ns" % (figures["peak_start_ns"], figures["peak_end_ns"]))
     return vcd, top + "/" + instance
+
+
+def mark_initial_values(dump, vcd):
+    """Copy of Verilator's VCD with $dumpvars after its first time stamp.
+
+    Verilator writes the values without a $dumpvars section, and OpenSTA's
+    reader skips every value outside one, so the activity would be empty. The
+    first time stamp stays outside, since the reader takes the window's start
+    from it.
+    """
+    with open(dump, "rb") as source, open(vcd, "wb") as target:
+        for line in source:
+            target.write(line)
+            if line.startswith(b"#"):
+                target.write(b"$dumpvars\n")
+                break
+        else:
+            sys.exit("FAIL: %s holds no time stamp" % dump)
+        shutil.copyfileobj(source, target, 1 << 24)
 
 
 def analyze(out, name, settings):
@@ -123,6 +173,23 @@ def analyze(out, name, settings):
         match = re.match(r"IR activity (.*)", block)
         if match:
             activity = match.group(1)
+        # Pins the VCD misses get their activity propagated from the flops, so
+        # nearly every flop output must be in it. The few that are not carry
+        # Yosys names (_N_) too, and take their activity from their D input.
+        flops = re.search(r"^IR flops (\d+) of (\d+) outputs from the VCD", block, re.M)
+        if flops:
+            annotated = re.search(r"^vcd\s+(\d+)\s*$", block, re.M)
+            unannotated = re.search(r"^unannotated\s+(\d+)\s*$", block, re.M)
+            count = int(annotated.group(1)) if annotated else 0
+            total = count + (int(unannotated.group(1)) if unannotated else 0)
+            print("%s %s: %s of %s flop outputs and %d of %d pins from the VCD"
+                  % (name, activity, flops.group(1), flops.group(2), count, total))
+            missed = int(flops.group(2)) - int(flops.group(1))
+            if missed > MAX_FLOPS_MISSED * int(flops.group(2)):
+                sys.exit("FAIL: %s %s: %d flop outputs have no activity in the VCD, over %g%%, see %s"
+                         % (name, activity, missed, 100 * MAX_FLOPS_MISSED, log))
+        elif activity and settings.get("IR_VCD"):
+            sys.exit("FAIL: %s %s gave no annotation report, see %s" % (name, activity, log))
         for net, power, percent in re.findall(r"Net\s+:\s*(\S+).*?Total power\s+:\s*(\S+) W.*?"
                                               r"Percentage drop\s+:\s*(\S+) %", block, re.S):
             results[(activity, net)] = (float(power), float(percent))

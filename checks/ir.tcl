@@ -40,6 +40,11 @@ foreach {inst milliwatts} [lsearch -all -inline -not -exact [check_env IR_INST_P
 }
 
 # Activity: a VCD of the workload under each scope, or every flop toggling
+set outputs {}
+foreach register [all_registers] {
+  foreach pin [get_pins -of_objects $register -filter "direction == output"] { lappend outputs $pin }
+}
+if {[llength $outputs] == 0} { check_fail "no register outputs found" }
 set runs {}
 set vcd [check_env IR_VCD none]
 if {$vcd ne "none"} {
@@ -47,13 +52,18 @@ if {$vcd ne "none"} {
     lappend runs [list read_vcd -scope $scope $vcd] $scope
   }
 } else {
-  set toggle [check_env IR_TOGGLE]
-  set outputs {}
-  foreach register [all_registers] {
-    foreach pin [get_pins -of_objects $register -filter "direction == output"] { lappend outputs $pin }
+  # The toggle rate is per cycle of the fastest clock. It is turned into a
+  # density here, because -activity divides by the shortest clock period,
+  # which OpenSTA gives as 0 in the top's shift mode with its stagger clocks.
+  set periods {}
+  foreach clock [get_clocks *] {
+    set period [get_property $clock period]
+    if {$period > 0} { lappend periods $period }
   }
-  if {[llength $outputs] == 0} { check_fail "no register outputs found" }
-  lappend runs [list set_power_activity -pins $outputs -activity $toggle -duty 0.5] "flops at $toggle"
+  if {[llength $periods] == 0} { check_fail "no clock with a period" }
+  set toggle [check_env IR_TOGGLE]
+  set density [expr {$toggle / [tcl::mathfunc::min {*}$periods]}]
+  lappend runs [list set_power_activity -pins $outputs -density $density -duty 0.5] "flops at $toggle"
 }
 
 # Feeds: the block's own pins, or bumps on a square grid over the die with
@@ -87,6 +97,19 @@ if {$sources eq "bumps"} {
 foreach {command label} $runs {
   {*}$command
   puts "IR activity $label"
+  if {$vcd ne "none"} {
+    report_activity_annotation
+    # SRAM outputs show no activity after read_vcd, even where the VCD has
+    # them, so only the flops are counted.
+    set flops 0
+    set annotated 0
+    foreach pin $outputs {
+      if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+      incr flops
+      if {[lindex [get_property $pin activity] 2] eq "vcd"} { incr annotated }
+    }
+    puts "IR flops $annotated of $flops outputs from the VCD"
+  }
   report_power -digits 4
   foreach net {VDD VSS} {
     if {$sources eq "pins"} {

@@ -1,4 +1,4 @@
-include = "signoff/andradite_tmu.limits.toml"
+include = ["signoff/andradite_tmu.limits.toml", "signoff/andradite_tmu.bumps.toml"]
 design = "designs/andradite_tmu.json"
 patience = 4
 
@@ -93,10 +93,10 @@ reason = "each scan_out bit is driven only by the last flop of its chain (Andrad
 # BIST start and status
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_engine*.mbist_done", "u_engine*.mbist_fail"]
+from = ["u_engine*.mbist_done", "u_engine*.mbist_fail", "u_mbist.done", "u_mbist.fail"]
 to = ["u_status_sync.stage"]
 modes = ["func"]
-reason = "each engine drives its done and fail bits straight from a flop, and they hold until the next start. Each bit has its own two-flop synchronizer on tck into MBIST_STATUS (Andradite-TMU specification, Memory BIST and TAP)."
+reason = "each engine, and the top's own controller after combining its two groups, drives its done and fail bits straight from a flop, and they hold until the next start. Each bit has its own two-flop synchronizer on tck into MBIST_STATUS (Andradite-TMU specification, Memory BIST and TAP)."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -130,10 +130,10 @@ reason = "each scan_out bit is driven only by the last flop of its chain (Andrad
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_engine*.mbist_done", "u_engine*.mbist_fail"]
+from = ["u_engine*.mbist_done", "u_engine*.mbist_fail", "u_mbist.done", "u_mbist.fail"]
 to = ["u_status_sync.stage"]
 modes = ["mbist", "capture"]
-reason = "each engine drives its done and fail bits straight from a flop, and they hold until the next start. Each bit has its own two-flop synchronizer on tck into MBIST_STATUS (Andradite-TMU specification, Memory BIST and TAP). In capture the engine side runs on scan_clk."
+reason = "each engine, and the top's own controller after combining its two groups, drives its done and fail bits straight from a flop, and they hold until the next start. Each bit has its own two-flop synchronizer on tck into MBIST_STATUS (Andradite-TMU specification, Memory BIST and TAP). In capture the engine side runs on scan_clk."
 
 [[crossing]]
 scheme = "synchroniser"
