@@ -21,6 +21,10 @@ if {$spef eq "none"} {
     }
   }
 }
+# Port budgets count from the mean clock arrival at the registers on the
+# built tree, as in signoff. Without this the constraints take the ports'
+# budgets from the ideal clock, a whole tree's latency off.
+set ::clock_tree_built 1
 read_sdc [check_env FLAT_SDC]
 
 # Stagger select at its mode value

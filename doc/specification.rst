@@ -410,28 +410,31 @@ Clock trees
 
 Each level's tree is built by the flow's tree builder, with the wires
 estimated on M5. The engine's registers sit about 270 ps (SS) and 165 ps (FF)
-behind its clock pin. The top builds one tree from the output of its own
-clock multiplexer and a buffer chain from each engine's mode multiplexer to
-that engine's pin. The tree builder treats an engine's pin as a register and
-pads every branch of a clock to the latest one. Inside the top's tree this
-padding levels the gated and the free branches, and it is kept. Two kinds are
-taken out after the tree is built:
+behind its clock pin.
 
-* On the shift clock the padding sits ahead of the stagger multiplexers. It
-  put up to 1 ns (SS) ahead of the top's multiplexer and of the undelayed
-  shift inputs, which undoes the stagger.
-* Ahead of the AXI clock divider's gate it strung 26 buffers (about 410 ps),
-  which put every ``axi_clk`` register that far behind the ``clk`` registers
-  that it exchanges data with.
+The engine column splits the top's registers into a west strip, an east
+strip and the channels, and a wire from one strip to the other can cross the
+column only in a channel or a corridor. The top's tree is therefore built in
+groups. Each strip has one group for its free registers and one for its
+clock gates, and each channel end with at least 16 registers has a group of
+its own. Every group has a driver placed among its registers (channel groups
+at the channel's mouth), and the tree builder builds a tree below each driver
+and below each clock gate. A trunk of ``BUFx12f`` cells joins the groups to
+the top's multiplexer: a hub in each strip, reached directly in the west and
+through repeaters every 70 um along the south strip in the east.
 
-Each engine's pin then gets ``BUFx12f`` buffers at its multiplexer until the
-pin is reached 270 ps before the median of the top's registers at SS, so that
-the registers of both levels are level. On the placement of the first
-routed top this took six buffers a pin (engine pins at 384 to 394 ps against
-a median of 658 ps). The SRAMs' clock pins are taken off the tree while it is
-built and hung on the nearest leaf of the register tree, since the tree
-builder would give them a tree of their own, clocked well before the
-registers around them.
+The groups and the engines are then levelled at SS. Each group driver and
+each engine's multiplexer gets ``BUFx12f`` buffers ahead of it until its
+registers' median arrival is within 10 ps of the latest group's (an
+engine's registers count at its pin arrival plus 270 ps). Before global
+routing the design is routed once, and the groups are levelled again on
+those estimates, since the placement estimate does not show the detours in
+the west strip. The SRAMs' clock pins are taken off the tree while it is
+built, because the tree builder would give them a tree of their own, and
+each then gets a copy of the nearest register leaf's buffer, driven from the
+same net. The tree builder's own padding on the shift clock, ahead of the
+stagger multiplexers, would undo the stagger, and it is removed after the
+tree is built if it is there.
 
 The top's chains are stitched by location and then ordered by clock net
 within each chain, so that a chain steps from one gated branch to another
@@ -916,12 +919,8 @@ The first shift pulse after ``scan_en`` rises still reaches the five groups
 together, because the stagger select is set only at that pulse's falling
 edge. Every later shift pulse is staggered.
 
-The top's clock tree is built on straight-wire estimates, but its branches
-between the west and the east strips can cross the engine column only
-through the channels and corridors. On the first route this spread the
-top's registers over 290 ps at FF, and the top misses setup, hold and port
-skew. The next tree is planned per strip, with its crossing of the column in
-one channel, and is balanced against the engines on routed wires. Hold is
-then repaired on the routed database at the fast corner alone, since the
-flow's two-corner sessions give ``axi_clk`` the slow corner's latency up to
-its divider at the fast corner too.
+The top's hold is repaired in the flow's sessions, which load both corners
+and give ``axi_clk`` the slow corner's latency up to its divider at the fast
+corner too. A hold ECO on the routed database at the fast corner alone is
+written, but its incremental detailed route stops at a pin that it did not
+touch.

@@ -28,6 +28,10 @@ clock tree, run 3             top        clock tree   -270 ps  -17 ns       stop
 clock tree, run 4             top        clock tree   -272 ps  not read     met        n/a   + 6,872 hold buffers
 clock tree, run 5 (corridors) top        clock tree   -157 ps  not read     met        n/a   + 3,674 hold buffers
 first route                   top        GDS          -315 ps  -61.5 ns     -235 ps    0     37,374
+tree by region, trial         top        global route -147 ps  -10.3 ns     -27 ps     n/a   + 2,586 hold buffers
++ SRAM buffers, slew repair   top        GDS (flow)   -274 ps  -22.5 ns     -19.7 ps   n/a   not recorded
++ levelling before GRT, trial top        global route -8.0 ps  n/a          -21.6 ps   n/a   + 630 hold buffers at GRT
+second route                  top        GDS          -67 ps   -1.25 ns     -28.9 ps   0     36,398
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC
@@ -35,6 +39,9 @@ from the second route on. The top's clock tree rows are the flow's own
 repair figures (TNS against the repair's 10 ps margin), except the WNS of
 runs 4 and 5, which are the functional constraints read at SS on their
 databases. The first route of the top is read by ``signoff``: its global
-route had no overflow and its DRC is the sign-off DRC on 168 of 837 windows. The
-records are ``trial/placement.rst``, ``route/tmu_engine.rst`` and
+route had no overflow and its DRC is the sign-off DRC on 168 of 837 windows.
+The trials of the tree by region are read one corner at a time on
+global-route estimates or on the flow's extraction (TNS at SS on the
+functional constraints), and the second route by ``signoff``. The records
+are ``trial/placement.rst``, ``route/tmu_engine.rst`` and
 ``route/andradite_tmu.rst``.

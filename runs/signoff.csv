@@ -8,19 +8,19 @@ andradite_tmu,bench_ops_per_kcycle,786
 andradite_tmu,bench_peak_end_ns,6595
 andradite_tmu,bench_peak_start_ns,4007
 andradite_tmu,bench_stream_stall_cycles,0
-andradite_tmu,cell_area_um2,6499.52
+andradite_tmu,cell_area_um2,6396.52
 andradite_tmu,core_area_um2,78873.5
 andradite_tmu,die_area_um2,80093.9
 andradite_tmu,excepted_endpoints,13266
 andradite_tmu,exceptions,36
-andradite_tmu,hold_slack_ns,-4.66882
+andradite_tmu,hold_slack_ns,-4.69682
 andradite_tmu,max_delays_ns,9.12
 andradite_tmu,period_ns,1.12
-andradite_tmu,power_mw,38.3428
-andradite_tmu,setup_slack_ns,-2.20014
-andradite_tmu,synth_cells,28961
-andradite_tmu,timed_endpoints,75594
-andradite_tmu,wire_length_um,685974
+andradite_tmu,power_mw,38.018
+andradite_tmu,setup_slack_ns,-2.27348
+andradite_tmu,synth_cells,28896
+andradite_tmu,timed_endpoints,75610
+andradite_tmu,wire_length_um,688216
 tmu_engine,bench_cycles,5995
 tmu_engine,bench_latency_cycles,12
 tmu_engine,bench_mbist_all_cycles,41116
@@ -38,8 +38,7 @@ tmu_engine,exceptions,10
 tmu_engine,hold_slack_ns,0.013616
 tmu_engine,max_delays_ns,3
 tmu_engine,period_ns,1.12
-tmu_engine,power_mw,19.1494
 tmu_engine,setup_slack_ns,0.005384
-tmu_engine,synth_cells,24800
+tmu_engine,synth_cells,24899
 tmu_engine,timed_endpoints,51248
 tmu_engine,wire_length_um,215362

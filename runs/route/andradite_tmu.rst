@@ -246,3 +246,126 @@ levels      the engine's full run was made beside the top's, so its report
 
 The engine's full run on the same day (new bench, same layout) ended OPEN,
 with IR drop its only open check.
+
+Second route: a tree per region
+===============================
+
+Cause
+-----
+
+Read by branch on the first route's global-route database, the tree had two
+halves. The tree builder had split the 3,248 registers that hang directly on
+the top's clock net from its 53 clock gates, rooted their tree at their
+centroid, which fell in channel 1 over the engine column, and padded it with
+two delay buffers to match the gated branches. From there every branch had
+to detour through the channels to the strips:
+
+::
+
+   sinks  min     median  max     path from the top's multiplexer (FF, ps)
+    3248  558.3   631.1   731.6   delaybuf_39_clk delaybuf_40_clk clkbuf_regs_0_clk @(147, 157)
+    2128  457.4   468.2   483.0   clkbuf_0_top_clk clkbuf_1_1_0_top_clk max_length3095 @(237, 98)
+     186  432.2   434.7   437.6   clkbuf_0_top_clk clkbuf_1_0_0_top_clk u_clock_div.u_gate.u_icg
+
+Fix
+---
+
+The tree is now built by region (``flow/andradite_tmu/clock.tcl``): a group
+for each strip's free registers and one for its clock gates, and one for
+each channel end, each with a driver placed among its registers, joined to
+the multiplexer by a trunk that reaches the east strip along the south
+strip. The tree builder builds only below the drivers and the gates
+(``-clk_nets``); it skipped every group at first (CTS-0105, a net already
+driven by a buffer inserted for timing), until the drivers were marked as
+netlist cells. After the tree, the groups and the engines are padded to the
+latest group's median at SS (``levelling.tcl``), the SRAMs' clock pins get a
+copy of the nearest leaf buffer, and slew is repaired with ``test_mode``
+free, since the stagger's select nets kept 1.2 ns of slew while it was held.
+Before global routing the groups are levelled again on routed estimates
+(``pre_route.tcl``), and repair at global route is on again.
+
+Runs
+----
+
+Each run started from the placement of its own RTL and flow. The trial
+rows are read with one corner loaded at a time, with global-route estimates
+(GRT) or the flow's extraction (route); the last row's setup and hold are
+signoff's.
+
+=============================== ======= ============ ============ ========== ============
+Run                             Stage   Registers,   Setup at SS  Hold at FF Hold buffers
+                                        10th-90th                            at the tree
+                                        pct (FF)
+=============================== ======= ============ ============ ========== ============
+first route, one tree           GRT     429-684 ps   -257 ps      -235 ps    3,674
+regions, placement levelling    GRT     358-415 ps   -147 ps      -27 ps     2,586
++ SRAM buffers, repair after    route   325-389 ps   -274 ps      -19.7 ps   2,360
+the tree, no repair at GRT
++ levelling before GRT, repair  GRT     see below    -8.0 ps      -21.6 ps   2,360 + 630
+at GRT (trial on the above)                                                  at GRT
+second route                    route   335-393 ps   -67 ps       -28.9 ps   211 + 4 at GRT
+=============================== ======= ============ ============ ========== ============
+
+The third row's setup miss is the migration data path into the top
+(``u_migrate.command_engine`` to ``mig_in_data``), whose select fans out
+through six levels of ``BUFx2`` with 130 to 290 ps of slew. It was not
+repaired after the tree, where the placement estimate showed less of it, and
+repair at global route was off. In that run the west strip's registers
+arrived 30 to 40 ps after the east strip's at SS (medians 577 and 541 ps),
+which the levelling before global routing now takes out (the fourth row:
+medians 604 and 591 ps, with 16 pads).
+
+Hold ECO
+--------
+
+The ECO repaired hold at FF with 245 buffers on the third row's database
+and stopped again with DRT-1231, at the same scan-enable pin in both tries,
+first with the unchanged cells free and then with them locked and the new
+buffers one site clear:
+
+::
+
+   [ERROR DRT-1231] Pin u_reorder.g_queue\[2\].u_queue.g_entry\[4\].entry\[120\]$_DFF_P_/SE does not have access point
+
+Routing every signal net again on the kept guides left 1,020 violations,
+and routing only that pin's net (``net2932``) again left 293 (shorts on M2,
+M3 and M6), so the ECO stays out of ``make signoff``.
+
+Sign-off of the second route
+----------------------------
+
+``signoff run signoff/andradite_tmu.toml -j 8 --record`` on the second route
+(flow commit f82bcf8, RTL of 10c12f5, the top fed from the plan's bumps)
+passed 22 checks, among them placement, routing, DRC (168 of 837 windows),
+LVS, equivalence, power, bench, coverage and mutants. Against the first
+route:
+
+============================ ============================ ============================
+Check                        First route                  Second route
+============================ ============================ ============================
+setup, func, SS              -257 ps                      -67 ps (67 endpoints)
+AXI outputs, SS              -315 ps                      met
+hold, func, FF               -235 ps                      -28.9 ps (33 endpoints)
+hold, capture, SS            -266 ps                      -155 ps (84 endpoints, scan_in)
+shift, hold / output setup   -4.67 ns / -2.20 ns          -4.70 ns / -2.27 ns
+port-register skew, SS       163 ps (limit 56)            passes
+clock-pin slew, TT           149 ps on 7 pins             106 ps on one pin
+slew, SS                     603 pins, worst 1.8 ns       397 pins, worst 496 ps
+crossings                    315 unlisted (func)          2 unlisted, listed since
+gate-level bench             fails from seed 3            passes
+IR drop from the bumps       7.1% / 8.1% (old grid)       2.26% / 2.60% (dense mesh)
+============================ ============================ ============================
+
+The two crossings that were left are the top BIST controller's registered
+done and fail, now listed with the engines' status bits; a run of the
+crossings check alone then passed in every mode. The gate-level bench
+failed only on its pending row, which is removed. ``levels`` fails because
+the engine's own run in the same folder was then a run of its power and IR
+checks alone, after its whole run had lost them to a Verilator build that
+ran out of memory; the engine's whole run was repeated afterwards.
+
+The shift-mode misses did not move: the scan ports are timed on the
+undelayed shift clock, while an engine's chains shift up to four delay lines
+later, so the scan inputs race the engines' first flops and the engines'
+chain ends reach the scan outputs late. The plan has no retiming stage at
+the scan ports of the delayed groups, and one is needed.
