@@ -206,3 +206,32 @@ C1 to C6 from a later review of the plan. Each row names the testbench run
        is the oldest unresolved operation and every earlier kill is applied,
        and only then may overflow.
      - ``test=overflow``, protocol models
+
+Findings from sign-off
+----------------------
+
+Sign-off of the routed top found one fault of the plan that a design change
+must fix. It is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The scan ports are timed on the undelayed shift clock, but an
+       engine's chains shift one to four delay lines later. A new
+       ``scan_in`` bit reaches engine 0's first flop before that flop's
+       delayed edge (hold -4.70 ns at SS), and engine 3's chain ends reach
+       ``scan_out`` after the tester samples them (setup -2.27 ns at SS).
+     - serious
+     - Not made. Each delayed group needs a retiming stage at its scan
+       ports, for example a flop on the falling edge of the group's own
+       clock at each ``scan_in`` and a flop on the next undelayed edge at
+       each ``scan_out``, with the chain lengths in the scan chain
+       description counting them.
+     - ``signoff`` slack in shift mode, ``make check-flat-timing``
