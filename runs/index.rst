@@ -31,7 +31,7 @@ first route                   top        GDS          -315 ps  -61.5 ns     -235
 tree by region, trial         top        global route -147 ps  -10.3 ns     -27 ps     n/a   + 2,586 hold buffers
 + SRAM buffers, slew repair   top        GDS (flow)   -274 ps  -22.5 ns     -19.7 ps   n/a   not recorded
 + levelling before GRT, trial top        global route -8.0 ps  n/a          -21.6 ps   n/a   + 630 hold buffers at GRT
-second route                  top        GDS          -67 ps   -1.25 ns     -28.9 ps   0     36,398
+second route                  top        GDS          -67 ps   -1.25 ns     -28.9 ps   0     36,390
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC

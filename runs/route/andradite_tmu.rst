@@ -359,10 +359,12 @@ IR drop from the bumps       7.1% / 8.1% (old grid)       2.26% / 2.60% (dense m
 The two crossings that were left are the top BIST controller's registered
 done and fail, now listed with the engines' status bits; a run of the
 crossings check alone then passed in every mode. The gate-level bench
-failed only on its pending row, which is removed. ``levels`` fails because
-the engine's own run in the same folder was then a run of its power and IR
-checks alone, after its whole run had lost them to a Verilator build that
-ran out of memory; the engine's whole run was repeated afterwards.
+failed only on its pending row, which is removed. ``levels`` failed
+because the engine's own run in the same folder was then a run of its power
+and IR checks alone, after its whole run had lost them to a Verilator build
+that ran out of memory. The engine's whole run was repeated afterwards and
+ended OPEN on IR drop alone, and ``levels`` run again alone is open under its
+pending row.
 
 The shift-mode misses did not move: the scan ports are timed on the
 undelayed shift clock, while an engine's chains shift up to four delay lines

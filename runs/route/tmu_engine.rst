@@ -92,3 +92,31 @@ The whole run was made again on the same layout with the bench's new
 checks and the SRAM models' planted faults (commit e9a5d74). It ended OPEN:
 26 checks passed, mutants among them (27 of 30), and IR drop is the only
 open check, under its pending row.
+
+Run on the RTL with the reset-aware assertions
+----------------------------------------------
+
+The engine's RTL changed in its assertions alone (commit 10c12f5), so its
+layout of record was judged again, whole, on that RTL. The run ended OPEN:
+26 checks passed, equivalence among them, and IR drop is open as before
+(1.14% on VDD, 1.01% on VSS). A first try lost its power and IR checks to a
+Verilator build that ran out of memory beside other runs, and was repeated.
+
+A new grid over the record SRAMs is committed (commit f259a4e). A trial of
+the flow with it, from the signed-off synthesis and with its detailed route
+cut after two passes, read 0.446% on VDD and 0.415% on VSS in signoff's
+power and IR checks; the engine of record has not been routed again with it.
+The drop had sat almost wholly in each SRAM's own feed, one M5 strap pair
+over each macro, with one two-cut via on each M4 rail:
+
+================== ======= =========== ======== =========== =======
+Node (engine of    Drop    M6 to M5    M5       M5 to M4    M4
+record, peak)              vias        strap    vias        rails
+================== ======= =========== ======== =========== =======
+u_posted_low, VDD  8.00 mV 1.20 mV     2.76 mV  2.05 mV     1.98 mV
+u_posted_low, VSS  7.10 mV 1.17 mV     2.48 mV  1.91 mV     1.53 mV
+================== ======= =========== ======== =========== =======
+
+With the SRAM straps alone, the logic column between the SRAMs (its rows fed
+from the west end only) still dropped 0.93% on VSS, so the column has a
+strap pair of its own.

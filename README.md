@@ -52,12 +52,12 @@ views and are estimates. Nothing is signed off.
 | Routing, DRC, LVS, equivalence, top | pass | global route without overflow, detailed route without violations; DRC (168 of 837 windows), LVS and equivalence pass | top sign-off |
 | Gate-level bench, top | 12 of 12 | passes on the synthesized and final netlists from every start state | top sign-off |
 | Static IR drop, top | 1.8% (its share) | 2.26% VDD, 2.60% VSS at the reorder buffer, fed from the bumps of the plan (first route's grid: 7.1% and 8.1%) | top sign-off |
-| Cells | about 126,000 | about 162,000 (4 x 31,401 in the engines with taps, 36,398 in the top without taps, 2,691 of them hold buffers) | routed databases |
+| Cells | about 126,000 | about 162,000 (4 x 31,401 in the engines with taps, 36,390 in the top without taps, 2,691 of them hold buffers) | routed databases |
 | ENTRIES | 16 to 32 | 20 | first synthesis, see *Andradite-TMU specification* |
 | SLVT share | at most 28% | passes on both final netlists | `make check-slvt` |
 | Stagger offsets | at least 200 ps at FF | 275, 302, 286 and 230 ps (top to engine 0 to engine 3); 679, 699, 671 and 503 ps at SS | `make check-stagger` |
 | Static IR drop, both levels summed | 3% at 1.25 times peak and in shift | 5.08% and 4.94% at 1.25 times peak, 3.13% and 2.92% in shift (VDD, VSS), on the first route's grid | `make check-ir` |
-| Scan chains | at most 350 flops, one length | engine 20 x 303-304, top 26 x 313-314, the shortest longest chain that the 106 ports allow; SHIFTSIM | `make check-chains`, `make check-shift-sim` |
+| Scan chains | at most 350 flops, one length | engine 20 x 303-304, top 26 x 313-314, the shortest longest chain that the 106 ports allow; the shift simulation through all 106 chains passes on the final netlists | `make check-chains`, `make check-shift-sim` |
 | Header in to completion out | at most 14 cycles | 12 | bench `test=latency` |
 | Operations per 1,000 cycles | at least 667 | 786 | bench `test=workload` |
 | Stall cycles in the stream phase | 0 | 0 | bench `test=workload` |
