@@ -210,8 +210,7 @@ C1 to C6 from a later review of the plan. Each row names the testbench run
 Findings from sign-off
 ----------------------
 
-Sign-off of the routed top found one fault of the plan that a design change
-must fix. It is open.
+Sign-off of the routed top found one fault of the constraints.
 
 .. list-table::
    :header-rows: 1
@@ -223,15 +222,15 @@ must fix. It is open.
      - Fix
      - Covered by
    * - S1
-     - The scan ports are timed on the undelayed shift clock, but an
-       engine's chains shift one to four delay lines later. A new
-       ``scan_in`` bit reaches engine 0's first flop before that flop's
-       delayed edge (hold -4.70 ns at SS), and engine 3's chain ends reach
-       ``scan_out`` after the tester samples them (setup -2.27 ns at SS).
+     - The shift constraints timed every scan port on the top's group
+       clock, but an engine's chains shift one to four delay lines later.
+       A new ``scan_in`` bit raced engine 0's first flops (hold -4.70 ns
+       at SS), and engine 3's chain ends reached ``scan_out`` late (setup
+       -2.27 ns at SS).
      - serious
-     - Not made. Each delayed group needs a retiming stage at its scan
-       ports, for example a flop on the falling edge of the group's own
-       clock at each ``scan_in`` and a flop on the next undelayed edge at
-       each ``scan_out``, with the chain lengths in the scan chain
-       description counting them.
+     - Each engine group's ``scan_in`` and ``scan_out`` bits are timed
+       against that group's clock, as the test controller strobes them by
+       the group's offset (*Andradite-TMU integration notes*, Scan chains).
+       Output setup then passes; hold into the first flops is -228 ps at
+       SS and is not repaired yet.
      - ``signoff`` slack in shift mode, ``make check-flat-timing``

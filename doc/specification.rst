@@ -866,7 +866,8 @@ Timing is closed at SS, 0.63 V, 100 C for setup and at FF for hold, with
      - against ``axi_clk``
    * - scan and TAP ports
      - 40% of 5 ns
-     - against the shift clock in every mode
+     - against the shift clock in every mode; in shift, an engine group's
+       ``scan_in`` and ``scan_out`` bits against that group's delayed clock
 
 SLVT cells make up at most 28% of the cells.
 

@@ -47,20 +47,52 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */f
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeregfile_128x64}]
 
 # Every port at 40% of the shift period, the test access port on tck
+# An engine's chains shift one to four delay lines after the top's, and the
+# test controller strobes their scan_in and scan_out bits by the group's
+# offset (Andradite-TMU integration notes, Scan chains), so those bits are
+# timed against their own group's clock. Timed against the top's group,
+# scan_in raced engine 0's first flops by 4.7 ns at SS.
+set ::engine_bits {{26 45} {46 65} {66 85} {86 105}}
+proc engine_group {name} {
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction bit]} { return -1 }
+  for {set k 0} {$k < 4} {incr k} {
+    lassign [lindex $::engine_bits $k] low high
+    if {$bit >= $low && $bit <= $high} { return $k }
+  }
+  return -1
+}
 set tap_ports [get_ports {tck tms tdi tdo trst_n}]
 set shift_inputs {}
+set group_inputs [dict create]
 foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni {tms tdi trst_n}} { lappend shift_inputs $port }
+  set name [get_full_name $port]
+  if {$name in {tms tdi trst_n}} continue
+  set k [engine_group $name]
+  if {$k < 0} { lappend shift_inputs $port } else { dict lappend group_inputs $k $port }
 }
 set shift_outputs {}
+set group_outputs [dict create]
 foreach port [all_outputs] {
-  if {[get_full_name $port] ne "tdo"} { lappend shift_outputs $port }
+  set name [get_full_name $port]
+  if {$name eq "tdo"} continue
+  set k [engine_group $name]
+  if {$k < 0} { lappend shift_outputs $port } else { dict lappend group_outputs $k $port }
 }
 set top_group [at_mean_arrival scan_clk_g0]
 set_input_delay {*}$top_group -max 2000 $shift_inputs
 set_input_delay {*}$top_group -min 0 $shift_inputs
 set_output_delay {*}$top_group -max 2000 $shift_outputs
 set_output_delay {*}$top_group -min 0 $shift_outputs
+for {set k 0} {$k < 4} {incr k} {
+  if {![dict exists $group_inputs $k] || ![dict exists $group_outputs $k]} {
+    error "shift.sdc: no scan ports of engine group [expr {$k + 1}]"
+  }
+  set group [at_mean_arrival scan_clk_g[expr {$k + 1}]]
+  set_input_delay {*}$group -max 2000 [dict get $group_inputs $k]
+  set_input_delay {*}$group -min 0 [dict get $group_inputs $k]
+  set_output_delay {*}$group -max 2000 [dict get $group_outputs $k]
+  set_output_delay {*}$group -min 0 [dict get $group_outputs $k]
+}
 set tap [at_mean_arrival tck]
 set_input_delay {*}$tap -max 2000 [get_ports {tms tdi trst_n}]
 set_input_delay {*}$tap -min 0 [get_ports {tms tdi trst_n}]

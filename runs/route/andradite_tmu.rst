@@ -366,8 +366,18 @@ that ran out of memory. The engine's whole run was repeated afterwards and
 ended OPEN on IR drop alone, and ``levels`` run again alone is open under its
 pending row.
 
-The shift-mode misses did not move: the scan ports are timed on the
-undelayed shift clock, while an engine's chains shift up to four delay lines
-later, so the scan inputs race the engines' first flops and the engines'
-chain ends reach the scan outputs late. The plan has no retiming stage at
-the scan ports of the delayed groups, and one is needed.
+The shift-mode misses did not move: the shift constraints timed every scan
+port on the top's group clock, while an engine's chains shift up to four
+delay lines later, so the scan inputs raced the engines' first flops and
+the engines' chain ends reached the scan outputs late. The integration
+notes already have the test controller strobe each group's scan bits by
+the group's offset, so each engine group's ports are now timed against that
+group's clock. On the same layout (``--only sdc,constrained,exceptions,slack``):
+
+=================================== ============ ============
+Shift mode                          Before       After
+=================================== ============ ============
+hold, SS (scan_in to engine chains) -4.70 ns     -228 ps (138 endpoints)
+hold, FF                            -2.22 ns     -167 ps (178 endpoints)
+output setup, SS                    -2.27 ns     met
+=================================== ============ ============

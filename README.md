@@ -45,7 +45,7 @@ views and are estimates. Nothing is signed off.
 | DRC, LVS, equivalence, gate-level bench, engine | pass | pass | engine sign-off |
 | Static IR drop, engine | 0.6% (its share) | 1.14% VDD, 1.01% VSS | engine sign-off |
 | Core clock, top | 1.12 ns | setup -67 ps on 67 endpoints (engine migration data select into the top), AXI outputs met (first route: -257 ps, AXI outputs -315 ps) | top sign-off, [runs/route/andradite_tmu.rst](runs/route/andradite_tmu.rst) |
-| Hold, top | met at FF | -28.9 ps at FF on 33 endpoints, -12.8 ps at SS (first route: -235 ps, -261 ps); shift -4.70 ns from the scan inputs to the engines' delayed chains | top sign-off |
+| Hold, top | met at FF | -28.9 ps at FF on 33 endpoints, -12.8 ps at SS (first route: -235 ps, -261 ps); shift -228 ps at SS from the engines' scan inputs, with each group's scan ports on its own clock (before: -4.70 ns) | top sign-off, shift ports from `signoff run --only sdc,constrained,exceptions,slack` |
 | Skew through the hierarchy | 100 ps | port-register skew at the top passes; flat reading among 9,982 port registers of both levels 114 ps at SS and 92 ps at FF (first route: 163 ps from the top's mean) | top sign-off, `make check-flat-timing` |
 | Clock-pin slew, top | 60 ps at TT | 106 ps on one pin (first route: 149 ps on 7) | top sign-off |
 | Slew and capacitance, top | Liberty limits | 397 pins over at SS, worst 496 ps, capacitance met (first route: 603 pins, worst 1.8 ns) | top sign-off |
@@ -84,11 +84,12 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   between clk and axi_clk. The hold ECO at the fast corner is written
   (`make flow-andradite_tmu-eco`), but its detailed route stops at a pin
   that it did not touch (DRT-1231).
-* Top timing in shift mode: the scan ports are timed on the undelayed shift
-  clock while an engine's chains shift up to four delay lines later (hold
-  -4.70 ns into the engines' chains, output setup -2.27 ns out of them). This
-  needs a retiming stage at the scan ports of each delayed group, which is a
-  change of the plan and has not been made.
+* Top timing in shift mode: each engine group's scan ports are now timed
+  against that group's clock, as the test controller strobes them. Output
+  setup then passes, and hold from the engines' `scan_in` bits into their
+  chains' first flops reads -228 ps at SS (it was -4.70 ns); nothing repairs
+  hold on those ports yet, nor on `scan_in` into the top's chains in capture
+  (-155 ps).
 * Slew at the top: 397 pins over the limit at SS after routing, and one
   clock pin at 106 ps at TT.
 * IR drop: the engine reads 1.14% against its 0.6% share. The flow now
