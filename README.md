@@ -98,6 +98,13 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   2.60% against 1.8%, worst at the reorder buffer's register file on the
   east edge. The summed own check reads 5.1% at 1.25 times peak on the first
   route's grid.
+* Skew through the hierarchy, read flat: 114 ps at SS among the port
+  registers of both levels against 100 ps; the engines' own port registers
+  spread 99 ps.
+* The top's `levels` check is open while the engine's run is open on IR
+  drop. signoff adds the specification's SRAM power estimates to the SRAM
+  views' own Liberty power, so both levels' IR figures count each record
+  SRAM at about 3 mW rather than 0.5 mW.
 * The chains run at two lengths (303 and 314 flops); no split of the 106
   scan ports reaches one length.
 * The first shift pulse after `scan_en` rises reaches the five stagger
