@@ -124,7 +124,7 @@ Debian for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`): the locked limits, the design file, the bench, its coverage and mutants on the RTL under `signoff`, the engine through placement with the floorplan and scan checks, and `signoff run --early` on both levels (26 minutes from a clean clone of 01384ee, at low priority on a machine shared with other runs) |
+| `make ci` | what CI runs (`.ci/run`): the locked limits, the design file, the bench, its coverage and mutants on the RTL under `signoff`, the engine through placement with the floorplan and scan checks, and `signoff run --early` on both levels (24 minutes from a clean clone of ef9cd88, on a machine shared with other runs) |
 | `make lint` | Verilator lint of both levels |
 | `make bench` | the top-level testbench's twelve runs on the RTL |
 | `make units` | unit benches of the memories, BIST, TAP and clock units, each with a planted fault |
