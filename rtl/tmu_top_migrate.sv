@@ -203,8 +203,42 @@ module tmu_top_migrate
     end
   end
 
+  // Beat multiplexer
+  // The source is decoded into a one-hot select that is copied for each slice
+  // of the beat, so no select drives all 144 bits through a buffer tree. The
+  // copies load in CHECK, like source, and hold until after the last beat.
+  // The keep attribute stops synthesis from merging the equal copies.
+  localparam int SLICES = 8;
+  localparam int SLICE_W = (MIG_W + SLICES - 1) / SLICES;
+
+  logic [SLICES-1:0][ENGINES-1:0] slice_select;
+  logic [MIG_W-1:0]               beat_data;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (state == CHECK) begin
+        for (int k = 0; k < ENGINES; k++) begin
+          slice_select[s][k] <= table_rdata[TABLE_ENGINE_LO +: 2] == 2'(k);
+        end
+      end
+    end
+
+    // Every beat takes the source engine's slice.
+    assert property (@(posedge clk) disable iff (!rst_n) (state == MOVE_OUT || state == MOVE) |-> slice_select[s] == ENGINES'(1) << source);
+  end
+
+  always_comb begin
+    beat_data = '0;
+    for (int b = 0; b < MIG_W; b++) begin
+      for (int k = 0; k < ENGINES; k++) begin
+        beat_data[b] = beat_data[b] | (slice_select[b / SLICE_W][k] & mig_out_data[k*MIG_W + b]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    mig_in_data <= mig_out_data[source*MIG_W +: MIG_W];
+    mig_in_data <= beat_data;
   end
 
   assign beat_valid = |mig_in_valid;

@@ -15,8 +15,11 @@ top_supply_layer = "M9"
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
-macro_mw.fakeram7_2048x39 = 1.8
-macro_mw.fakeregfile_128x64 = 1.0
+# The specification estimates 1.8 mW per 2048x39 SRAM and 1.0 mW per 128x64
+# register file. Their views' own Liberty power, which is always counted, is
+# already higher, so nothing is added to it.
+macro_mw.fakeram7_2048x39 = 0.0
+macro_mw.fakeregfile_128x64 = 0.0
 
 # Core clock
 [[timing.clock]]
@@ -103,3 +106,15 @@ min = 667
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# Claim round trip, from an engine's request to the grant applied in that
+# engine, without contention
+[[goal]]
+figure = "bench_claim_round_trip_cycles"
+max = 3
+
+# Outline: the engine column of four 54% partitions with 12 um channels at
+# most, and the west, east and south strips, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 80100

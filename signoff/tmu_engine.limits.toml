@@ -15,7 +15,10 @@ top_supply_layer = "M6"
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
-macro_mw.fakeram_32x46 = 0.5
+# The specification estimates 0.5 mW per 32x46 SRAM. Its view's own Liberty
+# power, which is always counted, is already higher (about 2.4 mW at full
+# clock activity), so nothing is added to it.
+macro_mw.fakeram_32x46 = 0.0
 
 # Core clock in functional and memory-BIST modes
 [[timing.clock]]
@@ -32,3 +35,8 @@ period_ns = 5.0
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.035]
+
+# Outline: the synthesized area at 54% starting utilization, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max = 7850

@@ -4,7 +4,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-out=$root/build/infra/units
+out=${UNITS_OUT:-$root/build/infra/units}
 kit=${FLOW_HOME:-/nonexistent}/platforms/asap7/verilog/stdcell
 jobs=4
 
