@@ -23,10 +23,12 @@ help:
 
 # RTL
 .PHONY: lint units bench
+# The RTL carries no timescale, so lint gives it the bench's 1ns/1ps. Waivers
+# and their reasons are in lint.vlt.
 lint:
 	@for level in $(LEVELS); do \
 	  echo "lint $$level"; \
-	  verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $$level \
+	  verilator --lint-only -Wall --timescale 1ns/1ps lint.vlt --top-module $$level \
 	    $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$$level.json) \
 	    macros/fakeram_32x46.sv macros/fakeram7_2048x39.sv macros/fakeregfile_128x64.sv $(CELL_MODELS) || exit 1; \
 	done

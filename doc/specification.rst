@@ -807,9 +807,13 @@ every cycle), between its ``peak_start_ns`` and ``peak_end_ns``. The same
 split holds in shift with every flop toggling at 50%, which our IR script
 checks.
 
-SRAM power is added as estimates: 2.0 mW per engine (four ``fakeram_32x46``
-at 0.5 mW) and 5.6 mW at the top (two ``fakeram7_2048x39`` at 1.8 mW and two
-``fakeregfile_128x64`` at 1.0 mW), 13.6 mW in all.
+SRAM power is estimated at 2.0 mW per engine (four ``fakeram_32x46`` at
+0.5 mW) and 5.6 mW at the top (two ``fakeram7_2048x39`` at 1.8 mW and two
+``fakeregfile_128x64`` at 1.0 mW), 13.6 mW in all. Our own summed IR check
+uses these estimates in place of the SRAM views' Liberty power. Sign-off
+counts each SRAM at its view's own Liberty power, which at full clock
+activity is above the estimates (about 2.4 mW per clock pin), so its IR
+figures for both levels are the more pessimistic ones.
 
 Timing budgets
 --------------

@@ -205,8 +205,8 @@ module tmu_engine
     // An overflow passed through by the top brings the kind of its
     // operation in flag 0 and the broadcast bit in flag 1.
     if (head_code == OP_OVERFLOW) begin
-      head_op.post = head_flags[0];
-      head_op.any_context = head_flags[1];
+      head_op.post = head_flags[FLAG_KIND];
+      head_op.any_context = head_flags[FLAG_BROADCAST];
     end
   end
 
@@ -1157,7 +1157,9 @@ module tmu_engine
   // be high for two edges after power-up while every flop here holds its
   // power-up value. Checks start after the first edge in reset, and a check
   // that looks back one cycle needs that cycle to be after it as well.
-  logic reset_seen = 1'b0;
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

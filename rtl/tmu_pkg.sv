@@ -30,7 +30,6 @@ package tmu_pkg;
   localparam int IN_SRC_LO = 16;
   localparam int IN_TAG_LO = 36;
   localparam int IN_REC_LO = 68;
-  localparam int IN_STORED_LO = IN_CTX_LO;
 
   // completion word (cpl_data); bits 127:0 are stored in the reorder buffer
   localparam int CPL_W = 160;

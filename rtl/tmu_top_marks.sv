@@ -32,7 +32,9 @@ module tmu_top_marks
   // The core reset synchronizer has no reset of its own, so rst_n can
   // be high for two edges after power-up while every flop here holds its
   // power-up value. Checks start after the first edge in reset.
-  logic reset_seen = 1'b0;
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -6,46 +6,46 @@
 module tmu_top_table
   import tmu_pkg::*;
 (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // stage 1 read
-  input  logic             read_valid,
-  input  logic [CTX_W-1:0] read_context,
-  input  logic             stage2_free,
-  output logic             advance,
+  input  logic                 read_valid,
+  input  logic [CTX_W-1:0]     read_context,
+  input  logic                 stage2_free,
+  output logic                 advance,
 
   // entry of the operation in stage 2
-  output logic [2:0]       stage2_entry,
+  output logic [2:0]           stage2_entry,
 
   // access port
-  input  logic             access_valid,
-  input  logic             access_write,
-  input  logic [CTX_W-1:0] access_context,
-  input  logic [2:0]       access_data,
-  output logic             access_grant,
-  output logic [2:0]       access_rdata,
+  input  logic                 access_valid,
+  input  logic                 access_write,
+  input  logic [CTX_W-1:0]     access_context,
+  input  logic [2:0]           access_data,
+  output logic                 access_grant,
+  output logic [2:0]           access_rdata,
 
-  output logic             table_ready,
+  output logic                 table_ready,
 
   // memory BIST side, shared by both banks
-  input  logic             bist_sel,
-  input  logic             bist_ce,
-  input  logic             bist_we,
-  input  logic [10:0]      bist_addr,
-  input  logic [38:0]      bist_wdata,
-  output logic [77:0]      bist_rdata
+  input  logic                 bist_sel,
+  input  logic                 bist_ce,
+  input  logic                 bist_we,
+  input  logic [10:0]          bist_addr,
+  input  logic [TABLE_W-1:0]   bist_wdata,
+  output logic [2*TABLE_W-1:0] bist_rdata
 );
 
-  logic [10:0]  sweep_address;
-  logic         sweeping;
-  logic         conflict;
-  logic         fresh;
-  logic         read_bank;
-  logic         access_bank;
-  logic [2:0]   entry_held;
-  logic [38:0]  rdata [2];
+  logic [10:0]        sweep_address;
+  logic               sweeping;
+  logic               conflict;
+  logic               fresh;
+  logic               read_bank;
+  logic               access_bank;
+  logic [2:0]         entry_held;
+  logic [TABLE_W-1:0] rdata [2];
 
   // sweep
   always_ff @(posedge clk) begin
@@ -69,11 +69,11 @@ module tmu_top_table
 
   // banks
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic        ce;
-    logic        we;
-    logic [10:0] address;
-    logic [38:0] wdata;
-    logic        access_here;
+    logic               ce;
+    logic               we;
+    logic [10:0]        address;
+    logic [TABLE_W-1:0] wdata;
+    logic               access_here;
 
     assign access_here = access_grant && access_context[0] == 1'(b);
 
@@ -82,12 +82,12 @@ module tmu_top_table
         ce = 1'b1;
         we = 1'b1;
         address = sweep_address;
-        wdata = {36'd0, 1'b0, home_engine({sweep_address, 1'(b)})};
+        wdata = TABLE_W'({1'b0, home_engine({sweep_address, 1'(b)})});
       end else if (access_here) begin
         ce = 1'b1;
         we = access_write;
         address = access_context[CTX_W-1:1];
-        wdata = {36'd0, access_data};
+        wdata = TABLE_W'(access_data);
       end else begin
         ce = read_valid && read_context[0] == 1'(b);
         we = 1'b0;
@@ -111,7 +111,7 @@ module tmu_top_table
       .bist_wdata (bist_wdata)
     );
 
-    assign bist_rdata[b*39 +: 39] = rdata[b];
+    assign bist_rdata[b*TABLE_W +: TABLE_W] = rdata[b];
   end
 
   // The macro output changes with the next read of its bank, so the entry of

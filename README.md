@@ -102,9 +102,10 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   registers of both levels against 100 ps; the engines' own port registers
   spread 99 ps.
 * The top's `levels` check is open while the engine's run is open on IR
-  drop. signoff adds the specification's SRAM power estimates to the SRAM
-  views' own Liberty power, so both levels' IR figures count each record
-  SRAM at about 3 mW rather than 0.5 mW.
+  drop. signoff counts each SRAM at its view's own Liberty power (about
+  2.4 mW per clock pin at full activity), which is above the
+  specification's estimates (0.5, 1.0 and 1.8 mW); our summed IR check uses
+  the estimates.
 * The chains run at two lengths (303 and 314 flops); no split of the 106
   scan ports reaches one length.
 * The first shift pulse after `scan_en` rises reaches the five stagger
