@@ -8,9 +8,6 @@ SIGNOFF_OUT := build/signoff
 
 # design files, as the design JSON lists them
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
-CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
-  tests/cases/delay_cell_model.sv
 
 .PHONY: help
 help:
@@ -18,19 +15,25 @@ help:
 	@echo "make units      unit benches of the memories, BIST, TAP and clocking"
 	@echo "make bench      the top-level testbench on the RTL"
 	@echo "make model      the protocol models (rumur, outside CI)"
-	@echo "make ci         what CI runs"
+	@echo "make ci         what CI runs (lint, sign-off subset, flow to placement)"
 	@echo "make signoff    every level from a clean checkout to GDS, then sign-off and the own checks"
 
 # RTL
 .PHONY: lint units bench
-# The RTL carries no timescale, so lint gives it the bench's 1ns/1ps. Waivers
-# and their reasons are in lint.vlt.
+
+# kit cells that the RTL places by hand
+KIT_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_, \
+  SEQ_RVT_TT_220101.v AO_RVT_TT_201020.v OA_RVT_TT_201020.v INVBUF_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v)
+
+# The RTL carries no timescale, so lint gives it the bench's 1ns/1ps. The
+# waivers are in lint.vlt, except for a few unused ports and bits that the RTL
+# waives where they are declared.
 lint:
 	@for level in $(LEVELS); do \
 	  echo "lint $$level"; \
 	  verilator --lint-only -Wall --timescale 1ns/1ps lint.vlt --top-module $$level \
 	    $$(python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$$level.json) \
-	    macros/fakeram_32x46.sv macros/fakeram7_2048x39.sv macros/fakeregfile_128x64.sv $(CELL_MODELS) || exit 1; \
+	    macros/fakeram_32x46.sv macros/fakeram7_2048x39.sv macros/fakeregfile_128x64.sv $(KIT_MODELS) || exit 1; \
 	done
 
 units:
@@ -48,10 +51,12 @@ include checks/checks.mk
 # physical flow
 include flow/flow.mk
 
-# CI: the locked limits, the design file, the bench on the RTL, the engine
-# through global placement and every level's constraints
+# CI: lint, the locked limits, the design file, the bench on the RTL, the
+# engine through global placement and every level's constraints. The sign-off
+# and flow halves share nothing and run side by side.
 .PHONY: ci ci-signoff
-ci: ci-signoff ci-flow
+ci: lint
+	$(MAKE) -j2 ci-signoff ci-flow
 
 ci-signoff:
 	signoff run signoff/andradite_tmu.toml -j 8 --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci-andradite_tmu
