@@ -23,6 +23,26 @@ flow_stamp = $(FLOW_OUT)/$(1)/stamps/$(2)
 
 .PHONY: flow-always
 
+# Repairs after global routing, in sessions of one corner and one mode each
+# (flow/andradite_tmu/hold.tcl): slew once more at the slow corner on the
+# flow's constraints, then hold on each sign-off mode's constraints, which the
+# flow's two-corner session with flow.sdc leaves out. A run is corner:mode;
+# hold is repaired at the slow corner too, because the scan ports' hold into
+# the last stagger group is tightest there.
+FLOW_HOLD_RUNS_andradite_tmu := slow:flow fast:func fast:mbist fast:shift fast:capture \
+  slow:func slow:mbist slow:shift slow:capture
+FLOW_HOLD_INPUTS_andradite_tmu := flow/andradite_tmu/hold.tcl flow/andradite_tmu/setup.tcl flow/common/load.tcl \
+  flow/andradite_tmu/flow.sdc $(wildcard constraints/andradite_tmu/*.sdc)
+
+flow_hold = FLOW_ODB=$(call flow_results,$(1))/5_1_grt.odb FLOW_CORNER=$(word 1,$(subst :, ,$(2))) \
+  FLOW_MODE=$(word 2,$(subst :, ,$(2))) openroad -no_init -exit -threads $(FLOW_CORES_$(1)) flow/$(1)/hold.tcl \
+  > $(FLOW_OUT)/$(1)/hold_$(subst :,_,$(2)).log 2>&1 || { tail -20 $(FLOW_OUT)/$(1)/hold_$(subst :,_,$(2)).log; exit 1; };
+
+$(call flow_stamp,andradite_tmu,hold): flow-always
+	@mkdir -p $(dir $@)
+	@sha256sum $(FLOW_HOLD_INPUTS_andradite_tmu) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "hold: inputs changed"; fi
+
 # Stages of one level. A stage runs again when the content of its settings
 # and input files changes (the stamps), or when the stage before it ran.
 define flow_level
@@ -46,8 +66,10 @@ $(call flow_results,$(1))/3_place.odb: $(call flow_results,$(1))/2_floorplan.odb
 $(call flow_results,$(1))/4_cts.odb: $(call flow_results,$(1))/3_place.odb $(call flow_stamp,$(1),cts)
 	$(call flow_orfs,$(1)) do-cts
 
-$(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_cts.odb $(call flow_stamp,$(1),route)
+$(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_cts.odb $(call flow_stamp,$(1),route) \
+    $(if $(FLOW_HOLD_RUNS_$(1)),$(call flow_stamp,$(1),hold))
 	$(call flow_orfs,$(1)) do-5_1_grt
+	$(foreach run,$(FLOW_HOLD_RUNS_$(1)),$(call flow_hold,$(1),$(run)))
 
 $(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/5_1_grt.odb
 	$(call flow_orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

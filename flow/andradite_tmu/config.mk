@@ -75,6 +75,12 @@ export POST_CTS_TCL = $(FLOW_LEVEL_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+# On the second route 397 pins broke the slew limit at SS after extraction,
+# most of them drivers of the nets that run up the engine column to all four
+# engines, which the flow had read within the limit. Every repair_design of
+# the flow keeps 25% in hand.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 10
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL_DIR)/pre_route.tcl

@@ -36,6 +36,13 @@ define_pdn_grid -name engines -voltage_domains CORE -macro -cells tmu_engine -or
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Context table and reorder buffer
+# Their supply rails are on M4. On the second route the core's M5 straps
+# crossed each register file once or twice, and its far edge dropped 2.3% on
+# VDD and 2.6% on VSS, 29 um east of the last bump column. As in the
+# engines, the macros get M5 strap pairs of their own every 2 um, joined to
+# the core's M6.
 define_pdn_grid -name memories -voltage_domains CORE -macro \
   -cells {fakeram7_2048x39 fakeregfile_128x64} -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.0 -offset 0.85
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}

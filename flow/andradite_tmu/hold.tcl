@@ -1,0 +1,65 @@
+# andradite_tmu: repairs after global routing, one corner and one mode a session
+# Mode "flow" repairs slew and capacitance on the flow's constraints. The
+# global-route stage ends with its timing repair, which left 168 drivers over
+# the slew limit on the second route (the nets that run up the engine column,
+# after buffers were taken off the migration path), so the design repair is
+# run once more after it.
+# The other modes repair hold. The flow's own sessions load both corners and read flow.sdc, which leaves
+# hold between clk and axi_clk and on the scan ports to sign-off. Here one
+# corner is loaded with one mode's sign-off constraints, so the divided
+# clock's latency is that corner's own, and the repair sees every hold check
+# that sign-off makes in that mode. FLOW_ODB is repaired in place.
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+source [file join $root flow andradite_tmu setup.tcl]
+set corner $::env(FLOW_CORNER)
+set mode $::env(FLOW_MODE)
+flow_read_design $::env(FLOW_ODB) $corner
+set ::env(FLOW_ROOT) $root
+set ::clock_tree_built 1
+if {$mode eq "flow"} {
+  source [file join $root flow andradite_tmu flow.sdc]
+} else {
+  source [file join $root constraints andradite_tmu $mode.sdc]
+}
+set_propagated_clock [all_clocks]
+
+# Routing as in the flow's global route
+set max_layer [dict get $::flow_settings max_routing_layer]
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment M2-$max_layer 0.25
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+if {![grt::have_routes]} {
+  error "hold: $::env(FLOW_ODB) holds no global route"
+}
+estimate_parasitics -global_routing
+
+# Cells as in the flow, with the delay cells free for hold
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
+unset_dont_use [get_lib_cells */HB*]
+
+puts "hold: $mode at $corner before repair"
+report_worst_slack -min
+report_tns -min
+report_worst_slack -max
+if {$mode eq "flow"} {
+  report_check_types -max_slew -max_capacitance -violators
+  repair_design -slew_margin 25 -cap_margin 10 -verbose
+} else {
+  repair_timing -hold -hold_margin 5 -verbose
+}
+
+# New buffers are legalized and routed like the flow's own repairs.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+puts "hold: $mode at $corner after repair"
+report_worst_slack -min
+report_tns -min
+report_worst_slack -max
+if {$mode eq "flow"} {
+  report_check_types -max_slew -max_capacitance -violators
+}
+write_db $::env(FLOW_ODB)
