@@ -9,6 +9,8 @@ module andradite_tmu_tb;
   localparam int SWEEP_CYCLES = 2048;
   localparam int RESET_CYCLES = 8;
   localparam int LATENCY_LIMIT = 14;
+  localparam int CLAIM_ROUND_TRIP_LIMIT = 3;
+  localparam int SELECT_TO_RESULT_CYCLES = 3;
   localparam int OUTSTANDING_LIMIT = 128;
 
   // clocks
@@ -230,6 +232,20 @@ module andradite_tmu_tb;
   int latency_max = 0;
   int latency_last = 0;
   bit latency_watch = 0;
+
+  // Claim round trip
+  // The bench sees only the block's ports, so the round trip is derived from
+  // a header that takes a broadcast copy while no other operation and no
+  // register command is in the block. Its claim is registered at the engine
+  // boundary in cycle 6, where a plain header selects its match, and the grant
+  // is applied in the cycle in which the engine registers the header's result,
+  // cycle 8 for a plain header. A round trip of three cycles therefore costs
+  // nothing against a plain header, and each cycle more delays the completion
+  // by one. Contended claims are not judged here.
+  longint alone_from[int unsigned];
+  int plain_latency = -1;
+  int claim_trip_max = 0;
+  int alone_claims[ENGINES];
   bit streaming = 0;
   bit core_flushed = 0;
 
@@ -321,6 +337,28 @@ module andradite_tmu_tb;
     if (difference != "")
       fail($sformatf("completion %0d (expected/actual):%s | got %s", op.sequence_number, difference, describe(actual)));
     if (verbose) $display("cycle %0d: op %h -> %s", cycle, op.word[95:0], describe(actual));
+
+    // claim round trip
+    if (alone_from.exists(op.sequence_number)) begin
+      bit alone = alone_from[op.sequence_number] == action_count && inflight.size() == 0;
+      bit header_result = actual.kind == 0 && actual.status != STATUS_OVERFLOW;
+      alone_from.delete(op.sequence_number);
+      if (alone && header_result && !actual.broadcast && (plain_latency < 0 || latency_last < plain_latency))
+        plain_latency = latency_last;
+      if (alone && header_result && actual.broadcast && actual.status == STATUS_MATCHED) begin
+        if (plain_latency < 0) begin
+          note_case("claim_alone_before_plain_header");
+        end else begin
+          int trip = SELECT_TO_RESULT_CYCLES + latency_last - plain_latency;
+          claim_trip_max = trip > claim_trip_max ? trip : claim_trip_max;
+          alone_claims[actual.engine]++;
+          note_case("claim_alone");
+          if (trip > CLAIM_ROUND_TRIP_LIMIT)
+            fail($sformatf("completion %0d: claim round trip %0d cycles, over the limit of %0d", op.sequence_number,
+                           trip, CLAIM_ROUND_TRIP_LIMIT));
+        end
+      end
+    end
     if (actual.status == STATUS_QUEUED && actual.kind && actual.broadcast)
       bid_of_record[int'(actual.recv_rec)] = int'(actual.ctx);
   endfunction
@@ -335,6 +373,7 @@ module andradite_tmu_tb;
       op.sequence_number = next_sequence++;
       op.epoch = next_epoch++;
       op.cycle = record.cycle;
+      if (inflight.size() == 0 && actions.size() == 0) alone_from[op.sequence_number] = action_count;
       inflight.push_back(op);
       accepted_total++;
     end
@@ -347,6 +386,7 @@ module andradite_tmu_tb;
     end
     if (core_reset_edges >= 3 && !core_flushed) begin
       inflight.delete();
+      alone_from.delete();
       actions.delete();
       model.reset();
       next_sequence = 0;
@@ -801,6 +841,11 @@ module andradite_tmu_tb;
     end
     $display("FIGURE latency_cycles %0d", latency_max);
     if (latency_max > LATENCY_LIMIT) fail($sformatf("latency %0d cycles is over the limit of %0d", latency_max, LATENCY_LIMIT));
+
+    // one uncontended claim in each engine
+    foreach (alone_claims[e])
+      if (alone_claims[e] != 1) fail($sformatf("engine %0d: %0d uncontended claims, expected 1", e, alone_claims[e]));
+    if (alone_claims.sum() == ENGINES) $display("FIGURE claim_round_trip_cycles %0d", claim_trip_max);
 
     // A burst of headers into an engine whose posted list is nearly full and
     // holds a broadcast receive. None of them matches a receive, so each one

@@ -10,7 +10,7 @@ mkdir -p "$build/log"
 # design files in the order of designs/andradite_tmu.json, then the SRAM models and the kit cells the RTL uses
 design=$(python3 -c 'import json; print(" ".join(json.load(open("designs/andradite_tmu.json"))["files"]))') || exit 1
 models="macros/fakeram7_2048x39.sv macros/fakeram_32x46.sv macros/fakeregfile_128x64.sv"
-kit="$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+kit="$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 bench="model/tmu_model_pkg.sv tb/tmu_stimulus_pkg.sv tb/tmu_in_driver.sv tb/tmu_cpl_monitor.sv tb/tmu_bus_checker.sv tb/tmu_axi_master.sv
        tb/tmu_tap_driver.sv tb/andradite_tmu_tb.sv"
 
