@@ -9,22 +9,12 @@ read_mended_corner_libs $corner [check_env STAGGER_LIBS none]
 read_design [check_env STAGGER_DESIGN] [check_env STAGGER_TOP andradite_tmu]
 read_sdc [check_env STAGGER_SDC]
 
-# Stagger select at its shift value
-# The select flop holds 1 through shift. Left free, its clock (the falling
-# edge at the end of the delay lines) reaches the engine multiplexers as a
-# late rising edge of every engine clock, 2.8 ns in at FF.
-set select [get_pins -quiet {u_stagger.shift_select*/QN}]
-if {[llength $select] == 1} {
-  set_case_analysis 0 $select
-} elseif {[check_env STAGGER_MODE top] ne "engine"} {
-  check_fail "no single stagger select flop (u_stagger.shift_select*/QN)"
-}
-
 # One shift clock
 # The groups' generated clocks start their paths at the multiplexers, so the
 # delay line that two adjacent groups share would get no common path credit.
-# We delete them and time scan_clk through the multiplexers, which gives the
-# same arrivals.
+# We delete them and time scan_clk through the clock gates and multiplexers,
+# which gives the same arrivals. The shift SDC has disabled the direct gates'
+# clock arcs, so an engine group sees only its delayed clock.
 foreach clock [get_clocks -quiet [check_env STAGGER_CLOCKS scan_clk*]] {
   if {[get_property $clock is_generated]} {
     delete_generated_clock $clock
@@ -79,8 +69,10 @@ proc common_credit_ps {late_pin early_pin} {
   return [expr {[arrival_ps $common max] - [arrival_ps $common min]}]
 }
 
-# Groups by name: the top, then u_engine0 to u_engine3. The stagger select
-# flop works on a falling edge and shifts nothing, so it is left out.
+# Groups by name: the top, then u_engine0 to u_engine3. Only registers on a
+# rising edge count, so the heads of the engine chains, which take scan_in on
+# a falling edge, are left out. The clock gates in u_stagger are no shift
+# registers either.
 set clocks [get_clocks [check_env STAGGER_CLOCKS scan_clk*]]
 if {[llength $clocks] == 0} { check_fail "no shift clock in the SDC" }
 set insertion [check_env STAGGER_ENGINE_INSERTION none]
@@ -103,7 +95,7 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
-foreach pin [all_registers -clock $clocks -clock_pins] {
+foreach pin [all_registers -rise_clock $clocks -clock_pins] {
   set name [get_full_name $pin]
   if {[string match u_stagger* $name]} continue
   set group top

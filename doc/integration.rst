@@ -81,7 +81,7 @@ Clocks
    * - ``scan_clk``
      - 5.0 ns
      - Shift and capture clock from the chip test controller, asynchronous
-       to ``clk``. Held low in functional mode.
+       to ``clk``, with a 50% duty cycle. Held low in functional mode.
    * - ``tck``
      - 5.0 ns
      - Test access port clock.
@@ -142,7 +142,7 @@ Test
 Scan chains
 ~~~~~~~~~~~
 
-The block has 106 chains, each with its own ``scan_in`` and ``scan_out`` bit,
+The block has 107 chains, each with its own ``scan_in`` and ``scan_out`` bit,
 and each inside one stagger group. No chain is longer than 350 flops.
 
 .. list-table::
@@ -156,38 +156,40 @@ and each inside one stagger group. No chain is longer than 350 flops.
      - Shift clock
    * - g0
      - top
-     - 26
-     - bits 25:0
+     - 27
+     - bits 26:0
      - ``scan_clk``
    * - g1
      - ``u_engine0``
      - 20
-     - bits 45:26
+     - bits 46:27
      - one step later
    * - g2
      - ``u_engine1``
      - 20
-     - bits 65:46
+     - bits 66:47
      - two steps later
    * - g3
      - ``u_engine2``
      - 20
-     - bits 85:66
+     - bits 86:67
      - three steps later
    * - g4
      - ``u_engine3``
      - 20
-     - bits 105:86
+     - bits 106:87
      - four steps later
 
 The chain description is a JSON file with one entry per chain: its index, its
 ``scan_in`` and ``scan_out`` ports, its length and its flops in shift order
-from ``scan_in``. A step of the stagger is about 380 ps at FF and about
-830 ps at SS before the clock trees, and ``scan_clk`` must be high for at
-most 1.25 ns. Each chain shifts on its own group's clock, so the data of the
-engine chains at ``scan_in`` and ``scan_out`` is taken and given later than
-that of the top's chains by the group's offset. The achieved offsets are
-handed over with the views for the test controller's strobes.
+from ``scan_in``. A step of the stagger is about 410 ps at FF and about
+800 ps at SS before the clock trees, but the test controller does not see it.
+Every chain is shifted and strobed on the same ``scan_clk`` edges, with the
+port timing of *Andradite-TMU interface*, Scan, because each engine chain
+begins with a head flop and ends with a tail flop at the top that take up the
+stagger. These two flops shift at capture pulses too, so an engine chain is
+two flops longer at the ports than in the engine, and the first bit unloaded
+from it after a capture is the last bit loaded.
 
 Shift and capture
 ~~~~~~~~~~~~~~~~~
@@ -196,20 +198,21 @@ Shift and capture
 as follows:
 
 1. With ``clk`` and ``scan_clk`` stopped low, set ``test_mode`` high.
-2. With ``scan_clk`` stopped low, set ``scan_en`` high, and wait at least
-   5 ns.
+2. With ``scan_clk`` stopped low for at least 10 ns, set ``scan_en`` high,
+   and keep ``scan_clk`` low for at least 10 ns more.
 3. Shift with ``scan_clk`` at 5 ns for the length of the longest chain.
-4. Stop ``scan_clk`` low for at least 5 ns, set ``scan_en`` low, and wait at
-   least 5 ns.
+4. Stop ``scan_clk`` low for at least 10 ns, set ``scan_en`` low, and wait at
+   least 10 ns.
 5. Give one capture pulse on ``scan_clk``. It reaches every group at once.
 6. Stop ``scan_clk`` low and continue at step 2 to unload and load the next
    pattern.
 
 ``scan_en`` must change only while ``scan_clk`` is stopped low, and
 ``test_mode`` only while both ``clk`` and ``scan_clk`` are stopped low,
-because the clock multiplexers that they select are glitch-free only then.
-The first shift pulse after ``scan_en`` rises reaches all five groups
-together, and every later shift pulse is staggered.
+because the clock gates and multiplexers that they switch are glitch-free
+only then. The 10 ns around a ``scan_en`` change let every pulse leave the
+delay lines first, which takes up to about 3.9 ns at SS. The first shift
+pulse after ``scan_en`` rises is already staggered.
 
 Test access port and memory BIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -253,7 +256,7 @@ Pins
    * - South
      - ``clk``, ``rst_n``, ``axi_rst_n``, ``axi_phase``, the AXI4-Lite ports
        (``s_axi_*``), ``scan_clk``, ``test_mode``, ``scan_en``,
-       ``scan_in[105:0]``, ``scan_out[105:0]``, ``tck``, ``tms``, ``tdi``,
+       ``scan_in[106:0]``, ``scan_out[106:0]``, ``tck``, ``tms``, ``tdi``,
        ``tdo``, ``trst_n``
 
 Port budgets at the boundary are 500 ps of input delay on ``in_*``, 450 ps of

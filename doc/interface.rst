@@ -48,8 +48,8 @@ s_axi_rresp        out    2      AXI     OKAY (0) or SLVERR (2)
 scan_clk           in     1              shift and capture clock, 5 ns
 test_mode          in     1              test modes (shift, capture)
 scan_en            in     1              shift enable
-scan_in            in     106    scan    one bit per scan chain
-scan_out           out    106    scan    one bit per scan chain
+scan_in            in     107    scan    one bit per scan chain
+scan_out           out    107    scan    one bit per scan chain
 tck                in     1              test access port clock, 5 ns
 tms                in     1      tck     test mode select
 tdi                in     1      tck     test data in
@@ -61,7 +61,7 @@ The AXI clock is ``clk`` divided by two inside the block. An AXI master
 clocked from ``clk`` drives and samples the AXI ports only at the rising edges
 of ``clk`` that end a cycle in which ``axi_phase`` is high, because only those
 edges are AXI clock edges. ``test_mode`` and ``scan_en`` are held low in
-normal operation. The scan chain count (106) and the chain order are given
+normal operation. The scan chain count (107) and the chain order are given
 by the scan chain description that the flow writes.
 
 Operation word
@@ -341,12 +341,31 @@ done, 9:5 fail) and BYPASS (0xF, and every other code).
 Scan
 ----
 
-In shift (``test_mode`` and ``scan_en`` high) the five stagger groups (the
-top, then engines 0 to 3) receive ``scan_clk`` about 300 ps apart at the fast
-corner. ``scan_clk`` must be high for at most 1.25 ns of its 5 ns period,
-because the stagger select switches only while every group's clock is low.
-``test_mode`` changes only while ``clk`` and ``scan_clk`` are both stopped
-low, because the clock multiplexers are glitch-free only then.
-``scan_en`` changes only while ``scan_clk`` is stopped low, and the first
-capture pulse after it falls reaches every group undelayed. The memories are
-held deselected during shift.
+``scan_clk`` runs at 5 ns with a 50% duty cycle. In shift (``test_mode`` and
+``scan_en`` high) the five stagger groups (the top, then engines 0 to 3)
+shift one delay line apart, about 410 ps at the fast corner and 800 ps at the
+slow one, but every scan port is timed against ``scan_clk`` at the port. The
+block takes up the stagger with a head and a tail flop on every engine chain,
+so the test controller shifts and strobes all 107 chains on the same edges.
+
+================= =====================================================
+Port              Timing against a rising edge of ``scan_clk``
+================= =====================================================
+scan_in           may change from 0 to 2.0 ns after the edge
+scan_out          changes after the edge and is valid 2.0 ns before the next one
+================= =====================================================
+
+The head and tail flops move one place at every ``scan_clk`` pulse, capture
+pulses included. An engine chain is therefore two flops longer at the ports
+than in the engine. After a capture pulse its tail still holds the last bit
+that was loaded, and its head holds the ``scan_in`` value of the capture
+pulse, so the first bit unloaded from an engine chain is not a captured one.
+The scan chain description lists the head and tail flops as the first and
+last flop of each engine chain.
+
+``scan_en`` changes only after ``scan_clk`` has been stopped low for at least
+10 ns, and ``scan_clk`` then stays low for at least 10 ns more. The first
+shift pulse after ``scan_en`` rises is then staggered, and a capture pulse
+reaches every group at once. ``test_mode`` changes only while ``clk`` and
+``scan_clk`` are both stopped low, because the clock multiplexers are
+glitch-free only then. The memories are held deselected during shift.

@@ -537,11 +537,14 @@ Scan chains
 ~~~~~~~~~~~
 
 Every flop is a scan flop except those of the TAP, the reset synchronizers
-and the stagger select flop. Each chain lies inside one stagger group, so no
-scan path crosses a stagger step. The chains of a group are balanced to
-within one flop, and none is longer than 350 flops. The 106 chains can hold
-37,100 flops, against about 31,000 planned. The engine has its 20 chains
-stitched inside and its scan ports declared in its RTL.
+and the head and tail flops of the engine chains (see Scan ports). Each chain
+lies inside one stagger group, so no scan path crosses a stagger step. The
+chains of a group are balanced to within one flop, and none is longer than
+350 flops. The engine has its 20 chains stitched inside and its scan ports
+declared in its RTL. The top synthesizes to 8,194 scan flops, which gives
+303 or 304 a chain over its 27 chains, level with the engines' 303 and 304.
+An engine chain seen from the ports is two flops longer. The 107 chains
+can hold 37,450 flops.
 
 .. list-table::
    :header-rows: 1
@@ -556,32 +559,32 @@ stitched inside and its scan ports declared in its RTL.
    * - g0
      - ``scan_clk_g0``
      - top
-     - 26
-     - bits 25:0
+     - 27
+     - bits 26:0
      - none
    * - g1
      - ``scan_clk_g1``
      - ``u_engine0``
      - 20
-     - bits 45:26
+     - bits 46:27
      - 1
    * - g2
      - ``scan_clk_g2``
      - ``u_engine1``
      - 20
-     - bits 65:46
+     - bits 66:47
      - 2
    * - g3
      - ``scan_clk_g3``
      - ``u_engine2``
      - 20
-     - bits 85:66
+     - bits 86:67
      - 3
    * - g4
      - ``scan_clk_g4``
      - ``u_engine3``
      - 20
-     - bits 105:86
+     - bits 106:87
      - 4
 
 Stagger
@@ -590,35 +593,132 @@ Stagger
 In shift, every flop can toggle at every edge, so the five groups shift on
 edges spread out in time to limit the package di/dt. The top takes
 ``scan_clk`` directly, and each engine takes it through one more delay line
-than the engine before it. A line is eight ``HB4xp67`` cells, about 380 ps
-at FF, 540 ps at TT and 830 ps at SS from the Liberty tables. The offset
-between two adjacent groups is measured from the latest clock arrival in one
-group to the earliest in the next, and it must be at least 200 ps at the fast
-corner. With the 5% derates and the groups' own tree spreads taken off, a
-line of six cells left a step of only 207 to 232 ps in a netlist with ideal
-wires, which is too close, and eight cells leave about 280 ps. The offsets
-are also reported at SS, where the whole span is about 3.3 ns. Because the
-select may switch only while every group's clock is low, the shift clock's
-high time is limited to 1.25 ns: the latest group's clock then falls about
-4.6 ns into the 5 ns period, before ``scan_clk`` rises again. In capture and
-functional modes the lines are bypassed.
+than the engine before it. Each engine group has two clock gates from the
+kit's ``ICGx1`` wrapper: ``u_direct_gate`` on the undelayed ``scan_clk``,
+enabled while ``scan_en`` is low, and ``u_delayed_gate`` on the group's
+delayed clock, enabled while ``scan_en`` is high. An ``OR2x2`` cell
+(``u_clock_or``) joins the two, and the mode multiplexer then chooses between
+``clk`` and this test clock by ``test_mode``. The gates' own test enables are
+tied low. Tied to ``scan_en``, as the wrapper is elsewhere, the direct gate
+would stay open in shift and undo the stagger.
 
-The select between the delayed and the undelayed clock is
-``test_mode & scan_en``, retimed by a flop on the falling edge of the output
-of the fourth line, which is the latest clock. The select therefore changes
-only while all five clocks are low, and a delayed edge still in a line is
-never cut. The SDC gives this flop's output a clock-gating check at the
-multiplexers in shift and capture. The flop is cleared asynchronously as soon
-as ``scan_en`` falls, so the first capture pulse reaches every group
-undelayed. Without the clear, the select would wait for a falling clock edge
-that comes only after the capture pulse.
+Nothing waits for a clock edge to switch, so the first shift pulse after
+``scan_en`` rises is already staggered, and a capture pulse reaches every
+group at once. The gates are glitch-free on their own, but a pulse that is
+still travelling in a line when ``scan_en`` changes would be lost or added:
+after a capture pulse, a gate that opens before the pulse reaches it passes it
+as an extra shift edge, and a gate that closes before the last shift pulse
+reaches it drops that edge. The test controller therefore holds ``scan_clk``
+low for at least 10 ns before and after every change of ``scan_en``, which is
+more than twice the longest travel through the lines (about 3.9 ns for a
+falling edge to engine 3 at SS).
 
-The chip test controller must change ``scan_en`` only while ``scan_clk`` is
-stopped low, with at least one shift period (5 ns) of low clock before and
-after the change. ``test_mode`` selects between ``clk`` and ``scan_clk`` in
-the clock multiplexers, which are glitch-free only when their select changes
-with both inputs low, so ``test_mode`` must change only while ``clk`` and
-``scan_clk`` are both stopped low.
+A line is 24 ``BUFx4`` cells. The hold buffer ``HB4xp67`` that the first
+lines used has a weak output, and the last cell of a line drives the wire to
+the next engine's line (about 20 fF on the second route), where it reached
+481 ps of slew at SS against the Liberty limit of 320 ps. At SS the
+``BUFx4`` tables give a rising edge 33.5 ps with 21 ps of slew for a 5 ps
+input into 2.88 fF, their smallest load. An inner cell, loaded by the next
+cell's 0.51 fF, takes 31.5 ps, and into 23 fF the output slew is 91 ps, where
+``HB4xp67`` gives 497 ps. At FF an inner cell takes 16.3 ps. The figures for
+one line below come from OpenSTA on the kit's Liberty, with 20 ps at the
+input and 15 to 30 fF at the output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - Corner
+     - Rising edge
+     - Falling edge
+     - Output slew at 15 and 30 fF
+   * - FF
+     - 406 to 417 ps
+     - 432 to 441 ps
+     - 28 and 50 ps
+   * - TT
+     - 544 to 560 ps
+     - 612 to 625 ps
+     - 40 and 72 ps
+   * - SS
+     - 785 to 809 ps
+     - 949 to 968 ps
+     - 63 and 115 ps
+
+The offset between two adjacent groups is measured from the latest clock
+arrival in one group to the earliest in the next, and it must be at least
+200 ps at the fast corner. With the 5% derates and the groups' own spreads of
+50 to 60 ps taken off, a line of about 410 ps leaves about 300 ps. The offsets
+are also reported at SS, where the rising edges of the five groups span about
+3.2 ns. ``BUFx4`` delays a falling edge about 20% more than a rising one at
+SS, so the falling edges span about 3.9 ns, and engine 3's clock is high for
+about 3.1 ns of the 5 ns period. In capture and functional modes the lines
+are not used.
+
+``test_mode`` selects between ``clk`` and ``scan_clk`` in the clock
+multiplexers, which are glitch-free only when their select changes with both
+inputs low, so ``test_mode`` must change only while ``clk`` and ``scan_clk``
+are both stopped low.
+
+Scan ports
+~~~~~~~~~~
+
+The chip test controller launches and strobes every chain on its own
+``scan_clk`` edge, and its timing does not follow the die's corner. Every
+scan port is therefore timed against ``scan_clk`` at the port, and the block
+takes up its own stagger. Each engine chain begins with a head flop
+(``g_scan_head[k].scan_head``) on the falling edge of the group ahead of it,
+which is the top's clock for engine 0 and engine k−1's clock for engine k, and
+ends with a tail flop (``scan_tail``) on the rising edge of the top's clock.
+Both are plain flops, neither stitched into the top's chains nor swapped for
+scan flops by the flow.
+A lock-up latch on the top's clock alone would not do, because it passes a new
+bit 2.5 ns into the period, which engine 3, about 3.2 ns late at SS, takes a
+shift early.
+
+The head and tail move one place at every ``scan_clk`` pulse, a capture pulse
+included, since they have no capture function. At every pulse the tail takes
+the engine chain's last bit before the engine shifts, and the head takes
+``scan_in`` after it. Seen from the ports an engine chain is therefore a shift
+register of its own length plus two. After a capture pulse the tail still
+holds the last bit that was loaded, and the head holds the ``scan_in`` value
+of the capture pulse.
+
+Each hop holds under a condition of its own. The figures are estimates from
+OpenSTA on the first synthesis with ideal wires, where the top's clock tree is
+taken as 500 ps at SS and 280 ps at FF and each engine group's clock as
+200 ps and 110 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Hop
+     - Holds while
+     - Worst slack, SS and FF
+   * - ``scan_in`` to head
+     - the head's falling edge comes before the tester's next change, which
+       fails for engine 3 at SS, where that edge is about 5.7 ns after the
+       rising edge of ``scan_clk``
+     - hold −744 ps at SS for engine 3 (231 ps for engine 2), at least
+       1,006 ps at FF. Setup at least 942 and 734 ps.
+   * - head to engine chain
+     - ``scan_clk`` is high for longer than one stagger step plus the
+       difference of the two groups' trees
+     - hold 1,772 and 2,023 ps
+   * - engine chain to tail
+     - the stagger span plus the engine's clock-to-output stays inside the
+       period
+     - setup 1,489 ps at SS for engine 3
+   * - tail to ``scan_out``
+     - always
+     - hold 564 and 309 ps
+
+The ``scan_in`` bits of engine 3 (bits 106:87) therefore need about 0.75 ns of
+hold delay at SS, which the flow's hold repair must add, and the shift
+constraints are checked for hold at SS as well as at FF. Every ``scan_in`` bit of the top's own chains
+needs hold delay of about the top's tree latency, at both corners, because the
+tester may change it as soon as ``scan_clk`` rises at the port.
 
 Shift-mode crossings
 ~~~~~~~~~~~~~~~~~~~~
@@ -772,7 +872,7 @@ Pins
      - 738
    * - South
      - clocks, resets, ``axi_phase``, AXI4-Lite, scan and TAP ports
-     - 338
+     - 340
 
 Power
 -----
@@ -870,8 +970,9 @@ Timing is closed at SS, 0.63 V, 100 C for setup and at FF for hold, with
      - against ``axi_clk``
    * - scan and TAP ports
      - 40% of 5 ns
-     - against the shift clock in every mode; in shift, an engine group's
-       ``scan_in`` and ``scan_out`` bits against that group's delayed clock
+     - against ``scan_clk`` (TAP ports against ``tck``) in every mode. In
+       shift the scan ports count from the edge at the port (see Scan ports),
+       in capture from the mean register arrival, since nothing is staggered.
 
 SLVT cells make up at most 28% of the cells.
 
@@ -886,8 +987,10 @@ a. Both the assertion and the release of each reset are synchronized, so that
    of the ports follow the synchronized reset. An asynchronous assertion
    would reach the synchronous logic of a level at different edges, and
    ``cpl_valid`` could fall in the middle of a cycle.
-b. The stagger select is cleared asynchronously when ``scan_en`` falls. A
-   select that waits for a clock edge would stagger the first capture pulse.
+b. Each engine group's shift clock is chosen by two clock gates that
+   ``scan_en`` switches while ``scan_clk`` is stopped, not by a select flop.
+   A select that waits for a clock edge staggers the first capture pulse or
+   leaves the first shift pulse unstaggered.
 c. Migration drains the block before it checks the destination for room.
    Counts taken before the drain miss the inserts of operations still in
    flight, so a receive could be lost.
@@ -904,6 +1007,10 @@ e. Software mode of a context turns only its inserts into overflows, and its
 f. A moved receive is ordered against broadcast copies by older-than bits
    that travel with it, and against the other moved entries by the order of
    transfer. Order computed from epochs is lost once entries are stale.
+g. The scan ports are timed against ``scan_clk`` at the port, and the engine
+   chains have head and tail flops that take up the stagger. Port budgets
+   counted from each group's delayed clock assume a test controller whose
+   timing follows the die's corner.
 
 RTL freeze
 ----------
@@ -919,10 +1026,6 @@ finding or a failing test, and is listed with it in the README.
 
 Open points
 -----------
-
-The first shift pulse after ``scan_en`` rises still reaches the five groups
-together, because the stagger select is set only at that pulse's falling
-edge. Every later shift pulse is staggered.
 
 The top's hold is repaired in the flow's sessions, which load both corners
 and give ``axi_clk`` the slow corner's latency up to its divider at the fast

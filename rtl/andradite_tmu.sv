@@ -662,6 +662,36 @@ module andradite_tmu
   assign top_scan_in = scan_in[TOP_CHAINS-1:0];
   // verilator lint_on UNUSEDSIGNAL
 
+  // Engine chain heads and tails
+  // An engine shifts one to four delay lines after scan_clk, up to about
+  // 3.2 ns at SS. Each scan_in bit of engine k is therefore taken on the
+  // falling edge of the group ahead of it (the top for engine 0), and each
+  // engine scan_out bit is taken again on the rising edge of the top's clock.
+  // The test controller then sees every chain on scan_clk at any corner.
+  // These are plain flops and stay out of the chains.
+  logic [ENGINES-1:0]               head_clk;
+  logic [ENGINES*ENGINE_CHAINS-1:0] engine_scan_in;
+  logic [ENGINES*ENGINE_CHAINS-1:0] engine_scan_out;
+  logic [ENGINES*ENGINE_CHAINS-1:0] scan_tail;
+
+  assign head_clk = {engine_clk[ENGINES-2:0], top_clk};
+
+  for (genvar k = 0; k < ENGINES; k++) begin : g_scan_head
+    logic [ENGINE_CHAINS-1:0] scan_head;
+
+    always_ff @(negedge head_clk[k]) begin
+      scan_head <= scan_in[TOP_CHAINS + k*ENGINE_CHAINS +: ENGINE_CHAINS];
+    end
+
+    assign engine_scan_in[k*ENGINE_CHAINS +: ENGINE_CHAINS] = scan_head;
+  end
+
+  always_ff @(posedge top_clk) begin
+    scan_tail <= engine_scan_out;
+  end
+
+  assign scan_out[SCAN_CHAINS-1:TOP_CHAINS] = scan_tail;
+
   // engines
   tmu_engine u_engine0 (
     .clk                  (engine_clk[0]),
@@ -713,8 +743,8 @@ module andradite_tmu
     .mbist_fail           (mbist_fail[0]),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
-    .scan_in              (scan_in[TOP_CHAINS + 0*ENGINE_CHAINS +: ENGINE_CHAINS]),
-    .scan_out             (scan_out[TOP_CHAINS + 0*ENGINE_CHAINS +: ENGINE_CHAINS])
+    .scan_in              (engine_scan_in[0*ENGINE_CHAINS +: ENGINE_CHAINS]),
+    .scan_out             (engine_scan_out[0*ENGINE_CHAINS +: ENGINE_CHAINS])
   );
 
   tmu_engine u_engine1 (
@@ -767,8 +797,8 @@ module andradite_tmu
     .mbist_fail           (mbist_fail[1]),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
-    .scan_in              (scan_in[TOP_CHAINS + 1*ENGINE_CHAINS +: ENGINE_CHAINS]),
-    .scan_out             (scan_out[TOP_CHAINS + 1*ENGINE_CHAINS +: ENGINE_CHAINS])
+    .scan_in              (engine_scan_in[1*ENGINE_CHAINS +: ENGINE_CHAINS]),
+    .scan_out             (engine_scan_out[1*ENGINE_CHAINS +: ENGINE_CHAINS])
   );
 
   tmu_engine u_engine2 (
@@ -821,8 +851,8 @@ module andradite_tmu
     .mbist_fail           (mbist_fail[2]),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
-    .scan_in              (scan_in[TOP_CHAINS + 2*ENGINE_CHAINS +: ENGINE_CHAINS]),
-    .scan_out             (scan_out[TOP_CHAINS + 2*ENGINE_CHAINS +: ENGINE_CHAINS])
+    .scan_in              (engine_scan_in[2*ENGINE_CHAINS +: ENGINE_CHAINS]),
+    .scan_out             (engine_scan_out[2*ENGINE_CHAINS +: ENGINE_CHAINS])
   );
 
   tmu_engine u_engine3 (
@@ -875,8 +905,8 @@ module andradite_tmu
     .mbist_fail           (mbist_fail[3]),
     .test_mode            (test_mode),
     .scan_en              (scan_en),
-    .scan_in              (scan_in[TOP_CHAINS + 3*ENGINE_CHAINS +: ENGINE_CHAINS]),
-    .scan_out             (scan_out[TOP_CHAINS + 3*ENGINE_CHAINS +: ENGINE_CHAINS])
+    .scan_in              (engine_scan_in[3*ENGINE_CHAINS +: ENGINE_CHAINS]),
+    .scan_out             (engine_scan_out[3*ENGINE_CHAINS +: ENGINE_CHAINS])
   );
 
 endmodule

@@ -11,7 +11,7 @@ module tmu_clock_mux (
   assign select_n = !select;
 
   // One AO22 rather than a NAND pair, so the flow finds the mux as a single
-  // cell and the gating check sits on its A2 and B2 pins.
+  // cell.
   AO22x1_ASAP7_75t_R u_mux (
     .A1 (clk1),
     .A2 (select),

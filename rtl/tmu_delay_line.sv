@@ -1,6 +1,6 @@
-// Chain of kit delay cells for the shift stagger
+// Chain of kit buffers for the shift stagger
 module tmu_delay_line #(
-  parameter int CELLS = 8
+  parameter int CELLS = 24
 ) (
   input  logic a,
   output logic y
@@ -10,11 +10,11 @@ module tmu_delay_line #(
 
   assign node[0] = a;
 
-  // Eight HB4xp67 give about 380 ps at FF, 540 ps at TT and 830 ps at SS
-  // from the Liberty tables, which leaves a step of about 280 ps at FF once
-  // the derates and the groups' own spread are taken off.
+  // BUFx4 rather than a hold cell. The last cell of a line drives the wire
+  // to the next engine's line (about 20 fF), where HB4xp67 gave 481 ps of
+  // slew at SS against the 320 ps limit. 24 cells make about 410 ps at FF.
   for (genvar i = 0; i < CELLS; i++) begin : g_cell
-    HB4xp67_ASAP7_75t_R u_delay (
+    BUFx4_ASAP7_75t_R u_delay (
       .A (node[i]),
       .Y (node[i+1])
     );

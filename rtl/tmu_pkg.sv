@@ -5,7 +5,7 @@ package tmu_pkg;
   localparam int LIST_ENTRIES = 20;
   localparam int ENGINES = 4;
   localparam int ENGINE_CHAINS = 20;
-  localparam int TOP_CHAINS = 26;
+  localparam int TOP_CHAINS = 27;
   localparam int SCAN_CHAINS = TOP_CHAINS + ENGINES * ENGINE_CHAINS;
 
   // key and record fields

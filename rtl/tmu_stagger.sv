@@ -1,6 +1,8 @@
-// Stagger of the shift clocks: the top first, then engines 0 to 3 one delay
-// line apart. In capture and functional mode every group gets the undelayed
-// clock. The shift select changes only while all five clocks are low.
+// Stagger of the shift clocks: the top shifts on scan_clk, and engine k on
+// scan_clk delayed by k + 1 lines. Each engine group has one clock gate on
+// the direct clock, open while scan_en is low, and one on its delayed clock,
+// open while scan_en is high, joined by an OR. A capture pulse therefore
+// reaches every group at once, and the first shift pulse is already staggered.
 module tmu_stagger (
   input  logic       clk,
   input  logic       scan_clk,
@@ -11,7 +13,9 @@ module tmu_stagger (
 );
 
   logic [4:0] delayed;
-  logic       shift_select;
+  logic       capture_en;
+  logic [3:0] direct_clk;
+  logic [3:0] shift_clk;
   logic [3:0] test_clk;
 
   // cascaded delay lines
@@ -24,18 +28,6 @@ module tmu_stagger (
     );
   end
 
-  // The select is taken on the falling edge of the latest clock, so it never
-  // cuts a delayed edge that is still in the lines. It clears at once when
-  // scan_en falls, which the tester does with scan_clk stopped low, so the
-  // first capture pulse reaches every group undelayed.
-  always_ff @(negedge delayed[4] or negedge scan_en) begin
-    if (!scan_en) begin
-      shift_select <= 1'b0;
-    end else begin
-      shift_select <= test_mode;
-    end
-  end
-
   // top clock
   tmu_clock_mux u_top_mux (
     .clk0    (clk),
@@ -44,13 +36,33 @@ module tmu_stagger (
     .clk_out (top_clk)
   );
 
+  assign capture_en = !scan_en;
+
   // engine clocks
+  // The gates' test enables are tied low. Tied to scan_en, as the wrapper is
+  // elsewhere, the direct gate would stay open in shift and undo the stagger.
+  // scan_en changes only after scan_clk has been low for longer than the
+  // whole stagger, so no gate cuts a pulse that is still in a line.
   for (genvar k = 0; k < 4; k++) begin : g_engine
-    tmu_clock_mux u_shift_mux (
-      .clk0    (scan_clk),
-      .clk1    (delayed[k+1]),
-      .select  (shift_select),
-      .clk_out (test_clk[k])
+    tmu_clock_gate u_direct_gate (
+      .clk     (scan_clk),
+      .enable  (capture_en),
+      .scan_en (1'b0),
+      .gclk    (direct_clk[k])
+    );
+
+    tmu_clock_gate u_delayed_gate (
+      .clk     (delayed[k+1]),
+      .enable  (scan_en),
+      .scan_en (1'b0),
+      .gclk    (shift_clk[k])
+    );
+
+    // A kit cell, so that the flow finds the join as one clock cell
+    OR2x2_ASAP7_75t_R u_clock_or (
+      .A (direct_clk[k]),
+      .B (shift_clk[k]),
+      .Y (test_clk[k])
     );
 
     tmu_clock_mux u_mode_mux (

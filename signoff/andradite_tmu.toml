@@ -43,15 +43,17 @@ model = ["macros/fakeram7_2048x39.sv"]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
 
-# the stagger's delay cell has no delay in the kit's model
+# The stagger's delay lines are kit buffers, which have no delay in the kit's
+# models. In gate-level runs each of their cells gets its delay at FF, so
+# that the stagger steps are the shortest ones.
 [sim]
-models = ["tests/cases/delay_cell_model.sv"]
+delay_ps = {"u_stagger.g_line*" = 17}
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis; the ports stand in the RTL with their outputs tied low"
+reason = "scan flops are swapped in and stitched after synthesis; the ports of the top's own chains stand in the RTL with their outputs tied low, and the engines' chains reach their ports through head and tail flops in the RTL"
 
 [[allow]]
 what = "unread_input"
@@ -79,9 +81,9 @@ reason = "outside pins, synchronized in assertion and release in their own domai
 [[crossing]]
 scheme = "other"
 from = ["scan_in"]
-to = ["u_engine*.scan_in"]
+to = ["g_scan_head*.scan_head"]
 modes = ["func"]
-reason = "scan_en is held low outside shift (Andradite-TMU specification, Modes), so every engine flop takes D and never SI. The engines' chains are stitched inside the hardened block (Andradite-TMU specification, Scan chains), where the search cannot see that case analysis."
+reason = "the head flops of the engines' chains pass scan_in only to the engines' first chain flops, and scan_en is held low outside shift (Andradite-TMU specification, Modes), so every engine flop takes D and never SI. The test controller drives scan_in only in shift (Andradite-TMU specification, Scan chains)."
 
 [[crossing]]
 scheme = "other"
@@ -117,9 +119,9 @@ reason = "bit 5 of each count is a tie-low cell in the engine's netlist, because
 [[crossing]]
 scheme = "other"
 from = ["scan_in"]
-to = ["u_engine*.scan_in"]
+to = ["g_scan_head*.scan_head"]
 modes = ["mbist"]
-reason = "BIST runs with test_mode and scan_en low (Andradite-TMU specification, Modes), so every engine flop takes D and never SI. The engines' chains are stitched inside the hardened block (Andradite-TMU specification, Scan chains), where the search cannot see that case analysis."
+reason = "BIST runs with test_mode and scan_en low (Andradite-TMU specification, Modes). The head flops of the engines' chains pass scan_in only to the engines' first chain flops, which then take D and never SI."
 
 [[crossing]]
 scheme = "other"

@@ -17,12 +17,13 @@ set_case_analysis 1 [get_ports test_mode]
 # Capture mode: every scan flop takes D.
 set_case_analysis 0 [get_ports scan_en]
 
-# Stagger multiplexers
-# scan_en low clears the select flop, so each engine mux passes the undelayed
-# clock. The delay lines reach the mux output only in shift mode.
-set_disable_timing -from A1 -to Y [get_cells u_stagger.g_engine*.u_shift_mux.u_mux]
-# The select may change only while every group's clock is low.
-set_clock_gating_check -setup 50 -hold 50 [get_cells u_stagger.g_engine*.u_shift_mux.u_mux]
+# Stagger clock gates
+# scan_en low holds each engine group's delayed gate closed, so every group
+# takes the undelayed clock through its direct gate. The delayed gate's clock
+# arc is removed as well, so that no engine group's clock rests on how a timer
+# treats a gate with a constant enable. A delayed edge there would stagger the
+# capture pulse.
+set_disable_timing -from CLK -to GCLK [get_cells u_stagger.g_engine*.u_delayed_gate.u_icg]
 
 # Boundary drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -39,6 +40,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */f
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeregfile_128x64}]
 
 # Every port at 40% of the capture period, the test access port on tck
+# Nothing is staggered here, so scan_clk's mean arrival serves the scan ports
+# as well as the others.
 set capture_inputs {}
 foreach port [all_inputs -no_clocks] {
   if {[get_full_name $port] ni {tms tdi trst_n}} { lappend capture_inputs $port }

@@ -11,8 +11,8 @@ create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} \
   [get_pins u_clock_div.u_gate.u_icg/GCLK]
 
 # Shift clock
-# Outside the test modes it clocks only the stagger select flop, but the scan
-# ports are timed against it in every mode.
+# Outside the test modes it clocks no register, but the scan ports are timed
+# against it in every mode.
 create_clock -name scan_clk -period 5000 [get_ports scan_clk]
 
 # Test access port clock
@@ -74,9 +74,8 @@ set_output_delay {*}$core -max 448 [get_ports axi_phase]
 set_output_delay {*}$core -min 0 [get_ports axi_phase]
 
 # Scan and test access ports at 40% of 5 ns
-# In this mode scan_clk reaches only the stagger select flop, on a falling
-# edge behind the delay lines, so there is no register arrival to count the
-# scan ports from, and they count from the clock port.
+# In this mode scan_clk reaches no register, so there is no register arrival
+# to count the scan ports from, and they count from the clock port.
 set scan [list -clock scan_clk]
 set_input_delay {*}$scan -max 2000 [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$scan -min 0 [get_ports {scan_in* scan_en test_mode}]
@@ -103,9 +102,10 @@ set_max_delay 5000 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # Scan ports against the core clock
-# scan_en holds every SI deselected in this mode, so the scan ports cross into
-# and out of the core domain unused. We bound them to one shift period and
-# drop their hold check.
+# In this mode the engine chains' head and tail flops run on clk, and scan_en
+# holds every SI that they feed deselected, so the scan ports cross into and
+# out of the core domain unused. We bound them to one shift period and drop
+# their hold check.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*]
 set_false_path -hold -from [get_ports scan_in*]
 set_max_delay 5000 -ignore_clock_latency -to [get_ports scan_out*]

@@ -24,13 +24,12 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift mode: every scan flop takes SI.
 set_case_analysis 1 [get_ports scan_en]
 
-# Stagger multiplexers
-# Through shift the select flop holds 1, so each engine mux passes its delay
-# line. The undelayed input only reaches the mux output once scan_en has
-# fallen, which is capture mode.
-set_disable_timing -from B1 -to Y [get_cells u_stagger.g_engine*.u_shift_mux.u_mux]
-# The select may change only while every group's clock is low.
-set_clock_gating_check -setup 50 -hold 50 [get_cells u_stagger.g_engine*.u_shift_mux.u_mux]
+# Stagger clock gates
+# scan_en holds each engine group's direct gate closed through shift, so only
+# the delayed clock reaches the group. The direct gate's clock arc is removed
+# as well, so that no engine group's clock rests on how a timer treats a gate
+# with a constant enable. An undelayed edge there would undo the stagger.
+set_disable_timing -from CLK -to GCLK [get_cells u_stagger.g_engine*.u_direct_gate.u_icg]
 
 # Boundary drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -46,53 +45,34 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeregfile_128x64}]
 
-# Every port at 40% of the shift period, the test access port on tck
-# An engine's chains shift one to four delay lines after the top's, and the
-# test controller strobes their scan_in and scan_out bits by the group's
-# offset (Andradite-TMU integration notes, Scan chains), so those bits are
-# timed against their own group's clock. Timed against the top's group,
-# scan_in raced engine 0's first flops by 4.7 ns at SS.
-set ::engine_bits {{26 45} {46 65} {66 85} {86 105}}
-proc engine_group {name} {
-  if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction bit]} { return -1 }
-  for {set k 0} {$k < 4} {incr k} {
-    lassign [lindex $::engine_bits $k] low high
-    if {$bit >= $low && $bit <= $high} { return $k }
-  }
-  return -1
-}
-set tap_ports [get_ports {tck tms tdi tdo trst_n}]
+# Scan ports at 40% of the shift period, against scan_clk at the port
+# The test controller launches and strobes every chain on its own scan_clk
+# edge, and its timing does not follow the die's corner. The engine chains'
+# head and tail flops take up the stagger inside the block. scan_clk itself
+# clocks no register in this mode, since every group has a generated clock,
+# so the mean arrival is the edge at the port.
+set tester [at_mean_arrival scan_clk]
+set_input_delay {*}$tester -max 2000 [get_ports scan_in*]
+set_input_delay {*}$tester -min 0 [get_ports scan_in*]
+set_output_delay {*}$tester -max 2000 [get_ports scan_out*]
+set_output_delay {*}$tester -min 0 [get_ports scan_out*]
+
+# Other ports at 40% of the shift period, the test access port on tck
 set shift_inputs {}
-set group_inputs [dict create]
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
-  if {$name in {tms tdi trst_n}} continue
-  set k [engine_group $name]
-  if {$k < 0} { lappend shift_inputs $port } else { dict lappend group_inputs $k $port }
+  if {$name ni {tms tdi trst_n} && ![string match scan_in* $name]} { lappend shift_inputs $port }
 }
 set shift_outputs {}
-set group_outputs [dict create]
 foreach port [all_outputs] {
   set name [get_full_name $port]
-  if {$name eq "tdo"} continue
-  set k [engine_group $name]
-  if {$k < 0} { lappend shift_outputs $port } else { dict lappend group_outputs $k $port }
+  if {$name ne "tdo" && ![string match scan_out* $name]} { lappend shift_outputs $port }
 }
 set top_group [at_mean_arrival scan_clk_g0]
 set_input_delay {*}$top_group -max 2000 $shift_inputs
 set_input_delay {*}$top_group -min 0 $shift_inputs
 set_output_delay {*}$top_group -max 2000 $shift_outputs
 set_output_delay {*}$top_group -min 0 $shift_outputs
-for {set k 0} {$k < 4} {incr k} {
-  if {![dict exists $group_inputs $k] || ![dict exists $group_outputs $k]} {
-    error "shift.sdc: no scan ports of engine group [expr {$k + 1}]"
-  }
-  set group [at_mean_arrival scan_clk_g[expr {$k + 1}]]
-  set_input_delay {*}$group -max 2000 [dict get $group_inputs $k]
-  set_input_delay {*}$group -min 0 [dict get $group_inputs $k]
-  set_output_delay {*}$group -max 2000 [dict get $group_outputs $k]
-  set_output_delay {*}$group -min 0 [dict get $group_outputs $k]
-}
 set tap [at_mean_arrival tck]
 set_input_delay {*}$tap -max 2000 [get_ports {tms tdi trst_n}]
 set_input_delay {*}$tap -min 0 [get_ports {tms tdi trst_n}]
@@ -116,8 +96,10 @@ foreach pin [get_pins u_engine*/*] {
 # Every functional path between the top and an engine joins two groups whose
 # shift edges are one or more stagger steps apart, and ends on a pin that
 # scan_en deselects (design review R11). We bound them and drop their hold
-# check. The bound leaves a capture edge that follows the last shift edge by
-# one period, less the full stagger span (1.6 ns at SS), for the data to settle.
+# check. Such a path matters only at the capture edge, which comes at least
+# 20 ns after the last shift edge, because scan_clk stays low for 10 ns on
+# each side of the scan_en change. The scan pins of the engines are left out,
+# so the heads and tails of their chains are timed in full.
 set_max_delay 3000 -ignore_clock_latency -through $crossing_inputs
 set_false_path -hold -through $crossing_inputs
 set_max_delay 3000 -ignore_clock_latency -to $crossing_outputs

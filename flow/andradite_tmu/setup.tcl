@@ -85,14 +85,15 @@ dict set ::flow_settings macros {
 # Scan
 # The TAP runs on tck and its flops stay out of the chains, as do the reset
 # synchronizers. Synthesis merges the AXI port's reset synchronizer into the
-# AXI logic's, since both take axi_rst_n on the core clock. The stagger select flop has an asynchronous clear, so it is
-# never a plain flop and is left alone by the swap.
+# AXI logic's, since both take axi_rst_n on the core clock. The head and tail
+# flops of the engine chains stay plain flops: the heads map to DFFLQ, which
+# the swap leaves alone, and the tails to DFFHQN, which it would swap.
 dict set ::flow_settings scan {
   enable scan_en
   inputs scan_in
   outputs scan_out
   pin_edge south
   max_length 350
-  exclude {u_tap.* u_status_sync.* u_core_reset.* u_axi_logic_reset.* u_tap_reset.*}
+  exclude {u_tap.* u_status_sync.* u_core_reset.* u_axi_logic_reset.* u_tap_reset.* g_scan_head* scan_tail*}
   sync_first_stage {u_start_sync.stage*}
 }

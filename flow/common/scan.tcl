@@ -258,7 +258,9 @@ proc scan_ports {input_bus output_bus} {
   return $found
 }
 
-# Scan port pairs that no hardened block uses, seen through port buffers
+# Scan port pairs that no hardened block uses, seen through port buffers and
+# through the plain flops and inverters at the head and tail of a block's
+# chains
 proc scan_free_ports {inputs outputs} {
   set block [ord::get_db_block]
   set free_inputs {}
@@ -286,10 +288,18 @@ proc scan_reaches_block {net} {
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] isBlock]} { return 1 }
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        foreach other [$inst getITerms] {
-          if {[$other isInputSignal] || [$other isOutputSignal]} { lappend nets [$other getNet] }
-        }
+      if {![regexp {^(BUF|HB|INV|DFFH|DFFL)} [[$inst getMaster] getName]]} continue
+      # data pins only, both ways, never through a flop's clock
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {A D}} {
+        set next {Y Q QN}
+      } elseif {$pin in {Y Q QN}} {
+        set next {A D}
+      } else {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[[$other getMTerm] getName] in $next} { lappend nets [$other getNet] }
       }
     }
   }

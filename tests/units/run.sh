@@ -11,7 +11,8 @@ jobs=4
 cd "$root"
 mkdir -p "$out"
 
-if [ ! -f "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v" ] || [ ! -f "$kit/asap7sc7p5t_AO_RVT_TT_201020.v" ]; then
+if [ ! -f "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v" ] || [ ! -f "$kit/asap7sc7p5t_AO_RVT_TT_201020.v" ] \
+    || [ ! -f "$kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v" ]; then
   echo "FAIL kit cell models not found under $kit (is FLOW_HOME set?)"
   exit 1
 fi
@@ -30,7 +31,8 @@ files[mbist_top]="tests/units/mbist_top_tb.sv tests/cases/faulty_ram.sv rtl/tmu_
 files[tap]="tests/units/tap_tb.sv rtl/tmu_tap.sv rtl/tmu_sync.sv rtl/tmu_mbist.sv rtl/tmu_sram_32x46.sv macros/fakeram_32x46.sv"
 files[sync]="tests/units/sync_tb.sv rtl/tmu_reset_sync.sv rtl/tmu_sync.sv"
 files[clock_div]="tests/units/clock_div_tb.sv rtl/tmu_clock_div.sv rtl/tmu_clock_gate.sv $kit/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-files[stagger]="tests/units/stagger_tb.sv rtl/tmu_stagger.sv rtl/tmu_clock_mux.sv rtl/tmu_delay_line.sv tests/cases/delay_cell_model.sv $kit/asap7sc7p5t_AO_RVT_TT_201020.v"
+files[stagger]="tests/units/stagger_tb.sv rtl/tmu_stagger.sv rtl/tmu_clock_mux.sv rtl/tmu_delay_line.sv rtl/tmu_clock_gate.sv
+  $kit/asap7sc7p5t_AO_RVT_TT_201020.v $kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $kit/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 benches="sram mbist mbist_top tap sync clock_div stagger"
 
 # A run passes when its log has a PASS line and no FAIL line.
@@ -99,8 +101,10 @@ faults=(
   "sync|rtl/tmu_reset_sync.sv|s/stage\[STAGES-1\] \|\| test_mode/stage[STAGES-1]/"
   "clock_div|rtl/tmu_clock_div.sv|s/assign axi_phase = enable;/assign axi_phase = !enable;/"
   "clock_div|rtl/tmu_clock_gate.sv|s/\.SE   \(scan_en\)/.SE   (1'b0)/"
-  "stagger|rtl/tmu_stagger.sv|s/negedge delayed\[4\]/negedge delayed[1]/"
-  "stagger|rtl/tmu_stagger.sv|s/if \(!scan_en\) begin/if (1'b0) begin/"
+  "stagger|rtl/tmu_stagger.sv|s/\(capture_en\),\n(\s*)\.scan_en \(1'b0\)/(capture_en),\n\$1.scan_en (scan_en)/"
+  "stagger|rtl/tmu_stagger.sv|s/\.clk     \(delayed\[k\+1\]\)/.clk     (delayed[k])/"
+  "stagger|rtl/tmu_stagger.sv|s/\.B \(shift_clk\[k\]\)/.B (shift_clk[0])/"
+  "stagger|rtl/tmu_delay_line.sv|s/CELLS = 24/CELLS = 23/"
 )
 
 index=0

@@ -1,9 +1,15 @@
-// Stagger: order and spacing of shift edges, no stagger in capture, and
-// exactly one edge per group for every scan_clk pulse across mode changes
+// Stagger: shift edges one line apart from the first pulse, capture edges together
 `timescale 1ns/1ps
 module stagger_tb;
 
-  localparam real STEP = 8 * 0.048;
+  // The line cell's delay comes from the model at the end of this file.
+  localparam real CELL_DELAY = 0.017;
+  localparam int  CELLS = 24;
+  localparam real STEP = CELLS * CELL_DELAY;
+  localparam real PERIOD = 5.0;
+  localparam real HIGH = 2.5;
+  // scan_clk stays low this long before and after each scan_en change
+  localparam real QUIET = 10.0;
 
   logic       clk = 1'b0;
   logic       scan_clk = 1'b0;
@@ -21,105 +27,146 @@ module stagger_tb;
     .engine_clk (engine_clk)
   );
 
-  // group 0 is the top, groups 1 to 4 the engines
-  real     rise_time [5];
-  int      rise_count [5];
-  int      errors = 0;
+  // group 0 is the top, groups 1 to 4 are engines 0 to 3
+  logic [4:0] group_clk;
+  real        rise_time [5];
+  real        fall_time [5];
+  int         rise_count [5];
+  int         fall_count [5];
+  int         seen_rises [5];
+  int         seen_falls [5];
+  int         errors = 0;
+  int         pulses = 0;
 
-  always @(posedge top_clk) begin
-    rise_time[0] = $realtime;
-    rise_count[0]++;
-  end
+  assign group_clk = {engine_clk, top_clk};
 
-  for (genvar k = 0; k < 4; k++) begin : g_watch
-    always @(posedge engine_clk[k]) begin
-      rise_time[k+1] = $realtime;
-      rise_count[k+1]++;
+  for (genvar g = 0; g < 5; g++) begin : g_watch
+    always @(posedge group_clk[g]) begin
+      rise_time[g] = $realtime;
+      rise_count[g]++;
+    end
+
+    always @(negedge group_clk[g]) begin
+      fall_time[g] = $realtime;
+      fall_count[g]++;
     end
   end
 
-  int pulses = 0;
+  task automatic fail(input string text);
+    errors++;
+    $display("FAIL %s", text);
+  endtask
 
-  // One scan_clk pulse, then a check of every group's edge for it.
-  task automatic pulse(input string what, input bit staggered, input real scan_en_rise);
-    real     start;
-    int      count_before [5];
+  // Every group has seen exactly the given number of edges since the last call.
+  task automatic expect_edges(input string what, input int count);
     for (int g = 0; g < 5; g++) begin
-      count_before[g] = rise_count[g];
+      if (rise_count[g] - seen_rises[g] != count || fall_count[g] - seen_falls[g] != count) begin
+        fail($sformatf("%s: group %0d saw %0d rising and %0d falling edges, want %0d",
+                       what, g, rise_count[g] - seen_rises[g], fall_count[g] - seen_falls[g], count));
+      end
+      seen_rises[g] = rise_count[g];
+      seen_falls[g] = fall_count[g];
     end
+  endtask
+
+  // One scan_clk period. Group g must rise g lines after scan_clk when
+  // staggered, else with it, and fall HIGH later.
+  task automatic pulse(input string what, input bit staggered);
+    real start;
+    real want;
     start = $realtime;
-    scan_clk = 1'b1;
     pulses++;
-    if (scan_en_rise > 0) begin
-      #(scan_en_rise);
-      scan_en = 1'b1;
-      #(2.5 - scan_en_rise);
-    end else begin
-      #2.5;
-    end
+    scan_clk = 1'b1;
+    #(HIGH);
     scan_clk = 1'b0;
-    #2.5;
+    #(PERIOD - HIGH);
+    expect_edges($sformatf("%s, pulse %0d", what, pulses), 1);
     for (int g = 0; g < 5; g++) begin
-      if (rise_count[g] != count_before[g] + 1) begin
-        errors++;
-        $display("FAIL %s, pulse %0d: group %0d saw %0d edges", what, pulses, g, rise_count[g] - count_before[g]);
-      end else if (staggered && (rise_time[g] - start < g * STEP - 0.001 || rise_time[g] - start > g * STEP + 0.001)) begin
-        errors++;
-        $display("FAIL %s, pulse %0d: group %0d edge at +%0.3f ns, want +%0.3f", what, pulses, g, rise_time[g] - start, g * STEP);
-      end else if (!staggered && rise_time[g] != start) begin
-        errors++;
-        $display("FAIL %s, pulse %0d: group %0d edge at +%0.3f ns, want no delay", what, pulses, g, rise_time[g] - start);
+      want = staggered ? g * STEP : 0.0;
+      if (rise_time[g] - start < want - 0.001 || rise_time[g] - start > want + 0.001) begin
+        fail($sformatf("%s, pulse %0d: group %0d rose at +%0.3f ns, want +%0.3f",
+                       what, pulses, g, rise_time[g] - start, want));
+      end
+      if (fall_time[g] - rise_time[g] < HIGH - 0.001 || fall_time[g] - rise_time[g] > HIGH + 0.001) begin
+        fail($sformatf("%s, pulse %0d: group %0d high for %0.3f ns, want %0.3f",
+                       what, pulses, g, fall_time[g] - rise_time[g], HIGH));
       end
     end
   endtask
 
-  initial begin
-    // functional: every group follows clk
+  // scan_en changes with scan_clk stopped low, and no group sees an edge.
+  task automatic set_scan_en(input logic value);
+    #(QUIET);
+    scan_en = value;
+    #(QUIET);
+    expect_edges($sformatf("scan_en to %b", value), 0);
+  endtask
+
+  task automatic functional(input string what);
     repeat (10) begin
       #0.56 clk = 1'b1;
-      #0.56 clk = 1'b0;
-      if (rise_time[0] != rise_time[1] || rise_time[0] != rise_time[4]) begin
-        errors++;
-        $display("FAIL functional clocks not aligned");
+      #0.01;
+      for (int g = 1; g < 5; g++) begin
+        if (rise_time[g] != rise_time[0]) fail($sformatf("%s: group %0d not with clk", what, g));
       end
+      #0.55 clk = 1'b0;
     end
+    #0.1;
+    expect_edges(what, 10);
+  endtask
+
+  initial begin
+    // Start counting once the clocks have left X.
+    #0.1;
     for (int g = 0; g < 5; g++) begin
-      rise_count[g] = 0;
+      seen_rises[g] = rise_count[g];
+      seen_falls[g] = fall_count[g];
     end
 
-    // Shift entered with clocks stopped: the first pulse is still undelayed,
-    // since the select moves on that pulse's falling edge.
+    // functional: every group follows clk
+    functional("functional");
+
+    // test_mode with both clocks stopped
+    #5;
     test_mode = 1'b1;
     #5;
-    scan_en = 1'b1;
-    #5;
-    pulse("first shift pulse", 0, 0);
-    repeat (6) pulse("shift", 1, 0);
+    expect_edges("test_mode rise", 0);
 
-    // capture with scan_clk stopped low around the scan_en change
-    #5;
-    scan_en = 1'b0;
-    #5;
-    pulse("capture", 0, 0);
+    // shift, capture, shift, capture
+    set_scan_en(1'b1);
+    repeat (4) pulse("shift", 1);
+    set_scan_en(1'b0);
+    pulse("capture", 0);
+    set_scan_en(1'b1);
+    repeat (4) pulse("shift after capture", 1);
+    set_scan_en(1'b0);
+    pulse("second capture", 0);
+    pulse("capture again", 0);
 
-    // scan_en rises 300 ps into the capture pulse, while the lines still
-    // carry it; shift resumes on the next pulse
-    scan_en = 1'b0;
+    // back to functional with both clocks stopped
     #5;
-    pulse("capture before late scan_en", 0, 0.3);
-    repeat (4) pulse("shift after late scan_en", 1, 0);
+    test_mode = 1'b0;
+    #5;
+    expect_edges("test_mode fall", 0);
+    functional("functional after test");
 
-    #5;
-    scan_en = 1'b0;
-    #5;
-    pulse("second capture", 0, 0);
-
-    if (errors == 0 && pulses == 14) begin
+    if (errors == 0 && pulses == 11) begin
       $display("PASS stagger_tb");
     end else begin
       $display("FAIL stagger_tb: %0d errors", errors);
     end
     $finish;
   end
+
+endmodule
+
+// Line cell at its FF delay, so that the steps are the shortest ones. The
+// kit's model has no delay.
+module BUFx4_ASAP7_75t_R (
+  input  A,
+  output Y
+);
+
+  assign #0.017 Y = A;
 
 endmodule

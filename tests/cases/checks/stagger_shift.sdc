@@ -8,6 +8,6 @@ for {set k 0} {$k < 4} {incr k} {
 }
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
-set_disable_timing -from B1 -to Y [get_cells u_stagger.g_engine*.u_shift_mux.u_mux]
+set_disable_timing -from CLK -to GCLK [get_cells u_stagger.g_engine*.u_direct_gate.u_icg]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
