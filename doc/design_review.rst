@@ -210,7 +210,9 @@ C1 to C6 from a later review of the plan. Each row names the testbench run
 Findings from sign-off
 ----------------------
 
-Sign-off of the routed top found one fault of the constraints.
+Sign-off of the first routed top found one fault of the constraints (S1).
+Reading the second route found the rest, and S1's fix turned out to be too
+kind as well (S2).
 
 .. list-table::
    :header-rows: 1
@@ -232,5 +234,141 @@ Sign-off of the routed top found one fault of the constraints.
        against that group's clock, as the test controller strobes them by
        the group's offset (*Andradite-TMU integration notes*, Scan chains).
        Output setup then passes; hold into the first flops is -228 ps at
-       SS and is not repaired yet.
+       SS and is not repaired yet. Replaced by the fix of S2.
      - ``signoff`` slack in shift mode, ``make check-flat-timing``
+   * - S2
+     - S1's budgets count from the delay-line outputs on the die, so they
+       assume a test controller that launches group 4's bits one on-die
+       stagger span after its ``scan_clk`` edge at every corner. The span
+       is about 1.1 ns at FF and 3.3 ns at SS. A controller that launches
+       every bit on its own edge at SS has engine 3's first flops take the
+       new bit a shift early, while sign-off showed only -228 ps.
+     - serious
+     - Every scan port is timed against ``scan_clk`` at the port in shift
+       and capture. Each engine chain starts at a head flop on the falling
+       edge of the preceding group's clock and ends at a tail flop on the
+       top clock's rising edge, with a 50% shift clock (K1). The tester to
+       head hop is repaired for hold at SS as well as FF.
+     - ``signoff`` slack in shift and capture, ``make check-shift-sim``
+       with the delay lines at their slow and fast delays
+   * - S3
+     - The first shift pulse after ``scan_en`` rises reached all five
+       groups together, because the stagger select flop changed only on a
+       falling edge. OpenSTA inferred no gating check on the AO22
+       multiplexers, so the select's check in the constraints checked
+       nothing.
+     - serious
+     - Two clock gates and an OR per engine group (K2).
+     - stagger unit bench (shift, capture, shift), ``make
+       check-shift-sim``
+   * - S4
+     - Setup -67 ps at SS on 67 endpoints: ``u_migrate``'s encoded
+       ``source`` reached the select of the 144-bit beat register
+       ``mig_in_data`` through six BUFx2 levels.
+     - moderate
+     - A one-hot copy of the source for each of eight slices of the beat,
+       loaded in CHECK like ``source``, with an assertion that every beat
+       takes the source's slice (K3).
+     - ``test=migrate``, ``signoff`` setup at SS
+   * - S5
+     - The flow's sessions read ``flow.sdc``, which drops hold between
+       ``clk`` and ``axi_clk`` because a two-corner session gives
+       ``axi_clk`` the slow latency at FF. The -28.9 ps at
+       ``u_axi.claim_result``, the output hold on ``s_axi_rvalid`` and the
+       capture hold at ``scan_in`` (-155 ps) reached the routed database,
+       whose incremental route then stopped with DRT-1231 (K4).
+     - serious
+     - Hold is repaired after global routing in sessions of one corner,
+       on the sign-off constraints of every mode, at FF and SS
+       (``flow/andradite_tmu/hold.tcl``). After detailed routing nothing
+       but footprint-preserving swaps.
+     - ``signoff`` hold in every mode
+   * - S6
+     - 397 pins over the slew limit at SS after extraction, worst 496 ps,
+       most of them drivers of the nets up the engine column that the
+       global route's timing repair had left over the limit; the stagger
+       line's first cell at 481 ps; the reorder buffer's scan-enable pins
+       at 380 ps at FF; one clock pin at 106 ps at TT, 129 um from its
+       leaf buffer.
+     - moderate
+     - Design repair at SS once more after the global route's timing
+       repair, 25% slew in hand; delay lines of BUFx4; registers more than
+       40 um from their leaf move to the nearest leaf of their tree.
+     - ``signoff`` electrical and clocks checks
+   * - S7
+     - The top's IR drop peaked at the reorder buffer's register files in
+       the east strip (2.26% VDD, 2.60% VSS against 1.8%), 29 um east of
+       the last bump column. The core's M5 straps crossed each file once or
+       twice (K5).
+     - moderate
+     - M5 strap pairs every 2 um over the context-table and reorder-buffer
+       macros, joined to M6.
+     - ``signoff`` ir, ``make check-ir``
+
+Review of the closure changes
+-----------------------------
+
+The changes behind S2 to S4, and the chain count, were reviewed before they
+were built by working cases through them against the requirements, the
+specification, the constraints and the flow. K1 to K6 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A lock-up latch on the root alone cannot absorb the stagger. With
+       the shift clock high for only 1.25 ns, a latch transparent while the
+       root is low passes a bit at 1.3 to 2.2 ns, which races groups 1 and
+       2 and is taken a shift early by groups 3 and 4.
+     - serious
+     - Head flops on the falling edge of the preceding group's clock and
+       tail flops on the root's rising edge, with a 50% shift clock. The
+       per-group port budgets were not kept, because they assume a
+       controller whose timing follows the die's corner.
+     - ``signoff`` slack in shift and capture at SS and FF, ``make
+       check-shift-sim`` at slow and fast delays
+   * - K2
+     - Two clock gates and an OR per group give a staggered first pulse
+       and an undelayed capture pulse. The gates' own test enable must be
+       tied low, because the clock-gate wrapper ties it to ``scan_en``
+       elsewhere, which would open the direct clock in shift and give each
+       group two edges a period.
+     - serious
+     - Test enables tied low at the stagger gates.
+     - stagger unit bench, ``make check-shift-sim``
+   * - K3
+     - A stage after the migration beat register leaves the -67 ps path
+       untouched, since the path ends at ``mig_in_data`` through its
+       144-bit select.
+     - moderate
+     - Registered one-hot select per slice, valid in time because the
+       source is written only in CHECK.
+     - ``signoff`` setup at SS, the assertion in ``test=migrate``
+   * - K4
+     - Pre-route hold repair cannot see ``clk`` to ``axi_clk`` on
+       ``flow.sdc``, so those misses reach the post-route ECO, whose
+       incremental route stops at DRT-1231.
+     - serious
+     - Hold repair after global routing in one-corner sessions on every
+       mode's sign-off constraints (S5).
+     - ``signoff`` hold at FF in every mode
+   * - K5
+     - The east strip has no bump column of its own, and the register
+       files cannot move further west.
+     - moderate
+     - Stronger grid over the register files at the bump positions that
+       the integration notes state (S7).
+     - ``signoff`` ir, ``make check-ir``
+   * - K6
+     - A 27th top chain balances today's flop counts only. Head and tail
+       flops and new registers change them.
+     - minor
+     - The chain count follows the final flop counts (27 top chains of 303
+       to 304 scan flops, engines 20 of 303 to 304).
+     - ``make check-chains``
