@@ -121,11 +121,13 @@ $(CHECK_FLAT_RUNS): check-flat-timing-%:
 	spef="$(subst {corner},$$tag,$(CHECK_TOP_SPEF)) $(foreach engine,$(CHECK_ENGINES),$(subst {corner},$$tag,$(CHECK_ENGINE_SPEF))@$(engine))"; \
 	$(call check_flat,$$mode,$$corner,$(CHECK_TOP_NETLIST) $(CHECK_ENGINE_NETLIST),$$spef,constraints/andradite_tmu/$$mode.sdc) \
 	  > $(CHECKS_OUT)/flat_$*.log 2>&1; status=$$?; \
-	grep -E '^(func|shift|capture|mbist|skew|  earliest|  latest|FAIL|PASS|note)' $(CHECKS_OUT)/flat_$*.log; exit $$status
+	grep -E '^(func|shift|capture|mbist|skew|  earliest|  latest|crossing|FAIL|PASS|note)' $(CHECKS_OUT)/flat_$*.log; exit $$status
 check-flat-timing-bad:
 	@$(call check_run,$(call check_flat,func,slow,$(CHECK_CASES)/flat_top.v $(CHECK_CASES)/flat_engine.v,none,$(CHECK_CASES)/flat_func.sdc),flat_timing_small,6)
 	@$(call check_expect_fail,$(call check_flat,func,slow,$(CHECK_CASES)/flat_top.v $(CHECK_CASES)/flat_engine_bad.v,none,$(CHECK_CASES)/flat_func.sdc),flat_timing_bad,skew over 100)
 	@$(call check_expect_fail,$(call check_flat,func,slow,$(CHECK_CASES)/flat_top.v $(CHECK_CASES)/flat_engine_unclocked.v,none,$(CHECK_CASES)/flat_func.sdc),flat_timing_unclocked,without a clock arrival)
+	@$(call check_run,$(call check_flat,shift,fast,$(CHECK_CASES)/flat_shift_top.v $(CHECK_CASES)/flat_shift_engine.v,none,$(CHECK_CASES)/flat_shift.sdc),flat_timing_shift_small,6)
+	@$(call check_expect_fail,$(call check_flat,shift,fast,$(CHECK_CASES)/flat_shift_top.v $(CHECK_CASES)/flat_shift_engine_bad.v,none,$(CHECK_CASES)/flat_shift.sdc),flat_timing_shift_bad,is not deselected by scan_en)
 
 # Clock-path slew, where an SDC limits it
 .PHONY: check-clock-slew check-clock-slew-bad

@@ -4,7 +4,11 @@ source [file join [file dirname [info script]] corner.tcl]
 set mode [check_env FLAT_MODE]
 set corner [check_env FLAT_CORNER]
 read_mended_corner_libs $corner none
-read_design [check_env FLAT_NETLISTS] [check_env FLAT_TOP andradite_tmu]
+set netlists [check_env FLAT_NETLISTS]
+read_design $netlists [check_env FLAT_TOP andradite_tmu]
+foreach file $netlists {
+  puts "netlist: $file"
+}
 
 # Each level's own parasitics, the engine's once for each instance
 set spef [check_env FLAT_SPEF]
@@ -16,8 +20,10 @@ if {$spef eq "none"} {
     if {![file exists $file]} { check_fail "$file not found" }
     if {$instance eq ""} {
       read_spef $file
+      puts "parasitics: $file"
     } else {
       read_spef -path $instance $file
+      puts "parasitics: $file on $instance"
     }
   }
 }
@@ -27,24 +33,129 @@ if {$spef eq "none"} {
 set ::clock_tree_built 1
 read_sdc [check_env FLAT_SDC]
 
-# Stagger select at its mode value
-# The select flop holds 1 through shift and clears while scan_en is low. Left
-# free, its output, launched on the falling edge at the end of the delay lines,
-# passes the engine multiplexers as a late false edge at every engine register.
-if {$mode in {shift capture}} {
-  set select [get_pins -quiet {u_stagger.shift_select*/QN}]
-  if {[llength $select] == 1} {
-    set_case_analysis [expr {$mode eq "shift" ? 0 : 1}] $select
-  } elseif {[llength [get_cells -quiet u_stagger*]] > 0} {
-    check_fail "no single stagger select flop (u_stagger.shift_select*/QN)"
-  } else {
-    puts "note: no stagger in the design, no select held"
+# Crossing endpoints in shift
+proc pin_of {instance port} {
+  foreach pin [get_pins -of_objects $instance] {
+    if {[get_property $pin lib_pin_name] eq $port} { return $pin }
+  }
+  check_fail "[get_full_name $instance] has no pin $port"
+}
+
+# Why an endpoint is deselected in shift, or "" if it is not
+proc deselected_by {pin} {
+  if {[get_property $pin is_port]} { return "" }
+  set instance [get_cells -of_objects $pin]
+  set cell [get_property $instance ref_name]
+  set port [get_property $pin lib_pin_name]
+  if {[string match SDFH* $cell] && $port eq "D"} {
+    if {[sta::pin_sim_logic_value [pin_of $instance SE]] eq "1"} { return "scan flop D, SE held at 1" }
+    return ""
+  }
+  if {[string match ICG* $cell] && $port eq "ENA"} {
+    if {[sta::pin_sim_logic_value [pin_of $instance SE]] eq "1"} { return "clock gate enable, SE held at 1" }
+    return ""
+  }
+  if {[string match fakeram* $cell] && $port ne "clk"} {
+    if {[sta::pin_sim_logic_value [pin_of $instance ce_in]] eq "0"} { return "SRAM input, ce_in held at 0" }
+    return ""
+  }
+  set outputs 0
+  foreach other [get_pins -of_objects $instance] {
+    if {[get_property $other direction] ne "output"} continue
+    if {[sta::pin_sim_logic_value $other] ni {0 1}} { return "" }
+    incr outputs
+  }
+  if {$outputs > 0} { return "gate input whose output is held constant in shift" }
+  return ""
+}
+
+# {endpoint_name {endpoint pin pin ...}} for the endpoints that the pins reach
+proc crossing_endpoints {pins} {
+  set endpoints {}
+  foreach pin $pins {
+    foreach endpoint [get_fanout -from [list $pin] -endpoints_only -flat -trace_arcs timing] {
+      set name [get_full_name $endpoint]
+      if {![dict exists $endpoints $name]} { dict set endpoints $name [list $endpoint] }
+      dict lappend endpoints $name [get_full_name $pin]
+    }
+  }
+  return $endpoints
+}
+
+# The endpoints that pass, each failure named and counted
+proc prove_deselected {label endpoints} {
+  set passed {}
+  set kinds {}
+  dict for {name entry} $endpoints {
+    set starts [lassign $entry pin]
+    set reason [deselected_by $pin]
+    if {$reason eq ""} {
+      incr ::crossing_failures
+      if {$::crossing_failures <= 30} {
+        puts "crossing endpoint $name, reached from [lrange [lsort $starts] 0 3], is not deselected by scan_en"
+      }
+    } else {
+      lappend passed $pin
+      dict incr kinds $reason
+    }
+  }
+  puts "crossings $label: [llength $passed] of [dict size $endpoints] endpoints deselected by scan_en"
+  dict for {reason count} $kinds {
+    puts [format "crossings   %6d %s" $count $reason]
+  }
+  return $passed
+}
+
+# Shift crossings between the top and the engines
+# The top's shift constraints drop the hold check of paths into an engine with
+# -to on its input pins, which are hierarchical in the flat netlist and match
+# no endpoint. We take every leaf endpoint behind those pins, hold it to the
+# same rule as the shift crossing script (scan_en deselects it), and put the
+# bound and the hold removal on the paths through the pins to the endpoints
+# that pass. The top's -through exceptions on the engine outputs do match, and
+# their endpoints are held to the rule here too.
+set crossing_failures 0
+if {$mode eq "shift"} {
+  set engine_inputs {}
+  set engine_outputs {}
+  foreach engine [get_cells -quiet u_engine*] {
+    if {![get_property $engine is_hierarchical]} continue
+    foreach pin [get_pins [get_full_name $engine]/*] {
+      set name [regsub {^.*/} [get_full_name $pin] ""]
+      if {$name in {clk test_mode} || [string match scan_* $name]} continue
+      if {[get_property $pin direction] eq "input"} {
+        dict lappend engine_inputs [get_full_name $engine] $pin
+      } elseif {$name ni {mbist_done mbist_fail}} {
+        lappend engine_outputs $pin
+      }
+    }
+  }
+  if {[dict size $engine_inputs] == 0} { check_fail "no engine instances (u_engine*) for the shift crossings" }
+
+  # Same bound as the top's shift constraints
+  set crossing_bound 3000
+  set excepted 0
+  dict for {engine inputs} $engine_inputs {
+    set found [crossing_endpoints $inputs]
+    if {[dict size $found] == 0} { check_fail "no endpoint behind the inputs of $engine" }
+    set endpoints [prove_deselected "into $engine" $found]
+    if {[llength $endpoints] == 0} continue
+    set_max_delay $crossing_bound -ignore_clock_latency -through $inputs -to $endpoints
+    set_false_path -hold -through $inputs -to $endpoints
+    incr excepted [llength $endpoints]
+  }
+  puts "crossings bound and hold dropped at $excepted leaf endpoints in [dict size $engine_inputs] engines"
+
+  prove_deselected "out of the engines" [crossing_endpoints $engine_outputs]
+  if {$crossing_failures > 0} {
+    puts "crossings: $crossing_failures endpoints not deselected by scan_en"
   }
 }
+
 set_propagated_clock [all_clocks]
 
 # Setup and hold over every path of the mode
-set failed 0
+set failed [expr {$crossing_failures > 0}]
 foreach {check min_max} {setup max hold min} {
   set slack [worst_slack -$min_max]
   if {$slack > 1e20} {
@@ -53,7 +164,9 @@ foreach {check min_max} {setup max hold min} {
     continue
   }
   set verdict [expr {$slack < 0 ? "negative" : "met"}]
-  puts [format "%-8s %-6s %-6s worst slack %9.1f ps  %s" $mode $corner $check $slack $verdict]
+  set worst [lindex [find_timing_paths -path_delay $min_max -group_path_count 1 -sort_by_slack] 0]
+  puts [format "%-8s %-6s %-6s worst slack %9.1f ps  %-8s at %s" $mode $corner $check $slack $verdict \
+    [get_full_name [get_property $worst endpoint]]]
   if {$slack < 0} {
     set failed 1
     report_checks -path_delay $min_max -group_path_count 3 -fields {slew cap} -digits 1
