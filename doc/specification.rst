@@ -47,13 +47,212 @@ instances (``tmu_pkg::LIST_ENTRIES``). It sets the capacity of the lists, not
 the throughput, and it is 20.
 
 The value was chosen from the first synthesis. At 24 entries the engine
-synthesized to 28,987 cells and placed with 28,823 cells (taps aside) and
-7,036 flops, which leaves room for about 30,500 after the clock tree and
-repair, against a plan of 27,000. The top's own logic synthesized to about
-23,400 cells. A generic synthesis of the engine at 16, 20 and 24 entries
-gave 21,446, 26,110 and 31,249 cells, about 1,200 cells an entry. Scaled to
-the mapped count, 20 entries give about 25,700 cells per engine after repair
-and about 128,000 in all, the nearest to both 27,000 and 126,000.
+synthesized to 28,987 cells, and a generic synthesis at 16, 20 and 24 entries
+gave 21,446, 26,110 and 31,249 cells, about 1,200 cells an entry. Twenty
+entries came nearest to the plan's 27,000 cells per engine and 126,000 in
+all.
+
+Cell counts
+~~~~~~~~~~~
+
+The plan estimated about 27,000 cells per engine and 18,000 at the top, or
+126,000 in all. That was an estimate made before the RTL existed, and the
+measured counts below are the size of the design. The synthesized logic of
+the whole block comes to 128,251 cells, within 2% of the plan, but the
+engines came out under their share and the top well over its own. Layout
+then adds hold cells, taps, repair buffers and the clock tree at both
+levels. ``ENTRIES`` stays 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 10 10 10 10 12
+
+   * - Level and stage
+     - Synthesis
+     - Repair
+     - Clock tree
+     - Hold
+     - Taps
+     - Total
+   * - Engine, netlist
+     - 24,899
+     - 0
+     - 0
+     - 0
+     - 0
+     - 24,899
+   * - Engine, placement
+     - 22,836
+     - 1,919
+     - 0
+     - 0
+     - 1,249
+     - 26,004
+   * - Engine, final
+     - 22,786
+     - 1,885
+     - 965
+     - 5,765
+     - 1,249
+     - 32,650
+   * - Top, netlist
+     - 28,655
+     - 0
+     - 0
+     - 0
+     - 0
+     - 28,655
+   * - Top, placement
+     - 29,047
+     - 2,912
+     - 0
+     - 23
+     - 9,018
+     - 41,000
+   * - Top, final
+     - 29,048
+     - 3,036
+     - 1,615
+     - 2,691
+     - 9,018
+     - 45,408
+   * - Block, netlist (four engines and the top)
+     - 128,251
+     - 0
+     - 0
+     - 0
+     - 0
+     - 128,251
+   * - Block, final (four engines and the top)
+     - 120,192
+     - 10,576
+     - 5,475
+     - 25,751
+     - 14,014
+     - 176,008
+
+The netlist rows are the flow's flat synthesis of the current RTL, with the
+macros left out. The other rows count the layouts of record with
+``scripts/cell_counts.tcl``, which sorts cells by the names that the flow
+gives them and leaves fill and macros out. They are the top's second route,
+the engine's second route after its Vt-swap ECO, and for the engine's
+placement a later build of the current RTL, because the second route's
+placed database has since been replaced. Each new layout of record is
+counted again into this table.
+
+Without taps the final layouts hold 161,994 cells against the plan's
+126,000, and most of the difference is hold repair. In the engine, 5,326 of
+the 5,765 hold cells lie on scan links. Such a path runs from one flop
+straight to the SI pin of the next and has almost no delay, so hold at the
+fast corner, with the engine's 20 ps margin, is met there with delay cells.
+At the top, 1,026 of the 2,691 hold cells are on scan links and the rest on
+functional paths. Note that the engine is placed by timing and removes the
+2,068 buffers of its netlist first, so its synthesis column lies below the
+netlist and repair adds buffers of its own. The top is placed by wirelength
+and keeps them.
+
+The top's own logic synthesizes to 28,655 cells and 8,459 flops, which is
+10,655 cells over its 18,000. The plan gives no split of the 18,000 by unit,
+so the table shows where the cells are and what makes each unit large,
+rather than which unit took the difference. It comes from a synthesis of the
+top with its hierarchy kept, which gives 30,068 cells and 8,462 flops. That
+is 4.9% more cells than the flat netlist, mostly inverters and buffers at
+unit boundaries that a flat synthesis merges into the logic around them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 10 54
+
+   * - Unit
+     - Cells
+     - Flops
+     - Content
+   * - Result queues (``u_reorder``, four)
+     - 7,900
+     - 4,320
+     - eight entries of 133 bits per engine in flops, a clock gate per entry
+       and a one-hot read multiplexer
+   * - Claim arbiter (``u_arbiter``)
+     - 6,883
+     - 716
+     - the oldest of nine unresolved epochs found in one cycle by comparing
+       every pair (72 compares), the claims and the pending broadcast post
+       checked against it, and the 24-bit post epoch of each of the 20
+       broadcast ids
+   * - Reorder buffer (rest of ``u_reorder``)
+     - 4,339
+     - 628
+     - the write arbiter of the four queues, valid and broadcast flags for
+       128 slots, the 160-bit completion register, the 32-bit counters, and
+       the wrappers and BIST multiplexers of the two register files
+   * - Payload bus (``u_bus``)
+     - 2,304
+     - 1,152
+     - two stages of 576 flops and an inverter behind each flop
+   * - Input stage (``u_input``)
+     - 1,464
+     - 298
+     - input register and skid entry, sequence and epoch counters, the
+       128-operation window
+   * - Migration (``u_migrate``)
+     - 1,397
+     - 238
+     - the beat register into the destination engine, with its select
+       copied for each slice, and the room checks
+   * - Overflow marks (``u_marks``)
+     - 1,218
+     - 236
+     - a queue of overflowed contexts per engine and the drain tracking of
+       each mark
+   * - Registers (``u_axi``, ``u_control``)
+     - 1,596
+     - 250
+     - AXI4-Lite slave, command hand-over to the core, ``STATUS``
+   * - Dispatch (``u_dispatch``)
+     - 1,084
+     - 284
+     - the stage 2 register, the ``op_*`` register with a valid per engine,
+       and the engines' credits
+   * - Context table (``u_table``)
+     - 391
+     - 18
+     - bank select, the clearing sweep, and the SRAM wrappers with their
+       BIST multiplexers
+   * - Test (``u_tap``, ``u_mbist``, ``u_stagger``, chain heads and tails)
+     - 1,389
+     - 281
+     - TAP, the top's two BIST controllers, four delay lines of 24 cells,
+       and the 160 plain flops that take each engine chain in and out
+   * - Clock divider and synchronizers (resets, BIST start and status)
+     - 103
+     - 41
+     -
+   * - Total
+     - 30,068
+     - 8,462
+     -
+
+The flops that synthesis may use in ASAP7 (``DFFHQNx1``) have only an
+inverted output, so an inverter follows every flop whose output cannot be
+folded into the next gate. The top's flat netlist has 2,808 inverters, and
+about 1,150 of them sit behind the bus flops. Scan insertion replaces each
+flop by one ``SDFH`` flop and adds no cells, but its chain links take hold
+cells in layout, as above.
+
+In layout the top adds 2,912 repair buffers and 9,018 taps at placement, and
+then 1,615 clock tree cells and 2,691 hold cells. Its die is sized by the
+engine column, the SRAMs and the wiring rather than by its cells. The rows
+outside the engines and SRAMs cover about 34,800 um², and the logic fills
+16% of them at placement. Taps go into every row whether it holds logic or not, so
+they are a fifth of the top's final count.
+
+The same hierarchical synthesis of the engine gives 27,174 cells, 9.1% over
+the flat 24,899, again mostly inverters at unit boundaries, and 6,072 flops
+in both. The posted and unexpected lists take 7,748 and 7,564 cells (2,150
+and 1,990 flops, each with an age matrix of 190 flops and about 1,390
+cells). The pipeline in ``tmu_engine`` itself takes 7,227 cells and 1,306
+flops, the input buffer 3,168 and 536, the overflow set 648 and 73, and the
+record SRAM wrappers with their BIST controller 817 and 17.
 
 Pipeline
 --------
@@ -799,8 +998,9 @@ Die size
 ~~~~~~~~
 
 The strips are sized by their macros and wiring rather than by their cells.
-The top's 18,000 cells need about 3,060 um², or 5,700 um² at 54%, which fills
-only a small part of the strips.
+The top's own logic synthesizes to 28,655 cells of 4,570 um² (see `Cell
+counts`_), or about 8,500 um² at 54%, which fills only a small part of the
+strips.
 
 .. list-table::
    :header-rows: 1
