@@ -73,7 +73,8 @@ signoff:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml -j 8 --record --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
-	$(MAKE) -k own-checks scan-description views || status=1; \
+	$(MAKE) scan-description || status=1; \
+	$(MAKE) -k own-checks views || status=1; \
 	exit $$status
 
 # Hand-off views of each level: GDS, LEF, Liberty per corner, netlist, SPEF

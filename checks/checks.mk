@@ -11,8 +11,8 @@ CHECK_ENGINE_NETLIST ?= build/signoff/tmu_engine/layout/final.v
 CHECK_TOP_NETLIST ?= build/signoff/andradite_tmu/layout/final.v
 CHECK_ENGINE_ODB ?= $(CHECK_ENGINE_RESULTS)/6_final.odb
 CHECK_TOP_ODB ?= $(CHECK_TOP_RESULTS)/6_final.odb
-CHECK_ENGINE_CHAINS ?= build/flow/tmu_engine/results/asap7/tmu_engine/base/scan_chains.json
-CHECK_TOP_CHAINS ?= build/flow/andradite_tmu/results/asap7/andradite_tmu/base/scan_chains.json
+CHECK_ENGINE_CHAINS ?= handoff/tmu_engine_scan_chains.json
+CHECK_TOP_CHAINS ?= handoff/andradite_tmu_scan_chains.json
 
 # Parasitics as signoff extracts them; {corner} stands for SS, TT or FF.
 CHECK_ENGINE_SPEF ?= build/signoff/tmu_engine/parasitics/{corner}.spef
@@ -76,25 +76,33 @@ check-bist-sim-bad:
 	@$(call check_expect_fail,$(CHECKS_PYTHON) checks/bist_sim.py $(CHECKS_OUT)/bist_bad \
 	  --replace macros/fakeram_32x46.sv=$(CHECK_CASES)/faulty_ram_32x46.sv$(check_comma)tests/cases/faulty_ram.sv,bist_bad,fail 01111)
 
-# Scan chain description
+# Scan chain description, as handed over
 check_chains = $(CHECKS_PYTHON) checks/chains.py --top-chains $(1) --top-netlist $(2) \
   --engine-chains $(3) --engine-netlist $(4)
 .PHONY: check-chains check-chains-bad
 check-chains:
 	$(call check_chains,$(CHECK_TOP_CHAINS),$(CHECK_TOP_NETLIST),$(CHECK_ENGINE_CHAINS),$(CHECK_ENGINE_NETLIST))
 check-chains-bad:
-	$(call check_chains,$(CHECK_CASES)/chains_top.json,$(CHECK_CASES)/chains_top.v,$(CHECK_CASES)/chains_engine.json,$(CHECK_CASES)/chains_engine.v)
-	@$(call check_expect_fail,$(call check_chains,$(CHECK_CASES)/chains_top_bad.json,$(CHECK_CASES)/chains_top.v,$(CHECK_CASES)/chains_engine.json,$(CHECK_CASES)/chains_engine.v),chains_bad,ends on synchronizer first stage)
+	$(call check_chains,$(CHECK_CASES)/scan_top.json,$(CHECK_CASES)/scan_top.v,$(CHECK_CASES)/scan_engine.json,$(CHECK_CASES)/scan_engine.v)
+	@$(call check_expect_fail,$(call check_chains,$(CHECK_CASES)/scan_top_bad.json,$(CHECK_CASES)/scan_top.v,$(CHECK_CASES)/scan_engine.json,$(CHECK_CASES)/scan_engine.v),chains_bad,ends on synchronizer first stage)
+	@$(call check_expect_fail,$(call check_chains,$(CHECK_CASES)/scan_top.json,$(CHECK_CASES)/scan_top_rising_head.v,$(CHECK_CASES)/scan_engine.json,$(CHECK_CASES)/scan_engine.v),chains_rising_head,must take the falling edge of g1)
 
-# Scan shift simulation
+# Scan shift simulation, with the stagger lines at their slow and fast delays
+# One line delays about 825 ps at SS and 275 ps at FF, the on-die stagger
+# span of about 3.3 ns and 1.1 ns that the design review works with (S2).
+# At 1,400 ps a line the heads of engines 2 and 3 take scan_in after the
+# tester has changed it.
+CHECK_SHIFT_DELAYS := --line-delay slow=825 --line-delay fast=275
 check_shift = $(CHECKS_PYTHON) checks/shift_sim.py $(1) --top-netlist $(2) --top-chains $(3) \
-  --engine-netlist $(4) --engine-chains $(5)
+  --engine-netlist $(4) --engine-chains $(5) $(6)
 .PHONY: check-shift-sim check-shift-sim-bad
 check-shift-sim:
-	$(call check_shift,$(CHECKS_OUT)/shift,$(CHECK_TOP_NETLIST),$(CHECK_TOP_CHAINS),$(CHECK_ENGINE_NETLIST),$(CHECK_ENGINE_CHAINS))
+	$(call check_shift,$(CHECKS_OUT)/shift,$(CHECK_TOP_NETLIST),$(CHECK_TOP_CHAINS),$(CHECK_ENGINE_NETLIST),$(CHECK_ENGINE_CHAINS),$(CHECK_SHIFT_DELAYS))
 check-shift-sim-bad:
-	$(call check_shift,$(CHECKS_OUT)/shift_small,$(CHECK_CASES)/chains_top.v,$(CHECK_CASES)/chains_top.json,$(CHECK_CASES)/chains_engine.v,$(CHECK_CASES)/chains_engine.json)
-	@$(call check_expect_fail,$(call check_shift,$(CHECKS_OUT)/shift_bad,$(CHECK_CASES)/chains_top.v,$(CHECK_CASES)/chains_top_bad.json,$(CHECK_CASES)/chains_engine.v,$(CHECK_CASES)/chains_engine.json),shift_bad,holds . after load)
+	$(call check_shift,$(CHECKS_OUT)/shift_small,$(CHECK_CASES)/scan_top.v,$(CHECK_CASES)/scan_top.json,$(CHECK_CASES)/scan_engine.v,$(CHECK_CASES)/scan_engine.json,$(CHECK_SHIFT_DELAYS))
+	@$(call check_expect_fail,$(call check_shift,$(CHECKS_OUT)/shift_rising_head,$(CHECK_CASES)/scan_top_rising_head.v,$(CHECK_CASES)/scan_top.json,$(CHECK_CASES)/scan_engine.v,$(CHECK_CASES)/scan_engine.json,$(CHECK_SHIFT_DELAYS)),shift_rising_head,(u_engine1 chain 0) from scan_in)
+	@$(call check_expect_fail,$(call check_shift,$(CHECKS_OUT)/shift_late,$(CHECK_CASES)/scan_top.v,$(CHECK_CASES)/scan_top.json,$(CHECK_CASES)/scan_engine.v,$(CHECK_CASES)/scan_engine.json,--line-delay late=1400),shift_late,(u_engine2 chain 0) from scan_in)
+	@$(call check_expect_fail,$(call check_shift,$(CHECKS_OUT)/shift_bad,$(CHECK_CASES)/scan_top.v,$(CHECK_CASES)/scan_top_bad.json,$(CHECK_CASES)/scan_engine.v,$(CHECK_CASES)/scan_engine.json,$(CHECK_SHIFT_DELAYS)),shift_bad,holds . after the)
 
 # Stagger offsets, read flat from the final netlists and their parasitics
 CHECK_STAGGER_SDC ?= constraints/andradite_tmu/shift.sdc

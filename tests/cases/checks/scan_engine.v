@@ -1,4 +1,4 @@
-// Small engine netlist for the chain check: one chain
+// Small engine netlist for the scan checks: one chain
 module tmu_engine(clk, scan_en, scan_in, scan_out);
   input clk;
   input scan_en;
