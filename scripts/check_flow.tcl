@@ -3,7 +3,11 @@ set level $::env(FLOW_LEVEL)
 set mode $::env(FLOW_MODE)
 set root [file normalize [file join [file dirname [info script]] ..]]
 source [file join $root flow $level setup.tcl]
-flow_read_design $::env(FLOW_ODB) slow
+# Clock gates whose enable a mode holds at 1 pass their edges, as in sign-off
+source [file join $root checks corner.tcl]
+set ::mended_gate_arcs 0
+flow_read_design $::env(FLOW_ODB) slow read_gate_mended_liberty
+if {$::mended_gate_arcs == 0} { error "check_flow: no clock gate arc found to mend in the Liberty" }
 
 # A failing case changes the design here (FLOW_CASE), or brings its own SDC
 # (FLOW_SDC).

@@ -13,7 +13,14 @@ set root [file normalize [file join [file dirname [info script]] .. ..]]
 source [file join $root flow andradite_tmu setup.tcl]
 set corner $::env(FLOW_CORNER)
 set mode $::env(FLOW_MODE)
-flow_read_design $::env(FLOW_ODB) $corner
+# In capture scan_en holds the stagger's direct gates open (ENA at 1), and
+# in shift the delayed ones, which OpenSTA reads as a gate that passes no
+# rising edge. The Liberty is read with the clock gates mended, as the own
+# timing checks do, so the engines' clocks are timed in every mode.
+source [file join $root checks corner.tcl]
+set ::mended_gate_arcs 0
+flow_read_design $::env(FLOW_ODB) $corner read_gate_mended_liberty
+if {$::mended_gate_arcs == 0} { error "hold: no clock gate arc found to mend in the Liberty" }
 set ::env(FLOW_ROOT) $root
 set ::clock_tree_built 1
 if {$mode eq "flow"} {

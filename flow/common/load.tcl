@@ -1,21 +1,23 @@
 # Libraries and database for the project's own checks, one corner
 
-proc flow_read_design {odb corner} {
-  flow_read_libraries $corner
+proc flow_read_design {odb corner {reader read_liberty}} {
+  flow_read_libraries $corner $reader
   read_db $odb
 }
 
-proc flow_read_libraries {corner} {
+# The reader may be read_gate_mended_liberty (checks/corner.tcl), for
+# sessions whose constraints hold a clock gate's enable at 1.
+proc flow_read_libraries {corner {reader read_liberty}} {
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   set tag [dict get {slow SS typical TT fast FF} $corner]
   foreach vt {L R SL} {
     foreach file {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
-      read_liberty $lib_dir/asap7sc7p5t_[string map [list % ${vt}VT_${tag}_nldm] $file]
+      $reader $lib_dir/asap7sc7p5t_[string map [list % ${vt}VT_${tag}_nldm] $file]
     }
   }
   # A hardened block's view of the same corner
   foreach lib [dict get $::flow_settings liberty] {
-    read_liberty [string map [list _slow.lib _$corner.lib] $lib]
+    $reader [string map [list _slow.lib _$corner.lib] $lib]
   }
 }
 
