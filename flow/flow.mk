@@ -17,7 +17,8 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
 flow_orfs_args = DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_OUT)/$(1) \
   NUM_CORES=$(FLOW_CORES_$(1)) DONT_USE_CELLS='$(FLOW_DONT_USE)'
-flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(call flow_orfs_args,$(1))
+# ORFS stages depend on each other by order alone, so they never run in parallel.
+flow_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(call flow_orfs_args,$(1))
 flow_results = $(FLOW_OUT)/$(1)/results/asap7/$(1)/base
 flow_stamp = $(FLOW_OUT)/$(1)/stamps/$(2)
 
