@@ -103,8 +103,25 @@ proc clock_buffer {net loads name location} {
   return $found
 }
 
-# Loads of the multiplexer's net, by region and kind
+# Root multiplexer beside the clock pins
+# clk and scan_clk enter on the south edge, and the trunk runs from the top's
+# multiplexer along the south strip. Placed by wirelength, the multiplexer
+# went 242 um north beside engine 3, so clk ran the column's length twice
+# and every register arrived about 300 ps later. It is moved onto a south
+# strip row above the clk pin; the legalizer after the tree settles it.
 set top_mux [$block findInst u_stagger.u_top_mux.u_mux]
+lassign [fp_core_box] core_xmin core_ymin
+set clock_x [lindex [scan_bterm_location [$block findBTerm clk]] 0]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_x0 [expr {round($core_xmin * $units)}]
+set mux_x [expr {$core_x0 + (($clock_x - $core_x0) / $site_width) * $site_width}]
+set mux_y [expr {round($core_ymin * $units) + 15 * $row_height}]
+$top_mux setLocation $mux_x $mux_y
+$top_mux setPlacementStatus PLACED
+puts [format "clock: root multiplexer at (%.1f, %.1f)" [expr {$mux_x / double($units)}] [expr {$mux_y / double($units)}]]
+
+# Loads of the multiplexer's net, by region and kind
 set top_net [[$top_mux findITerm Y] getNet]
 set groups [dict create]
 foreach iterm [$top_net getITerms] {
