@@ -21,6 +21,7 @@ andradite_tmu,setup_slack_ns,-2.27348
 andradite_tmu,synth_cells,28896
 andradite_tmu,timed_endpoints,75610
 andradite_tmu,wire_length_um,688216
+tmu_engine,bench_claim_round_trip_cycles,3
 tmu_engine,bench_cycles,5995
 tmu_engine,bench_latency_cycles,12
 tmu_engine,bench_mbist_all_cycles,41116
@@ -30,16 +31,15 @@ tmu_engine,bench_ops_per_kcycle,786
 tmu_engine,bench_peak_end_ns,6595
 tmu_engine,bench_peak_start_ns,4007
 tmu_engine,bench_stream_stall_cycles,0
-tmu_engine,cell_area_um2,5112.93
+tmu_engine,cell_area_um2,5122.39
 tmu_engine,core_area_um2,7430.64
 tmu_engine,die_area_um2,7847.39
 tmu_engine,excepted_endpoints,2948
 tmu_engine,exceptions,10
-tmu_engine,hold_slack_ns,0.013616
+tmu_engine,hold_slack_ns,0.012291
 tmu_engine,max_delays_ns,3
 tmu_engine,period_ns,1.12
-tmu_engine,power_mw,19.1494
-tmu_engine,setup_slack_ns,0.005384
+tmu_engine,setup_slack_ns,0.008707
 tmu_engine,synth_cells,24899
 tmu_engine,timed_endpoints,51248
-tmu_engine,wire_length_um,215362
+tmu_engine,wire_length_um,223975
