@@ -81,5 +81,22 @@ cells and 1,249 taps. About 5,300 of the hold cells sit on chain links
 (QN to SI of the next flop), which the 20 ps hold margin of the engine's
 flow asks for on nearly every link.
 
-Not run: the engine's IR drop from signoff. The own check's engine-only
-reading is in the top's record once it has run.
+The project's IR check stands in for signoff's at this level. Run on the
+engine alone (``checks/ir.py --engine-only``, the SRAMs at the
+specification's estimates, activity from the gate-level workload run over
+its peak window of 4,007 to 6,595 ns, with the second route's top netlist
+around the new engines), it reads:
+
+.. code-block:: text
+
+   mode   level      net    power mW    drop %   limit
+   func   engine     VDD        9.09     0.370     0.6
+   func   engine     VSS        9.09     0.370     0.6
+   shift  engine     VDD        8.16     0.250     0.6
+   shift  engine     VSS        8.16     0.320     0.6
+
+against 1.14% and 1.01% from signoff on the second route's grid (which also
+counted each SRAM at its Liberty power plus 0.5 mW). The two readings differ
+in SRAM power as well as in the grid. Every engine flop's output was
+annotated from the VCD; 49,003 of 111,343 pins were, and the rest take the
+default activity. The gate-level workload took 44 minutes to build and run.
