@@ -32,6 +32,10 @@ tree by region, trial         top        global route -147 ps  -10.3 ns     -27 
 + SRAM buffers, slew repair   top        GDS (flow)   -274 ps  -22.5 ns     -19.7 ps   n/a   not recorded
 + levelling before GRT, trial top        global route -8.0 ps  n/a          -21.6 ps   n/a   + 630 hold buffers at GRT
 second route                  top        GDS          -67 ps   -1.25 ns     -28.9 ps   0     36,390
+third route, grid of f259a4e  engine     GDS          +8.7 ps  0            +12.3 ps   0     31,504
+third route, tree at 844 ps   top        clock tree   n/a      n/a          n/a        n/a   + 184 levelling buffers
+third route, capture hold     top        global route -232 ps  n/a          met        n/a   + 932 capture hold buffers
+third route                   top        global route -22 ps   n/a          met        n/a   hold sessions without capture
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC
@@ -43,5 +47,10 @@ route had no overflow and its DRC is the sign-off DRC on 168 of 837 windows.
 The trials of the tree by region are read one corner at a time on
 global-route estimates or on the flow's extraction (TNS at SS on the
 functional constraints), and the second route by ``signoff``. The records
-are ``trial/placement.rst``, ``route/tmu_engine.rst`` and
-``route/andradite_tmu.rst``.
+are ``trial/placement.rst``, ``route/tmu_engine.rst``,
+``route/andradite_tmu.rst``, ``closure/tmu_engine.rst`` and
+``closure/andradite_tmu.rst``. The third route's global-route rows are the
+hold sessions' own readings (setup at SS on the functional constraints, on
+global-route estimates); the first of them was stopped and its tree rebuilt
+with the root multiplexer beside the clk pin, and the second was taken back
+to the global-route stage without the capture sessions.
