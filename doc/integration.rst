@@ -180,9 +180,15 @@ and each inside one stagger group. No chain is longer than 350 flops.
      - bits 106:87
      - four steps later
 
-The chain description is a JSON file with one entry per chain: its index, its
-``scan_in`` and ``scan_out`` ports, its length and its flops in shift order
-from ``scan_in``. A step of the stagger is about 410 ps at FF and about
+The chain description (``handoff/andradite_tmu_scan_chains.json``, written by
+``make scan-description`` from the routed layouts) is a JSON file with one
+entry per chain: its index, its ``scan_in`` and ``scan_out`` ports, its
+stagger group and shift clock, its length in scan flops, its flops in shift
+order from ``scan_in``, and its head and tail. For an engine chain the head
+and tail are the top's plain flops with their clock and edge, and the entry
+also names the engine instance and the engine's own chain. Top chains have
+neither. The longest chain takes 304 shifts at the top's ports and 306 at an
+engine's. A step of the stagger is about 410 ps at FF and about
 800 ps at SS before the clock trees, but the test controller does not see it.
 Every chain is shifted and strobed on the same ``scan_clk`` edges, with the
 port timing of *Andradite-TMU interface*, Scan, because each engine chain
