@@ -1215,20 +1215,47 @@ g. The scan ports are timed against ``scan_clk`` at the port, and the engine
 RTL freeze
 ----------
 
-The RTL is frozen at the state of commit a8c4a03, the last change to
-``rtl/``. The SRAM models have since gained a planted coupling fault for the
-testbench's BIST runs, which is off unless a plusarg asks for it, so their
-behaviour is otherwise unchanged. The first full pass has called for no RTL
-change so far: the engine's one setup miss on the grant input was closed in
-the flow, by clocking the result registers later and by four Vt swaps on the
-routed engine. A later change to the RTL needs a reason from a report, a review
-finding or a failing test, and is listed with it in the README.
+The RTL was frozen at the state of commit a8c4a03. The SRAM models have
+since gained a planted coupling fault for the testbench's BIST runs, which is
+off unless a plusarg asks for it. Every later change to ``rtl/`` answers a
+report line, a review finding or a failing test:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Commit
+     - Change
+     - Reason
+   * - e4d892f
+     - The top BIST controller's done and fail are registered before their
+       synchronizers.
+     - ``crossings`` at the top
+   * - 10c12f5
+     - Assertions in the engine, the arbiter and the overflow marks wait
+       for the first reset edge.
+     - the gate-level bench from a random start state
+   * - 71df86f
+     - The migration beat's source select is a registered one-hot copy for
+       each of eight slices.
+     - setup -67 ps at SS into ``mig_in_data`` (design review S4)
+   * - f7e3746
+     - Named flag constants, table widths from ``TABLE_W``, the
+       assertion-only ``reset_seen`` flop initialized in an initial block.
+     - ``make lint``; the synthesized netlists are unchanged
+   * - 2a71212
+     - Stagger by clock-gate pairs, head and tail flops on the engine
+       chains, 27 top chains, delay lines of ``BUFx4``.
+     - shift hold at the scan ports, the first shift pulse and the missing
+       gating check (design review S2, S3, S6)
 
 Open points
 -----------
 
-The top's hold is repaired in the flow's sessions, which load both corners
-and give ``axi_clk`` the slow corner's latency up to its divider at the fast
-corner too. A hold ECO on the routed database at the fast corner alone is
-written, but its incremental detailed route stops at a pin that it did not
-touch.
+Capture hold is not repaired. In capture the engines are clocked through
+the stagger's clock gates and OR, and the top through its root multiplexer
+behind the shift clock's own tree, so the two levels are not levelled as
+they are in functional mode (at FF the top's groups sit about 75 ps later
+against the engines' pins than in functional mode). Repairing the misses
+with hold buffers put them on functional paths and cost 210 ps of setup at
+SS, so the capture clocks need levelling of their own.
