@@ -1,0 +1,101 @@
+Top, third route
+================
+
+The third route builds the top from the RTL of commit 2a71212 (migration
+select per slice, stagger by clock-gate pairs, head and tail flops on the
+engine chains, 27 top chains) with the new repairs after global routing
+(``flow/andradite_tmu/hold.tcl``), the M5 straps over the top's memories and
+the far-sink move in the tree. It was run stage by stage with the flow's
+settings at 6 threads, outside ``make`` so that the engine was not rebuilt
+for a change of ``tmu_pkg`` that does not reach it. It has not reached a
+sign-off run.
+
+Placement
+---------
+
+Synthesis gave 8,194 scan flops at the top (27 chains of 303 and 304) and
+175 plain flops kept out of the chains. Placement met timing on the flow's
+constraints within 3.4 ps (WNS -3.4 ps, TNS -5 ps at SS), against -18.8 ps
+before the migration select was registered per slice; 12.4% of the cells
+are SLVT. The placed-level check then found 4,344 unconstrained endpoints
+in capture behind the engines, because the stagger's direct gates have
+their enable held at 1 there and OpenSTA passes no rising edge through such
+a gate. The check and the hold sessions now read the Liberty with the clock
+gates mended, as the own timing checks do, and capture has no unconstrained
+endpoint.
+
+Clock tree
+----------
+
+The first tree came out about 300 ps late everywhere:
+
+.. code-block:: text
+
+   clock: round 0, target 844.4 ps, short: engine0 engine1 engine2 engine3 ...
+   clock: 184 levelling buffers
+
+The placer had put the root multiplexer ``u_stagger.u_top_mux`` at
+(88.1, 242.5), beside engine 3, so ``clk`` ran up the column and the trunk
+came back down it and along the south strip (six repeaters to the east hub
+instead of three). ``clock.tcl`` now puts the multiplexer on a south strip
+row above the ``clk`` pin before the tree is built, and the target fell to
+570 ps (639 ps on routed estimates before global routing, with 36 levelling
+buffers).
+
+Repairs after global routing
+----------------------------
+
+The global-route stage left setup at -21.9 ps at SS. The sessions of
+``hold.tcl`` then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before
+     - After
+     - Cells
+   * - slow, flow: slew
+     - 13 pins over the limit, 154 within 25% of it
+     - none over the limit
+     - 9 buffers, 141 nets repaired
+   * - fast, func: hold
+     - -17.4 ps
+     - +5.1 ps
+     - 21 buffers
+   * - fast, shift: hold
+     - -579 ps
+     - +4.7 ps
+     - 362 buffers
+   * - slow, shift: hold
+     - -1,000 ps (the tester to head hop of the last groups)
+     - +13.6 ps
+     - 207 buffers
+   * - fast, capture: hold (first run only)
+     - -65 ps
+     - +0.7 ps
+     - 932 buffers
+
+The capture session's buffers sat on paths between the top and the engines
+that functional mode shares, and functional setup at SS fell from -22 ps to
+-232 ps. In capture the engines are clocked through the stagger's gates and
+OR and the top through its multiplexer behind the shift clock's tree, so at
+FF the top's groups sit about 75 ps later against the engines' pins than in
+functional mode. That run was taken back to the global-route stage, and
+capture is left out of the sessions until its clocks are levelled.
+
+Detailed route, stopped
+-----------------------
+
+Detailed routing went from 20,582 violations to 213 in seven iterations and
+then to 15, which it kept from the 42nd iteration on, spending more than 13
+minutes in the 53rd. It was stopped. All but one of the 15 are spacing
+violations between top nets (the migration data, one scan-out bit) and an
+engine's obstruction at its west edge, on M2 and M6. The engine's new
+abstract was written while the top was being placed, so the top was placed
+against the engines' earlier pins (the pin placer put many of them
+elsewhere on the new route) and routed to the new ones, along the edge. The
+top is placed again against the new abstract.
+
+Not run: detailed routing to the end, the final stage and ``signoff`` on the
+third route.

@@ -21,99 +21,85 @@ the protocol models in *Protocol models*, and the review findings in
 
 ## Targets and results
 
-The RTL was frozen at commit a8c4a03. Two changes followed, each for a
-failing check: the top BIST controller's done and fail are registered before
-their synchronizers (crossings, commit e4d892f), and the assertions in the
-engine, the arbiter and the overflow marks wait for the first reset edge
-(the gate-level bench from a random start state, commit 10c12f5).
+The RTL was frozen at commit a8c4a03. Each later change to `rtl/` answers a
+report line, a review finding or a failing test, and *Andradite-TMU
+specification*, RTL freeze, lists them: BIST status registered before its
+synchronizers (e4d892f), assertions that wait for the first reset edge
+(10c12f5), the migration select registered per slice (71df86f), lint fixes
+that leave the netlists unchanged (f7e3746), and the stagger by clock-gate
+pairs with head and tail flops on the engine chains and 27 top chains
+(2a71212).
 
-Figures are from `signoff run` in full at both levels (with `--record`, in
-[runs/signoff.csv](runs/signoff.csv)). The engine is the layout of its
-second route and Vt-swap ECO (flow commit e5de09a), judged on the RTL of
-commit 10c12f5, whose change to the engine is in assertions alone; its
-equivalence check passes on that RTL. The flow now builds a new engine grid
-(commit f259a4e) that has not been routed yet. The top is its second route
-(flow commit f82bcf8, RTL of 10c12f5). Timing is at the slow corner (SS,
-0.63 V, 100 C) for setup and the fast corner for hold, with 5% derates and
-35 ps of setup uncertainty. Paths through the SRAMs use their typical-only
-views and are estimates. Nothing is signed off.
+The engine figures are from `signoff run` in full, with `--record`, on its
+third route (grid of f259a4e, RTL of 2a71212, record
+[runs/closure/tmu_engine.rst](runs/closure/tmu_engine.rst)). The top's
+sign-off figures are still those of its second route (flow commit f82bcf8,
+RTL of 10c12f5, record [runs/route/andradite_tmu.rst](runs/route/andradite_tmu.rst)),
+because its third route, on the new RTL, has reached global routing but not
+sign-off ([runs/closure/andradite_tmu.rst](runs/closure/andradite_tmu.rst)).
+Timing is at the slow corner (SS, 0.63 V, 100 C) for setup and the fast
+corner for hold, with 5% derates and 35 ps of setup uncertainty. Paths
+through the SRAMs use their typical-only views and are estimates. Nothing
+is signed off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, engine | 1.12 ns | setup +5.4 ps | engine sign-off, [runs/route/tmu_engine.rst](runs/route/tmu_engine.rst) |
-| Hold, engine | met at FF | +13.6 ps | engine sign-off |
-| DRC, LVS, equivalence, gate-level bench, engine | pass | pass | engine sign-off |
-| Static IR drop, engine | 0.6% (its share) | 1.14% VDD, 1.01% VSS | engine sign-off |
-| Core clock, top | 1.12 ns | setup -67 ps on 67 endpoints (engine migration data select into the top), AXI outputs met (first route: -257 ps, AXI outputs -315 ps) | top sign-off, [runs/route/andradite_tmu.rst](runs/route/andradite_tmu.rst) |
-| Hold, top | met at FF | -28.9 ps at FF on 33 endpoints, -12.8 ps at SS (first route: -235 ps, -261 ps); shift -228 ps at SS from the engines' scan inputs, with each group's scan ports on its own clock (before: -4.70 ns) | top sign-off, shift ports from `signoff run --only sdc,constrained,exceptions,slack` |
-| Skew through the hierarchy | 100 ps | port-register skew at the top passes; flat reading among 9,982 port registers of both levels 114 ps at SS and 92 ps at FF (first route: 163 ps from the top's mean) | top sign-off, `make check-flat-timing` |
-| Clock-pin slew, top | 60 ps at TT | 106 ps on one pin (first route: 149 ps on 7) | top sign-off |
-| Slew and capacitance, top | Liberty limits | 397 pins over at SS, worst 496 ps, capacitance met (first route: 603 pins, worst 1.8 ns) | top sign-off |
-| Routing, DRC, LVS, equivalence, top | pass | global route without overflow, detailed route without violations; DRC (168 of 837 windows), LVS and equivalence pass | top sign-off |
-| Gate-level bench, top | 12 of 12 | passes on the synthesized and final netlists from every start state | top sign-off |
-| Static IR drop, top | 1.8% (its share) | 2.26% VDD, 2.60% VSS at the reorder buffer, fed from the bumps of the plan (first route's grid: 7.1% and 8.1%) | top sign-off |
-| Cells | about 126,000 | about 162,000 (4 x 31,401 in the engines with taps, 36,390 in the top without taps, 2,691 of them hold buffers) | routed databases |
-| ENTRIES | 16 to 32 | 20 | first synthesis, see *Andradite-TMU specification* |
-| SLVT share | at most 28% | passes on both final netlists | `make check-slvt` |
-| Stagger offsets | at least 200 ps at FF | 275, 302, 286 and 230 ps (top to engine 0 to engine 3); 679, 699, 671 and 503 ps at SS | `make check-stagger` |
-| Static IR drop, both levels summed | 3% at 1.25 times peak and in shift | 5.08% and 4.94% at 1.25 times peak, 3.13% and 2.92% in shift (VDD, VSS), on the first route's grid | `make check-ir` |
-| Scan chains | at most 350 flops, one length | engine 20 x 303-304, top 26 x 313-314, the shortest longest chain that the 106 ports allow; the shift simulation through all 106 chains passes on the final netlists | `make check-chains`, `make check-shift-sim` |
+| Core clock, engine | 1.12 ns | setup +8.7 ps | engine sign-off, third route |
+| Hold, engine | met at FF | +12.3 ps | engine sign-off, third route |
+| DRC, LVS, equivalence, crossings, gate-level bench, engine | pass | pass | engine sign-off, third route |
+| Engine outline | at most 7,850 um² | 7,847 um² | engine sign-off |
+| Static IR drop, engine | 0.6% (its share) | 0.37% at peak, 0.25% VDD and 0.32% VSS in shift (own check, SRAMs at the estimates); signoff's power and IR checks refuse the locked SRAM power of 0 | `checks/ir.py --engine-only`, third route |
+| Core clock, top | 1.12 ns | second route: setup -67 ps (migration select, fixed in the RTL since); third route: -3.4 ps at placement, -22 ps at global route | top sign-off, second route; flow, third route |
+| Hold, top | met at FF in every mode | second route: -28.9 ps at FF, shift -228 ps, capture -155 ps; third route at global route: func, mbist and shift repaired at FF and SS, capture open | top sign-off, second route; `hold.tcl`, third route |
+| Top outline | at most 80,100 um² | 80,093 um² | floorplan |
+| Skew through the hierarchy | 100 ps | 114 ps at SS and 92 ps at FF on the second route | `make check-flat-timing` |
+| Clock-pin slew, top | 60 ps at TT | second route: 106 ps on one pin, 129 um from its leaf (moved to a nearer leaf since) | top sign-off, second route |
+| Slew and capacitance, top | Liberty limits | second route: 397 pins over at SS; third route at global route: met after the design repair at SS | top sign-off, second route; `hold.tcl` |
+| Routing, DRC, LVS, equivalence, top | pass | second route: all pass; third route: detailed routing stopped at 15 violations | top sign-off, second route |
+| Static IR drop, top | 1.8% (its share) | second route: 2.26% VDD, 2.60% VSS; third route not run | top sign-off, second route |
+| Claim round trip | at most 3 cycles | 3 | bench `test=latency` |
 | Header in to completion out | at most 14 cycles | 12 | bench `test=latency` |
 | Operations per 1,000 cycles | at least 667 | 786 | bench `test=workload` |
 | Stall cycles in the stream phase | 0 | 0 | bench `test=workload` |
+| Cells | about 126,000 (estimate) | synthesized logic 128,251 (engines 24,899 each, top 28,655); final layouts 176,008 with taps, 25,751 of them hold cells, on the second route | *Andradite-TMU specification*, Cell counts |
+| ENTRIES | 16 to 32 | 20 | first synthesis |
+| SLVT share | at most 28% | engine passes; top 12.4% at placement | `make check-slvt`, flow report |
+| Stagger offsets | at least 200 ps at FF | second route: 275, 302, 286 and 230 ps; not read on the new stagger | `make check-stagger` |
+| Static IR drop, both levels summed | 3% at 1.25 times peak and in shift | first route's grid: 5.08% and 4.94% at 1.25 times peak; engine alone on its third route 0.46% at 1.25 times peak | `make check-ir` |
+| Scan chains | at most 350 flops, one length | 107 chains of 303 to 304 scan flops (top 27, engines 20 each), 306 shifts at an engine's ports with its head and tail; shift simulation passes at slow and fast line delays on a placed top of the new RTL | `make check-chains`, `make check-shift-sim` |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff` coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | top draw 26 of 30 and 17 of 20, engine draw 27 of 30 and 17 of 20 | [runs/bench/mutants.rst](runs/bench/mutants.rst) |
-| Memory BIST of all 20 macros through the TAP | passes | passes on the RTL and on the final netlists of both levels | `make check-bist-sim` |
-| Four-state reset simulation | no unknown control output | passes on the RTL and on the final netlists | `make check-fourstate` |
+| Mutants caught | 85% of 30, 70% of 20 in control | engine 90% and 85% | engine sign-off |
+| Memory BIST through the TAP, four-state reset simulation | pass | pass on the second route's final netlists | `make check-bist-sim`, `make check-fourstate` |
 | Protocol models | no error | both pass (6.6 and 1.8 million states) | `make model` |
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the design review table, the
-protocol models, the RTL, the reference model and the self-checking bench
-with its mutant bars at both levels, coverage (in CI), the constraints of
-all four modes at both levels, the engine from RTL to GDS with every
-sign-off check but IR drop, and the top through routing to GDS with a whole
-sign-off run. At the top, the clock-domain crossings, the gate-level bench,
-port-register skew and the stagger offsets now pass.
+Closed: the specification and interface, the design review with the
+closure findings, the protocol models, the RTL and its bench with the claim
+round trip, lint in CI, the constraints of all four modes at both levels
+with every scan port timed against `scan_clk` at the port, and the engine
+from RTL to GDS with every sign-off check passing except power and IR,
+which signoff cannot run on the locked SRAM power (the own check stands in
+and reads 0.37% against the engine's 0.6% share).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-* Top timing in functional mode: setup -67 ps on the migration data select
-  into the top, and hold -29 ps at FF on 33 endpoints, mostly crossings
-  between clk and axi_clk. The hold ECO at the fast corner is written
-  (`make flow-andradite_tmu-eco`), but its detailed route stops at a pin
-  that it did not touch (DRT-1231).
-* Top timing in shift mode: each engine group's scan ports are now timed
-  against that group's clock, as the test controller strobes them. Output
-  setup then passes, and hold from the engines' `scan_in` bits into their
-  chains' first flops reads -228 ps at SS (it was -4.70 ns); nothing repairs
-  hold on those ports yet, nor on `scan_in` into the top's chains in capture
-  (-155 ps).
-* Slew at the top: 397 pins over the limit at SS after routing, and one
-  clock pin at 106 ps at TT.
-* IR drop: the engine reads 1.14% against its 0.6% share. The flow now
-  builds a denser grid over the record SRAMs (0.45% on a trial route), but
-  the engine has not been routed again with it. The top reads 2.26% and
-  2.60% against 1.8%, worst at the reorder buffer's register file on the
-  east edge. The summed own check reads 5.1% at 1.25 times peak on the first
-  route's grid.
-* Skew through the hierarchy, read flat: 114 ps at SS among the port
-  registers of both levels against 100 ps; the engines' own port registers
-  spread 99 ps.
-* The top's `levels` check is open while the engine's run is open on IR
-  drop. signoff counts each SRAM at its view's own Liberty power (about
-  2.4 mW per clock pin at full activity), which is above the
-  specification's estimates (0.5, 1.0 and 1.8 mW); our summed IR check uses
-  the estimates.
-* The chains run at two lengths (303 and 314 flops); no split of the 106
-  scan ports reaches one length.
-* The first shift pulse after `scan_en` rises reaches the five stagger
-  groups together, and OpenSTA infers no clock-gating check on the AO22
-  stagger multiplexers.
-* About 162,000 cells against about 126,000.
-* `make lint` stops on Verilator's `-Wall` warnings (unused package
-  parameters and the kit's cell models) and is not part of CI.
+* The top's third route, on the RTL of 2a71212, is placed again against the
+  engines' new abstract; its first detailed route kept 15 spacing
+  violations at the engines' west edges, where the top had been placed
+  against the engines' earlier pins. Its sign-off, the flat timing and
+  skew, the stagger offsets, the shift and BIST simulations on its final
+  netlist and the summed IR check have not been run.
+* Capture hold: the capture clocks are not levelled against each other as
+  the functional ones are (the top's groups about 75 ps late against the
+  engines' pins at FF), and repairing the misses with buffers cost 210 ps of
+  functional setup at SS.
+* Skew through the hierarchy, 114 ps on the second route: the engines'
+  port registers alone spread 99 ps, and they are not balanced yet.
+* signoff's power and IR checks stop on the locked `macro_mw` of 0 at both
+  levels (`tool:` rows); the own IR check stands in.
+* The top's hold ECO after routing is no longer used: hold is repaired before
+  detailed routing. The cause of its DRT-1231 stop was not found.
 
 ## Building
 
@@ -125,7 +111,7 @@ Debian for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`): the locked limits, the design file, the bench, its coverage and mutants on the RTL under `signoff`, the engine through placement with the floorplan and scan checks, and `signoff run --early` on both levels (24 minutes from a clean clone of ef9cd88, on a machine shared with other runs) |
+| `make ci` | what CI runs (`.ci/run`): lint, then side by side the locked limits, the design file, the bench, its coverage and mutants on the RTL under `signoff`, and the engine through placement with the floorplan and scan checks and `signoff run --early` on both levels (18 minutes on 8 cores from a clean clone of 0d8945e, on a machine shared with other runs) |
 | `make lint` | Verilator lint of both levels |
 | `make bench` | the top-level testbench's twelve runs on the RTL |
 | `make units` | unit benches of the memories, BIST, TAP and clock units, each with a planted fault |
@@ -133,7 +119,7 @@ Debian for the protocol models.
 | `make flow-tmu_engine-place`, `make flow-andradite_tmu-place` | a level through placement; stages are redone when their inputs' content changes |
 | `make flow-LEVEL-cts`, `-grt`, `-route`, `-final` | the later stages, `-final` ending in the GDS |
 | `make flow-tmu_engine-eco` | the engine's ECO on its routed database (Vt swaps), whose results the engine's sign-off and the top read |
-| `make flow-andradite_tmu-eco` | the top's hold ECO at the fast corner; its detailed route stops with DRT-1231 at a pin that it did not touch, and it is not part of `make signoff` |
+| `make flow-andradite_tmu-eco` | the top's earlier hold ECO at the fast corner, replaced by the repairs after global routing (`flow/andradite_tmu/hold.tcl`); its detailed route stops with DRT-1231, and it is not part of `make signoff` |
 | `make signoff` | every level from its sources to GDS, `signoff run` in full at both levels with `--record`, then the own checks, the hand-off views and the scan chain description |
 | `make views` | hand-off views of each level in `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, the SDC of every mode, the scan chain description |
 | `make scan-description` | the scan chain description of both routed levels, written to `handoff/` |
