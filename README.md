@@ -61,7 +61,7 @@ is signed off.
 | Header in to completion out | at most 14 cycles | 12 | bench `test=latency` |
 | Operations per 1,000 cycles | at least 667 | 786 | bench `test=workload` |
 | Stall cycles in the stream phase | 0 | 0 | bench `test=workload` |
-| Cells | about 126,000 (estimate) | synthesized logic 128,251 (engines 24,899 each, top 28,655); placed 145,016 with taps (engines 26,004 each, top 41,000); final 176,008 with taps, 25,751 of them hold cells (second route's top, engines of record) | *Andradite-TMU specification*, Cell counts |
+| Cells | about 126,000 (estimate) | synthesized logic 128,251 (engines 24,899 each, top 28,655); placed 145,016 with taps (engines 26,004 each on their third route, top 41,000 on its second); final 176,008 with taps, 25,751 of them hold cells (second route's top, engines of record) | *Andradite-TMU specification*, Cell counts |
 | ENTRIES | 16 to 32 | 20 | first synthesis |
 | SLVT share | at most 28% | engine passes; top 12.4% at placement | `make check-slvt`, flow report |
 | Stagger offsets | at least 200 ps at FF | second route: 275, 302, 286 and 230 ps; not read on the new stagger | `make check-stagger` |
