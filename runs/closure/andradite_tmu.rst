@@ -97,5 +97,65 @@ against the engines' earlier pins (the pin placer put many of them
 elsewhere on the new route) and routed to the new ones, along the edge. The
 top is placed again against the new abstract.
 
-Not run: detailed routing to the end, the final stage and ``signoff`` on the
-third route.
+Placed again
+------------
+
+Against the new abstract the top placed with +0.4 ps of setup at SS, and
+its tree levelled at 570 ps with 92 buffers (17 more before global
+routing). The global-route stage ended at -13.8 ps on the flow's
+constraints, and the sessions after it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before
+     - After
+     - Hold buffers
+   * - fast, func
+     - -6.6 ps
+     - +4.7 ps
+     - 192
+   * - fast, mbist
+     - met
+     - +4.8 ps
+     - 1
+   * - fast, shift
+     - -564 ps
+     - +4.7 ps
+     - 290
+   * - slow, func and mbist
+     - +27.6 ps
+     - +27.6 ps
+     - 0
+   * - slow, shift
+     - -1,031 ps
+     - +13.5 ps
+     - 208
+
+On the sign-off functional constraints at SS the result then reads -107.8
+ps on ``cpl_ready`` into the completion register (``u_reorder.cpl_data``)
+and -11 ps on three AXI outputs:
+
+.. code-block:: text
+
+   1064.9 v cpl_ready (in)
+   1191.4 v hold7033/Y (HB4xp67_ASAP7_75t_R)      126.5
+   1233.4 v input743/Y (BUFx6f_ASAP7_75t_L)
+   1357.3 v hold5333/Y (HB4xp67_ASAP7_75t_R)      123.9
+   ...
+   1692.3 v u_reorder.cpl_data[152]$_DFFE_PP_/D   slack -107.8
+
+Two delay cells sit on the port, one from the global-route stage's own
+repair and one from the fast session. A session that loads only the fast
+corner cannot see what its hold buffers cost at SS, and on this input the
+capturing registers clock 94 ps before the mean arrival that the port
+budget counts from. The hold sessions need a setup guard at SS (a slow
+session that times the fast session's buffers, or both corners with the
+divided clock's latency set per corner) before the next route.
+
+At global route the top holds 46,892 placed cells: 28,809 from synthesis,
+3,937 repair buffers, 1,680 clock cells, 3,448 hold cells and 9,018 taps.
+
+Not run: detailed routing of this placement, the final stage and
+``signoff`` on the third route.
