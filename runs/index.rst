@@ -35,7 +35,9 @@ second route                  top        GDS          -67 ps   -1.25 ns     -28.
 third route, grid of f259a4e  engine     GDS          +8.7 ps  0            +12.3 ps   0     31,504
 third route, tree at 844 ps   top        clock tree   n/a      n/a          n/a        n/a   + 184 levelling buffers
 third route, capture hold     top        global route -232 ps  n/a          met        n/a   + 932 capture hold buffers
-third route                   top        global route -22 ps   n/a          met        n/a   hold sessions without capture
+third route, first placement  top        detailed     n/a      n/a          n/a        15    stopped at iteration 53
+third route, placed again     top        placement    +0.4 ps  0            not run    n/a   32,654
+third route, placed again     top        global route -108 ps  n/a          met        n/a   46,892 (3,448 hold cells)
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC
@@ -49,8 +51,10 @@ global-route estimates or on the flow's extraction (TNS at SS on the
 functional constraints), and the second route by ``signoff``. The records
 are ``trial/placement.rst``, ``route/tmu_engine.rst``,
 ``route/andradite_tmu.rst``, ``closure/tmu_engine.rst`` and
-``closure/andradite_tmu.rst``. The third route's global-route rows are the
-hold sessions' own readings (setup at SS on the functional constraints, on
-global-route estimates); the first of them was stopped and its tree rebuilt
-with the root multiplexer beside the clk pin, and the second was taken back
-to the global-route stage without the capture sessions.
+``closure/andradite_tmu.rst``. The top's third-route rows are the flow's
+and the hold sessions' own readings (setup at SS on the functional
+constraints, on placement or global-route estimates). The tree at 844 ps was
+rebuilt with the root multiplexer beside the clk pin; the run with capture
+hold buffers was taken back to the global-route stage without them; its
+detailed route, on a placement made against the engines' earlier abstract,
+was stopped, and the top was placed again against the new one.

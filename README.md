@@ -49,7 +49,7 @@ is signed off.
 | DRC, LVS, equivalence, crossings, gate-level bench, engine | pass | pass | engine sign-off, third route |
 | Engine outline | at most 7,850 um² | 7,847 um² | engine sign-off |
 | Static IR drop, engine | 0.6% (its share) | 0.37% at peak, 0.25% VDD and 0.32% VSS in shift (own check, SRAMs at the estimates); signoff's power and IR checks refuse the locked SRAM power of 0 | `checks/ir.py --engine-only`, third route |
-| Core clock, top | 1.12 ns | second route: setup -67 ps (migration select, fixed in the RTL since); third route: -3.4 ps at placement, -22 ps at global route | top sign-off, second route; flow, third route |
+| Core clock, top | 1.12 ns | second route: setup -67 ps (migration select, registered per slice in the RTL since); third route: +0.4 ps at placement, -13.8 ps at global route on the flow's constraints, -107.8 ps on the sign-off constraints after the hold sessions (two delay cells on `cpl_ready`) | top sign-off, second route; flow and `hold.tcl`, third route |
 | Hold, top | met at FF in every mode | second route: -28.9 ps at FF, shift -228 ps, capture -155 ps; third route at global route: func, mbist and shift repaired at FF and SS, capture open | top sign-off, second route; `hold.tcl`, third route |
 | Top outline | at most 80,100 um² | 80,093 um² | floorplan |
 | Skew through the hierarchy | 100 ps | 114 ps at SS and 92 ps at FF on the second route | `make check-flat-timing` |
@@ -76,7 +76,7 @@ is signed off.
 
 Closed: the specification and interface, the design review with the
 closure findings, the protocol models, the RTL and its bench with the claim
-round trip, lint in CI, the constraints of all four modes at both levels
+round trip, lint in CI (18 minutes from a clean clone of 169b420), the constraints of all four modes at both levels
 with every scan port timed against `scan_clk` at the port, and the engine
 from RTL to GDS with every sign-off check passing except power and IR,
 which signoff cannot run on the locked SRAM power (the own check stands in
@@ -85,11 +85,14 @@ and reads 0.37% against the engine's 0.6% share).
 Open, each with its figure in [signoff/pending](signoff/pending):
 
 * The top's third route, on the RTL of 2a71212, is placed again against the
-  engines' new abstract; its first detailed route kept 15 spacing
-  violations at the engines' west edges, where the top had been placed
-  against the engines' earlier pins. Its sign-off, the flat timing and
-  skew, the stagger offsets, the shift and BIST simulations on its final
-  netlist and the summed IR check have not been run.
+  engines' new abstract and read at global route; its first detailed route,
+  on a placement made against the engines' earlier pins, kept 15 spacing
+  violations at the engines' west edges and was stopped. The hold sessions
+  after global routing put a delay cell on `cpl_ready` that a fast-only
+  session cannot price at SS (setup -107.8 ps); they need a setup guard at
+  SS before the next route. Its sign-off, the flat timing and skew, the
+  stagger offsets, the shift and BIST simulations on its final netlist and
+  the summed IR check have not been run.
 * Capture hold: the capture clocks are not levelled against each other as
   the functional ones are (the top's groups about 75 ps late against the
   engines' pins at FF), and repairing the misses with buffers cost 210 ps of
