@@ -279,9 +279,12 @@ kind as well (S2).
        whose incremental route then stopped with DRT-1231 (K4).
      - serious
      - Hold is repaired after global routing in sessions of one corner,
-       on the sign-off constraints of every mode, at FF and SS
+       on the sign-off constraints of func, mbist and shift, at FF and SS
        (``flow/andradite_tmu/hold.tcl``). After detailed routing nothing
-       but footprint-preserving swaps.
+       but footprint-preserving swaps. Capture is left out until its clocks
+       are levelled (repairing it cost 210 ps of functional setup), and the
+       fast sessions still need a setup guard at SS (a delay cell on
+       ``cpl_ready`` cost 94 ps on the third route).
      - ``signoff`` hold in every mode
    * - S6
      - 397 pins over the slew limit at SS after extraction, worst 496 ps,
