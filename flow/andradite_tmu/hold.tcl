@@ -53,6 +53,16 @@ if {$mode eq "flow"} {
   repair_design -slew_margin 25 -cap_margin 10 -verbose
 } else {
   repair_timing -hold -hold_margin 5 -verbose
+
+  # Setup guard at SS
+  # A fast session cannot see what its hold buffers cost at SS: on the third
+  # route one delay cell on cpl_ready took functional setup from -14 ps to
+  # -108 ps. The slow functional session, which runs after the fast ones,
+  # takes setup back by sizing and pin swaps alone, so that no hold buffer
+  # is removed.
+  if {$corner eq "slow" && $mode eq "func"} {
+    repair_timing -setup -setup_margin 0 -sequence sizeup,swap,vt_swap -verbose
+  }
 }
 
 # New buffers are legalized and routed like the flow's own repairs.
