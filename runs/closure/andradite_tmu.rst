@@ -150,9 +150,12 @@ Two delay cells sit on the port, one from the global-route stage's own
 repair and one from the fast session. A session that loads only the fast
 corner cannot see what its hold buffers cost at SS, and on this input the
 capturing registers clock 94 ps before the mean arrival that the port
-budget counts from. The hold sessions need a setup guard at SS (a slow
-session that times the fast session's buffers, or both corners with the
-divided clock's latency set per corner) before the next route.
+budget counts from. The slow functional session now takes setup back after
+the fast ones by sizing and pin swaps alone, so that no hold buffer is
+removed. On a copy of this global-route database it brought setup from
+-107.8 ps to -13.8 ps (worst then ``u_engine0/scan_in[2]``, the head flop's
+half-cycle path into the engine in functional mode), and a fast functional
+session on the result read +4.8 ps of hold.
 
 At global route the top holds 46,892 placed cells: 28,809 from synthesis,
 3,937 repair buffers, 1,680 clock cells, 3,448 hold cells and 9,018 taps.

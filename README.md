@@ -89,8 +89,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   on a placement made against the engines' earlier pins, kept 15 spacing
   violations at the engines' west edges and was stopped. The hold sessions
   after global routing put a delay cell on `cpl_ready` that a fast-only
-  session cannot price at SS (setup -107.8 ps); they need a setup guard at
-  SS before the next route. Its sign-off, the flat timing and skew, the
+  session cannot price at SS (setup -107.8 ps); a setup guard at SS, added
+  since, brings a copy of that database back to -13.8 ps, and the next
+  route has to show it. Its sign-off, the flat timing and skew, the
   stagger offsets, the shift and BIST simulations on its final netlist and
   the summed IR check have not been run.
 * Capture hold: the capture clocks are not levelled against each other as
