@@ -157,6 +157,15 @@ removed. On a copy of this global-route database it brought setup from
 half-cycle path into the engine in functional mode), and a fast functional
 session on the result read +4.8 ps of hold.
 
+The chains and the shift simulation were run on this database with the
+setup guard applied (its netlist written from the database, with the
+engines' final netlist of their third route): ``checks/chains.py`` passes on
+107 chains of 303 to 304 scan flops (305 to 306 shifts at the engine ports),
+and ``checks/shift_sim.py`` loads, captures and unloads every chain with no
+mismatch at line delays of 825 ps and 275 ps (306 shifts a load, 920 pulses,
+97,446 flop values checked in each run). That shows the chains as stitched
+and repaired so far; it is not the final netlist's run.
+
 At global route the top holds 46,892 placed cells: 28,809 from synthesis,
 3,937 repair buffers, 1,680 clock cells, 3,448 hold cells and 9,018 taps.
 
