@@ -76,7 +76,7 @@ is signed off.
 
 Closed: the specification and interface, the design review with the
 closure findings, the protocol models, the RTL and its bench with the claim
-round trip, lint in CI (18 minutes from a clean clone of 169b420), the constraints of all four modes at both levels
+round trip, lint in CI (15 minutes from a clean clone of ab670fd), the constraints of all four modes at both levels
 with every scan port timed against `scan_clk` at the port, and the engine
 from RTL to GDS with every sign-off check passing except power and IR,
 which signoff cannot run on the locked SRAM power (the own check stands in
@@ -115,7 +115,7 @@ Debian for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`): lint, then side by side the locked limits, the design file, the bench, its coverage and mutants on the RTL under `signoff`, and the engine through placement with the floorplan and scan checks and `signoff run --early` on both levels (18 minutes on 8 cores from a clean clone of 0d8945e, on a machine shared with other runs) |
+| `make ci` | what CI runs (`.ci/run`): lint, then side by side the locked limits, the design file, the bench, its coverage and mutants on the RTL under `signoff`, and the engine through placement with the floorplan and scan checks and `signoff run --early` on both levels (15 minutes from a clean clone of ab670fd; 18 minutes on 8 of 15 cores from 169b420) |
 | `make lint` | Verilator lint of both levels |
 | `make bench` | the top-level testbench's twelve runs on the RTL |
 | `make units` | unit benches of the memories, BIST, TAP and clock units, each with a planted fault |
