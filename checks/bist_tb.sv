@@ -36,7 +36,7 @@ module bist_tb;
   wire s_axi_rvalid;
   wire [31:0] s_axi_rdata;
   wire [1:0] s_axi_rresp;
-  wire [105:0] scan_out;
+  wire [106:0] scan_out;
   wire tdo;
 
   andradite_tmu dut (
@@ -72,7 +72,7 @@ module bist_tb;
     .scan_clk      (1'b0),
     .test_mode     (1'b0),
     .scan_en       (1'b0),
-    .scan_in       (106'd0),
+    .scan_in       (107'd0),
     .scan_out      (scan_out),
     .tck           (tck),
     .tms           (tms),

@@ -34,7 +34,7 @@ def main():
         # take the else branch, so this is the stricter reading.
         rtl = sources(design_files("andradite_tmu") + MACRO_MODELS, args.replace)
         libs = ["asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib", "asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz",
-                "asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz"]
+                "asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz", "asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz"]
         elaborated = os.path.join(args.out, "andradite_tmu_elab.v")
         script = "read_liberty -lib %s; read_slang --ignore-assertions %s --top andradite_tmu; " \
                  "bwmuxmap; write_verilog -noattr %s" % (" ".join(os.path.join(NLDM, lib) for lib in libs),

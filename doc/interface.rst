@@ -338,6 +338,16 @@ instruction after reset), MBIST_CTRL (0x8, 5 bits: bit k starts the memory
 BIST of engine k, bit 4 that of the top), MBIST_STATUS (0x9, 10 bits: 4:0
 done, 9:5 fail) and BYPASS (0xF, and every other code).
 
+The TAP has no boundary-scan register, so SAMPLE/PRELOAD and EXTEST are not
+implemented and select BYPASS. ``tdo`` is driven low outside Shift-IR and
+Shift-DR rather than left floating.
+
+A memory BIST run overwrites the context table, the reorder buffer and the
+engines' record memories, so ``rst_n`` must be asserted after it before
+functional traffic. The top's BIST holds ``in_ready`` low while it runs; the
+engines' BIST does not, so the host must not send operations during a BIST
+run.
+
 Scan
 ----
 
@@ -360,8 +370,8 @@ pulses included. An engine chain is therefore two flops longer at the ports
 than in the engine. After a capture pulse its tail still holds the last bit
 that was loaded, and its head holds the ``scan_in`` value of the capture
 pulse, so the first bit unloaded from an engine chain is not a captured one.
-The scan chain description lists the head and tail flops as the first and
-last flop of each engine chain.
+The scan chain description names the head and tail flops of each engine
+chain in fields of their own, outside the chain's flop order and length.
 
 ``scan_en`` changes only after ``scan_clk`` has been stopped low for at least
 10 ns, and ``scan_clk`` then stays low for at least 10 ns more. The first

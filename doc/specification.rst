@@ -988,11 +988,12 @@ about 0.17 um² per cell on average. The engine's first size then follows.
 
 We take 150 x 60 um. The flat shape keeps the column of four engines and
 three channels at 4 x 60 + 3 x 12 = 276 um, and gives each channel a run of
-150 um. The engine's west edge carries about 608 signal pins (``op_*``,
+150 um. The engine's west edge carries 602 signal pins (``op_*``,
 ``ovf_*``, ``clm_*``, ``gnt_*``, ``prog_*``, ``mig_*`` with two 144-bit
 beats, ``mbist_*``, the clock and the test pins), which is one pin per
 0.1 um, or every second M4 track. Its east edge carries the 137 pins of
-``res_*``. The size is replaced by the area of the first synthesis.
+``res_*``. The size is replaced by the area of the first synthesis. The
+outline frozen with the RTL is 138.4 x 56.7 um (7,847 um²).
 
 Die size
 ~~~~~~~~
@@ -1010,26 +1011,30 @@ strips.
      - Size
      - Basis
    * - Engine column
-     - 150 x 276 um
-     - four engines and three channels
+     - 138.4 x 259.2 um
+     - four engines of 138.4 x 56.7 um and three channels of 10.8 um
    * - West strip
-     - 70 um wide
+     - 90 um wide
      - the context-table pair (2 x 20.3 um) with its logic column, and a
        band for the vertical wires of claims, dispatch and migration. About
        830 of these cross the mid-height, which at half of the M3, M5 and M7
        tracks (about 32 wires per um) needs about 25 um, partly over the
        SRAMs on M5 and M7.
    * - East strip
-     - 50 um wide
+     - 35 um wide
      - the reorder buffer pair (8.4 um), four result queues of eight entries
        (about 4,300 flops), stage B and the completion register
    * - South strip
-     - 34 um high
+     - 30 um high
      - AXI, TAP, BIST, divider and reset logic, and the turn of the south
        edge's pins and of the engines' scan wires
+   * - North margin
+     - 10 um high
+     - the northern corridor of the payload bus
    * - Die
-     - 270 x 310 um
-     - 70 + 150 + 50 wide, 276 + 34 high
+     - 265.6 x 301.6 um
+     - 90 + 138.4 + 35 wide, 30 + 259.2 + 10 high, with the 1.08 um core
+       margin on each side, snapped to whole rows and sites (80,094 um²)
 
 Over the engines the top routes only on M7, which is vertical in ASAP7, so no
 east-west top net can cross an engine. Everything that runs east to west
@@ -1094,7 +1099,7 @@ Each level has its own grid, and the top joins them.
 
 We read the 50 um bump grid as one grid with VDD and VSS alternating, so the
 nearest bumps of one rail lie on the diagonal, 70.7 um apart, and each bump
-feeds 5,000 um². The die of 270 x 310 um then has about 16 bumps per rail.
+feeds 5,000 um². The die of 265.6 x 301.6 um then has 15 bumps per rail.
 Sign-off takes the bumps as pad-sized groups of feed points on M9.
 
 Static drop adds up over the levels and is linear in current. The limit is
