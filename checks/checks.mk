@@ -6,7 +6,7 @@ CHECK_CASES := tests/cases/checks
 
 # Final views of each level. Any of them can be pointed at an earlier stage.
 CHECK_ENGINE_RESULTS ?= build/flow/tmu_engine/results/asap7/tmu_engine/eco
-CHECK_TOP_RESULTS ?= build/flow/andradite_tmu/results/asap7/andradite_tmu/base
+CHECK_TOP_RESULTS ?= build/flow/andradite_tmu/results/asap7/andradite_tmu/eco
 CHECK_ENGINE_NETLIST ?= build/signoff/tmu_engine/layout/final.v
 CHECK_TOP_NETLIST ?= build/signoff/andradite_tmu/layout/final.v
 CHECK_ENGINE_ODB ?= $(CHECK_ENGINE_RESULTS)/6_final.odb
@@ -136,6 +136,8 @@ check-flat-timing-bad:
 	@$(call check_expect_fail,$(call check_flat,func,slow,$(CHECK_CASES)/flat_top.v $(CHECK_CASES)/flat_engine_unclocked.v,none,$(CHECK_CASES)/flat_func.sdc),flat_timing_unclocked,without a clock arrival)
 	@$(call check_run,$(call check_flat,shift,fast,$(CHECK_CASES)/flat_shift_top.v $(CHECK_CASES)/flat_shift_engine.v,none,$(CHECK_CASES)/flat_shift.sdc),flat_timing_shift_small,6)
 	@$(call check_expect_fail,$(call check_flat,shift,fast,$(CHECK_CASES)/flat_shift_top.v $(CHECK_CASES)/flat_shift_engine_bad.v,none,$(CHECK_CASES)/flat_shift.sdc),flat_timing_shift_bad,is not deselected by scan_en)
+	@$(call check_run,$(call check_flat,func,slow,$(CHECK_CASES)/flat_head_top.v $(CHECK_CASES)/flat_head_engine.v,none,$(CHECK_CASES)/flat_head_func.sdc),flat_timing_heads_small,11)
+	@$(call check_expect_fail,$(call check_flat,func,slow,$(CHECK_CASES)/flat_head_top_bad.v $(CHECK_CASES)/flat_head_engine.v,none,$(CHECK_CASES)/flat_head_func.sdc),flat_timing_heads_bad,is not an SI pin held deselected by scan_en)
 
 # Clock-path slew, where an SDC limits it
 .PHONY: check-clock-slew check-clock-slew-bad

@@ -152,10 +152,70 @@ if {$mode eq "shift"} {
   }
 }
 
+# Engine chain heads
+# The functional constraints drop the setup check of every path from a head
+# flop, which launches on a falling edge for the next rising one. That is safe
+# only while every endpoint behind a head is the SI pin of a scan flop whose SE
+# the mode holds at 0, and we check that here. Engines with scan_in pins but
+# no head flop fail, so that renamed heads are not skipped.
+set head_failures 0
+if {$mode in {func mbist}} {
+  set heads [get_cells -quiet g_scan_head*]
+  set engine_scan_inputs 0
+  foreach engine [get_cells -quiet u_engine*] {
+    incr engine_scan_inputs [llength [get_pins -quiet [get_full_name $engine]/scan_in*]]
+  }
+  if {[llength $heads] == 0 && $engine_scan_inputs > 0} {
+    check_fail "no head flop (g_scan_head*) in front of $engine_scan_inputs engine scan_in pins"
+  }
+
+  if {[llength $heads] == 0} {
+    puts "note: no head flop and no engine scan_in pin, no head endpoint to check"
+  } else {
+    set head_outputs {}
+    foreach head $heads {
+      foreach pin [get_pins -of_objects $head] {
+        if {[get_property $pin direction] eq "output"} { lappend head_outputs $pin }
+      }
+    }
+    set found [crossing_endpoints $head_outputs]
+    if {[dict size $found] == 0} { check_fail "no endpoint behind the [llength $heads] head flops" }
+
+    dict for {name entry} $found {
+      set starts [lassign $entry pin]
+      if {[get_property $pin is_port]} {
+        set why "a port"
+      } else {
+        set instance [get_cells -of_objects $pin]
+        set cell [get_property $instance ref_name]
+        set port [get_property $pin lib_pin_name]
+        set why "pin $port of $cell"
+        if {[string match SDFH* $cell] && $port eq "SI"} {
+          set value [sta::pin_sim_logic_value [pin_of $instance SE]]
+          if {$value eq "0"} continue
+          append why ", SE at $value"
+        }
+      }
+      incr head_failures
+      if {$head_failures <= 30} {
+        puts [format "%-8s %-6s heads  %s (%s), reached from %s, is not an SI pin held deselected by scan_en" \
+          $mode $corner $name $why [join [lrange [lsort $starts] 0 3] ", "]]
+      }
+    }
+    if {$head_failures > 0} {
+      puts [format "%-8s %-6s heads  %d head flops, %d of %d endpoints not an SI pin held deselected by scan_en" \
+        $mode $corner [llength $heads] $head_failures [dict size $found]]
+    } else {
+      puts [format "%-8s %-6s heads  %d head flops, %d endpoints, every one an SI pin held deselected by scan_en" \
+        $mode $corner [llength $heads] [dict size $found]]
+    }
+  }
+}
+
 set_propagated_clock [all_clocks]
 
 # Setup and hold over every path of the mode
-set failed [expr {$crossing_failures > 0}]
+set failed [expr {$crossing_failures > 0 || $head_failures > 0}]
 foreach {check min_max} {setup max hold min} {
   set slack [worst_slack -$min_max]
   if {$slack > 1e20} {

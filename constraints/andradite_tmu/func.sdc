@@ -111,6 +111,14 @@ set_false_path -hold -from [get_ports scan_in*]
 set_max_delay 5000 -ignore_clock_latency -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
 
+# Engine chain heads into the engines
+# A head flop takes its scan_in bit on the falling edge of the group ahead of
+# its engine, which is clk in this mode, and drives only the SI pin of the
+# first flop of one engine chain. scan_en holds that pin deselected, so this
+# half-cycle path is never used, and we drop its setup check. The flat timing
+# check shows that every endpoint behind a head flop is such an SI pin.
+set_false_path -setup -from [get_cells g_scan_head*]
+
 # BIST start and status between tck and the core clock
 # Both pass through level synchronizers, the only paths between these clocks.
 # The exceptions name the clocks, not the synchronizer pins, so that they
