@@ -126,15 +126,20 @@ $(FLOW_ENGINE_ECO)/6_final.gds: $(call flow_results,tmu_engine)/6_final.gds $(ca
 .PHONY: flow-tmu_engine-eco
 flow-tmu_engine-eco: $(FLOW_ENGINE_ECO)/6_final.gds
 
-# ECO on the routed top: hold repair at the fast corner alone, placed and
-# routed incrementally (flow/andradite_tmu/eco.tcl), as the flow variant
-# "eco". Its detailed route stops with DRT-1231 on a scan-enable pin that the
-# ECO did not touch, and routing that pin's net again did not converge on the
-# second route, so make signoff and the top's sign-off still read the routed
-# database without it.
+# ECO on the routed top: cells on the paths that still miss setup at the
+# slow corner change Vt (flow/andradite_tmu/eco.tcl), one mode a session,
+# and the fast corner's sessions fail if the swaps made hold worse in any
+# mode. Only
+# footprint-preserving swaps are made after detailed routing, so the routing
+# stands. Its results are the flow variant "eco", which the top's sign-off
+# reads.
 FLOW_TOP_ECO := $(FLOW_OUT)/andradite_tmu/results/asap7/andradite_tmu/eco
 FLOW_TOP_ECO_INPUTS := flow/andradite_tmu/eco.tcl flow/andradite_tmu/setup.tcl flow/common/load.tcl \
-  flow/common/scan.tcl flow/common/floorplan.tcl constraints/andradite_tmu/func.sdc
+  checks/corner.tcl $(foreach mode,func mbist shift,constraints/andradite_tmu/$(mode).sdc)
+flow_top_eco = FLOW_LEVEL=andradite_tmu FLOW_ODB=$(1) FLOW_SPEF=$(call flow_results,andradite_tmu)/6_final.spef \
+  FLOW_CORNER=$(2) FLOW_MODE=$(3) FLOW_ECO_RESULTS=$(FLOW_TOP_ECO) \
+  openroad -no_init -exit -threads $(FLOW_CORES_andradite_tmu) flow/andradite_tmu/eco.tcl \
+  > $(FLOW_OUT)/andradite_tmu/eco_$(2)_$(3).log 2>&1 || { tail -20 $(FLOW_OUT)/andradite_tmu/eco_$(2)_$(3).log; exit 1; }
 
 $(call flow_stamp,andradite_tmu,eco): flow-always
 	@mkdir -p $(dir $@)
@@ -143,9 +148,14 @@ $(call flow_stamp,andradite_tmu,eco): flow-always
 
 $(FLOW_TOP_ECO)/6_final.gds: $(call flow_results,andradite_tmu)/6_final.gds $(call flow_stamp,andradite_tmu,eco)
 	mkdir -p $(FLOW_TOP_ECO)
-	FLOW_LEVEL=andradite_tmu FLOW_ODB=$(call flow_results,andradite_tmu)/6_final.odb FLOW_ECO_RESULTS=$(FLOW_TOP_ECO) \
-	  openroad -no_init -exit -threads $(FLOW_CORES_andradite_tmu) flow/andradite_tmu/eco.tcl > $(FLOW_OUT)/andradite_tmu/eco.log 2>&1 \
-	  || { tail -20 $(FLOW_OUT)/andradite_tmu/eco.log; exit 1; }
+	$(call flow_top_eco,$(call flow_results,andradite_tmu)/6_final.odb,slow,func)
+	$(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,slow,mbist)
+	for mode in func mbist shift; do \
+	  FLOW_HOLD_STEP=before FLOW_HOLD_FILE=$(FLOW_TOP_ECO)/hold_$$mode.txt \
+	    $(call flow_top_eco,$(call flow_results,andradite_tmu)/6_final.odb,fast,$$mode); \
+	  FLOW_HOLD_STEP=after FLOW_HOLD_FILE=$(FLOW_TOP_ECO)/hold_$$mode.txt \
+	    $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,fast,$$mode); \
+	done
 	cp $(call flow_results,andradite_tmu)/6_final.spef $(call flow_results,andradite_tmu)/6_final.sdc $(FLOW_TOP_ECO)/
 	mkdir -p $(FLOW_OUT)/andradite_tmu/logs/asap7/andradite_tmu/eco $(FLOW_OUT)/andradite_tmu/reports/asap7/andradite_tmu/eco
 	$(call flow_orfs,andradite_tmu) FLOW_VARIANT=eco do-gds

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/andradite_tmu/results/asap7/andradite_tmu/base/1_2_yosys.v"
-odb = "build/flow/andradite_tmu/results/asap7/andradite_tmu/base/6_final.odb"
-gds = "build/flow/andradite_tmu/results/asap7/andradite_tmu/base/6_final.gds"
+odb = "build/flow/andradite_tmu/results/asap7/andradite_tmu/eco/6_final.odb"
+gds = "build/flow/andradite_tmu/results/asap7/andradite_tmu/eco/6_final.gds"
 
 # modes, in the plan's names
 [[mode]]

@@ -89,8 +89,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL_DIR)/pre_route.tcl
 # of hold buffers on the tree's detours. The session loads both corners, so
 # the divided clock gets the slow corner's latency up to its divider at the
 # fast corner too. Hold between clk and axi_clk is therefore judged and
-# repaired after routing, at the fast corner alone (eco.tcl, make
-# flow-andradite_tmu-eco).
+# repaired after global routing in sessions of one corner each (hold.tcl).
+
+# Detailed route
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_LEVEL_DIR)/pre_detail_route.tcl
 
 # GDS
 # The engines come in as their routed GDS. The SRAMs' views have no layout.

@@ -1,128 +1,108 @@
-# andradite_tmu: hold repair on the routed database (FLOW_ODB in, FLOW_ECO_RESULTS out)
-# The flow's sessions load both corners and give axi_clk the slow corner's
-# latency up to its divider at the fast corner too, so they can neither see
-# nor repair the hold misses between clk and axi_clk. Here only the fast
-# corner is loaded, with the flow's extracted parasitics, and the new buffers
-# are placed and routed incrementally.
+# andradite_tmu: setup ECO on the routed database, one mode and corner a session
+# At the slow corner, cells on the paths that still miss setup in FLOW_MODE
+# change to their SLVT flavour, which keeps the footprint and the pins, so the
+# routing stands and only the GDS is written again (FLOW_ODB in,
+# FLOW_ECO_RESULTS out). At the fast corner the script changes nothing and
+# fails if the swaps made hold in FLOW_MODE worse, since a faster cell also
+# shortens the early paths through it. FLOW_SPEF is the flow's extraction.
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 source [file join $root flow andradite_tmu setup.tcl]
-flow_read_design $::env(FLOW_ODB) fast
+source [file join $root checks corner.tcl]
+set corner $::env(FLOW_CORNER)
+set mode $::env(FLOW_MODE)
+set ::mended_gate_arcs 0
+flow_read_design $::env(FLOW_ODB) $corner read_gate_mended_liberty
 set ::env(FLOW_ROOT) $root
 set ::clock_tree_built 1
-source [file join $root constraints andradite_tmu func.sdc]
-
-set block [ord::get_db_block]
-set_routing_layers -signal M2-[dict get $::flow_settings max_routing_layer] -clock M4-[dict get $::flow_settings max_routing_layer]
-set_global_routing_layer_adjustment M2-[dict get $::flow_settings max_routing_layer] 0.25
-
-# Fillers off, placement noted
-set fillers {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(FILLER|DECAP)} $master] && $master ni $fillers} { lappend fillers $master }
-}
-remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
-}
-global_route -start_incremental
-
-# Parasitics: the flow's extraction. A net that the repair splits loses its
-# wire load, which leaves its delay short, so the repair errs on the safe side
-# for hold. Global routing's estimates stopped the repair (GRT-0183 in the
-# incremental maze route of a new buffer's net), and placement estimates mixed
-# with the extraction are refused (EST-0104).
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-read_spef [file rootname $::env(FLOW_ODB)].spef
-report_worst_slack -min
+read_spef $::env(FLOW_SPEF)
+source [file join $root constraints andradite_tmu $mode.sdc]
+set_propagated_clock [all_clocks]
 
-# Cells as in the flow, with the delay cells free for hold
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
-unset_dont_use [get_lib_cells */HB*]
+proc eco_worst {type} {
+  set paths [find_timing_paths -path_delay $type -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} { error "eco: no $type path found" }
+  return [get_property [lindex $paths 0] slack]
+}
 
-# The kit's scan flops check SI hold whatever SE holds, so the functional
-# constraints also cover the chain links.
-repair_timing -hold -hold_margin 5 -verbose
-
-# Only the new buffers move, one site clear of their neighbours. On the first
-# route a new buffer that abutted an unchanged cell took the access point of
-# its pin (DRT-1231).
-set new_cells {}
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    lappend new_cells [$inst getName]
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Hold at the fast corner, before and after the swaps
+# The routed database already misses hold where detailed routing lengthened
+# the clock or shortened a repaired path, and no swap may make that worse.
+# The session before the swaps writes the worst slack and the total to
+# FLOW_HOLD_FILE; the one after reads them and fails if either fell.
+if {$corner eq "fast"} {
+  set worst [eco_worst min]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+  puts "eco: hold in $mode at fast [format %.1f $worst] ps, total [format %.1f $total] ps"
+  set file $::env(FLOW_HOLD_FILE)
+  if {$::env(FLOW_HOLD_STEP) eq "before"} {
+    set handle [open $file w]
+    puts $handle "$worst $total"
+    close $handle
+    exit
   }
-}
-if {[llength $new_cells]} {
-  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets whose pins moved or are new lose their wires and are routed again
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
+  set handle [open $file]
+  lassign [read $handle] worst_before total_before
+  close $handle
+  if {$worst < $worst_before - 0.1 || $total < $total_before - 0.1} {
+    error "eco: the swaps made hold in $mode worse ([format %.1f $worst_before] to [format %.1f $worst] ps, total [format %.1f $total_before] to [format %.1f $total] ps)"
   }
+  exit
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental
 
-# Detailed route
-# The incremental route stopped on the first route (DRT-1231) at the scan
-# enable pin of a flop that the ECO had not touched. The nets of such pins
-# lose their wires too, and the route runs again.
-set route_log $::env(FLOW_ECO_RESULTS)/eco_route.log
-for {set attempt 1} {1} {incr attempt} {
-  set route [list detailed_route -output_drc $::env(FLOW_ECO_RESULTS)/eco_route_drc.rpt -verbose 1]
-  if {![catch {tee -file $route_log $route} message]} {
+# Signoff extracts afresh and read the engine's first route 2 to 4 ps worse
+# than the flow's extraction, so the swaps aim at 5 ps.
+set margin 5
+set db [ord::get_db]
+set swapped {}
+for {set round 0} {$round < 60} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
+  set slack [get_property [lindex $paths 0] slack]
+  if {$slack >= $margin} break
+
+  # the slowest cell on the worst path that has a faster flavour
+  set best ""
+  set best_delay -1
+  set previous ""
+  foreach point [get_property [lindex $paths 0] points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      # hold cells keep their delay
+      if {![string match HB* $master] && [regexp {^(.*)_ASAP7_75t_[RL]$} $master -> base]
+          && [$db findMaster ${base}_ASAP7_75t_SL] ne "NULL"} {
+        set delay [expr {$arrival - $previous}]
+        if {$delay > $best_delay && [get_full_name $cell] ni $swapped} {
+          set best $cell
+          set best_delay $delay
+          set best_master ${base}_ASAP7_75t_SL
+        }
+      }
+    }
+    set previous $arrival
+  }
+  if {$best eq ""} {
+    puts "eco: no cell left to swap on the worst $mode path, slack [format %.1f $slack] ps"
     break
   }
-  set handle [open $route_log]
-  set text [read $handle]
-  close $handle
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {$attempt >= 4 || ![llength $pins]} {
-    error "eco: detailed route stopped ($message)"
-  }
-  foreach {line name} $pins {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no net on $name" }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "eco: [[$iterm getNet] getName] of $name routed again"
-  }
+  puts "eco: $mode [get_full_name $best] to $best_master, slack [format %.1f $slack] ps"
+  replace_cell $best $best_master
+  lappend swapped [get_full_name $best]
 }
-filler_placement $fillers
-check_placement
-global_connect
-
-estimate_parasitics -global_routing
-report_worst_slack -min
+set slack [eco_worst max]
+puts "eco: $mode [llength $swapped] cells swapped, worst setup slack [format %.1f $slack] ps at the slow corner"
+if {$slack < 0} {
+  error "eco: $mode setup still missed by [format %.1f [expr {-$slack}]] ps"
+}
 
 set out $::env(FLOW_ECO_RESULTS)
 file mkdir $out
 write_db $out/6_final.odb
 write_def $out/6_final.def
 set physical {}
-foreach lib [[ord::get_db] getLibs] {
+foreach lib [$db getLibs] {
   foreach master [$lib getMasters] {
     if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
   }
