@@ -91,9 +91,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL_DIR)/pre_route.tcl
 # fast corner too. Hold between clk and axi_clk is therefore judged and
 # repaired after global routing in sessions of one corner each (hold.tcl).
 
-# Detailed route
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_LEVEL_DIR)/pre_detail_route.tcl
-
 # GDS
 # The engines come in as their routed GDS. The SRAMs' views have no layout.
 export ADDITIONAL_GDS = $(FLOW_ROOT)/build/flow/tmu_engine/results/asap7/tmu_engine/eco/6_final.gds
