@@ -52,7 +52,20 @@ if {$mode eq "flow"} {
   report_check_types -max_slew -max_capacitance -violators
   repair_design -slew_margin 25 -cap_margin 10 -verbose
 } else {
-  repair_timing -hold -hold_margin 5 -verbose
+  # Margins at FF for what detailed routing takes back. On the third route,
+  # paths repaired to +4.7 ps on global-route estimates read -52.7 ps in
+  # shift after extraction (scan_in through ten delay cells, about 500 ps, to
+  # the first flop of a top chain) and -9.9 ps in func. The scan ports'
+  # repair therefore counts from 45 ps before the tester's edge, which only
+  # this session sees.
+  set margin 5
+  if {$corner eq "fast"} {
+    set margin [expr {$mode eq "shift" ? 15 : 12}]
+    if {$mode eq "shift"} {
+      set_input_delay -clock scan_clk -min -45 [get_ports scan_in*]
+    }
+  }
+  repair_timing -hold -hold_margin $margin -verbose
 
   # Setup guard at SS
   # A fast session cannot see what its hold buffers cost at SS: on the third
