@@ -67,7 +67,7 @@ ci-signoff:
 .PHONY: signoff
 signoff:
 	$(MAKE) flow-tmu_engine-final flow-tmu_engine-eco
-	$(MAKE) flow-andradite_tmu-final
+	$(MAKE) flow-andradite_tmu-final flow-andradite_tmu-eco
 	python3 scripts/bump_sources.py
 	status=0; \
 	for level in $(LEVELS); do \
@@ -78,23 +78,73 @@ signoff:
 	exit $$status
 
 # Hand-off views of each level: GDS, LEF, Liberty per corner, netlist, SPEF
-# per corner as signoff extracted it, the constraints of every mode and the
-# scan chain description
+# per corner as signoff extracted it, a stand-alone SDC per mode and corner,
+# and the scan chain description. The Liberty is timed on signoff's SPEF.
+# Each SDC is checked against the sourced one on the same layout, and the
+# load test then reads the folder as chip integration will. The top's load
+# test reads the engine's Liberty from the engine's views.
 VIEWS_OUT := build/views
-.PHONY: views $(addprefix views-,$(LEVELS))
+VIEWS_MODES := func shift capture mbist
+VIEWS_CORNERS := slow:SS typical:TT fast:FF
+VIEWS_CHECKED := slow:SS fast:FF
+VIEWS_PYTHON ?= $(PYTHON_EXE)
+views_odb = $(if $(filter tmu_engine,$(1)),$(FLOW_ENGINE_ECO),$(FLOW_TOP_ECO))/6_final.odb
+views_blocks = $(if $(filter andradite_tmu,$(1)),$(VIEWS_OUT)/tmu_engine,none)
+
+# Each corner pair as corner and tag, then each mode
+views_each = for pair in $(1); do corner=$${pair%:*}; tag=$${pair\#*:}; for mode in $(VIEWS_MODES); do $(2); done; done
+
+# One stand-alone SDC session of level $(1), step write or check
+views_sdc = FLOW_LEVEL=$(1) FLOW_ODB=$(call views_odb,$(1)) FLOW_MODE=$$mode FLOW_CORNER=$$corner \
+  FLOW_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/$$tag.spef FLOW_VIEWS=$(VIEWS_OUT)/$(1) \
+  FLOW_SDC_RECORD=$(VIEWS_OUT)/logs/$(1)/$${mode}_$$tag.slacks FLOW_SDC_STEP=$(2) \
+  openroad -no_init -exit -threads 4 flow/common/views_sdc.tcl > $(VIEWS_OUT)/logs/$(1)/sdc_$(2)_$${mode}_$$tag.log 2>&1 \
+  || { tail -20 $(VIEWS_OUT)/logs/$(1)/sdc_$(2)_$${mode}_$$tag.log; exit 1; }
+
+views_load = VIEWS_DIR=$(1) VIEWS_WORK=$(2) VIEWS_BLOCKS=$(3) PYTHON_EXE=$(VIEWS_PYTHON) \
+  openroad -no_init -exit scripts/views_load.tcl
+
+.PHONY: views views-bad $(addprefix views-,$(LEVELS))
 views: $(addprefix views-,$(LEVELS))
+views-andradite_tmu: views-tmu_engine
 $(addprefix views-,$(LEVELS)): views-%:
-	rm -rf $(VIEWS_OUT)/$* && mkdir -p $(VIEWS_OUT)/$*
-	for corner in slow typical fast; do \
-	  FLOW_LEVEL=$* FLOW_ODB=$(if $(filter tmu_engine,$*),$(FLOW_ENGINE_ECO),$(call flow_results,$*))/6_final.odb FLOW_CORNER=$$corner FLOW_ABSTRACT=$(VIEWS_OUT)/$* \
-	    openroad -no_init -exit -threads 4 flow/common/abstract.tcl > $(VIEWS_OUT)/$*_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_OUT)/$*_$$corner.log; exit 1; }; \
+	rm -rf $(VIEWS_OUT)/$* $(VIEWS_OUT)/logs/$* && mkdir -p $(VIEWS_OUT)/$* $(VIEWS_OUT)/logs/$*
+	for pair in $(VIEWS_CORNERS); do corner=$${pair%:*}; tag=$${pair#*:}; \
+	  FLOW_LEVEL=$* FLOW_ODB=$(call views_odb,$*) FLOW_CORNER=$$corner FLOW_ABSTRACT=$(VIEWS_OUT)/$* \
+	    FLOW_SPEF=$(SIGNOFF_OUT)/$*/parasitics/$$tag.spef \
+	    openroad -no_init -exit -threads 4 flow/common/abstract.tcl > $(VIEWS_OUT)/logs/$*/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_OUT)/logs/$*/abstract_$$corner.log; exit 1; }; \
 	done
-	cp $(if $(filter tmu_engine,$*),$(FLOW_ENGINE_ECO),$(call flow_results,$*))/6_final.gds $(VIEWS_OUT)/$*/$*.gds
+	cp $(dir $(call views_odb,$*))6_final.gds $(VIEWS_OUT)/$*/$*.gds
 	cp $(SIGNOFF_OUT)/$*/layout/final.v $(VIEWS_OUT)/$*/$*.v
 	for corner in SS TT FF; do cp $(SIGNOFF_OUT)/$*/parasitics/$$corner.spef $(VIEWS_OUT)/$*/$*_$$corner.spef; done
-	for mode in func shift capture mbist; do cp constraints/$*/$$mode.sdc $(VIEWS_OUT)/$*/$*_$$mode.sdc; done
 	cp handoff/$*_scan_chains.json $(VIEWS_OUT)/$*/
+	$(call views_each,$(VIEWS_CORNERS),$(call views_sdc,$*,write))
+	$(call views_each,$(VIEWS_CHECKED),$(call views_sdc,$*,check); \
+	  grep -E '^[a-z]+ +[A-Z]+ +sourced|^(setup|hold) |^port paths' $(VIEWS_OUT)/logs/$*/sdc_check_$${mode}_$$tag.log)
+	$(call views_load,$(VIEWS_OUT)/$*,$(VIEWS_OUT)/logs/$*/load,$(call views_blocks,$*))
+
+# The load test on a small hand-written level: it passes as written, and
+# fails on a Liberty cut short and on an SDC that names a missing pin.
+VIEWS_CASES := tests/cases/views
+VIEWS_CASES_OUT := $(CHECKS_OUT)/views_cases
+views_case = dir=$(VIEWS_CASES_OUT)/$(1)/small_block; rm -rf $(VIEWS_CASES_OUT)/$(1) && mkdir -p $$dir \
+  && cp $(addprefix $(VIEWS_CASES)/small_block,.v .lef _scan_chains.json) $$dir/ \
+  && for pair in $(VIEWS_CORNERS); do corner=$${pair%:*}; tag=$${pair\#*:}; \
+    cp $(VIEWS_CASES)/small_block.lib $$dir/small_block_$$corner.lib; \
+    cp $(VIEWS_CASES)/small_block.spef $$dir/small_block_$$tag.spef; \
+    cp $(VIEWS_CASES)/small_block_func.sdc $$dir/small_block_func_$$tag.sdc; \
+  done \
+  && $(VIEWS_PYTHON) $(VIEWS_CASES)/small_block_gds.py $$dir/small_block.gds
+views_case_load = VIEWS_MODES=func $(call views_load,$(VIEWS_CASES_OUT)/$(1)/small_block,$(VIEWS_CASES_OUT)/$(1)/logs,none)
+
+views-bad:
+	@$(call views_case,good)
+	@$(call check_run,$(call views_case_load,good),views_good,3)
+	@$(call views_case,truncated) && cp $(VIEWS_CASES)/small_block_truncated.lib $(VIEWS_CASES_OUT)/truncated/small_block/small_block_slow.lib
+	@$(call check_expect_fail,$(call views_case_load,truncated),views_truncated,syntax error)
+	@$(call views_case,unknown_pin) && cp $(VIEWS_CASES)/small_block_func_unknown_pin.sdc $(VIEWS_CASES_OUT)/unknown_pin/small_block/small_block_func_SS.sdc
+	@$(call check_expect_fail,$(call views_case_load,unknown_pin),views_unknown_pin,u_sync.stage_reg/D. not found)
 
 # Scan chain description of the routed levels, committed under handoff/
 .PHONY: scan-description

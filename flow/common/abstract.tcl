@@ -12,8 +12,14 @@ source [file join $root flow $level flow.sdc]
 # the inputs are driven ideally here.
 set_drive 0 [all_inputs]
 
+# FLOW_SPEF, where set, names the corner's parasitics as signoff extracted
+# them (hand-off views); else the flow's own SPEF beside the database serves.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set spef [file rootname $::env(FLOW_ODB)].spef
+if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
+  set spef $::env(FLOW_SPEF)
+  if {![file exists $spef]} { error "$spef not found" }
+}
 if {[file exists $spef]} {
   read_spef $spef
 } else {

@@ -1,0 +1,12 @@
+# small_block, functional mode (ps, fF), bounding a synchronizer that the netlist does not have
+set_units -time ps -capacitance fF
+create_clock -name clk -period 1120 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_propagated_clock [get_clocks clk]
+set_case_analysis 0 [get_ports scan_en]
+set_input_delay 500 -clock [get_clocks clk] -max [get_ports {scan_en scan_in in_valid}]
+set_input_delay 0 -clock [get_clocks clk] -min [get_ports {scan_en scan_in in_valid}]
+set_output_delay 450 -clock [get_clocks clk] -max [get_ports {out_valid scan_out}]
+set_output_delay 0 -clock [get_clocks clk] -min [get_ports {out_valid scan_out}]
+set_max_delay 1120 -ignore_clock_latency -to [get_pins u_sync.stage_reg/D]
