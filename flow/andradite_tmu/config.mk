@@ -57,6 +57,10 @@ export GPL_TIMING_DRIVEN = 0
 # times over and diverged (GPL-0305). Logic fills only 16% of the free core,
 # so the top is placed without it.
 export GPL_ROUTABILITY_DRIVEN = 0
+# Placed against the engines' final abstract, the wirelength pass diverged in
+# the fence of the last stagger group (GPL-0307, overflow rising again with
+# the wirelength), and the placer asks for a smaller step.
+export MAX_PLACE_STEP_COEF = 1.02
 # The pin constraints are set once, right before the pins are placed.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_LEVEL_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_LEVEL_DIR)/place.tcl
