@@ -1176,8 +1176,8 @@ Timing is closed at SS, 0.63 V, 100 C for setup and at FF for hold, with
    * - scan and TAP ports
      - 40% of 5 ns
      - against ``scan_clk`` (TAP ports against ``tck``) in every mode. In
-       shift the scan ports count from the edge at the port (see Scan ports),
-       in capture from the mean register arrival, since nothing is staggered.
+       shift and capture the scan ports count from the edge at the port (see
+       Scan ports), because the head and tail flops clock apart in both.
 
 SLVT cells make up at most 28% of the cells.
 

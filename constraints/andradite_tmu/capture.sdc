@@ -39,16 +39,24 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeregfile_128x64}]
 
-# Every port at 40% of the capture period, the test access port on tck
-# Nothing is staggered here, so scan_clk's mean arrival serves the scan ports
-# as well as the others.
+# Scan ports at 40% of the capture period, against scan_clk at the port
+# The test controller drives and strobes them on its own scan_clk edge, as in
+# shift, so they count from the edge at the port and not from the registers.
+set_input_delay -clock scan_clk -max 2000 [get_ports scan_in*]
+set_input_delay -clock scan_clk -min 0 [get_ports scan_in*]
+set_output_delay -clock scan_clk -max 2000 [get_ports scan_out*]
+set_output_delay -clock scan_clk -min 0 [get_ports scan_out*]
+
+# Other ports at 40% of the capture period, the test access port on tck
 set capture_inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni {tms tdi trst_n}} { lappend capture_inputs $port }
+  set name [get_full_name $port]
+  if {$name ni {tms tdi trst_n} && ![string match scan_in* $name]} { lappend capture_inputs $port }
 }
 set capture_outputs {}
 foreach port [all_outputs] {
-  if {[get_full_name $port] ne "tdo"} { lappend capture_outputs $port }
+  set name [get_full_name $port]
+  if {$name ne "tdo" && ![string match scan_out* $name]} { lappend capture_outputs $port }
 }
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 2000 $capture_inputs

@@ -84,7 +84,7 @@ set crossing_inputs {}
 set crossing_outputs {}
 foreach pin [get_pins u_engine*/*] {
   set port [get_property $pin lib_pin_name]
-  if {[string match scan_* $port] || $port in {clk test_mode}} continue
+  if {[string match scan_* $port] || $port in {clk test_mode VDD VSS}} continue
   # BIST status goes to the TAP's synchronizers on tck, bounded further down.
   if {$port in {mbist_done mbist_fail}} continue
   if {[get_property $pin direction] eq "output"} {
