@@ -169,5 +169,76 @@ and repaired so far; it is not the final netlist's run.
 At global route the top holds 46,892 placed cells: 28,809 from synthesis,
 3,937 repair buffers, 1,680 clock cells, 3,448 hold cells and 9,018 taps.
 
-Not run: detailed routing of this placement, the final stage and
-``signoff`` on the third route.
+Routed and read by signoff, on the wrong abstract
+-------------------------------------------------
+
+This placement was routed with the setup guard in the slow session (flow of
+71227e0 with the guard). Detailed routing took 51 minutes on 6 threads and
+ended with four M2 spacing markers, all where a top net climbs to M3 on the
+last vertical track before an engine's west edge, so that the M2 end of the
+via sits 13 nm from the engine's obstruction:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+     srcs: inst:u_engine1 net:mig_in_data\[36\]
+     bbox = (91.0310, 106.3710) - (91.0440, 106.3890) on Layer M2
+
+Two fixes were tried on copies and not kept. An M2 blockage 0.1 um wide
+along the engines' edges, with the four nets routed again incrementally,
+stopped at the router's second pass with DRT-1231 on a pin that the change
+did not touch (``u_reorder.g_queue[0].u_queue.g_entry[6].entry[76]/D``), as
+the old hold ECO had stopped on ``u_reorder.g_queue`` pins on the second
+route. The same blockage ahead of a full detailed route moved the crowding
+onto M4 at the engines' west pins: five markers after 30 iterations, three
+of them shorts between top nets. The cause of DRT-1231 is still not known.
+
+After routing, the flow's extraction read functional setup at SS of -44 ps
+(the arbiter's ``gnt_answer`` registers) and -18.5 ps on the head flop's
+half-cycle path into ``u_engine0/scan_in[2]``. That path ends on an SI pin
+that scan_en holds deselected in func and mbist, so the functional
+constraints no longer check its setup, and the flat timing check proves the
+exception (80 head flops, 80 endpoints, every one such an SI pin). The new
+ECO stage then swapped 53 cells to SLVT, which brought setup at SS to
++5.3 ps, and its fast sessions showed that hold was no worse than routing
+had left it:
+
+.. code-block:: text
+
+   eco: func 53 cells swapped, worst setup slack 5.3 ps at the slow corner
+   eco: hold in func at fast -9.9 ps, total -16.4 ps
+   eco: hold in shift at fast -52.7 ps, total -375.1 ps
+
+Routing took back up to 57 ps of the hold that the sessions had repaired on
+global-route estimates (``scan_in[21]`` through ten delay cells to
+``u_bus.bus_out[23]``), so the fast sessions now keep 12 ps (func, mbist)
+and 15 ps (shift) in hand, and the shift session counts the scan ports from
+45 ps before the tester's edge.
+
+The whole sign-off run on this layout took 38 minutes and failed on what
+gave the real cause away:
+
+.. code-block:: text
+
+   FAIL  macros   lef/tmu_engine: 723 differences from the LEF that the
+                  layout was made with
+   FAIL  lvs      shorts: clm_bid[3] to engine_scan_out[11] to
+                  mig_out_data[72] ... opens: 593 of 40037 nets open
+   FAIL  drc      rule/M4.S.2: 8 at (91.07, 123.66) ...
+
+The floorplan database (``1_synth.odb``) embeds the engine's abstract that
+was current when it was made, before the engines' final route, and the
+placement was started again from that floorplan by a script that did not
+rebuild it. Every stage since read the earlier engine pins, so the top's
+wires end where the final engine has other pins. make would have rebuilt
+the floorplan, since synthesis depends on the engine's views. The four M2
+markers and the earlier 15 were very likely the same cause. Its other
+figures (flow extraction, signoff's timing on the final abstract's Liberty)
+were: functional setup met at SS, hold -9.9 ps at FF in func and -52.7 ps
+in shift, 34 pins over the slew limit at SS (397 on the second route),
+skew through the hierarchy 96.4 ps at SS and 88.0 ps at FF, and stagger
+steps of 237, 295, 279 and 302 ps at FF (579, 598, 589 and 577 ps at SS).
+
+The top is built again from synthesis against the final abstract. Its
+global placement diverged there (GPL-0307) in the last stagger group's
+fence and passed with the placer's smaller step.
