@@ -157,16 +157,6 @@ from = ["rst_n", "axi_rst_n", "trst_n"]
 modes = ["capture"]
 reason = "in capture the reset synchronizers still sample their pins, on scan_clk and tck, but test_mode forces their outputs inactive (Andradite-TMU specification, Resets), so no reset reaches the logic during a scan test."
 
-# Scan ports in the test modes, at the port
-# The test controller launches and strobes every chain on its own scan_clk
-# edge, and the engines' head and tail flops take up the stagger on the die,
-# so these budgets count from scan_clk at the port (Andradite-TMU
-# specification, Scan ports).
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["shift", "capture"]
-against = "pin"
-
 # The head flops take the falling edge of the stagger group ahead of their
 # engine and the tail flops the top's rising edge, so the registers on the
 # scan ports are clocked apart by design.
