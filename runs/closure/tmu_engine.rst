@@ -100,3 +100,15 @@ counted each SRAM at its Liberty power plus 0.5 mW). The two readings differ
 in SRAM power as well as in the grid. Every engine flop's output was
 annotated from the VCD; 49,003 of 111,343 pins were, and the rest take the
 default activity. The gate-level workload took 44 minutes to build and run.
+
+Read again with signoff 1.6d
+----------------------------
+
+The same databases were read again in full with ``--record`` (38 minutes at
+``-j 4``) after the pending rows were written: 26 checks pass and power and
+IR stay open on their ``tool:`` rows, so the verdict is ``SIGNOFF OPEN
+tmu_engine (not signed off)``. The figures in ``runs/signoff.csv`` come from
+that run. A run with ``--release`` (40 minutes) gave ``SIGNOFF FAIL
+tmu_engine (not signed off): 27 passed; failed: power, ir``, since a release
+allows no open row. A run of ``--only power,ir`` under 1.6d still stops on
+the locked ``macro_mw`` of 0 with the same message.
