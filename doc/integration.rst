@@ -571,9 +571,13 @@ only while ``scan_clk`` is high for longer than one stagger step.
    * - ``test_mode``
      - changes only while ``clk`` and ``scan_clk`` are both stopped low
 
-In capture nothing is staggered, and the same budgets count from the mean
-arrival of ``scan_clk`` at the registers. ``test_mode`` and ``scan_en`` are
-held low in functional mode. A pattern runs as follows:
+In capture nothing is staggered, and the scan ports keep the same budgets
+against ``scan_clk`` at the port. The test controller should hold
+``scan_in`` from its last shift edge until after the capture pulse, because
+the head flops also take ``scan_in`` at the capture pulse and their path
+through the hold delay cells is longer than half a period in capture (see
+the README's open items). ``test_mode`` and ``scan_en`` are held low in
+functional mode. A pattern runs as follows:
 
 1. With ``clk`` and ``scan_clk`` stopped low, set ``test_mode`` high.
 2. With ``scan_clk`` stopped low for at least 10 ns, set ``scan_en`` high,

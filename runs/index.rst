@@ -38,6 +38,8 @@ third route, capture hold     top        global route -232 ps  n/a          met 
 third route, first placement  top        detailed     n/a      n/a          n/a        15    stopped at iteration 53
 third route, placed again     top        placement    +0.4 ps  0            not run    n/a   32,654
 third route, placed again     top        global route -108 ps  n/a          met        n/a   46,892 (3,448 hold cells)
+third route, routed           top        GDS          met      0            -52.7 ps   fail  37,874 own cells
+third route, M2 edge band     top        detailed     n/a      n/a          n/a        5     stopped at iteration 40
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC
@@ -57,4 +59,8 @@ constraints, on placement or global-route estimates). The tree at 844 ps was
 rebuilt with the root multiplexer beside the clk pin; the run with capture
 hold buffers was taken back to the global-route stage without them; its
 detailed route, on a placement made against the engines' earlier abstract,
-was stopped, and the top was placed again against the new one.
+was stopped, and the top was placed again against the new one. The routed
+third route was read by ``signoff`` after its Vt-swap ECO (WNS at SS on
+signoff's extraction, hold at FF in shift, DRC failing at the engines' pins
+because it was made on the engines' earlier abstract); the row with the M2
+band is a trial detailed route on a copy, stopped.
