@@ -38,7 +38,7 @@ third route, capture hold     top        global route -232 ps  n/a          met 
 third route, first placement  top        detailed     n/a      n/a          n/a        15    stopped at iteration 53
 third route, placed again     top        placement    +0.4 ps  0            not run    n/a   32,654
 third route, placed again     top        global route -108 ps  n/a          met        n/a   46,892 (3,448 hold cells)
-third route, routed           top        GDS          met      0            -52.7 ps   fail  37,874 own cells
+third route, routed           top        GDS          met func 0            -52.7 ps   fail  37,874 own cells
 third route, M2 edge band     top        detailed     n/a      n/a          n/a        5     stopped at iteration 40
 ============================= ========== ============ ======== ============ ========== ===== ============
 

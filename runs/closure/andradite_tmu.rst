@@ -242,3 +242,54 @@ steps of 237, 295, 279 and 302 ps at FF (579, 598, 589 and 577 ps at SS).
 The top is built again from synthesis against the final abstract. Its
 global placement diverged there (GPL-0307) in the last stagger group's
 fence and passed with the placer's smaller step.
+
+Built again against the final abstract
+--------------------------------------
+
+The top was built again from synthesis (RTL of 2a71212, flow of 60bcfe4
+with the smaller placement step) in a folder of its own, so that the layout
+of record stayed readable. Its tree levelled at 568 to 580 ps. After global
+routing the hold sessions, with the new margins, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Before
+     - After
+     - Hold buffers
+   * - fast, func
+     - -17.6 ps
+     - +11.7 ps
+     - 319
+   * - fast, mbist
+     - +11.7 ps
+     - +12.0 ps
+     - 1
+   * - fast, shift (scan ports 45 ps early)
+     - -614.8 ps
+     - +10.6 ps
+     - 1,226
+   * - slow, func (setup guard)
+     - setup -116.1 ps
+     - setup -24.0 ps
+     - 0
+   * - slow, shift
+     - -1,050.8 ps
+     - +13.0 ps
+     - 200
+
+Detailed routing went from 23,586 violations to 45 in 15 iterations and
+then held at 20 to 21 from the 25th. Unlike the layout of record, the
+markers were spread along every engine's west edge: spacing between top
+wires on M2 and M6 and the engines' obstructions, and a few shorts between
+top nets on M3, M5 and M6 next to the edge (for example
+``g_scan_head[1].scan_head[19]`` against ``u_arbiter.now_epoch[58]`` on M3).
+The 53rd iteration, the first on stubborn tiles, ran on one thread for more
+than 17 minutes without writing a line, as the first detailed route of this
+placement had in its 53rd iteration. The router writes nothing until it
+ends, so this build has no routed database in this record. Capping the
+router at the 52nd iteration would have ended it about an hour earlier with
+the same markers, and the crowding at the engines' west pins (602 pins on
+M4, one every second track) is what the next floorplan change has to
+address.
