@@ -40,6 +40,8 @@ third route, placed again     top        placement    +0.4 ps  0            not 
 third route, placed again     top        global route -108 ps  n/a          met        n/a   46,892 (3,448 hold cells)
 third route, routed           top        GDS          met func 0            -52.7 ps   fail  37,874 own cells
 third route, M2 edge band     top        detailed     n/a      n/a          n/a        5     stopped at iteration 40
+rebuilt on final abstract     top        global route -24.0 ps n/a          met        n/a   + 1,746 session hold cells
+rebuilt on final abstract     top        detailed     n/a      n/a          n/a        20    iteration 53 on one thread
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC
