@@ -459,10 +459,32 @@ of 2a71212), with the gate-level workload's activity, the own check reads:
      - 0.320%
      - 0.6%
 
-The top's figures, its power at peak and in shift and the drop summed over
-both levels, will come from ``make check-ir`` on the final layout of the
-top's third route (run record *Top, third route*), and are not given here
-yet.
+On the top's third route (run record *Top, third route*, the layout that
+was placed on the engines' earlier abstract, with the final grid), the same
+check reads for the whole block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 15 15 20
+
+   * - Mode
+     - Power of the top level
+     - VDD drop
+     - VSS drop
+     - Sum with the engine
+   * - func, at peak
+     - 60.1 mW
+     - 1.51%
+     - 1.22%
+     - 2.35% and 1.99% at 1.25 times peak
+   * - shift, flops at 50%
+     - 45.7 mW
+     - 1.07%
+     - 1.02%
+     - 1.32% and 1.34%
+
+The bumps are taken as in ``signoff/andradite_tmu.bumps.toml``, written by
+``scripts/bump_sources.py``.
 
 The memory BIST mode was not analysed for power or IR drop.
 
@@ -475,9 +497,11 @@ route*), the registers' mean clock arrival behind the engine's ``clk`` pin is
 274 ps at SS, 207 ps at TT and 171 ps at FF, and ``signoff`` reports a clock
 skew of 81 ps and a port-register skew of 52 ps.
 
-The top's insertion delay and skew at its ``clk`` pin will come from its
-sign-off run on the third route, and the skew through the hierarchy (100 ps
-at most) from ``make check-flat-timing``. Neither is given here yet.
+The top's tree is levelled at about 570 ps at SS from the ``clk`` pin to the
+engines' clock pins and the top's register groups. On the third route the
+port registers on ``clk`` of both levels arrive between 561 and 657 ps at SS
+(96.4 ps apart) and between 347 and 435 ps at FF (88.0 ps apart), read flat
+by ``make check-flat-timing`` (run record *Top, third route*).
 
 Test
 ----
@@ -608,10 +632,30 @@ top chain of N flops unloads its N captured values, last flop first.
 The five groups shift one delay line apart, to limit the package di/dt. A
 line of 24 ``BUFx4`` cells delays a rising edge by about 410 ps at FF and
 800 ps at SS, and the requirement is at least 200 ps between adjacent groups
-at FF. The offsets achieved are measured by ``make check-stagger`` on the
-final layouts at SS and FF and are handed over with the scan chain
-description in ``handoff/``. The final layout's offsets are not given here
-yet.
+at FF. The offsets are measured by ``make check-stagger`` from the latest
+register clock arrival of one group to the earliest of the next, and are
+handed over in ``handoff/stagger_offsets.txt``. On the third route (run
+record *Top, third route*) they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - FF
+     - SS
+   * - top to ``u_engine0``
+     - 237 ps
+     - 579 ps
+   * - ``u_engine0`` to ``u_engine1``
+     - 295 ps
+     - 598 ps
+   * - ``u_engine1`` to ``u_engine2``
+     - 279 ps
+     - 589 ps
+   * - ``u_engine2`` to ``u_engine3``
+     - 302 ps
+     - 577 ps
 
 Test access port and memory BIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -762,7 +806,8 @@ What is not signed off
 ----------------------
 
 Release 1.0 is not signed off. The README lists the open items, each with its
-figure in ``signoff/pending``. The top's final figures that these notes leave
-out (its power and IR drop, its clock insertion and skew, the skew through the
-hierarchy and the stagger offsets) will be added once the top's third route
-has reached its final layout and sign-off.
+figure in ``signoff/pending``. The top's layout of this release was placed on
+the engines' earlier abstract and fails LVS, DRC and routing at the engines'
+pins, so its GDS must not be taken for a chip; the figures in these notes
+from that layout (IR drop, skew, stagger) rest on the same grid, tree and
+netlist as its rebuild.

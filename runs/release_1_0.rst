@@ -96,9 +96,10 @@ aside):
      - pass
      - nothing to measure: no SDC of either level limits clock-path slew
    * - ``check-ir``
-     - not run to the end
-     - its gate-level workload build was killed for memory while other runs
-       shared the machine
+     - pass
+     - at 1.25 times peak 2.35% VDD and 1.99% VSS summed (top 1.51% and
+       1.22% at 60.1 mW, engine 0.37%), in shift 1.32% and 1.34%; SRAMs at
+       the specification's estimates, 48 minutes
 
 Hand-off views
 --------------
@@ -127,6 +128,6 @@ Skipped or not met
   pins; it is being built again against the final abstract.
 * Hold at FF after detailed routing, capture setup and hold, and 34 pins
   over the slew limit at SS, at the top.
-* The summed IR check on the third route; signoff's power and IR at both
-  levels (``tool:`` rows).
+* signoff's power and IR at both levels (``tool:`` rows); the summed own
+  check stands in and passes.
 * ``signoff run --release`` on the top, and the top's hand-off views.

@@ -66,7 +66,7 @@ SRAMs use their typical-only views and are estimates.
 | Slew and capacitance, top | Liberty limits | 34 pins over at SS (397 on the second route), 24 at FF | top sign-off, third route |
 | Routing, DRC, LVS, top | pass | fail at the engines' pins (layout on the earlier abstract): 4 router markers, 8 M4 spacing markers, 5 shorts and 593 opens | top sign-off, third route |
 | Equivalence, crossings, gate-level bench, top | pass | pass | top sign-off, third route |
-| Static IR drop, top | 1.8% (its share) | not read on the third route (signoff refuses the locked SRAM power; the own check's gate-level build was killed for memory) | |
+| Static IR drop, top | 1.8% (its share) | 1.51% VDD, 1.22% VSS at peak (60.1 mW), 1.07% and 1.02% in shift (own check, SRAMs at the estimates); signoff's power and IR checks refuse the locked SRAM power of 0 | `make check-ir`, third route |
 | Claim round trip | at most 3 cycles | 3 | bench `test=latency` |
 | Header in to completion out | at most 14 cycles | 12 | bench `test=latency` |
 | Operations per 1,000 cycles | at least 667 | 786 | bench `test=workload` |
@@ -75,7 +75,7 @@ SRAMs use their typical-only views and are estimates.
 | ENTRIES | 16 to 32 | 20 | first synthesis |
 | SLVT share | at most 28% | passes at both levels | `make check-slvt`, third route |
 | Stagger offsets | at least 200 ps at FF | 237, 295, 279 and 302 ps at FF (579, 598, 589 and 577 ps at SS) | `make check-stagger`, third route |
-| Static IR drop, both levels summed | 3% at 1.25 times peak and in shift | first route's grid: 5.08% and 4.94% at 1.25 times peak; engine alone on its third route 0.46% at 1.25 times peak | `make check-ir` |
+| Static IR drop, both levels summed | 3% at 1.25 times peak and in shift | 2.35% VDD and 1.99% VSS at 1.25 times peak, 1.32% and 1.34% in shift | `make check-ir`, third route |
 | Scan chains | at most 350 flops, one length | 107 chains of 303 to 304 scan flops (top 27, engines 20 each), 306 shifts at an engine's ports with its head and tail; chains check and shift simulation pass at slow and fast line delays | `make check-chains`, `make check-shift-sim`, third route |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff` coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | `signoff` mutants |
@@ -93,7 +93,8 @@ levels with every scan port timed against `scan_clk` at the port, the
 engine from RTL to GDS with every sign-off check passing except power and
 IR, which signoff cannot run on the locked SRAM power (the own check stands
 in and reads 0.37% against the engine's 0.6% share), its hand-off views,
-the stagger offsets and the skew through the hierarchy.
+the stagger offsets, the skew through the hierarchy and the static IR drop
+summed over both levels (own check).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
@@ -115,8 +116,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   which the specification rules out for the staggered groups, and signoff's
   lock refuses the pin-timed entry (`andradite_tmu:sdc:*`).
 * signoff's power and IR checks stop on the locked `macro_mw` of 0 at both
-  levels (`tool:` rows); the own IR check stands in, and its summed run on
-  the third route did not complete.
+  levels (`tool:` rows); the own IR check stands in, and passes summed over
+  both levels on the third route.
 * The cause of DRT-1231 in incremental routes was not found.
 
 ## Building
