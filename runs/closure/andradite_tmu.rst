@@ -243,6 +243,24 @@ The top is built again from synthesis against the final abstract. Its
 global placement diverged there (GPL-0307) in the last stagger group's
 fence and passed with the placer's smaller step.
 
+The project's IR check, run afterwards on this layout alone (48 minutes,
+SRAMs at the specification's estimates, the gate-level workload's activity
+over its peak window), passes summed over both levels:
+
+.. code-block:: text
+
+   mode   level      net    power mW    drop %   limit
+   func   top        VDD       60.10     1.510     1.8
+   func   sum x1.25  VDD                 2.350     3.0
+   func   top        VSS       60.10     1.220     1.8
+   func   sum x1.25  VSS                 1.987     3.0
+   shift  sum x1.00  VDD                 1.320     3.0
+   shift  sum x1.00  VSS                 1.340     3.0
+   PASS: static IR drop within the shares and the 3% total
+
+On the first route it had read 5.08% and 4.94%; the M5 strap pairs over the
+top's memories and the engines' new grid are what changed.
+
 Built again against the final abstract
 --------------------------------------
 
