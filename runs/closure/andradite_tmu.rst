@@ -258,8 +258,9 @@ over its peak window), passes summed over both levels:
    shift  sum x1.00  VSS                 1.340     3.0
    PASS: static IR drop within the shares and the 3% total
 
-On the first route it had read 5.08% and 4.94%; the M5 strap pairs over the
-top's memories and the engines' new grid are what changed.
+On the first route it had read 5.08% and 4.94%. The grids changed since:
+the top's denser M8 and M9 mesh of the second route, the M5 strap pairs over
+its memories and the engines' grid of f259a4e.
 
 Built again against the final abstract
 --------------------------------------
