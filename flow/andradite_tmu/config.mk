@@ -95,6 +95,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LEVEL_DIR)/pre_route.tcl
 # fast corner too. Hold between clk and axi_clk is therefore judged and
 # repaired after global routing in sessions of one corner each (hold.tcl).
 
+# Detailed route
+# From the 53rd iteration the router takes on stubborn tiles on one thread,
+# 25 minutes and more each, and on the rebuild against the engines' final
+# abstract it changed nothing there (19 markers from the 53rd to the 60th).
+export DETAILED_ROUTE_END_ITERATION = 52
+
 # GDS
 # The engines come in as their routed GDS. The SRAMs' views have no layout.
 export ADDITIONAL_GDS = $(FLOW_ROOT)/build/flow/tmu_engine/results/asap7/tmu_engine/eco/6_final.gds

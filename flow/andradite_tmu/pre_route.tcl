@@ -2,6 +2,32 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] levelling.tcl]
 
+# Pin edges of the engines
+# An engine's west edge has a pin on every second M4 track, and its abstract
+# blocks M1 to M6 up to the edge. Top nets that climbed to M3 or M5 on the
+# last vertical tracks before the edge left their M2 or M6 via ends 13 nm
+# from the obstruction, and the router held at about 20 such markers. A band
+# along every pin edge is kept free of M2, M3, M5 and M6, so each pin is
+# reached by a straight M4 stub and the vias stand clear of the edge.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set band [expr {round(0.3 * $units)}]
+set banded 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "tmu_engine"} continue
+  set box [$inst getBBox]
+  foreach edge [list [$box xMin] [$box xMax]] side {-1 1} {
+    set x0 [expr {$side < 0 ? $edge - $band : $edge}]
+    set x1 [expr {$side < 0 ? $edge : $edge + $band}]
+    foreach layer {M2 M3 M5 M6} {
+      odb::dbObstruction_create $block [$tech findLayer $layer] $x0 [$box yMin] $x1 [$box yMax]
+      incr banded
+    }
+  }
+}
+puts "route: $banded blockages along the engines' pin edges"
+
 # Far sinks
 # The tree builder can hang a register on a leaf buffer far away: on the
 # second route u_reorder.last[0] sat 129 um from its leaf and read 106 ps of
