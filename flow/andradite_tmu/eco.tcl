@@ -97,6 +97,43 @@ if {$slack < 0} {
   error "eco: $mode setup still missed by [format %.1f [expr {-$slack}]] ps"
 }
 
+# Slew
+# Nothing buffers after detailed routing, and the third route read 34 pins
+# over the slew limit at SS. The driver of each such pin changes to its SLVT
+# flavour, which drives harder from the same footprint. Hold cells and the
+# engines' own outputs stay as they are.
+if {$mode eq "func"} {
+  set slew_swaps 0
+  for {set round 0} {$round < 3} {incr round} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set over [sta::max_slew_violation_count]
+    set names [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $report]
+    if {[llength $names] / 2 != $over} {
+      error "eco: $over pins over the slew limit, but [expr {[llength $names] / 2}] read from the report"
+    }
+    set drivers [dict create]
+    foreach {line name} $names {
+      set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $name]]]
+      foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {![string match HB* $master] && [regexp {^(.*)_ASAP7_75t_[RL]$} $master -> base]
+            && [$db findMaster ${base}_ASAP7_75t_SL] ne "NULL"} {
+          dict set drivers [get_full_name $cell] ${base}_ASAP7_75t_SL
+        }
+      }
+    }
+    if {![dict size $drivers]} break
+    dict for {name master} $drivers {
+      replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $master
+      incr slew_swaps
+    }
+  }
+  puts "eco: slew, $slew_swaps drivers swapped, [sta::max_slew_violation_count] pins still over at the slow corner"
+}
+
 set out $::env(FLOW_ECO_RESULTS)
 file mkdir $out
 write_db $out/6_final.odb
