@@ -103,6 +103,7 @@ check-shift-sim-bad:
 	@$(call check_expect_fail,$(call check_shift,$(CHECKS_OUT)/shift_rising_head,$(CHECK_CASES)/scan_top_rising_head.v,$(CHECK_CASES)/scan_top.json,$(CHECK_CASES)/scan_engine.v,$(CHECK_CASES)/scan_engine.json,$(CHECK_SHIFT_DELAYS)),shift_rising_head,(u_engine1 chain 0) from scan_in)
 	@$(call check_expect_fail,$(call check_shift,$(CHECKS_OUT)/shift_late,$(CHECK_CASES)/scan_top.v,$(CHECK_CASES)/scan_top.json,$(CHECK_CASES)/scan_engine.v,$(CHECK_CASES)/scan_engine.json,--line-delay late=1400),shift_late,(u_engine2 chain 0) from scan_in)
 	@$(call check_expect_fail,$(call check_shift,$(CHECKS_OUT)/shift_bad,$(CHECK_CASES)/scan_top.v,$(CHECK_CASES)/scan_top_bad.json,$(CHECK_CASES)/scan_engine.v,$(CHECK_CASES)/scan_engine.json,$(CHECK_SHIFT_DELAYS)),shift_bad,holds . after the)
+	@$(call check_expect_fail,$(call check_shift,$(CHECKS_OUT)/shift_short_load,$(CHECK_CASES)/scan_top.v,$(CHECK_CASES)/scan_top.json,$(CHECK_CASES)/scan_engine.v,$(CHECK_CASES)/scan_engine.json,$(CHECK_SHIFT_DELAYS) --short-load),shift_short_load,tail holds a bit from before the)
 
 # Stagger offsets, read flat from the final netlists and their parasitics
 CHECK_STAGGER_SDC ?= constraints/andradite_tmu/shift.sdc

@@ -116,6 +116,8 @@ def main():
                         help="delay of one stagger line for a run, e.g. slow=825")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--short-load", action="store_true",
+                        help="shift one bit less than a full load, which the bench must catch")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -211,7 +213,8 @@ def main():
         log = os.path.join(args.out, "simulate_%s.log" % name)
         print("%s: %g ps a line, %g ps a cell" % (name, delay, delay / cells))
         run([os.path.join(build, "Vshift_tb"), "+verilator+rand+reset+2", "+verilator+seed+%d" % args.seed,
-             "+line_delay=%.6f" % (delay / 1000), "+cell_delay=%.9f" % (delay / cells / 1000)], log, args.timeout)
+             "+line_delay=%.6f" % (delay / 1000), "+cell_delay=%.9f" % (delay / cells / 1000)]
+            + (["+short_load"] if args.short_load else []), log, args.timeout)
         passed = False
         for line in open(log).read().splitlines():
             match = re.match(r"^CHAIN (\d+) WRONG (\d+) (\d+)$", line)

@@ -16,6 +16,10 @@ module shift_tb;
   localparam real OUTPUT_VALID = 3.0;
   localparam real STEP = 0.001;
 
+  // The simulator is two-state, so an unknown scan_in bit is a random one,
+  // drawn again at this interval while it lasts.
+  localparam real REDRAW = 0.1;
+
   // scan_clk stays low for two cycles on each side of a scan_en change
   localparam int QUIET_CYCLES = 2;
 
@@ -39,9 +43,16 @@ module shift_tb;
   bit model_tail [CHAINS];
   bit known_tail [CHAINS] = '{default: 1'b0};
 
+  // Flags for the values shifted in from scan_in since the last capture pulse
+  bit loaded_qn [CHAINS][LENGTH] = '{default: '{default: 1'b0}};
+  bit loaded_head [CHAINS] = '{default: 1'b0};
+  bit loaded_tail [CHAINS] = '{default: 1'b0};
+
   // scan_in bit for the next rising edge, and the one after it
   bit present [CHAINS];
   bit upcoming [CHAINS];
+  bit scan_in_unknown = 0;
+  int load_shifts;
 
   int strobe_misses [CHAINS] = '{default: 0};
   int flop_misses [CHAINS] = '{default: 0};
@@ -61,51 +72,62 @@ module shift_tb;
   endfunction
 
   // Rising edge: the scan flops shift or capture, and rising heads and tails
-  // take their inputs from before the edge.
+  // take their inputs from before the edge. A head takes no known value at the
+  // capture pulse, because scan_in is unknown then.
   function automatic void model_rise(input bit shift);
     bit last;
     bit last_known;
+    bit last_loaded;
     bit first;
     bit first_known;
+    bit first_loaded;
     int n;
     for (int c = 0; c < CHAINS; c++) begin
       n = chain_length[c];
       last = model_qn[c][n-1];
       last_known = known_qn[c][n-1];
+      last_loaded = loaded_qn[c][n-1];
       first = chain_head[c] == NONE ? present[c] : model_head[c];
       first_known = chain_head[c] == NONE ? 1'b1 : known_head[c];
+      first_loaded = chain_head[c] == NONE ? 1'b1 : loaded_head[c];
       if (shift) begin
         for (int j = n - 1; j > 0; j--) begin
           model_qn[c][j] = !model_qn[c][j-1];
           known_qn[c][j] = known_qn[c][j-1];
+          loaded_qn[c][j] = loaded_qn[c][j-1];
         end
         model_qn[c][0] = !first;
         known_qn[c][0] = first_known;
+        loaded_qn[c][0] = first_loaded;
       end
       if (chain_tail[c] == RISING) begin
         model_tail[c] = last;
         known_tail[c] = last_known;
+        loaded_tail[c] = shift && last_loaded;
       end
       if (chain_head[c] == RISING) begin
         model_head[c] = present[c];
-        known_head[c] = 1'b1;
+        known_head[c] = shift;
+        loaded_head[c] = shift;
       end
     end
   endfunction
 
   // Falling edge: a falling head takes the bit that the tester has settled
-  // for the next rising edge.
-  function automatic void model_fall();
+  // for the next rising edge, or an unknown one after the capture edge.
+  function automatic void model_fall(input bit shift);
     int n;
     for (int c = 0; c < CHAINS; c++) begin
       n = chain_length[c];
       if (chain_head[c] == FALLING) begin
         model_head[c] = upcoming[c];
-        known_head[c] = 1'b1;
+        known_head[c] = shift;
+        loaded_head[c] = shift;
       end
       if (chain_tail[c] == FALLING) begin
         model_tail[c] = model_qn[c][n-1];
         known_tail[c] = known_qn[c][n-1];
+        loaded_tail[c] = shift && loaded_qn[c][n-1];
       end
     end
   endfunction
@@ -116,12 +138,25 @@ module shift_tb;
       for (int j = 0; j < chain_length[c]; j++) begin
         model_qn[c][j] = chain_qn[c][j];
         known_qn[c][j] = 1'b1;
+        loaded_qn[c][j] = 1'b0;
       end
     end
   endfunction
 
   function automatic void drive(input bit settled);
     for (int c = 0; c < CHAINS; c++) scan_in[chain_in[c]] = settled ? upcoming[c] : !upcoming[c];
+  endfunction
+
+  // Unknown scan_in
+  always begin
+    wait (scan_in_unknown);
+    for (int c = 0; c < CHAINS; c++) scan_in[chain_in[c]] = 1'($urandom);
+    #(REDRAW);
+  end
+
+  function automatic void settle();
+    scan_in_unknown = 0;
+    for (int c = 0; c < CHAINS; c++) scan_in[chain_in[c]] = present[c];
   endfunction
 
   task automatic strobe(input string when);
@@ -165,6 +200,29 @@ module shift_tb;
     end
   endtask
 
+  // After a load, every flop of every chain, heads and tails included, must
+  // hold a known bit shifted in during that load. A short load leaves a bit
+  // from the capture pulse or from before the load, which the unload would
+  // then read as a pattern bit.
+  task automatic check_load(input string phase);
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int j = 0; j < chain_length[c]; j++) begin
+        if (!known_qn[c][j] || !loaded_qn[c][j]) begin
+          flop_misses[c]++;
+          report($sformatf("chain %0d flop %0d holds a bit from before the %s", c, j, phase));
+        end
+      end
+      if (chain_head[c] != NONE && !(known_head[c] && loaded_head[c])) begin
+        flop_misses[c]++;
+        report($sformatf("chain %0d head holds a bit from before the %s", c, phase));
+      end
+      if (chain_tail[c] != NONE && !(known_tail[c] && loaded_tail[c])) begin
+        flop_misses[c]++;
+        report($sformatf("chain %0d tail holds a bit from before the %s", c, phase));
+      end
+    end
+  endtask
+
   // Each pulse of scan_clk must reach every group once: in shift through k
   // delay lines for group k, in capture through none.
   function automatic void group_edge(input int g);
@@ -197,17 +255,22 @@ module shift_tb;
       scan_clk = 1;
       model_rise(scan_en);
       #(INPUT_CHANGE);
-      drive(0);
+      if (scan_en) drive(0);
+      else scan_in_unknown = 1;
       #(INPUT_VALID - INPUT_CHANGE);
-      drive(1);
+      if (scan_en) drive(1);
       #(HIGH - INPUT_VALID - STEP);
       if (!scan_en) take_capture();
       #(STEP);
       scan_clk = 0;
-      model_fall();
+      model_fall(scan_en);
       #(OUTPUT_VALID - HIGH);
     end else begin
-      #(OUTPUT_VALID);
+      // After a capture, scan_in settles in the last quiet cycle before the
+      // load, as late as its budget allows for the first shift edge.
+      #(INPUT_VALID);
+      if (scan_in_unknown && scan_en && index == QUIET_CYCLES - 1) settle();
+      #(OUTPUT_VALID - INPUT_VALID);
     end
     strobe($sformatf("%s cycle %0d, 3 ns after the edge", phase, index));
     #(PERIOD - OUTPUT_VALID - STEP);
@@ -227,14 +290,17 @@ module shift_tb;
   endtask
 
   task automatic shift(input string phase);
-    for (int k = 0; k < SHIFTS; k++) cycle(1, phase, k);
+    for (int k = 0; k < load_shifts; k++) cycle(1, phase, k);
     rest();
     check_flops(phase);
+    check_load(phase);
   endtask
 
   initial begin
     if (!$value$plusargs("line_delay=%f", line_delay)) $fatal(1, "no +line_delay given");
     if (QUIET_CYCLES * PERIOD <= (GROUPS - 1) * line_delay) $fatal(1, "scan_clk rests for less than the stagger");
+    // One shift short, to show that the load check fails
+    load_shifts = $test$plusargs("short_load") ? SHIFTS - 1 : SHIFTS;
     for (int c = 0; c < CHAINS; c++) begin
       present[c] = 1'($urandom);
       upcoming[c] = 1'($urandom);
@@ -269,7 +335,7 @@ module shift_tb;
       end
     end
     $display("chains %0d, %0d shifts a load, line delay %0.3f ns, %0d pulses, %0d strobes and %0d flops checked,",
-             CHAINS, SHIFTS, line_delay, pulse_time.size(), strobes, flops);
+             CHAINS, load_shifts, line_delay, pulse_time.size(), strobes, flops);
     $display("  %0d mismatches", failures);
     if (failures == 0 && strobes > 0) $display("SHIFT PASS");
     $finish;

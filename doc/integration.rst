@@ -596,12 +596,11 @@ only while ``scan_clk`` is high for longer than one stagger step.
      - changes only while ``clk`` and ``scan_clk`` are both stopped low
 
 In capture nothing is staggered, and the scan ports keep the same budgets
-against ``scan_clk`` at the port. The test controller should hold
-``scan_in`` from its last shift edge until after the capture pulse, because
-the head flops also take ``scan_in`` at the capture pulse and their path
-through the hold delay cells is longer than half a period in capture (see
-the README's open items). ``test_mode`` and ``scan_en`` are held low in
-functional mode. A pattern runs as follows:
+against ``scan_clk`` at the port. ``scan_in`` need not be held across the
+capture pulse. It may change at any time after the capture edge, as long as
+the first bit of the next load is settled 3.0 ns before the first shift edge,
+as in shift. ``test_mode`` and ``scan_en`` are held low in functional mode. A
+pattern runs as follows:
 
 1. With ``clk`` and ``scan_clk`` stopped low, set ``test_mode`` high.
 2. With ``scan_clk`` stopped low for at least 10 ns, set ``scan_en`` high,
@@ -626,8 +625,20 @@ the last in the head, and neither reaches an engine flop. On unload, the first
 bit out is the value loaded into the engine's last flop (the second bit
 shifted in), not a captured one.
 The next N bits are the captured values from the last flop to the first, and
-the last bit out is the ``scan_in`` value held during the capture pulse. A
-top chain of N flops unloads its N captured values, last flop first.
+the last bit out is whatever the head took at the capture pulse. A top chain
+of N flops unloads its N captured values, last flop first.
+
+That last bit of an engine chain is a don't-care, and the tester must mask
+it. The head takes ``scan_in`` on the falling edge of the capture pulse,
+behind the hold delay cells that the later groups need in shift (up to about
+1.7 ns at SS), and can catch a bit in transition. The bit is never captured,
+because ``scan_en`` is high all the while it moves down the chain. The N + 2
+shifts of the unload push it out through the tail, and no flop holds it once
+the next load is done. The capture constraints therefore drop the setup check
+from ``scan_in`` into the heads and keep the hold check. The shift simulation
+drives ``scan_in`` unknown from the capture edge until the next load. After
+each load it checks that no head, tail or scan flop is left with an earlier
+bit, and compares every scan flop with the bits shifted in.
 
 The five groups shift one delay line apart, to limit the package di/dt. A
 line of 24 ``BUFx4`` cells delays a rising edge by about 410 ps at FF and

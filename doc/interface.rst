@@ -368,8 +368,10 @@ scan_out          changes after the edge and is valid 2.0 ns before the next one
 The head and tail flops move one place at every ``scan_clk`` pulse, capture
 pulses included. An engine chain is therefore two flops longer at the ports
 than in the engine. After a capture pulse its tail still holds the last bit
-that was loaded, and its head holds the ``scan_in`` value of the capture
-pulse, so the first bit unloaded from an engine chain is not a captured one.
+that was loaded, so the first bit unloaded from an engine chain is not a
+captured one. Its head holds an unknown value, since it takes ``scan_in``
+behind the hold delay cells at the capture pulse, and the last bit unloaded
+from an engine chain is masked.
 The scan chain description names the head and tail flops of each engine
 chain in fields of their own, outside the chain's flop order and length.
 

@@ -880,8 +880,10 @@ included, since they have no capture function. At every pulse the tail takes
 the engine chain's last bit before the engine shifts, and the head takes
 ``scan_in`` after it. Seen from the ports an engine chain is therefore a shift
 register of its own length plus two. After a capture pulse the tail still
-holds the last bit that was loaded, and the head holds the ``scan_in`` value
-of the capture pulse.
+holds the last bit that was loaded. The head's value is unknown, because its
+path from ``scan_in`` through the hold delay cells can be longer than half a
+capture period, and it leaves the chain as a masked bit at the end of the next
+unload.
 
 Each hop holds under a condition of its own. The figures are estimates from
 OpenSTA on the first synthesis with ideal wires, where the top's clock tree is

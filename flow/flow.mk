@@ -37,7 +37,7 @@ flow_stamp = $(FLOW_OUT)/$(1)/stamps/$(2)
 FLOW_HOLD_RUNS_andradite_tmu := slow:flow fast:func fast:mbist fast:shift \
   slow:func slow:mbist slow:shift
 FLOW_HOLD_INPUTS_andradite_tmu := flow/andradite_tmu/hold.tcl flow/andradite_tmu/setup.tcl flow/common/load.tcl \
-  flow/andradite_tmu/flow.sdc $(wildcard constraints/andradite_tmu/*.sdc)
+  checks/corner.tcl flow/andradite_tmu/flow.sdc $(foreach mode,func mbist shift,constraints/andradite_tmu/$(mode).sdc)
 
 flow_hold = FLOW_ODB=$(call flow_results,$(1))/5_1_grt.odb FLOW_CORNER=$(word 1,$(subst :, ,$(2))) \
   FLOW_MODE=$(word 2,$(subst :, ,$(2))) openroad -no_init -exit -threads $(FLOW_CORES_$(1)) flow/$(1)/hold.tcl \

@@ -47,6 +47,15 @@ set_input_delay -clock scan_clk -min 0 [get_ports scan_in*]
 set_output_delay -clock scan_clk -max 2000 [get_ports scan_out*]
 set_output_delay -clock scan_clk -min 0 [get_ports scan_out*]
 
+# Engine chain heads
+# A head flop also takes scan_in on the falling edge of the capture pulse,
+# behind the hold delay cells of the later groups. That bit leaves as the last
+# bit of the next unload, a pad bit that is never captured and that no flop
+# holds once the next load is done, so we drop the setup check into the heads'
+# D pins and keep their hold check. The shift testbench drives scan_in unknown
+# through the capture pulse and checks every chain flop after the next load.
+set_false_path -setup -from [get_ports scan_in*] -to [get_pins g_scan_head*/D]
+
 # Other ports at 40% of the capture period, the test access port on tck
 set capture_inputs {}
 foreach port [all_inputs -no_clocks] {
