@@ -2,31 +2,35 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] levelling.tcl]
 
-# Pin edges of the engines
-# An engine's west edge has a pin on every second M4 track, and its abstract
-# blocks M1 to M6 up to the edge. Top nets that climbed to M3 or M5 on the
-# last vertical tracks before the edge left their M2 or M6 via ends 13 nm
-# from the obstruction, and the router held at about 20 such markers. A band
-# along every pin edge is kept free of M2, M3, M5 and M6, so each pin is
-# reached by a straight M4 stub and the vias stand clear of the edge.
+# Last vertical tracks at the engines' pin edges
+# An engine's abstract blocks M1 to M6 up to its edge. A top net that climbed
+# to M3 on the last M3 track before the edge left the M2 end of its via 13 nm
+# from that obstruction, and the router held at about 20 such markers there,
+# with a few more where vias on the last M5 track met it on M6. Those two
+# tracks are blocked along every pin edge, so each via stands at least one
+# track further out.
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
-set band [expr {round(0.3 * $units)}]
-set banded 0
+set blocked 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "tmu_engine"} continue
   set box [$inst getBBox]
-  foreach edge [list [$box xMin] [$box xMax]] side {-1 1} {
-    set x0 [expr {$side < 0 ? $edge - $band : $edge}]
-    set x1 [expr {$side < 0 ? $edge : $edge + $band}]
-    foreach layer {M2 M3 M5 M6} {
-      odb::dbObstruction_create $block [$tech findLayer $layer] $x0 [$box yMin] $x1 [$box yMax]
-      incr banded
+  foreach layer_name {M3 M5} {
+    set layer [$tech findLayer $layer_name]
+    set grid [$block findTrackGrid $layer]
+    set half [expr {[$layer getWidth] / 2}]
+    set west ""
+    set east ""
+    foreach track [$grid getGridX] {
+      if {$track < [$box xMin]} { set west $track }
+      if {$track > [$box xMax] && $east eq ""} { set east $track }
     }
+    odb::dbObstruction_create $block $layer [expr {$west - $half}] [$box yMin] [$box xMin] [$box yMax]
+    odb::dbObstruction_create $block $layer [$box xMax] [$box yMin] [expr {$east + $half}] [$box yMax]
+    incr blocked 2
   }
 }
-puts "route: $banded blockages along the engines' pin edges"
+puts "route: $blocked blockages on the last M3 and M5 tracks at the engines' edges"
 
 # Far sinks
 # The tree builder can hang a register on a leaf buffer far away: on the
