@@ -2,36 +2,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] levelling.tcl]
 
-# Last vertical tracks at the engines' pin edges
-# An engine's abstract blocks M1 to M6 up to its edge. A top net that climbed
-# to M3 on the last M3 track before the edge left the M2 end of its via 13 nm
-# from that obstruction, and the router held at about 20 such markers there,
-# with a few more where vias on the last M5 track met it on M6. Those two
-# tracks are blocked along every pin edge, so each via stands at least one
-# track further out.
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set blocked 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "tmu_engine"} continue
-  set box [$inst getBBox]
-  foreach layer_name {M3 M5} {
-    set layer [$tech findLayer $layer_name]
-    set grid [$block findTrackGrid $layer]
-    set half [expr {[$layer getWidth] / 2}]
-    set west ""
-    set east ""
-    foreach track [$grid getGridX] {
-      if {$track < [$box xMin]} { set west $track }
-      if {$track > [$box xMax] && $east eq ""} { set east $track }
-    }
-    odb::dbObstruction_create $block $layer [expr {$west - $half}] [$box yMin] [$box xMin] [$box yMax]
-    odb::dbObstruction_create $block $layer [$box xMax] [$box yMin] [expr {$east + $half}] [$box yMax]
-    incr blocked 2
-  }
-}
-puts "route: $blocked blockages on the last M3 and M5 tracks at the engines' edges"
-
 # Far sinks
 # The tree builder can hang a register on a leaf buffer far away: on the
 # second route u_reorder.last[0] sat 129 um from its leaf and read 106 ps of
