@@ -16,10 +16,6 @@ module shift_tb;
   localparam real OUTPUT_VALID = 3.0;
   localparam real STEP = 0.001;
 
-  // The simulator is two-state, so an unknown scan_in bit is a random one,
-  // drawn again at this interval while it lasts.
-  localparam real REDRAW = 0.1;
-
   // scan_clk stays low for two cycles on each side of a scan_en change
   localparam int QUIET_CYCLES = 2;
 
@@ -148,11 +144,12 @@ module shift_tb;
   endfunction
 
   // Unknown scan_in
-  always begin
-    wait (scan_in_unknown);
+  // The simulator is two-state, so an unknown bit is a random one, drawn
+  // again at three points of the capture cycle.
+  function automatic void scramble();
+    scan_in_unknown = 1;
     for (int c = 0; c < CHAINS; c++) scan_in[chain_in[c]] = 1'($urandom);
-    #(REDRAW);
-  end
+  endfunction
 
   function automatic void settle();
     scan_in_unknown = 0;
@@ -256,12 +253,14 @@ module shift_tb;
       model_rise(scan_en);
       #(INPUT_CHANGE);
       if (scan_en) drive(0);
-      else scan_in_unknown = 1;
+      else scramble();
       #(INPUT_VALID - INPUT_CHANGE);
       if (scan_en) drive(1);
+      else scramble();
       #(HIGH - INPUT_VALID - STEP);
       if (!scan_en) take_capture();
       #(STEP);
+      if (!scan_en) scramble();
       scan_clk = 0;
       model_fall(scan_en);
       #(OUTPUT_VALID - HIGH);

@@ -42,6 +42,9 @@ third route, routed           top        GDS          met func 0            -52.
 third route, M2 edge band     top        detailed     n/a      n/a          n/a        5     stopped at iteration 40
 rebuilt on final abstract     top        global route -24.0 ps n/a          met        n/a   + 1,746 session hold cells
 rebuilt on final abstract     top        detailed     n/a      n/a          n/a        20    iteration 53 on one thread
+fourth route, 0.3 um band     top        detailed     n/a      n/a          n/a        2,901 stopped at iteration 6
+fourth route, last tracks     top        detailed     n/a      n/a          n/a        636   stopped at iteration 9
+fourth route, routed          top        detailed     n/a      n/a          n/a        21    capped at iteration 52
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC

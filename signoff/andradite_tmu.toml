@@ -152,6 +152,13 @@ modes = ["mbist", "capture"]
 reason = "bit 5 of each count is a tie-low cell in the engine's netlist, because a list holds 20 entries and no count reaches 32 (Andradite-TMU specification, Operation and ordering). The engine's timing views give a tied output no arc, so the top sees the pin without a clock."
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_scan_head*.scan_head"]
+modes = ["capture"]
+reason = "a head flop of an engine chain takes scan_in at the capture pulse behind the later groups' hold delay cells, so its setup is not checked in capture. That bit leaves the chain as the last bit of the next unload, which the test controller masks, and no flop holds it once the next load is done (Andradite-TMU integration notes, Shift and capture). The shift simulation drives scan_in to random values from the capture edge until the next load and checks every chain flop after it."
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n", "trst_n"]
 modes = ["capture"]
