@@ -455,10 +455,14 @@ finds no open and one short, the router's M5 marker.
 
 The skew through the hierarchy is now over its 100 ps at SS: the engines'
 port registers arrive between 576.7 and 699.7 ps, the top's between 598.6
-and 681.7 ps. The flat run also reads hold at FF of -14.4 ps in func and
-mbist on ``u_axi.write_data[21]`` to the SI pin of ``u_axi.command_valid``,
-which signoff's own func and mbist hold checks pass. Neither was looked
-into further in this run.
+and 681.7 ps. The flat run also reads setup at SS of -124.2 ps on the core
+reset from ``u_core_reset`` into ``u_engine0/u_posted.valid[13]`` (-56.3 ps
+on the third route), hold at SS of -20.6 ps into
+``u_migrate.mig_in_data[18]`` and hold at FF of -14.4 ps into
+``scan_tail[26]`` from ``u_engine1/mig_out_data[102]``, all in func, none of
+which signoff's top-level checks on the engines' timing views show. Shift
+passes flat at both corners. None of these was looked into further in this
+run.
 
 The shift simulation first failed on this netlist: all 27 top chains
 (those without heads) read wrong bits at both line delays, from the first

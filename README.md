@@ -11,7 +11,7 @@ receives in an epoch-ordered arbiter and merges results through a reorder
 buffer. It is built in ASAP7 at 893 MHz (1.12 ns) with 20 SRAM macros,
 staggered-shift scan in five groups and memory BIST through a 1149.1 TAP.
 
-![Top level after its third route (placed on the engines' earlier abstract): engines in the middle column, context-table SRAMs west, reorder buffer east, the payload bus's repeaters in the channels, the south strip and the north margin](runs/closure/andradite_tmu_final.png)
+![Top level after its fourth route: engines in the middle column, context-table SRAMs west, reorder buffer east, the payload bus's repeaters in the channels, the south strip and the north margin](runs/closure/andradite_tmu_final.png)
 
 The specification is in [doc/](doc/index.rst): the design and its sizes in
 *Andradite-TMU specification*, everything seen at the ports and registers in
@@ -21,9 +21,10 @@ the protocol models in *Protocol models*, what chip integration needs in
 review*.
 
 This is release 1.0 of the block. It is not signed off: the engine passes
-every sign-off check that runs, and the top's layout of record has open
-rows, listed below and in [signoff/pending](signoff/pending) with their
-figures. The release record is [runs/release_1_0.rst](runs/release_1_0.rst).
+every sign-off check that runs, and the top's layout of record (its fourth
+route) has open rows, listed below and in [signoff/pending](signoff/pending)
+with their figures. The release record is
+[runs/release_1_0.rst](runs/release_1_0.rst).
 
 ## Targets and results
 
@@ -37,19 +38,16 @@ pairs with head and tail flops on the engine chains and 27 top chains
 (2a71212).
 
 The engine figures are from `signoff run` in full, with `--record`, on its
-third route (grid of f259a4e, RTL of 2a71212, read again by signoff 1.6d in
-this release's run, record
+third route (grid of f259a4e, RTL of 2a71212, read by signoff 1.6d, record
 [runs/closure/tmu_engine.rst](runs/closure/tmu_engine.rst)). The top's
 figures are from `signoff run` in full, with `--record`, and the own checks
-on its third route (flow of 71227e0 with the head-flop exception of
-3f358c8 and the Vt-swap ECO of ebcbf14, RTL of 2a71212, record
-[runs/closure/andradite_tmu.rst](runs/closure/andradite_tmu.rst)). That
-layout was placed and routed against the engines' abstract from before
-their final route, so its LVS, DRC and routing fail at the engines' pins; it
-is being built again from synthesis against the final abstract. Timing is
-at the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for
-hold, with 5% derates and 35 ps of setup uncertainty. Paths through the
-SRAMs use their typical-only views and are estimates.
+on its fourth route, built through `make` from synthesis (flow of 4bf30e8,
+RTL of 2a71212, record
+[runs/closure/andradite_tmu.rst](runs/closure/andradite_tmu.rst), section
+*Fourth route, through make*). Timing is at the slow corner (SS, 0.63 V,
+100 C) for setup and the fast corner for hold, with 5% derates and 35 ps of
+setup uncertainty. Paths through the SRAMs use their typical-only views and
+are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -58,25 +56,25 @@ SRAMs use their typical-only views and are estimates.
 | DRC, LVS, equivalence, crossings, gate-level bench, engine | pass | pass | engine sign-off, third route |
 | Engine outline | at most 7,850 um² | 7,847 um² | engine sign-off |
 | Static IR drop, engine | 0.6% (its share) | 0.37% at peak, 0.25% VDD and 0.32% VSS in shift (own check, SRAMs at the estimates); signoff's power and IR checks refuse the locked SRAM power of 0 | `checks/ir.py --engine-only`, third route |
-| Core clock, top | 1.12 ns | functional setup met at SS after 53 Vt swaps (+5.3 ps on the flow's extraction) | top sign-off, third route |
-| Hold, top | met at FF in every mode | -9.9 ps in func and mbist, -52.7 ps in shift, capture -42 ps | top sign-off, third route |
+| Core clock, top | 1.12 ns | setup -19.1 ps at SS in func and mbist (27 endpoints) and -19.5 ps at the `s_axi_awready` output, after 37 Vt swaps | top sign-off, fourth route |
+| Hold, top | met at FF in every mode | met in func, shift and mbist; capture -99.6 ps (-96 ps at SS) | top sign-off, fourth route |
 | Top outline | at most 80,100 um² | 80,094 um² | top sign-off |
-| Skew through the hierarchy | 100 ps | 96.4 ps at SS, 88.0 ps at FF | `make check-flat-timing`, third route |
-| Clock-pin slew, top | 60 ps at TT | met | top sign-off, third route |
-| Slew and capacitance, top | Liberty limits | 34 pins over at SS (397 on the second route), 24 at FF | top sign-off, third route |
-| Routing, DRC, LVS, top | pass | fail at the engines' pins (layout on the earlier abstract): 4 router markers, 8 M4 spacing markers, 5 shorts and 593 opens | top sign-off, third route |
-| Equivalence, crossings, gate-level bench, top | pass | pass | top sign-off, third route |
+| Skew through the hierarchy | 100 ps | 123.0 ps at SS, 94.3 ps at FF | `make check-flat-timing`, fourth route |
+| Clock-pin slew, top | 60 ps at TT | 4 of 8,459 pins over, worst 109 ps (`g_scan_head[1].scan_head[6]`) | top sign-off, fourth route |
+| Slew and capacitance, top | Liberty limits | 5 pins over at SS, worst 403 ps (34 on the third route) | top sign-off, fourth route |
+| Routing, DRC, LVS, top | pass | DRC clean, macros match the engines' abstract; LVS 1 short and 21 router markers at the engines' west pins | top sign-off, fourth route |
+| Equivalence, crossings, gate-level bench, top | pass | pass (crossings with the capture entry for the heads, `--only crossings`) | top sign-off, fourth route |
 | Static IR drop, top | 1.8% (its share) | 1.51% VDD, 1.22% VSS at peak (60.1 mW), 1.07% and 1.02% in shift (own check, SRAMs at the estimates); signoff's power and IR checks refuse the locked SRAM power of 0 | `make check-ir`, third route |
 | Claim round trip | at most 3 cycles | 3 | bench `test=latency` |
 | Header in to completion out | at most 14 cycles | 12 | bench `test=latency` |
 | Operations per 1,000 cycles | at least 667 | 786 | bench `test=workload` |
 | Stall cycles in the stream phase | 0 | 0 | bench `test=workload` |
-| Cells | about 126,000 (estimate) | synthesized logic 128,251 (engines 24,899 each, top 28,655); placed 145,016 with taps (engines 26,004 each on their third route, top 41,000 on its second); final 176,008 with taps, 25,751 of them hold cells (second route's top, engines of record) | *Andradite-TMU specification*, Cell counts |
+| Cells | about 126,000 (estimate) | synthesized logic 128,251 (engines 24,899 each, top 28,655); placed 145,016 with taps (engines 26,004 each on their third route, top 41,000 on its second); final 176,008 with taps, 25,751 of them hold cells (second route's top, engines of record); on the fourth route the SLVT check counts 39,129 cells in the top and 165,145 over both levels | *Andradite-TMU specification*, Cell counts; `make check-slvt`, fourth route |
 | ENTRIES | 16 to 32 | 20 | first synthesis |
-| SLVT share | at most 28% | passes at both levels | `make check-slvt`, third route |
-| Stagger offsets | at least 200 ps at FF | 237, 295, 279 and 302 ps at FF (579, 598, 589 and 577 ps at SS) | `make check-stagger`, third route |
+| SLVT share | at most 28% | 8.40% in the engine, 11.22% in the top, 9.07% over both levels | `make check-slvt`, fourth route |
+| Stagger offsets | at least 200 ps at FF | 229, 245, 293 and 311 ps at FF (571, 557, 551 and 614 ps at SS) | `make check-stagger`, fourth route |
 | Static IR drop, both levels summed | 3% at 1.25 times peak and in shift | 2.35% VDD and 1.99% VSS at 1.25 times peak, 1.32% and 1.34% in shift | `make check-ir`, third route |
-| Scan chains | at most 350 flops, one length | 107 chains of 303 to 304 scan flops (top 27, engines 20 each), 306 shifts at an engine's ports with its head and tail; chains check and shift simulation pass at slow and fast line delays | `make check-chains`, `make check-shift-sim`, third route |
+| Scan chains | at most 350 flops, one length | 107 chains of 303 to 304 scan flops (top 27, engines 20 each), 306 shifts at an engine's ports with its head and tail; chains check and shift simulation pass at slow and fast line delays | `make check-chains`, `make check-shift-sim`, fourth route |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff` coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | `signoff` mutants |
 | Memory BIST through the TAP, four-state reset simulation | pass | pass on the third route's final netlists | `make check-bist-sim`, `make check-fourstate` |
