@@ -79,7 +79,7 @@ hand-off LEF. The north edge carries no pins.
 
 Inside the top, the four engines stand in one column at x = 91.044 um, all in
 R0, with their lower edges at y = 31.056, 98.592, 166.080 and 233.568 um
-(``u_engine0`` to ``u_engine3``, third route's floorplan). The channels
+(``u_engine0`` to ``u_engine3``, the floorplan of the third and fourth routes). The channels
 between them are about 10.8 um high. The top routes over the engines on M7
 only, and every east-west top net takes a channel, the south strip or the
 north margin.
@@ -356,7 +356,7 @@ Stage A (``u_bus.stage_a``) sits just west of the engine column and stage B
 x = 75.06 to 89.10 um and the stage B fences x = 231.50 to 245.48 um. The pin
 script finds each corridor from the placed engines and holds its bits to a
 band on each edge, within 8 um of the corridor's middle (15.4 um for the
-south strip's 192 bits). The fences below are those of the third route's
+south strip's 192 bits). The fences below are those of the third and fourth routes'
 floorplan.
 
 .. list-table::
@@ -498,10 +498,13 @@ route*), the registers' mean clock arrival behind the engine's ``clk`` pin is
 skew of 81 ps and a port-register skew of 52 ps.
 
 The top's tree is levelled at about 570 ps at SS from the ``clk`` pin to the
-engines' clock pins and the top's register groups. On the third route the
-port registers on ``clk`` of both levels arrive between 561 and 657 ps at SS
-(96.4 ps apart) and between 347 and 435 ps at FF (88.0 ps apart), read flat
-by ``make check-flat-timing`` (run record *Top, third route*).
+engines' clock pins and the top's register groups. On the fourth route the
+port registers on ``clk`` of both levels arrive between 576.7 and 699.7 ps at
+SS (123.0 ps apart, over the 100 ps that the specification allows) and
+between 365.3 and 459.6 ps at FF (94.3 ps apart), read flat by ``make
+check-flat-timing`` (run record *Top*, section *Fourth route, through
+make*). The engines' registers spread over the whole 123 ps, the top's over
+598.6 to 681.7 ps.
 
 Test
 ----
@@ -551,9 +554,8 @@ The top synthesizes to 8,194 scan flops and each engine to 6,072, which gives
 303 or 304 scan flops a chain. An engine chain also passes a head and a tail
 flop at the top and is two shifts longer at the ports. A load or
 unload therefore takes 306 shifts, and shorter chains are padded at the
-start. On the third route's global-route database the chains check passes
-on these lengths (run record *Top, third route*). ``make check-chains`` on
-the final layouts gives the lengths of record.
+start. On the fourth route's final netlists the chains check passes on
+these lengths (run record *Top*, section *Fourth route, through make*).
 
 The chain description (``handoff/andradite_tmu_scan_chains.json``, written
 by ``make scan-description`` from the routed layouts) is a JSON file with
@@ -564,9 +566,8 @@ shift order from ``scan_in``. The engine chains follow under
 ``block_chains``. Each of them also names the engine instance and the
 engine's own chain, and gives its head and tail flop with clock and active
 edge in fields of their own (the length and the flop list leave them out).
-The description in ``handoff/`` is still that of the second route, before the
-head and tail flops and the 27th top chain, and ``make signoff`` writes it
-again from the final layouts.
+The description in ``handoff/`` is that of the engine's third route and the
+top's fourth route.
 
 Shift and capture
 ~~~~~~~~~~~~~~~~~
@@ -645,8 +646,8 @@ line of 24 ``BUFx4`` cells delays a rising edge by about 410 ps at FF and
 800 ps at SS, and the requirement is at least 200 ps between adjacent groups
 at FF. The offsets are measured by ``make check-stagger`` from the latest
 register clock arrival of one group to the earliest of the next, and are
-handed over in ``handoff/stagger_offsets.txt``. On the third route (run
-record *Top, third route*) they are:
+handed over in ``handoff/stagger_offsets.txt``. On the fourth route (run
+record *Top*, section *Fourth route, through make*) they are:
 
 .. list-table::
    :header-rows: 1
@@ -656,17 +657,17 @@ record *Top, third route*) they are:
      - FF
      - SS
    * - top to ``u_engine0``
-     - 237 ps
-     - 579 ps
+     - 229 ps
+     - 571 ps
    * - ``u_engine0`` to ``u_engine1``
-     - 295 ps
-     - 598 ps
+     - 245 ps
+     - 557 ps
    * - ``u_engine1`` to ``u_engine2``
-     - 279 ps
-     - 589 ps
+     - 293 ps
+     - 551 ps
    * - ``u_engine2`` to ``u_engine3``
-     - 302 ps
-     - 577 ps
+     - 311 ps
+     - 614 ps
 
 Test access port and memory BIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -817,8 +818,10 @@ What is not signed off
 ----------------------
 
 Release 1.0 is not signed off. The README lists the open items, each with its
-figure in ``signoff/pending``. The top's layout of this release was placed on
-the engines' earlier abstract and fails LVS, DRC and routing at the engines'
-pins, so its GDS must not be taken for a chip; the figures in these notes
-from that layout (IR drop, skew, stagger) rest on the same grid, tree and
-netlist as its rebuild.
+figure in ``signoff/pending``. The top's layout of this release (its fourth
+route) matches the engines' abstract and passes DRC, but LVS finds one short
+between two top nets (``mig_in_data[68]`` and ``mig_out_data[77]`` on M5
+beside ``u_engine0``'s west pins) among 21 router markers at the engines'
+west edges, so its GDS must not be taken for a chip until they are mended.
+Setup at SS misses by 19 ps on two paths after the ECO, capture hold is not
+met, and the skew through the hierarchy is 123 ps at SS.

@@ -2,9 +2,9 @@ Release 1.0
 ===========
 
 Release 1.0 hands over the engine of its third route and the top of its
-third route as they stand. It is not signed off. This record gives the
-commits that built them, the verdict lines of each level, the project's own
-checks and what was skipped or not met.
+fourth route. It is not signed off. This record gives the commits that built
+them, the verdict lines of each level, the project's own checks and what was
+skipped or not met.
 
 What was built
 --------------
@@ -18,17 +18,20 @@ What was built
    * - ``tmu_engine``
      - RTL of 2a71212, grid of f259a4e, flow stages and Vt-swap ECO as
        ``make flow-tmu_engine-final flow-tmu_engine-eco`` run them (run
-       record *Engine, third route*)
+       record *Engine, third route*). Its synthesis, floorplan and placement
+       were run again from the committed files of this release and came out
+       byte for byte equal, so ``make`` has nothing to rebuild there.
    * - ``andradite_tmu``
-     - RTL of 2a71212, placed and routed with the flow of 71227e0 (stages
-       run by hand, see below), the head-flop exception of 3f358c8 and the
-       Vt-swap ECO of ebcbf14 (run record *Top, third route*)
+     - RTL of 2a71212, every stage from synthesis to the ECO's GDS as
+       ``make flow-andradite_tmu-eco`` runs them, flow of 4bf30e8 (run
+       record *Top*, section *Fourth route, through make*). Its detailed
+       route was run with the same commands in a scratch folder and taken
+       over, and ``make`` then found synthesis to the clock tree byte for
+       byte equal when it ran them again.
 
-The top was not built by one ``make signoff`` from a clean checkout. Its
-stages were run one by one so that the engine, whose stamps had moved with a
-package constant that it does not use, was not rebuilt. That is how its
-placement came to start from a floorplan database that embeds the engines'
-earlier abstract, which make would have rebuilt.
+The whole ``make signoff`` from a clean checkout was not run for this
+release. It takes the engine's and the top's flows (about 4 hours on this
+machine) before the sign-off runs.
 
 Verdicts
 --------
@@ -41,23 +44,31 @@ Verdicts
    tmu_engine, signoff run --release:
    SIGNOFF FAIL tmu_engine (not signed off): 27 passed; failed: power, ir
 
-   andradite_tmu, signoff run --record (38 minutes):
-   SIGNOFF FAIL andradite_tmu (not signed off): 18 passed; failed: macros,
-   routing, drc, lvs, sdc; open: power, ir, slack, clocks, electrical, levels
+   andradite_tmu, signoff run --record (34 minutes):
+   SIGNOFF FAIL andradite_tmu (not signed off): 17 passed; failed: crossings,
+   macros, drc; open: routing, power, ir, lvs, slack, clocks, electrical,
+   sdc, levels
 
-The engine's power and IR checks stop on the locked ``macro_mw`` of 0
-(``tool:`` rows). The top's macro, LVS, DRC and routing failures come from
-the abstract that its layout was made with, and its ``sdc`` failure from the
-locked scan-port budget, which counts from the registers' mean arrival where
-the specification counts from ``scan_clk`` at the port. ``signoff run
---release`` was not run on the top, since the whole run already fails.
+   andradite_tmu, signoff run --release:
+   {{RELEASE}}
+
+signoff refuses ``--record`` and ``--release`` in one run, so the top's
+release run followed its record run, with the pending rows and the capture
+crossing entry that the record run called for. The engine's runs are those
+of the previous release record (signoff 1.6d), and its power and IR checks,
+tried again under 1.6d for this release, still stop on the locked
+``macro_mw`` of 0 (``tool:`` rows). The top's rows are in
+``signoff/pending``: 21 router markers and the one LVS short among them at
+the engines' west pins, setup at SS 19 ps short after the ECO, capture hold,
+5 pins over the slew limit, 4 clock pins over the clock-slew limit at TT,
+and the locked scan-port budget.
 
 Own checks
 ----------
 
-Run on the top's sign-off netlist and parasitics with the engine's final
-netlist and parasitics (``make`` targets with the sign-off outputs copied
-aside):
+Run on the top's sign-off netlist and parasitics of the fourth route with
+the engine's final netlist and parasitics (``make`` targets with the
+sign-off outputs copied aside):
 
 .. list-table::
    :header-rows: 1
@@ -73,61 +84,55 @@ aside):
    * - ``check-shift-sim``
      - pass
      - every chain loads, captures and unloads at line delays of 825 ps
-       and 275 ps
+       and 275 ps, with ``scan_in`` unknown through each capture pulse
    * - ``check-bist-sim``
-     - pass
-     - every BIST done, none failed (RTL and final netlists)
+     - {{BIST}}
    * - ``check-fourstate``
      - pass
      - no control output unknown after reset (RTL and final netlists)
    * - ``check-slvt``
      - pass
-     - 8.40% in the engine, 11.52% in the top's own cells
+     - 8.40% in the engine, 11.22% in the top's own cells, 9.07% over both
+       levels
    * - ``check-stagger``
      - pass
-     - 237, 295, 279 and 302 ps at FF
+     - 229, 245, 293 and 311 ps at FF (571, 557, 551 and 614 ps at SS)
    * - ``check-flat-timing``
      - fail
-     - skew through the hierarchy 96.4 ps at SS and 88.0 ps at FF (met);
-       func setup -56.3 ps at SS inside ``u_engine3``, hold -9.9 ps (func)
-       and -52.7 ps (shift) at FF, capture fails; the head exception's proof
-       passes
+     - skew through the hierarchy 123.0 ps at SS (94.3 ps at FF); func
+       setup -124.2 ps at SS on the core reset into ``u_engine0``, func hold
+       -20.6 ps at SS and -14.4 ps at FF, capture hold -152.3 ps; shift
+       passes; the exceptions' proofs pass
    * - ``check-clock-slew``
      - pass
      - nothing to measure: no SDC of either level limits clock-path slew
    * - ``check-ir``
-     - pass
-     - at 1.25 times peak 2.35% VDD and 1.99% VSS summed (top 1.51% and
-       1.22% at 60.1 mW, engine 0.37%), in shift 1.32% and 1.34%; SRAMs at
-       the specification's estimates, 48 minutes
+     - {{IR}}
 
 Hand-off views
 --------------
 
-``make views-tmu_engine`` built the engine's views from its final database
-and sign-off's parasitics and loaded them in fresh sessions: every mode's
-worst setup and hold at SS and FF are equal with the stand-alone SDCs and
-the sourced ones (setup +8.7 ps and hold +39.8 ps at SS in func, hold
-+12.3 ps at FF), and all 1,476 port slacks agree within 1 ps. The top's
-views were not built, since its layout of record is not the one that chip
-integration should take.
+{{VIEWS}}
 
 Scan and stagger hand-off
 -------------------------
 
 ``handoff/`` holds the chain descriptions of the engine's final layout and
-of the top's layout of record, written by ``scripts/write_scan_chains.tcl``.
-The stagger offsets are the ``check-stagger`` figures above. The shift and
-capture protocol and the BIST sequence are in *Andradite-TMU integration
-notes*, Test.
+of the top's fourth route, written by ``make scan-description``, and
+``handoff/stagger_offsets.txt``. The stagger offsets are the
+``check-stagger`` figures above. The shift and capture protocol and the BIST
+sequence are in *Andradite-TMU integration notes*, Test.
 
 Skipped or not met
 ------------------
 
-* The top's layout of record fails LVS, DRC and routing at the engines'
-  pins; it is being built again against the final abstract.
-* Hold at FF after detailed routing, capture setup and hold, and 34 pins
-  over the slew limit at SS, at the top.
-* signoff's power and IR at both levels (``tool:`` rows); the summed own
-  check stands in and passes.
-* ``signoff run --release`` on the top, and the top's hand-off views.
+* Routing and LVS at the top: 21 router markers and one short between two
+  top nets at the engines' west pins.
+* Setup at SS (-19.1 ps in func and mbist, -19.5 ps at ``s_axi_awready``),
+  capture hold (-99.6 ps at FF), 5 pins over the slew limit at SS and 4
+  clock pins over 60 ps at TT, at the top.
+* Flat timing: skew through the hierarchy 123.0 ps at SS, and the flat
+  setup and hold misses above.
+* signoff's power and IR at both levels (``tool:`` rows).
+* The locked scan-port budget (``andradite_tmu:sdc:*``).
+* One ``make signoff`` from a clean checkout.
