@@ -44,7 +44,7 @@ rebuilt on final abstract     top        global route -24.0 ps n/a          met 
 rebuilt on final abstract     top        detailed     n/a      n/a          n/a        20    iteration 53 on one thread
 fourth route, 0.3 um band     top        detailed     n/a      n/a          n/a        2,901 stopped at iteration 6
 fourth route, last tracks     top        detailed     n/a      n/a          n/a        636   stopped at iteration 9
-fourth route, routed          top        detailed     n/a      n/a          n/a        21    capped at iteration 52
+fourth route, routed          top        GDS          -19.5 ps -0.40 ns     met        0     39,129 own cells
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC
@@ -68,4 +68,9 @@ was stopped, and the top was placed again against the new one. The routed
 third route was read by ``signoff`` after its Vt-swap ECO (WNS at SS on
 signoff's extraction, hold at FF in shift, DRC failing at the engines' pins
 because it was made on the engines' earlier abstract); the row with the M2
-band is a trial detailed route on a copy, stopped.
+band is a trial detailed route on a copy, stopped. The fourth route's rows
+with a band and with the last tracks blocked are its trials, stopped; the
+routed row is ``signoff``'s reading after the ECO (WNS and TNS at SS over
+func's 27 and the outputs' 5 missing endpoints, hold at FF in func and
+shift, with capture hold at -99.6 ps; DRC is the deck's, and the router
+left 21 markers).

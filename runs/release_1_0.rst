@@ -86,7 +86,10 @@ sign-off outputs copied aside):
      - every chain loads, captures and unloads at line delays of 825 ps
        and 275 ps, with ``scan_in`` unknown through each capture pulse
    * - ``check-bist-sim``
-     - {{BIST}}
+     - pass
+     - every BIST done, none failed (RTL and final netlists; the netlist
+       run was repeated alone after its first build was killed when the
+       machine ran out of memory)
    * - ``check-fourstate``
      - pass
      - no control output unknown after reset (RTL and final netlists)
@@ -112,7 +115,38 @@ sign-off outputs copied aside):
 Hand-off views
 --------------
 
-{{VIEWS}}
+``make views`` built both levels' views from their final databases and
+sign-off's parasitics (20 minutes) and loaded each folder in fresh sessions
+that read nothing else. Every stand-alone SDC gives the same worst slacks as
+the sourced one on the same layout (3,562 to 3,564 port paths compared at
+the top, none more than 1 ps apart). The top's worst slacks from its views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at FF
+     - Sign-off (record run)
+   * - func
+     - -19.5 ps
+     - +2.7 ps
+     - setup -19.5 ps (output), hold met
+   * - shift
+     - +337.4 ps
+     - +2.7 ps
+     - met
+   * - capture
+     - +337.4 ps
+     - -99.6 ps
+     - hold -99.6 ps
+   * - mbist
+     - -19.5 ps
+     - +2.7 ps
+     - setup -19.5 ps (output), hold met
+
+The views carry the layout with its open rows (one LVS short), so they are
+fit for integration trials, not for a chip.
 
 Scan and stagger hand-off
 -------------------------

@@ -77,44 +77,45 @@ are estimates.
 | Scan chains | at most 350 flops, one length | 107 chains of 303 to 304 scan flops (top 27, engines 20 each), 306 shifts at an engine's ports with its head and tail; chains check and shift simulation pass at slow and fast line delays | `make check-chains`, `make check-shift-sim`, fourth route |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff` coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | `signoff` mutants |
-| Memory BIST through the TAP, four-state reset simulation | pass | pass on the third route's final netlists | `make check-bist-sim`, `make check-fourstate` |
-| Hand-off views | build and load | engine: built and loaded, every port's slack equal with the stand-alone SDCs; top: not built on a final layout | `make views-tmu_engine` |
+| Memory BIST through the TAP, four-state reset simulation | pass | pass on the fourth route's final netlists | `make check-bist-sim`, `make check-fourstate` |
+| Hand-off views | build and load | both levels built and loaded, every port's worst slack equal with the stand-alone SDCs within 1 ps; the top's views read setup -19.5 ps at SS and hold +2.7 ps at FF in func | `make views`, fourth route |
 | Protocol models | no error | both pass (6.6 and 1.8 million states) | `make model` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the design review with the
 closure findings, the protocol models, the RTL and its bench with the claim
-round trip, lint in CI (14 minutes from a clean clone of b64b536), the constraints of all four modes at both
+round trip, lint in CI ({{CI}}), the constraints of all four modes at both
 levels with every scan port timed against `scan_clk` at the port, the
 engine from RTL to GDS with every sign-off check passing except power and
 IR, which signoff cannot run on the locked SRAM power (the own check stands
-in and reads 0.37% against the engine's 0.6% share), its hand-off views,
-the stagger offsets, the skew through the hierarchy and the static IR drop
-summed over both levels (own check).
+in and reads 0.37% against the engine's 0.6% share), the hand-off views of
+both levels, the top rebuilt through `make` against the engines' final abstract (macros
+match, DRC clean, hold met at FF in func, shift and mbist), the stagger
+offsets, the scan chains with the shift simulation on the final netlists,
+and the capture protocol, in which the heads' capture-time bits are masked.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-* The top's layout of record was placed and routed against the engines'
-  earlier abstract (the floorplan database embeds it), so signoff's macro,
-  LVS, DRC and routing checks fail at the engines' pins. It is being built
-  again from synthesis against the final abstract; that build is not part
-  of these figures.
-* Hold at FF after detailed routing: -9.9 ps in func, -52.7 ps in shift.
-  The sessions after global routing now keep 12 and 15 ps in hand and count
-  the scan ports from 45 ps before the tester's edge, which the next route
-  has to show.
-* Capture: setup from `scan_in` into the heads of the last groups (-1.66 ns,
-  the shift hold cells at SS) and hold (-42 ps, capture clocks not
-  levelled). The integration notes ask the test controller to hold
-  `scan_in` through the capture pulse.
-* Slew: 34 pins over at SS after routing.
+* Routing at the engines' west pins (602 pins on every second M4 track):
+  the router stops at 21 markers, one of them a short between two top nets
+  that LVS finds. Blockages along the pin edges made it worse; the next
+  step is the engine's pin plan (fewer pins a track, or pins on M6 too).
+* Setup at SS after the ECO: -19.1 ps in func and mbist
+  (`u_engine0/clm_valid` to the arbiter) and -19.5 ps at the
+  `s_axi_awready` output, where every cell is SLVT already.
+* Capture hold (-99.6 ps at FF): the capture clocks reach the engines
+  through the stagger's gates later than the top's, and the flow does not
+  repair capture hold, since doing so cost 210 ps of functional setup.
+* Skew through the hierarchy 123.0 ps at SS (limit 100), and the flat
+  run's setup miss on the core reset into `u_engine0` (-124.2 ps at SS).
+* Slew: 5 pins over at SS; clock-pin slew at TT over 60 ps at 4 pins.
 * The locked scan-port budget counts from the registers' mean arrival,
   which the specification rules out for the staggered groups, and signoff's
   lock refuses the pin-timed entry (`andradite_tmu:sdc:*`).
 * signoff's power and IR checks stop on the locked `macro_mw` of 0 at both
-  levels (`tool:` rows); the own IR check stands in, and passes summed over
-  both levels on the third route.
+  levels (`tool:` rows, tried again under signoff 1.6d); the own IR check
+  stands in ({{IR}}).
 * The cause of DRT-1231 in incremental routes was not found.
 
 ## Building
