@@ -49,12 +49,15 @@ Verdicts
    macros, drc; open: routing, power, ir, lvs, slack, clocks, electrical,
    sdc, levels
 
-   andradite_tmu, signoff run --release:
-   {{RELEASE}}
+   andradite_tmu, signoff run --release (42 minutes):
+   SIGNOFF FAIL andradite_tmu (not signed off): 21 passed; failed: routing,
+   power, ir, lvs, slack, clocks, electrical, sdc, levels
 
 signoff refuses ``--record`` and ``--release`` in one run, so the top's
 release run followed its record run, with the pending rows and the capture
-crossing entry that the record run called for. The engine's runs are those
+crossing entry that the record run called for. Under the release bars every
+open row fails. Crossings, macros and DRC pass there, and its figures lie
+within 2% of the record run's (``record``, 24 of 24). The engine's runs are those
 of the previous release record (signoff 1.6d), and its power and IR checks,
 tried again under 1.6d for this release, still stop on the locked
 ``macro_mw`` of 0 (``tool:`` rows). The top's rows are in
