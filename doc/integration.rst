@@ -459,9 +459,8 @@ of 2a71212), with the gate-level workload's activity, the own check reads:
      - 0.320%
      - 0.6%
 
-On the top's third route (run record *Top, third route*, the layout that
-was placed on the engines' earlier abstract, with the final grid), the same
-check reads for the whole block:
+On the top's fourth route (run record *Top*, section *Fourth route, through
+make*), the same check reads for the whole block:
 
 .. list-table::
    :header-rows: 1
@@ -473,12 +472,12 @@ check reads for the whole block:
      - VSS drop
      - Sum with the engine
    * - func, at peak
-     - 60.1 mW
-     - 1.51%
-     - 1.22%
-     - 2.35% and 1.99% at 1.25 times peak
+     - 59.9 mW
+     - 1.50%
+     - 1.21%
+     - 2.34% and 1.98% at 1.25 times peak
    * - shift, flops at 50%
-     - 45.7 mW
+     - 45.8 mW
      - 1.07%
      - 1.02%
      - 1.32% and 1.34%

@@ -113,7 +113,10 @@ sign-off outputs copied aside):
      - pass
      - nothing to measure: no SDC of either level limits clock-path slew
    * - ``check-ir``
-     - {{IR}}
+     - pass
+     - at 1.25 times peak 2.34% VDD and 1.98% VSS summed (top 1.50% and
+       1.21% at 59.9 mW, engine 0.37%), in shift 1.32% and 1.34%; SRAMs at
+       the specification's estimates, 95 minutes beside the other runs
 
 Hand-off views
 --------------

@@ -473,3 +473,36 @@ own, and with the draws moved into the capture cycle's own steps it passes
 the fourth route's netlist at both line delays and still fails its four bad
 cases. Why the extra process broke only the top's chains, which take
 ``scan_in`` without a head, was not found.
+
+Own checks, views and the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the sign-off netlist and parasitics of this layout the chains, shift
+simulation, stagger, SLVT share, four-state reset and BIST checks pass (the
+BIST netlist run was repeated alone, since the compiler of its first build
+was killed when the machine ran out of memory). The summed IR check passes,
+95 minutes beside the other runs:
+
+.. code-block:: text
+
+   mode   level      net    power mW    drop %   limit
+   func   engine     VDD        9.09     0.370     0.6
+   func   top        VDD       59.90     1.500     1.8
+   func   sum x1.25  VDD                 2.338     3.0
+   func   top        VSS       59.90     1.210     1.8
+   func   sum x1.25  VSS                 1.975     3.0
+   shift  sum x1.00  VDD                 1.320     3.0
+   shift  sum x1.00  VSS                 1.340     3.0
+   PASS: static IR drop within the shares and the 3% total
+
+The log of the timing checks also holds an earlier flat reading in shift at
+FF of -52.7 ps into ``u_bus.bus_out[23]``, the third route's figure and
+path, from a run whose inputs could not be traced afterwards. The flat run
+whose log names the fourth route's netlist and parasitics reads +2.7 ps
+there, as do signoff's shift hold check and the top's views.
+
+``make views`` built and loaded both levels' views (20 minutes). The top's
+``signoff run --release`` took 42 minutes and failed on its open rows
+(routing, power, ir, lvs, slack, clocks, electrical, sdc, levels); its
+crossings, macros and DRC pass and its figures lie within 2% of the record.
+CI from a clean clone of 78b2cc4 passed in 16 minutes beside these runs.

@@ -44,7 +44,9 @@ figures are from `signoff run` in full, with `--record`, and the own checks
 on its fourth route, built through `make` from synthesis (flow of 4bf30e8,
 RTL of 2a71212, record
 [runs/closure/andradite_tmu.rst](runs/closure/andradite_tmu.rst), section
-*Fourth route, through make*). Timing is at the slow corner (SS, 0.63 V,
+*Fourth route, through make*). The top's `signoff run --release` on the
+same layout read the same figures (its record check passes) and fails on the
+open rows below. Timing is at the slow corner (SS, 0.63 V,
 100 C) for setup and the fast corner for hold, with 5% derates and 35 ps of
 setup uncertainty. Paths through the SRAMs use their typical-only views and
 are estimates.
@@ -55,7 +57,7 @@ are estimates.
 | Hold, engine | met at FF | +12.3 ps | engine sign-off, third route |
 | DRC, LVS, equivalence, crossings, gate-level bench, engine | pass | pass | engine sign-off, third route |
 | Engine outline | at most 7,850 um² | 7,847 um² | engine sign-off |
-| Static IR drop, engine | 0.6% (its share) | 0.37% at peak, 0.25% VDD and 0.32% VSS in shift (own check, SRAMs at the estimates); signoff's power and IR checks refuse the locked SRAM power of 0 | `checks/ir.py --engine-only`, third route |
+| Static IR drop, engine | 0.6% (its share) | 0.37% at peak, 0.25% VDD and 0.32% VSS in shift (own check, SRAMs at the estimates); signoff's power and IR checks refuse the locked SRAM power of 0 | `make check-ir`, engine's third route in the fourth route's run |
 | Core clock, top | 1.12 ns | setup -19.1 ps at SS in func and mbist (27 endpoints) and -19.5 ps at the `s_axi_awready` output, after 37 Vt swaps | top sign-off, fourth route |
 | Hold, top | met at FF in every mode | met in func, shift and mbist; capture -99.6 ps (-96 ps at SS) | top sign-off, fourth route |
 | Top outline | at most 80,100 um² | 80,094 um² | top sign-off |
@@ -64,7 +66,7 @@ are estimates.
 | Slew and capacitance, top | Liberty limits | 5 pins over at SS, worst 403 ps (34 on the third route) | top sign-off, fourth route |
 | Routing, DRC, LVS, top | pass | DRC clean, macros match the engines' abstract; LVS 1 short and 21 router markers at the engines' west pins | top sign-off, fourth route |
 | Equivalence, crossings, gate-level bench, top | pass | pass (crossings with the capture entry for the heads, `--only crossings`) | top sign-off, fourth route |
-| Static IR drop, top | 1.8% (its share) | 1.51% VDD, 1.22% VSS at peak (60.1 mW), 1.07% and 1.02% in shift (own check, SRAMs at the estimates); signoff's power and IR checks refuse the locked SRAM power of 0 | `make check-ir`, third route |
+| Static IR drop, top | 1.8% (its share) | 1.50% VDD, 1.21% VSS at peak (59.9 mW), 1.07% and 1.02% in shift (own check, SRAMs at the estimates); signoff's power and IR checks refuse the locked SRAM power of 0 | `make check-ir`, fourth route |
 | Claim round trip | at most 3 cycles | 3 | bench `test=latency` |
 | Header in to completion out | at most 14 cycles | 12 | bench `test=latency` |
 | Operations per 1,000 cycles | at least 667 | 786 | bench `test=workload` |
@@ -73,7 +75,7 @@ are estimates.
 | ENTRIES | 16 to 32 | 20 | first synthesis |
 | SLVT share | at most 28% | 8.40% in the engine, 11.22% in the top, 9.07% over both levels | `make check-slvt`, fourth route |
 | Stagger offsets | at least 200 ps at FF | 229, 245, 293 and 311 ps at FF (571, 557, 551 and 614 ps at SS) | `make check-stagger`, fourth route |
-| Static IR drop, both levels summed | 3% at 1.25 times peak and in shift | 2.35% VDD and 1.99% VSS at 1.25 times peak, 1.32% and 1.34% in shift | `make check-ir`, third route |
+| Static IR drop, both levels summed | 3% at 1.25 times peak and in shift | 2.34% VDD and 1.98% VSS at 1.25 times peak, 1.32% and 1.34% in shift | `make check-ir`, fourth route |
 | Scan chains | at most 350 flops, one length | 107 chains of 303 to 304 scan flops (top 27, engines 20 each), 306 shifts at an engine's ports with its head and tail; chains check and shift simulation pass at slow and fast line delays | `make check-chains`, `make check-shift-sim`, fourth route |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff` coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | `signoff` mutants |
@@ -115,7 +117,7 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   lock refuses the pin-timed entry (`andradite_tmu:sdc:*`).
 * signoff's power and IR checks stop on the locked `macro_mw` of 0 at both
   levels (`tool:` rows, tried again under signoff 1.6d); the own IR check
-  stands in ({{IR}}).
+  stands in and passes summed over both levels on the fourth route.
 * The cause of DRT-1231 in incremental routes was not found.
 
 ## Building
