@@ -635,6 +635,20 @@ same net. The tree builder's own padding on the shift clock, ahead of the
 stagger multiplexers, would undo the stagger, and it is removed after the
 tree is built if it is there.
 
+Capture needs a levelling of its own. There the top's registers take
+``scan_clk`` through the shift clock's own tree and the top's multiplexer,
+and each engine takes it through its group's direct gate and OR. Neither
+path is the one ``clk`` takes, and on the fourth route the engines came out
+up to about 100 ps ahead of the top's groups in capture, against level in
+func. Buffers ahead of each OR's direct input, which only
+capture uses, bring every engine's capture arrival up to the latest top
+group's, after the tree and again on the routed estimates before global
+routing. Functional and shift timing do not see them.
+
+A register more than 40 um from its leaf buffer moves to the nearest leaf
+of the same tree before global routing. Registers that have no nearer leaf
+get a copy of their leaf buffer beside them, driven from the same net.
+
 The top's chains are stitched by location and then ordered by clock net
 within each chain, so that a chain steps from one gated branch to another
 only where it must. Stitched by location alone, about 4,000 links crossed
@@ -1261,8 +1275,10 @@ Open points
 
 Capture hold is not repaired. In capture the engines are clocked through
 the stagger's clock gates and OR, and the top through its root multiplexer
-behind the shift clock's own tree, so the two levels are not levelled as
-they are in functional mode (at FF the top's groups sit about 75 ps later
-against the engines' pins than in functional mode). Repairing the misses
-with hold buffers put them on functional paths and cost 210 ps of setup at
-SS, so the capture clocks need levelling of their own.
+behind the shift clock's own tree, so the two levels are not levelled by
+the functional levelling. Repairing the misses with hold buffers put them on
+functional paths and cost 210 ps of setup at SS, so the capture clocks now
+get a levelling of their own (Clock trees, above). The layout of record was
+made before it. On the same placement it took the worst capture hold at FF
+on global-route estimates from -95.8 ps to -38.2 ps, and capture hold at SS
+from -90.8 ps to +20.1 ps. A layout with it has not been signed off yet.

@@ -29,11 +29,12 @@ flow_stamp = $(FLOW_OUT)/$(1)/stamps/$(2)
 # flow's constraints, then hold on each sign-off mode's constraints, which the
 # flow's two-corner session with flow.sdc leaves out. A run is corner:mode;
 # hold is repaired at the slow corner too, because the scan ports' hold into
-# the last stagger group is tightest there. Capture is left out: its clocks
-# reach the engines through the stagger's clock gates and OR, later than the
-# top's, and repairing the resulting hold misses at FF (932 buffers on the
-# paths between the top and the engines) took the functional setup at SS
-# from -22 ps to -232 ps on the third route's global route.
+# the last stagger group is tightest there. Capture is left out. Its clocks
+# are levelled in the tree (levelling.tcl), and what remains at FF sits on
+# paths that are also functional: before that levelling, repairing the
+# capture misses (932 buffers between the top and the engines) took the
+# functional setup at SS from -22 ps to -232 ps on the third route's global
+# route.
 FLOW_HOLD_RUNS_andradite_tmu := slow:flow fast:func fast:mbist fast:shift \
   slow:func slow:mbist slow:shift
 FLOW_HOLD_INPUTS_andradite_tmu := flow/andradite_tmu/hold.tcl flow/andradite_tmu/setup.tcl flow/common/load.tcl \

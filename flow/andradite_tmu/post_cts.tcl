@@ -80,6 +80,14 @@ dict for {name arrival} $arrivals {
 }
 puts "clock: $inserted levelling buffers"
 
+# Capture levelling (levelling.tcl), twice, since the first pads change the
+# placement estimate of the direct branches
+estimate_parasitics -placement
+set capture_pads [clock_capture_level capture0]
+estimate_parasitics -placement
+incr capture_pads [clock_capture_level capture1]
+puts "clock: $capture_pads capture levelling buffers"
+
 # SRAM clock pins back on the register tree. Each gets a buffer of its own
 # beside it, a copy of the buffer of the nearest register leaf, driven from
 # the same net, so that it is clocked with the registers around it. Hung on
