@@ -281,9 +281,10 @@ kind as well (S2).
      - Hold is repaired after global routing in sessions of one corner,
        on the sign-off constraints of func, mbist and shift, at FF and SS
        (``flow/andradite_tmu/hold.tcl``). After detailed routing nothing
-       but footprint-preserving swaps. Capture is left out until its clocks
-       are levelled (repairing it cost 210 ps of functional setup), and the
-       fast sessions still need a setup guard at SS (a delay cell on
+       but footprint-preserving swaps. Capture is left out of the repair
+       (repairing it cost 210 ps of functional setup); its clocks are now
+       levelled in the tree instead, which is not yet in a routed layout.
+       The fast sessions still need a setup guard at SS (a delay cell on
        ``cpl_ready`` cost 94 ps on the third route).
      - ``signoff`` hold in every mode
    * - S6

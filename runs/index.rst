@@ -45,6 +45,10 @@ rebuilt on final abstract     top        detailed     n/a      n/a          n/a 
 fourth route, 0.3 um band     top        detailed     n/a      n/a          n/a        2,901 stopped at iteration 6
 fourth route, last tracks     top        detailed     n/a      n/a          n/a        636   stopped at iteration 9
 fourth route, routed          top        GDS          -19.5 ps -0.40 ns     met        0     39,129 own cells
+capture levelling, edge (A)   top        global route +0.2 ps  n/a          met        n/a   + 1,847 session hold cells
+capture levelling, edge (A)   top        detailed     n/a      n/a          n/a        35    iteration 40, not finished
+capture levelling (B)         top        global route -37.2 ps n/a          met        n/a   + 1,711 session hold cells
+capture levelling (B)         top        detailed     n/a      n/a          n/a        50    stopped at iteration 24
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC
@@ -73,4 +77,7 @@ with a band and with the last tracks blocked are its trials, stopped; the
 routed row is ``signoff``'s reading after the ECO (WNS and TNS at SS over
 func's 27 and the outputs' 5 missing endpoints, hold at FF in func and
 shift, with capture hold at -99.6 ps; DRC is the deck's, and the router
-left 21 markers).
+left 21 markers). The capture-levelling rows are the trials after the fourth
+route (A with the engine column moved onto the M3 track grid, B on the
+fourth route's placement), read by the hold sessions at global route
+(setup at SS in func) and by the router; neither reached sign-off.

@@ -506,3 +506,125 @@ there, as do signoff's shift hold check and the top's views.
 (routing, power, ir, lvs, slack, clocks, electrical, sdc, levels); its
 crossings, macros and DRC pass and its figures lie within 2% of the record.
 CI from a clean clone of 78b2cc4 passed in 16 minutes beside these runs.
+
+Capture levelling and the column edge (trials after the fourth route)
+---------------------------------------------------------------------
+
+Two faults of the fourth route were traced to their cause in its sign-off
+reports, and each got a change in the flow:
+
+* Capture hold (-99.6 ps at FF, ``u_engine2/mig_out_data`` into
+  ``u_migrate``). In capture the top's registers take ``scan_clk`` through
+  the shift clock's own tree and the top's multiplexer, which the path
+  report shows at 215 ps at FF against 25 ps for ``clk`` in func, while
+  ``u_engine2``'s multiplexer passes it at 196 ps through the direct gate
+  and OR. Levelled in func, the engines came out 15 to 100 ps ahead of the
+  top's groups in capture at SS (652 to 739 ps against 754 ps at A's tree
+  stage). The engines are now levelled once more for capture, with
+  ``BUFx12f`` pads ahead of each OR's direct input, which only capture uses
+  (``clock_capture_level`` in ``levelling.tcl``, after the tree and again
+  before global routing).
+* Clock-pin slew at TT (109 ps at ``g_scan_head[1].scan_head[6]``). That
+  head flop sat 71.8 um from its leaf buffer, and its tree has no leaf
+  nearer, so the far-sink step left it. Such registers now get a copy of
+  their leaf buffer beside them, driven from the same net.
+
+The router's last markers were read against the track grids. The engines'
+west edge lay at x = 91.044 um, 27 nm east of an M3 track, where a V2 ends
+its M2 enclosure 13 nm from the obstruction (the 13 M2 markers), and the M7
+tracks 20 and 84 nm west of the edge take no V6 within M6's 72 nm spacing to
+wide metal (the 7 M6 markers). A third change moved the column to
+x = 91.017 um, with the edge on an M3 track and the last M7 track 57 nm
+west of it.
+
+Two runs were made from these changes, both on the committed engine and
+the fourth route's synthesis:
+
+* A: every change, through ``make`` from the floorplan (column at
+  91.017 um).
+* B: the two clock changes alone, on the fourth route's placement, through
+  the flow's stages by hand in a scratch folder.
+
+The same capture session (sign-off constraints of capture, the mended clock
+gates, global-route estimates) read all three global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route
+     - Fourth route
+     - B
+     - A
+   * - Capture hold at FF
+     - -95.8 ps (TNS -171.9 ns)
+     - -38.2 ps (TNS -19.5 ns)
+     - -12.5 ps (TNS -0.9 ns)
+   * - Capture hold at SS
+     - -90.8 ps
+     - +20.1 ps
+     - +19.7 ps
+   * - Capture pads (tree + routed estimates)
+     - none
+     - 14 + 2
+     - 18 + 6
+   * - Setup at SS after the hold sessions
+     - -24.0 ps
+     - -37.2 ps (``s_axi_wready``)
+     - +0.2 ps
+   * - Hold buffers of the fast sessions (func, mbist, shift)
+     - 319, 1, 1,226
+     - 344, 5, 1,162
+     - 471, 5, 1,177
+
+The capture levelling works as intended: at SS both runs meet capture hold,
+and at FF what remains (``u_reorder`` result queues and ``scan_tail``
+behind ``res_data`` and ``scan_out``) is an eighth to two fifths of the
+fourth route's. The first pad on each direct branch added 25 to 50 ps at the
+tree stage rather than 17, so the engines end 10 to 25 ps after the top's
+groups in capture at SS. In B two of the head flops of group 1 moved to the
+other leaf and four got a leaf buffer of their own. B's setup miss is the
+same AXI output structure as the fourth route's (``s_axi_awready``): a ready
+gated by the AXI logic's reset synchronizer, which runs on the core clock
+and sits in the west group behind its levelling pads.
+
+Detailed routing went worse in both runs than in the fourth route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Markers after iteration
+     - 5
+     - 10
+     - 20
+     - 40
+     - 52
+   * - Fourth route
+     - 339
+     - 99
+     - 33
+     - 20
+     - 21
+   * - B
+     - 827
+     - 319
+     - 54
+     - stopped at 24 with 50
+     -
+   * - A
+     - 2,747
+     - 1,046
+     - 148
+     - 35
+     - see below
+
+In A the 13 M2 markers are gone, as intended, but the router put its V6s on
+the M7 track 57 nm from the edge instead (22 M6 spacing and end-of-line
+markers, 30 nm from the obstruction) and its V5s on the M5 track 93 nm from
+it (9 markers at 70 nm, 2 nm short of the spacing). With the edge anywhere,
+one M7 track and up to two M5 tracks next to it take no via, and the router
+uses them when the 602 pins leave it no other track. The column edge was
+therefore taken back to x = 91.044 um, and the flow keeps the two clock
+changes. Their detailed route, and with it the figures of sign-off, is the
+next run. From the 39th iteration A's stubborn-tile iterations took over 20
+minutes each on one thread, so neither run reached sign-off within the
+working session, and the fourth route stays the layout of record.

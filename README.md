@@ -46,7 +46,11 @@ RTL of 2a71212, record
 [runs/closure/andradite_tmu.rst](runs/closure/andradite_tmu.rst), section
 *Fourth route, through make*). The top's `signoff run --release` on the
 same layout read the same figures (its record check passes) and fails on the
-open rows below. Timing is at the slow corner (SS, 0.63 V,
+open rows below. The flow at HEAD adds two clock changes made after that
+route, a levelling of the capture clocks and leaf buffers for far
+registers, so `make` at HEAD builds a top that differs from the layout of
+record from the clock tree on. Their trials reached detailed routing but not
+sign-off (same record, section *Capture levelling and the column edge*). Timing is at the slow corner (SS, 0.63 V,
 100 C) for setup and the fast corner for hold, with 5% derates and 35 ps of
 setup uncertainty. Paths through the SRAMs use their typical-only views and
 are estimates.
@@ -101,22 +105,29 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 
 * Routing at the engines' west pins (602 pins on every second M4 track):
   the router stops at 21 markers, one of them a short between two top nets
-  that LVS finds. Blockages along the pin edges made it worse; the next
-  step is the engine's pin plan (fewer pins a track, or pins on M6 too).
+  that LVS finds. Blockages along the pin edges made it worse, and so did
+  moving the engine column onto the M3 track grid (the M2 markers went, and
+  the router put its vias on the M6 side instead); the next step is the
+  engine's pin plan (fewer pins a track, or pins on M6 too).
 * Setup at SS after the ECO: -19.1 ps in func and mbist
   (`u_engine0/clm_valid` to the arbiter) and -19.5 ps at the
   `s_axi_awready` output, where every cell is SLVT already.
-* Capture hold (-99.6 ps at FF): the capture clocks reach the engines
-  through the stagger's gates later than the top's, and the flow does not
-  repair capture hold, since doing so cost 210 ps of functional setup.
+* Capture hold (-99.6 ps at FF): in capture the top's registers are
+  clocked up to about 100 ps later against the engines than in func, and the flow
+  does not repair capture hold, since doing so cost 210 ps of functional
+  setup. The capture levelling at HEAD took it to -38.2 ps at FF and +20.1
+  ps at SS on the same placement's global route; not yet routed.
 * Skew through the hierarchy 123.0 ps at SS (limit 100), and the flat
   run's setup miss on the core reset into `u_engine0` (-124.2 ps at SS).
-* Slew: 5 pins over at SS; clock-pin slew at TT over 60 ps at 4 pins.
+* Slew: 5 pins over at SS; clock-pin slew at TT over 60 ps at 4 pins
+  (head flops of group 1, up to 72 um from their leaf buffer, which the
+  flow at HEAD gives a leaf buffer of their own; not yet routed).
 * The locked scan-port budget counts from the registers' mean arrival,
   which the specification rules out for the staggered groups, and signoff's
   lock refuses the pin-timed entry (`andradite_tmu:sdc:*`).
 * signoff's power and IR checks stop on the locked `macro_mw` of 0 at both
-  levels (`tool:` rows, tried again under signoff 1.6d); the own IR check
+  levels (`tool:` rows, tried again under signoff 1.6d on the engine after
+  the fourth route, with the same refusal); the own IR check
   stands in and passes summed over both levels on the fourth route.
 * The cause of DRT-1231 in incremental routes was not found.
 
