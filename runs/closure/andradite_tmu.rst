@@ -628,3 +628,6 @@ changes. Their detailed route, and with it the figures of sign-off, is the
 next run. From the 39th iteration A's stubborn-tile iterations took over 20
 minutes each on one thread, so neither run reached sign-off within the
 working session, and the fourth route stays the layout of record.
+
+CI from a clean clone of f20e36d, with an empty HOME, passed in 21 minutes
+beside the detailed routes of both trials.

@@ -91,7 +91,7 @@ are estimates.
 
 Closed: the specification and interface, the design review with the
 closure findings, the protocol models, the RTL and its bench with the claim
-round trip, lint in CI (16 minutes from a clean clone of 78b2cc4, on a loaded machine), the constraints of all four modes at both
+round trip, lint in CI (21 minutes from a clean clone of f20e36d with an empty HOME, beside two detailed routes), the constraints of all four modes at both
 levels with every scan port timed against `scan_clk` at the port, the
 engine from RTL to GDS with every sign-off check passing except power and
 IR, which signoff cannot run on the locked SRAM power (the own check stands
@@ -141,7 +141,7 @@ Debian for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`): lint, then side by side the locked limits, the design file, the bench, its coverage and mutants on the RTL under `signoff`, and the engine through placement with the floorplan and scan checks and `signoff run --early` on both levels (16 minutes from a clean clone of 78b2cc4, beside other runs) |
+| `make ci` | what CI runs (`.ci/run`): lint, then side by side the locked limits, the design file, the bench, its coverage and mutants on the RTL under `signoff`, and the engine through placement with the floorplan and scan checks and `signoff run --early` on both levels (21 minutes from a clean clone of f20e36d, beside two detailed routes) |
 | `make lint` | Verilator lint of both levels |
 | `make bench` | the top-level testbench's twelve runs on the RTL |
 | `make units` | unit benches of the memories, BIST, TAP and clock units, each with a planted fault |
