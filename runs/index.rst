@@ -46,7 +46,7 @@ fourth route, 0.3 um band     top        detailed     n/a      n/a          n/a 
 fourth route, last tracks     top        detailed     n/a      n/a          n/a        636   stopped at iteration 9
 fourth route, routed          top        GDS          -19.5 ps -0.40 ns     met        0     39,129 own cells
 capture levelling, edge (A)   top        global route +0.2 ps  n/a          met        n/a   + 1,847 session hold cells
-capture levelling, edge (A)   top        detailed     n/a      n/a          n/a        35    iteration 40, not finished
+capture levelling, edge (A)   top        GDS          -11.2 ps -0.08 ns     -3.5 ps    0     not counted
 capture levelling (B)         top        global route -37.2 ps n/a          met        n/a   + 1,711 session hold cells
 capture levelling (B)         top        detailed     n/a      n/a          n/a        50    stopped at iteration 24
 ============================= ========== ============ ======== ============ ========== ===== ============
@@ -80,4 +80,6 @@ shift, with capture hold at -99.6 ps; DRC is the deck's, and the router
 left 21 markers). The capture-levelling rows are the trials after the fourth
 route (A with the engine column moved onto the M3 track grid, B on the
 fourth route's placement), read by the hold sessions at global route
-(setup at SS in func) and by the router; neither reached sign-off.
+(setup at SS in func) and by the router; A's routed row is ``signoff``'s
+reading after its ECO, without ``--record`` (hold at FF in func, shift and
+mbist; capture hold -20.8 ps; the router left 33 markers).

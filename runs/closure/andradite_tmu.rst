@@ -615,7 +615,7 @@ Detailed routing went worse in both runs than in the fourth route:
      - 1,046
      - 148
      - 35
-     - see below
+     - 33
 
 In A the 13 M2 markers are gone, as intended, but the router put its V6s on
 the M7 track 57 nm from the edge instead (22 M6 spacing and end-of-line
@@ -623,11 +623,56 @@ markers, 30 nm from the obstruction) and its V5s on the M5 track 93 nm from
 it (9 markers at 70 nm, 2 nm short of the spacing). With the edge anywhere,
 one M7 track and up to two M5 tracks next to it take no via, and the router
 uses them when the 602 pins leave it no other track. The column edge was
-therefore taken back to x = 91.044 um, and the flow keeps the two clock
-changes. Their detailed route, and with it the figures of sign-off, is the
-next run. From the 39th iteration A's stubborn-tile iterations took over 20
-minutes each on one thread, so neither run reached sign-off within the
-working session, and the fourth route stays the layout of record.
+therefore taken back to x = 91.044 um before A had finished, and the flow
+keeps the two clock changes. From the 39th iteration A's stubborn-tile
+iterations took over 20 minutes each on one thread.
+
+A then finished through ``make`` (final stage and ECO: 48 Vt swaps for
+setup, 39 for slew) and was read by ``signoff run`` in full, without
+``--record``, since the flow no longer makes it:
+
+.. code-block:: text
+
+   SIGNOFF FAIL andradite_tmu (not signed off): 20 passed; failed: lvs,
+   clocks, record; open: routing, power, ir, slack, electrical, sdc, levels
+
+LVS and clocks failed only because nothing was left under their pending
+rows, and the record check because the figures differ from the record's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fourth route
+     - A
+   * - Router markers
+     - 21 (2 M6 shorts, 1 M5 short)
+     - 33, every one a spacing marker at the west edges
+   * - LVS
+     - 1 short
+     - clean
+   * - Setup at SS, func and mbist
+     - -19.1 ps, 27 endpoints
+     - -11.2 ps, 14 endpoints (``u_engine1/clm_valid`` to the arbiter)
+   * - Hold at FF, func, shift and mbist
+     - met
+     - -3.5 ps at 3 endpoints (inside ``u_reorder``)
+   * - Capture hold at FF / TT / SS
+     - -99.6 / -97 / -96 ps
+     - -20.8 ps (240 endpoints, from ``bus_in``) / -0.8 ps / met
+   * - Clock-pin slew at TT
+     - 109 ps at 4 pins
+     - met
+   * - Pins over the slew limit at SS
+     - 5
+     - 19, worst 420 ps
+
+A is better on LVS, the clock pins, capture hold and setup, and worse on
+slew, on three hold endpoints and on the router's count. Neither is signed
+off. B, the flow at HEAD, had its detailed route run again (its first
+iterations repeated the stopped run exactly), which had not reached
+sign-off at this commit. The fourth route stays the layout of record, and
+the choice between the column edges waits for B's sign-off figures.
 
 CI from a clean clone of f20e36d, with an empty HOME, passed in 21 minutes
 beside the detailed routes of both trials.

@@ -105,10 +105,12 @@ Open, each with its figure in [signoff/pending](signoff/pending):
 
 * Routing at the engines' west pins (602 pins on every second M4 track):
   the router stops at 21 markers, one of them a short between two top nets
-  that LVS finds. Blockages along the pin edges made it worse, and so did
-  moving the engine column onto the M3 track grid (the M2 markers went, and
-  the router put its vias on the M6 side instead); the next step is the
-  engine's pin plan (fewer pins a track, or pins on M6 too).
+  that LVS finds. Blockages along the pin edges made it worse. Moving the
+  engine column onto the M3 track grid (trial A) removed the M2 markers, but
+  the router put its vias next to the edge on M5 and M6 instead and ended at
+  33 spacing markers, with LVS clean; the flow at HEAD keeps the old column
+  edge until its own route has been read. The next step is the engine's pin
+  plan (fewer pins a track, or pins on M6 too).
 * Setup at SS after the ECO: -19.1 ps in func and mbist
   (`u_engine0/clm_valid` to the arbiter) and -19.5 ps at the
   `s_axi_awready` output, where every cell is SLVT already.
@@ -116,7 +118,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   clocked up to about 100 ps later against the engines than in func, and the flow
   does not repair capture hold, since doing so cost 210 ps of functional
   setup. The capture levelling at HEAD took it to -38.2 ps at FF and +20.1
-  ps at SS on the same placement's global route; not yet routed.
+  ps at SS on the same placement's global route; not yet signed off. Trial
+  A, with it, read -20.8 ps at FF in sign-off.
 * Skew through the hierarchy 123.0 ps at SS (limit 100), and the flat
   run's setup miss on the core reset into `u_engine0` (-124.2 ps at SS).
 * Slew: 5 pins over at SS; clock-pin slew at TT over 60 ps at 4 pins
