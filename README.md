@@ -121,7 +121,11 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   ps at SS on the same placement's global route; not yet signed off. Trial
   A, with it, read -20.8 ps at FF in sign-off.
 * Skew through the hierarchy 123.0 ps at SS (limit 100), and the flat
-  run's setup miss on the core reset into `u_engine0` (-124.2 ps at SS).
+  run's setup miss on the core reset into `u_engine0` (-124.2 ps at SS,
+  186 ps of it from the top's last buffer through a 42 fF net to the
+  output of the engine's input hold buffer on `rst_n`; the top's sign-off
+  on the engine's timing view does not show it). The skew needs the
+  engine's port registers balanced, so the engine is rebuilt.
 * Slew: 5 pins over at SS; clock-pin slew at TT over 60 ps at 4 pins
   (head flops of group 1, up to 72 um from their leaf buffer, which the
   flow at HEAD gives a leaf buffer of their own; not yet routed).
