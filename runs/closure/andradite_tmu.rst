@@ -618,9 +618,9 @@ Detailed routing went worse in both runs than in the fourth route:
      - 33
 
 In A the 13 M2 markers are gone, as intended, but the router put its V6s on
-the M7 track 57 nm from the edge instead (22 M6 spacing and end-of-line
-markers, 30 nm from the obstruction) and its V5s on the M5 track 93 nm from
-it (9 markers at 70 nm, 2 nm short of the spacing). With the edge anywhere,
+the M7 track 57 nm from the edge instead (at the 40th iteration 22 M6
+spacing and end-of-line markers, 30 nm from the obstruction) and its V5s on
+the M5 track 93 nm from it (9 markers at 70 nm, 2 nm short of the spacing). With the edge anywhere,
 one M7 track and up to two M5 tracks next to it take no via, and the router
 uses them when the 602 pins leave it no other track. The column edge was
 therefore taken back to x = 91.044 um before A had finished, and the flow
