@@ -9,9 +9,34 @@ set channel [dict get $column channel]
 set column_x [expr {$core_xmin + [dict get $column west_strip]}]
 set column_y [expr {$core_ymin + [dict get $column south_strip]}]
 lassign [fp_master_size [fp_find_instance u_engine0]] engine_width engine_height
+
+# Column edge on the routing tracks
+# The engines' obstruction starts at their west edge, and on the fourth route
+# that edge lay 27 nm east of an M3 track: a V2 there ended its M2 enclosure
+# 13 nm from the obstruction (13 of the router's last 21 markers), and V6s on
+# the two M7 tracks within 20 and 84 nm of the edge reached into M6's 72 nm
+# wide-metal spacing (7 more). The column moves west to the first position
+# with the edge on an M3 track and the last M7 track at least 35 nm west of
+# it, so that only one M7 track is too close for a V6. The engines are hard
+# blocks, so the column need not sit on the top's site grid. place_macro
+# still moves each engine up onto the M4 tracks of its pins.
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set m3_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M3]]
+set m7_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M7]]
+lassign [$m3_grid getGridPatternX 0] m3_origin m3_count m3_pitch
+lassign [$m7_grid getGridPatternX 0] m7_origin m7_count m7_pitch
+set edge [expr {int(floor($column_x * $units))}]
+set edge [expr {$edge - (($edge - $m3_origin) % $m3_pitch)}]
+while {(($edge - $m7_origin) % $m7_pitch) < 35 * $units / 1000} {
+  incr edge -$m3_pitch
+}
+set column_x [expr {double($edge) / $units}]
+puts [format "floorplan: engine column at x = %.3f um, %d nm past an M7 track" \
+  $column_x [expr {(($edge - $m7_origin) % $m7_pitch) * 1000 / $units}]]
 for {set k 0} {$k < 4} {incr k} {
-  set y [expr {$column_y + $k * ($engine_height + $channel)}]
-  fp_place_fixed [fp_find_instance u_engine$k] $column_x $y R0
+  set y [expr {floor(($column_y + $k * ($engine_height + $channel)) / 0.270) * 0.270}]
+  place_macro -macro_name u_engine$k -location [list $column_x $y] -orientation R0
+  [fp_find_instance u_engine$k] setPlacementStatus FIRM
 }
 set column_top [expr {$column_y + 4 * $engine_height + 3 * $channel}]
 
