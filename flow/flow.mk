@@ -127,20 +127,21 @@ $(FLOW_ENGINE_ECO)/6_final.gds: $(call flow_results,tmu_engine)/6_final.gds $(ca
 .PHONY: flow-tmu_engine-eco
 flow-tmu_engine-eco: $(FLOW_ENGINE_ECO)/6_final.gds
 
-# ECO on the routed top: cells on the paths that still miss setup at the
-# slow corner change Vt (flow/andradite_tmu/eco.tcl), one mode a session,
-# and the fast corner's sessions fail if the swaps made hold worse in any
-# mode. Only
-# footprint-preserving swaps are made after detailed routing, so the routing
-# stands. Its results are the flow variant "eco", which the top's sign-off
-# reads.
+# ECO on the routed top (flow/andradite_tmu/eco.tcl), one corner and mode a
+# session, Vt swaps only, so the routing stands: the engines' clock pins
+# levelled and setup and slew mended at the slow corner, hold cells that drive
+# a pin over the slew limit made faster where hold allows, then three rounds
+# of hold swaps found at the fast corner in every mode and kept where setup
+# and slew at the slow corner allow. The fast sessions before and after fail the stage
+# if hold came out worse in func, mbist or shift. Its results are the flow
+# variant "eco", which the top's sign-off reads.
 FLOW_TOP_ECO := $(FLOW_OUT)/andradite_tmu/results/asap7/andradite_tmu/eco
 FLOW_TOP_ECO_INPUTS := flow/andradite_tmu/eco.tcl flow/andradite_tmu/setup.tcl flow/common/load.tcl \
-  checks/corner.tcl $(foreach mode,func mbist shift,constraints/andradite_tmu/$(mode).sdc)
+  checks/corner.tcl $(foreach mode,func mbist shift capture,constraints/andradite_tmu/$(mode).sdc)
 flow_top_eco = FLOW_LEVEL=andradite_tmu FLOW_ODB=$(1) FLOW_SPEF=$(call flow_results,andradite_tmu)/6_final.spef \
-  FLOW_CORNER=$(2) FLOW_MODE=$(3) FLOW_ECO_RESULTS=$(FLOW_TOP_ECO) \
+  FLOW_CORNER=$(2) FLOW_MODE=$(3) FLOW_ECO_STEP=$(4) FLOW_ECO_RESULTS=$(FLOW_TOP_ECO) \
   openroad -no_init -exit -threads $(FLOW_CORES_andradite_tmu) flow/andradite_tmu/eco.tcl \
-  > $(FLOW_OUT)/andradite_tmu/eco_$(2)_$(3).log 2>&1 || { tail -20 $(FLOW_OUT)/andradite_tmu/eco_$(2)_$(3).log; exit 1; }
+  > $(FLOW_OUT)/andradite_tmu/eco_$(4)_$(2)_$(3).log 2>&1 || { tail -20 $(FLOW_OUT)/andradite_tmu/eco_$(4)_$(2)_$(3).log; exit 1; }
 
 $(call flow_stamp,andradite_tmu,eco): flow-always
 	@mkdir -p $(dir $@)
@@ -148,14 +149,31 @@ $(call flow_stamp,andradite_tmu,eco): flow-always
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: inputs changed"; fi
 
 $(FLOW_TOP_ECO)/6_final.gds: $(call flow_results,andradite_tmu)/6_final.gds $(call flow_stamp,andradite_tmu,eco)
+	rm -rf $(FLOW_TOP_ECO)
 	mkdir -p $(FLOW_TOP_ECO)
-	$(call flow_top_eco,$(call flow_results,andradite_tmu)/6_final.odb,slow,func)
-	$(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,slow,mbist)
 	for mode in func mbist shift; do \
-	  FLOW_HOLD_STEP=before FLOW_HOLD_FILE=$(FLOW_TOP_ECO)/hold_$$mode.txt \
-	    $(call flow_top_eco,$(call flow_results,andradite_tmu)/6_final.odb,fast,$$mode); \
-	  FLOW_HOLD_STEP=after FLOW_HOLD_FILE=$(FLOW_TOP_ECO)/hold_$$mode.txt \
-	    $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,fast,$$mode); \
+	  FLOW_HOLD_FILE=$(FLOW_TOP_ECO)/hold_$$mode.txt \
+	    $(call flow_top_eco,$(call flow_results,andradite_tmu)/6_final.odb,fast,$$mode,hold_before); \
+	done
+	FLOW_SLEW_FILE=$(FLOW_TOP_ECO)/slew_hold_cells.txt \
+	  $(call flow_top_eco,$(call flow_results,andradite_tmu)/6_final.odb,slow,func,setup)
+	$(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,slow,mbist,setup)
+	FLOW_SLEW_FILE=$(FLOW_TOP_ECO)/slew_hold_cells.txt \
+	  $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,fast,func,slew_hold)
+	for round in 1 2 3; do \
+	  rm -f $(FLOW_TOP_ECO)/hold_swaps.txt; \
+	  for mode in func mbist shift capture; do \
+	    FLOW_HOLD_FILE=$(FLOW_TOP_ECO)/hold_swaps.txt \
+	      $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,fast,$$mode,hold_find); \
+	    cp $(FLOW_OUT)/andradite_tmu/eco_hold_find_fast_$$mode.log $(FLOW_OUT)/andradite_tmu/eco_hold_find_fast_$${mode}_$$round.log; \
+	  done; \
+	  FLOW_HOLD_FILE=$(FLOW_TOP_ECO)/hold_swaps.txt \
+	    $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,slow,func,hold_apply); \
+	  cp $(FLOW_OUT)/andradite_tmu/eco_hold_apply_slow_func.log $(FLOW_OUT)/andradite_tmu/eco_hold_apply_slow_func_$$round.log; \
+	done
+	for mode in func mbist shift; do \
+	  FLOW_HOLD_FILE=$(FLOW_TOP_ECO)/hold_$$mode.txt \
+	    $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,fast,$$mode,hold_after); \
 	done
 	cp $(call flow_results,andradite_tmu)/6_final.spef $(call flow_results,andradite_tmu)/6_final.sdc $(FLOW_TOP_ECO)/
 	mkdir -p $(FLOW_OUT)/andradite_tmu/logs/asap7/andradite_tmu/eco $(FLOW_OUT)/andradite_tmu/reports/asap7/andradite_tmu/eco
