@@ -645,6 +645,17 @@ capture uses, bring every engine's capture arrival up to the latest top
 group's, after the tree and again on the routed estimates before global
 routing. Functional and shift timing do not see them.
 
+The levelling on routed estimates does not survive detailed routing for
+the engines. On the fourth route their clock pins came out at 328 to 386 ps
+at SS, where the estimates had them within 14 ps, and that spread alone
+took the skew through the hierarchy to 123 ps. The routed layout therefore
+gets one more levelling in the ECO, with Vt swaps only, so the routing
+stands. Of the cells between each engine's multiplexer and its clock pin
+(the pads and the tree builder's buffers), the one whose swap brings the pin
+nearest the middle of the spread changes flavour, one engine at a time,
+until every pin is within 4 ps of it. On the fourth route eight swaps took
+the pins to 353 to 355 ps and the skew to 83 ps at SS and FF.
+
 A register more than 40 um from its leaf buffer moves to the nearest leaf
 of the same tree before global routing. Registers that have no nearer leaf
 get a copy of their leaf buffer beside them, driven from the same net.

@@ -156,7 +156,7 @@ Debian for the protocol models.
 | `make flow-tmu_engine-place`, `make flow-andradite_tmu-place` | a level through placement; stages are redone when their inputs' content changes |
 | `make flow-LEVEL-cts`, `-grt`, `-route`, `-final` | the later stages, `-final` ending in the GDS |
 | `make flow-tmu_engine-eco` | the engine's ECO on its routed database (Vt swaps), whose results the engine's sign-off and the top read |
-| `make flow-andradite_tmu-eco` | the top's ECO on its routed database (Vt swaps for setup at SS, checked for hold at FF), whose results the top's sign-off reads |
+| `make flow-andradite_tmu-eco` | the top's ECO on its routed database, Vt swaps only: the engines' clock pins levelled, setup and slew at SS, hold at FF in every mode where setup allows, and a check that hold came out no worse; the top's sign-off reads its results |
 | `make signoff` | every level from its sources to GDS, `signoff run` in full at both levels with `--record`, then the own checks, the hand-off views and the scan chain description |
 | `make views` | hand-off views of each level in `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, a stand-alone SDC per mode and corner, the scan chain description, and a load test of the folder (`make views-bad` shows it failing) |
 | `make scan-description` | the scan chain description of both routed levels, written to `handoff/` |
