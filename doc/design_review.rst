@@ -281,9 +281,11 @@ kind as well (S2).
      - Hold is repaired after global routing in sessions of one corner,
        on the sign-off constraints of func, mbist and shift, at FF and SS
        (``flow/andradite_tmu/hold.tcl``). After detailed routing nothing
-       but footprint-preserving swaps. Capture is left out of the repair
-       (repairing it cost 210 ps of functional setup); its clocks are now
-       levelled in the tree instead, which is not yet in a routed layout.
+       but footprint-preserving swaps: the ECO slows cells on paths that
+       miss hold at FF in every mode, where setup at SS keeps 10 ps.
+       Capture is left out of the buffer repair (repairing it cost 210 ps
+       of functional setup); its clocks are levelled in the tree instead,
+       and on the fifth route capture hold is -19.0 ps at FF.
        The fast sessions still need a setup guard at SS (a delay cell on
        ``cpl_ready`` cost 94 ps on the third route).
      - ``signoff`` hold in every mode
@@ -308,6 +310,25 @@ kind as well (S2).
      - M5 strap pairs every 2 um over the context-table and reorder-buffer
        macros, joined to M6.
      - ``signoff`` ir, ``make check-ir``
+   * - S8
+     - On the fourth route the engines' clock pins arrived at 328 to 386 ps
+       at SS, where the levelling on routed estimates had put them within
+       14 ps, and the skew through the hierarchy was 123 ps at SS.
+     - serious
+     - The ECO levels the four pins after routing by Vt swaps between each
+       engine's multiplexer and its pin (78.2 ps on the fifth route).
+     - ``make check-flat-timing``
+   * - S9
+     - The engines' views take their checks with ideally driven inputs and
+       limit no input slew, so the top drives 1,122 engine inputs slower
+       than 150 ps at SS on the fifth route (583 ps at
+       ``u_engine0/mig_in_data[127]``, one inverter for all four engines),
+       and flat timing misses setup on the core reset into ``u_engine0`` by
+       36 ps where sign-off on the views reads it as met.
+     - serious
+     - Not yet fixed. A 100 ps limit on the views' data inputs, which the
+       top's repair then meets, was tried to global route (trial D).
+     - ``make check-flat-timing``
 
 Review of the closure changes
 -----------------------------

@@ -77,9 +77,10 @@ hand-off LEF. The north edge carries no pins.
      - M5
      - anywhere along the edge
 
-Inside the top, the four engines stand in one column at x = 91.044 um, all in
+Inside the top, the four engines stand in one column at x = 91.017 um, all in
 R0, with their lower edges at y = 31.056, 98.592, 166.080 and 233.568 um
-(``u_engine0`` to ``u_engine3``, the floorplan of the third and fourth routes). The channels
+(``u_engine0`` to ``u_engine3``, the floorplan of the fifth route). The column's
+west edge lies on an M3 track. The channels
 between them are about 10.8 um high. The top routes over the engines on M7
 only, and every east-west top net takes a channel, the south strip or the
 north margin.
@@ -353,10 +354,10 @@ shift and capture their 1,152 flops are part of the top's scan chains, so
 Stage A (``u_bus.stage_a``) sits just west of the engine column and stage B
 (``u_bus.bus_out``, which drives the ports) just east of it, each in a fence
 14 um wide at the mouth of the bit's corridor. The stage A fences span
-x = 75.06 to 89.10 um and the stage B fences x = 231.50 to 245.48 um. The pin
-script finds each corridor from the placed engines and holds its bits to a
-band on each edge, within 8 um of the corridor's middle (15.4 um for the
-south strip's 192 bits). The fences below are those of the third and fourth routes'
+x = 75.006 to 88.992 um and the stage B fences x = 231.444 to 245.430 um. The
+pin script finds each corridor from the placed engines and holds its bits to
+a band on each edge, within 8 um of the corridor's middle (15.4 um for the
+south strip's 192 bits). The fences below are those of the fifth route's
 floorplan.
 
 .. list-table::
@@ -459,8 +460,8 @@ of 2a71212), with the gate-level workload's activity, the own check reads:
      - 0.320%
      - 0.6%
 
-On the top's fourth route (run record *Top*, section *Fourth route, through
-make*), the same check reads for the whole block:
+On the top's fifth route (run record *Top*, section *Fifth route*), the same
+check reads for the whole block:
 
 .. list-table::
    :header-rows: 1
@@ -472,15 +473,15 @@ make*), the same check reads for the whole block:
      - VSS drop
      - Sum with the engine
    * - func, at peak
-     - 59.9 mW
-     - 1.50%
-     - 1.21%
-     - 2.34% and 1.98% at 1.25 times peak
+     - 60.3 mW
+     - 1.46%
+     - 1.19%
+     - 2.29% and 1.95% at 1.25 times peak
    * - shift, flops at 50%
      - 45.8 mW
      - 1.07%
-     - 1.02%
-     - 1.32% and 1.34%
+     - 1.03%
+     - 1.32% and 1.35%
 
 The bumps are taken as in ``signoff/andradite_tmu.bumps.toml``, written by
 ``scripts/bump_sources.py``.
@@ -497,13 +498,13 @@ route*), the registers' mean clock arrival behind the engine's ``clk`` pin is
 skew of 81 ps and a port-register skew of 52 ps.
 
 The top's tree is levelled at about 570 ps at SS from the ``clk`` pin to the
-engines' clock pins and the top's register groups. On the fourth route the
-port registers on ``clk`` of both levels arrive between 576.7 and 699.7 ps at
-SS (123.0 ps apart, over the 100 ps that the specification allows) and
-between 365.3 and 459.6 ps at FF (94.3 ps apart), read flat by ``make
-check-flat-timing`` (run record *Top*, section *Fourth route, through
-make*). The engines' registers spread over the whole 123 ps, the top's over
-598.6 to 681.7 ps.
+engines' registers and the top's register groups, and after routing the ECO
+levels the four engines' clock pins once more. On the fifth route they
+arrive at 341 to 347 ps at SS from the ``clk`` pin, and the port registers
+on ``clk`` of both levels between 582.0 and 660.2 ps at SS and between 366.6
+and 444.9 ps at FF, 78.2 ps apart at both corners against the 100 ps that
+the specification allows, read flat by ``make check-flat-timing`` (run
+record *Top*, section *Fifth route*).
 
 Test
 ----
@@ -553,8 +554,8 @@ The top synthesizes to 8,194 scan flops and each engine to 6,072, which gives
 303 or 304 scan flops a chain. An engine chain also passes a head and a tail
 flop at the top and is two shifts longer at the ports. A load or
 unload therefore takes 306 shifts, and shorter chains are padded at the
-start. On the fourth route's final netlists the chains check passes on
-these lengths (run record *Top*, section *Fourth route, through make*).
+start. On the fifth route's final netlists the chains check passes on
+these lengths (run record *Top*, section *Fifth route*).
 
 The chain description (``handoff/andradite_tmu_scan_chains.json``, written
 by ``make scan-description`` from the routed layouts) is a JSON file with
@@ -566,7 +567,7 @@ shift order from ``scan_in``. The engine chains follow under
 engine's own chain, and gives its head and tail flop with clock and active
 edge in fields of their own (the length and the flop list leave them out).
 The description in ``handoff/`` is that of the engine's third route and the
-top's fourth route.
+top's fifth route.
 
 Shift and capture
 ~~~~~~~~~~~~~~~~~
@@ -645,8 +646,8 @@ line of 24 ``BUFx4`` cells delays a rising edge by about 410 ps at FF and
 800 ps at SS, and the requirement is at least 200 ps between adjacent groups
 at FF. The offsets are measured by ``make check-stagger`` from the latest
 register clock arrival of one group to the earliest of the next, and are
-handed over in ``handoff/stagger_offsets.txt``. On the fourth route (run
-record *Top*, section *Fourth route, through make*) they are:
+handed over in ``handoff/stagger_offsets.txt``. On the fifth route (run
+record *Top*, section *Fifth route*) they are:
 
 .. list-table::
    :header-rows: 1
@@ -656,17 +657,17 @@ record *Top*, section *Fourth route, through make*) they are:
      - FF
      - SS
    * - top to ``u_engine0``
-     - 229 ps
-     - 571 ps
+     - 213 ps
+     - 535 ps
    * - ``u_engine0`` to ``u_engine1``
-     - 245 ps
-     - 557 ps
+     - 251 ps
+     - 564 ps
    * - ``u_engine1`` to ``u_engine2``
-     - 293 ps
-     - 551 ps
+     - 312 ps
+     - 598 ps
    * - ``u_engine2`` to ``u_engine3``
-     - 311 ps
-     - 614 ps
+     - 294 ps
+     - 579 ps
 
 Test access port and memory BIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -817,10 +818,13 @@ What is not signed off
 ----------------------
 
 Release 1.0 is not signed off. The README lists the open items, each with its
-figure in ``signoff/pending``. The top's layout of this release (its fourth
-route) matches the engines' abstract and passes DRC, but LVS finds one short
-between two top nets (``mig_in_data[68]`` and ``mig_out_data[77]`` on M5
-beside ``u_engine0``'s west pins) among 21 router markers at the engines'
-west edges, so its GDS must not be taken for a chip until they are mended.
-Setup at SS misses by 19 ps on two paths after the ECO, capture hold is not
-met, and the skew through the hierarchy is 123 ps at SS.
+figure in ``signoff/pending``. The top's layout of this release (its fifth
+route) matches the engines' abstract, passes DRC and LVS, and meets setup at
+SS and hold at FF in func, shift and mbist. The router left 33 spacing
+markers at the engines' west edges (no short), which sign-off's routing
+check reports, so its GDS must not be taken for a chip until they are
+mended. Capture hold misses by 19 ps at FF on the payload bus's first stage,
+two pins driven by ``u_engine2`` are 4 ps over the slew limit at SS, and
+flat timing across both levels misses setup by 36 ps on the core reset into
+``u_engine0`` and hold at FF by 4 ps (38 ps in capture) on one path from
+``u_engine1`` into the arbiter.

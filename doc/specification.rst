@@ -89,12 +89,12 @@ levels. ``ENTRIES`` stays 20.
      - 1,249
      - 26,004
    * - Engine, final
-     - 22,786
-     - 1,885
-     - 965
-     - 5,765
+     - 22,876
+     - 1,921
+     - 955
+     - 5,752
      - 1,249
-     - 32,650
+     - 32,753
    * - Top, netlist
      - 28,655
      - 0
@@ -103,19 +103,19 @@ levels. ``ENTRIES`` stays 20.
      - 0
      - 28,655
    * - Top, placement
-     - 29,047
-     - 2,912
+     - 28,817
+     - 3,709
      - 0
-     - 23
+     - 151
      - 9,018
-     - 41,000
+     - 41,695
    * - Top, final
-     - 29,048
-     - 3,036
-     - 1,615
-     - 2,691
+     - 28,846
+     - 4,001
+     - 1,679
+     - 4,566
      - 9,018
-     - 45,408
+     - 48,110
    * - Block, netlist (four engines and the top)
      - 128,251
      - 0
@@ -124,29 +124,29 @@ levels. ``ENTRIES`` stays 20.
      - 0
      - 128,251
    * - Block, final (four engines and the top)
-     - 120,192
-     - 10,576
-     - 5,475
-     - 25,751
+     - 120,350
+     - 11,685
+     - 5,499
+     - 27,574
      - 14,014
-     - 176,008
+     - 179,122
 
 The netlist rows are the flow's flat synthesis of the current RTL, with the
 macros left out. The other rows count the layouts of record with
 ``scripts/cell_counts.tcl``, which sorts cells by the names that the flow
-gives them and leaves fill and macros out. They are the top's second route,
-the engine's second route after its Vt-swap ECO, and for the engine's
-placement a later build of the current RTL, because the second route's
-placed database has since been replaced. Each new layout of record is
-counted again into this table.
+gives them and leaves fill and macros out. They are the engine's third
+route and the top's fifth route, each after its ECO.
+Each new layout of record is counted again into this table.
 
-Without taps the final layouts hold 161,994 cells against the plan's
-126,000, and most of the difference is hold repair. In the engine, 5,326 of
-the 5,765 hold cells lie on scan links. Such a path runs from one flop
-straight to the SI pin of the next and has almost no delay, so hold at the
-fast corner, with the engine's 20 ps margin, is met there with delay cells.
-At the top, 1,026 of the 2,691 hold cells are on scan links and the rest on
-functional paths. Note that the engine is placed by timing and removes the
+Without taps the final layouts hold 165,108 cells against the plan's
+126,000, and most of the difference is hold repair. On the second route
+5,326 of the engine's 5,765 hold cells lay on scan links. Such a path runs
+from one flop straight to the SI pin of the next and has almost no delay,
+so hold at the fast corner, with the engine's 20 ps margin, is met there
+with delay cells. At the top, 1,026 of the second route's 2,691 hold cells
+were on scan links and the rest on functional paths. The top's later routes
+repair hold in every mode's own constraints after global routing, which
+took its hold cells to 4,566 on the fifth route. Note that the engine is placed by timing and removes the
 2,068 buffers of its netlist first, so its synthesis column lies below the
 netlist and repair adds buffers of its own. The top is placed by wirelength
 and keeps them.
@@ -239,8 +239,8 @@ about 1,150 of them sit behind the bus flops. Scan insertion replaces each
 flop by one ``SDFH`` flop and adds no cells, but its chain links take hold
 cells in layout, as above.
 
-In layout the top adds 2,912 repair buffers and 9,018 taps at placement, and
-then 1,615 clock tree cells and 2,691 hold cells. Its die is sized by the
+In layout the top adds 3,709 repair buffers and 9,018 taps at placement, and
+then 1,679 clock tree cells and 4,566 hold cells (fifth route). Its die is sized by the
 engine column, the SRAMs and the wiring rather than by its cells. The rows
 outside the engines and SRAMs cover about 34,800 um², and the logic fills
 16% of them at placement. Taps go into every row whether it holds logic or not, so
@@ -1284,12 +1284,21 @@ report line, a review finding or a failing test:
 Open points
 -----------
 
-Capture hold is not repaired. In capture the engines are clocked through
-the stagger's clock gates and OR, and the top through its root multiplexer
-behind the shift clock's own tree, so the two levels are not levelled by
-the functional levelling. Repairing the misses with hold buffers put them on
-functional paths and cost 210 ps of setup at SS, so the capture clocks now
-get a levelling of their own (Clock trees, above). The layout of record was
-made before it. On the same placement it took the worst capture hold at FF
-on global-route estimates from -95.8 ps to -38.2 ps, and capture hold at SS
-from -90.8 ps to +20.1 ps. A layout with it has not been signed off yet.
+Capture hold is not repaired with hold buffers. In capture the engines are
+clocked through the stagger's clock gates and OR, and the top through its
+root multiplexer behind the shift clock's own tree, so the two levels are
+not levelled by the functional levelling. Repairing the misses with hold
+buffers put them on functional paths and cost 210 ps of setup at SS, so the
+capture clocks get a levelling of their own (Clock trees, above), and the
+ECO slows cells on the paths that still miss where setup allows. On the
+fifth route capture hold at FF is -19.0 ps at 284 endpoints of the payload
+bus's first stage (-99.6 ps on the fourth route, before the levelling), and
+met at TT and SS. The input buffers on those paths are RVT already.
+
+The engines' timing views are single values taken with ideally driven
+inputs, and they put no limit on the slew at an input. The top is therefore
+free to drive an engine input slowly, and on the fifth route it drives
+1,122 of them slower than 150 ps at SS. Flat timing then reads the core
+reset into ``u_engine0`` 36 ps short of setup where the views read it as met.
+A limit of 100 ps on every data input of the views, which the top's repair
+then meets, is the planned fix.

@@ -49,6 +49,8 @@ capture levelling, edge (A)   top        global route +0.2 ps  n/a          met 
 capture levelling, edge (A)   top        GDS          -11.2 ps -0.08 ns     -3.5 ps    0     not counted
 capture levelling (B)         top        global route -37.2 ps n/a          met        n/a   + 1,711 session hold cells
 capture levelling (B)         top        detailed     n/a      n/a          n/a        50    stopped at iteration 24
+capture levelling (B), again  top        detailed     n/a      n/a          n/a        49    stopped at iteration 46
+fifth route, after the ECO    top        GDS          +3.3 ps  0            +1.3 ps    0     39,092 own cells
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC
@@ -82,4 +84,11 @@ route (A with the engine column moved onto the M3 track grid, B on the
 fourth route's placement), read by the hold sessions at global route
 (setup at SS in func) and by the router; A's routed row is ``signoff``'s
 reading after its ECO, without ``--record`` (hold at FF in func, shift and
-mbist; capture hold -20.8 ps; the router left 33 markers).
+mbist; capture hold -20.8 ps; the router left 33 markers). B's second
+detailed route, run again from its global route, was stopped at the end of
+the previous session. The fifth route is the flow of 7bd89d0 on A's
+placement with A's detailed route taken over (record *Top*, section *Fifth
+route*); its row is ``signoff``'s reading with ``--record`` after the new
+ECO (setup at SS over every mode, hold at FF in func, shift and mbist, with
+capture hold at -19.0 ps; DRC is the deck's, and the router left 33
+markers).

@@ -676,3 +676,184 @@ the choice between the column edges waits for B's sign-off figures.
 
 CI from a clean clone of f20e36d, with an empty HOME, passed in 21 minutes
 beside the detailed routes of both trials.
+
+Fifth route: column on the track grid, ECO with clock levelling and hold swaps
+------------------------------------------------------------------------------
+
+B's deterministic rerun of its detailed route stayed at 48 to 55 markers from
+the 20th to the 45th iteration, against A's 33 at the cap, so the engine
+column went back onto the M3 track grid (5119cb7). The flow at that commit
+is A's with the two clock changes of the previous section. Built through
+``make`` from the tree on A's placement, its tree stage wrote a database
+identical to A's (same file), its global route placed the same 48,118
+instances with the same masters at the same locations, and its detailed
+route repeated A's iteration counts (26,974, 11,557 and 8,079 after the
+first three) before it was stopped. A's routed and final databases were
+therefore taken over as this flow's results, and the stopped detailed route
+was run again to the end in a scratch folder to compare.
+
+Two faults were traced in the fourth route's sign-off reports, and the ECO
+stage was changed for both (7bd89d0):
+
+* Skew through the hierarchy (123.0 ps at SS). The engines' port registers
+  spread over 65 ps inside an engine (286 to 351 ps behind its clock pin at
+  SS, the result registers last by design), but the four clock pins
+  themselves arrived at 386.0, 360.2, 328.3 and 378.6 ps at SS, where the
+  levelling on routed estimates had put them within 14 ps. The ECO now
+  levels the four pins after routing by Vt swaps between each engine's
+  multiplexer and its pin.
+* Hold at FF after routing (A: -3.5 ps at three scan links inside
+  ``u_reorder``, no cell between the two flops) and slew at SS (A: 19 pins,
+  worst 420 ps, 17 of them at nine ``HB4xp67`` hold cells driving long wires
+  into input buffers, where the slew step left hold cells alone). The ECO
+  now runs three rounds of hold swaps to a slower flavour, found at FF in
+  func, mbist, shift and capture and kept only where setup through the cell
+  keeps 10 ps at SS and no pin goes over the slew limit, with the launching
+  flop as the last choice on a link without cells. Hold cells over the slew
+  limit take their fastest flavour that keeps hold through them at 2 ps.
+
+The levelling alone, tried on the fourth route's database (8 swaps, pins at
+353 to 355 ps), gave:
+
+.. code-block:: text
+
+   skew     slow   9982 port registers on clk, arrivals 598.6 to 681.7 ps, spread 83.1 ps (limit 100)
+   skew     fast   9982 port registers on clk, arrivals 365.3 to 447.8 ps, spread 82.5 ps (limit 100)
+
+On A's routed database the new ECO made these swaps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Swaps
+     - Result
+   * - SS, func: engine clock levelling
+     - 8
+     - pins at 344.9, 343.0, 341.2 and 346.6 ps (355.0, 360.4, 323.7 and
+       354.1 before)
+   * - SS, func and mbist: setup
+     - 60 and 4 to SLVT
+     - worst +2.7 ps in func, +3.3 ps in mbist (A's old ECO: -11.2 ps)
+   * - SS, func: slew
+     - 39 drivers to SLVT
+     - 19 pins still over, 17 of them behind nine hold cells
+   * - FF, func: hold cells over the slew limit
+     - 9 ``HB4xp67`` from RVT to SLVT, hold through each kept at 2 ps
+     - 2 pins left over the slew limit at SS
+   * - FF finds, SS applies, three rounds: hold
+     - 261, 38 and 30 cells one flavour slower, 8 refused
+     - worst hold at FF -3.5 to +1.3 ps in func and mbist, +6.7 ps in
+       shift; capture -21.8 to -19.0 ps
+
+The stopped detailed route, run again in a scratch folder, repeated A's
+counts through its 36th iteration (38 to 40 markers from the 33rd on) when
+this record was written.
+
+``signoff run --record`` on the result:
+
+.. code-block:: text
+
+   SIGNOFF FAIL andradite_tmu (not signed off): 20 passed; failed: lvs,
+   clocks; open: routing, power, ir, slack, electrical, sdc, levels
+
+LVS and clocks failed only because their pending rows were still listed;
+nothing fails under them, and the rows were removed before the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fourth route
+     - Fifth route
+   * - Setup at SS, worst over the modes
+     - -19.5 ps (``s_axi_awready``), -19.1 ps in func and mbist
+     - +3.3 ps (``u_engine3`` into a clock gate of the arbiter),
+       ``s_axi_awready`` +4.5 ps
+   * - Hold at FF, func / shift / mbist
+     - met
+     - +1.3 / +6.7 / +1.3 ps
+   * - Capture hold at FF
+     - -99.6 ps
+     - -19.0 ps at 284 endpoints (``bus_in`` into ``u_bus.stage_a``),
+       met at TT and SS
+   * - Pins over the slew limit at SS
+     - 5, worst 403 ps
+     - 2, 323.7 ps, the loads of ``u_engine2/clm_post_epoch[10]``
+   * - Clock-pin slew at TT
+     - 4 pins, worst 109 ps
+     - met
+   * - Router markers
+     - 21, three of them shorts
+     - 33 spacing markers, no short
+   * - LVS
+     - 1 short
+     - clean
+   * - Skew through the hierarchy (own check)
+     - 123.0 ps at SS, 94.3 ps at FF
+     - 78.2 ps at SS and at FF
+   * - Flat setup at SS (own check)
+     - -124.2 ps, core reset into ``u_engine0``
+     - -36.3 ps, the same path
+   * - Flat hold at FF, func / capture (own check)
+     - -14.4 ps / -122.4 ps
+     - -3.9 ps / -38.0 ps, both at ``u_arbiter.report_epoch[1][0]``
+   * - Stagger offsets at FF
+     - 229, 245, 293, 311 ps
+     - 213, 251, 312, 294 ps
+
+The chains, stagger, SLVT (11.27% of the top's 39,092 cells, 9.08% over
+both levels), four-state, shift and BIST checks pass on this layout's
+netlists. The summed IR check passes: 2.29% VDD
+and 1.95% VSS at 1.25 times peak (the top 1.46% and 1.19% at 60.3 mW), 1.32%
+and 1.35% in shift. The release run and ``make views`` on this layout are in
+the release record; the views read the same worst slacks as sign-off.
+
+The flat setup miss has a cause that the views hide. The engines'
+timing views are single values taken with ideally driven inputs, and they
+carry no slew limit on their inputs, so nothing at the top holds the slew at
+an engine's pin. On the fifth route the top drives 1,122 of the engines'
+1,280 inputs slower than 150 ps at SS and 235 of them slower than the
+kit's 320 ps; the worst is 583 ps at ``u_engine0/mig_in_data[127]``, where
+one ``INVx4`` drives the same bit of all four engines up the column. The core
+reset reaches ``u_engine0/rst_n`` at 192 ps, through the top's last buffer,
+which also drives ``u_engine1`` and four top loads, and the engine's view
+reads that path 116 ps more kindly than the flat netlist did on the fourth
+route. A limit in the views makes the top repair to it (trial D below).
+
+Trial D: a slew limit on the engines' inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's engine abstract now puts ``max_transition : 100.0`` on every
+data input of the engine's Liberty views (316 pins, every input but ``clk``
+and ``test_mode``), so that the top's repair buffers the slow nets and
+sign-off checks them (adfe6b6). The hand-off views are written without it.
+The top was built from synthesis to global route in a scratch checkout,
+with engine views byte for byte equal to those that adfe6b6 writes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route
+     - Fifth route
+     - D
+   * - Placement repair
+     - 2,024 buffers in 970 nets
+     - 3,525 buffers in 1,182 nets
+   * - Engine inputs over 100 / 150 / 320 ps at SS, placement estimates
+     - 1,147 / 1,110 / 52, worst 378 ps
+     - 0 / 0 / 0, worst 70 ps
+   * - Overflow, wire length
+     - none, 763 mm
+     - none, 774 mm
+   * - Setup at SS after the hold sessions
+     - +0.2 ps
+     - +3.3 ps
+   * - Hold at FF, func / mbist / shift (fast sessions)
+     - met
+     - met (+12.0, +12.0, +12.8 ps)
+
+D has not been routed yet. Its detailed route will show whether the
+1,500 extra buffers crowd the engines' west edges, where the router's
+markers are. The flow at adfe6b6 makes D, so ``make`` at that commit no
+longer rebuilds the fifth route: the fifth route is made by 7bd89d0.
