@@ -326,8 +326,9 @@ kind as well (S2).
        and flat timing misses setup on the core reset into ``u_engine0`` by
        36 ps where sign-off on the views reads it as met.
      - serious
-     - Not yet fixed. A 100 ps limit on the views' data inputs, which the
-       top's repair then meets, was tried to global route (trial D).
+     - A 100 ps limit on the views' data inputs, which the top's repair
+       then meets (adfe6b6). Trial D reached global route with every
+       engine input at most 70 ps; not yet routed.
      - ``make check-flat-timing``
 
 Review of the closure changes

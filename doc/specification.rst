@@ -1300,5 +1300,6 @@ inputs, and they put no limit on the slew at an input. The top is therefore
 free to drive an engine input slowly, and on the fifth route it drives
 1,122 of them slower than 150 ps at SS. Flat timing then reads the core
 reset into ``u_engine0`` 36 ps short of setup where the views read it as met.
-A limit of 100 ps on every data input of the views, which the top's repair
-then meets, is the planned fix.
+The flow's engine views now limit every data input to 100 ps, which the
+top's repair then meets. A top built with them has reached global route,
+where every engine input is at most 70 ps, but not yet detailed routing.

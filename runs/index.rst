@@ -51,6 +51,7 @@ capture levelling (B)         top        global route -37.2 ps n/a          met 
 capture levelling (B)         top        detailed     n/a      n/a          n/a        50    stopped at iteration 24
 capture levelling (B), again  top        detailed     n/a      n/a          n/a        49    stopped at iteration 46
 fifth route, after the ECO    top        GDS          +3.3 ps  0            +1.3 ps    0     39,092 own cells
+input slew limit (D)          top        global route +3.3 ps  n/a          met        n/a   + 3,525 repair buffers
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC
@@ -91,4 +92,5 @@ placement with A's detailed route taken over (record *Top*, section *Fifth
 route*); its row is ``signoff``'s reading with ``--record`` after the new
 ECO (setup at SS over every mode, hold at FF in func, shift and mbist, with
 capture hold at -19.0 ps; DRC is the deck's, and the router left 33
-markers).
+markers). D is the top from synthesis with the engine views' input slew
+limit, read by the hold sessions at global route (setup at SS in func).

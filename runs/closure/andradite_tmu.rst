@@ -853,7 +853,8 @@ with engine views byte for byte equal to those that adfe6b6 writes:
      - met
      - met (+12.0, +12.0, +12.8 ps)
 
-D has not been routed yet. Its detailed route will show whether the
-1,500 extra buffers crowd the engines' west edges, where the router's
-markers are. The flow at adfe6b6 makes D, so ``make`` at that commit no
+Most of the extra buffers sit at the engines' west edges, where the
+router's markers are: within 6 um west of the column D places 1,933
+buffers and inverters against 1,058 in the fifth route's global route.
+Its detailed route decides whether the limit can stay as it is. The flow at adfe6b6 makes D, so ``make`` at that commit no
 longer rebuilds the fifth route: the fifth route is made by 7bd89d0.
