@@ -183,9 +183,7 @@ $(FLOW_TOP_ECO)/6_final.gds: $(call flow_results,andradite_tmu)/6_final.gds $(ca
 flow-andradite_tmu-eco: $(FLOW_TOP_ECO)/6_final.gds
 
 # Engine abstract for the top, one corner per session, from the routed engine
-# after its ECO, with every data input limited to 100 ps of slew
-# (flow/common/abstract.tcl), so that the top's repair drives the engines
-# sharply enough for the model to hold. An earlier stage serves for trials from the clock tree on:
+# after its ECO. An earlier stage serves for trials from the clock tree on:
 # before it, the model carries the unbuffered clock net as 1.4 ns of insertion
 # delay. CI only synthesizes the top, against the placed engine.
 FLOW_ENGINE_ODB ?= $(FLOW_ENGINE_ECO)/6_final.odb
@@ -193,10 +191,10 @@ FLOW_ENGINE_VIEWS := $(FLOW_OUT)/tmu_engine/abstract
 
 $(FLOW_ENGINE_ECO)/6_final.odb: $(FLOW_ENGINE_ECO)/6_final.gds
 
-$(FLOW_ENGINE_VIEWS)/tmu_engine_fast.lib: $(FLOW_ENGINE_ODB) flow/common/abstract.tcl
+$(FLOW_ENGINE_VIEWS)/tmu_engine_fast.lib: $(FLOW_ENGINE_ODB)
 	rm -f $@
 	for corner in slow typical fast; do \
-	  FLOW_LEVEL=tmu_engine FLOW_ODB=$< FLOW_CORNER=$$corner FLOW_ABSTRACT=$(FLOW_ENGINE_VIEWS) FLOW_INPUT_TRANSITION=100.0 \
+	  FLOW_LEVEL=tmu_engine FLOW_ODB=$< FLOW_CORNER=$$corner FLOW_ABSTRACT=$(FLOW_ENGINE_VIEWS) \
 	    openroad -no_init -exit -threads 4 flow/common/abstract.tcl > $(FLOW_ENGINE_VIEWS)_$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_ENGINE_VIEWS)_$$corner.log; exit 1; }; \
 	done
