@@ -326,9 +326,11 @@ kind as well (S2).
        and flat timing misses setup on the core reset into ``u_engine0`` by
        36 ps where sign-off on the views reads it as met.
      - serious
-     - A 100 ps limit on the views' data inputs, which the top's repair
-       then meets (adfe6b6). Trial D reached global route with every
-       engine input at most 70 ps; not yet routed.
+     - Not fixed. A 100 ps limit on the views' data inputs, which the
+       top's repair then met (trial D), put most of its extra buffers at
+       the engines' west edges, and its detailed route did not converge,
+       so it was taken back. The nets that feed all four engines are to be
+       buffered once per engine, away from the edge.
      - ``make check-flat-timing``
 
 Review of the closure changes

@@ -1300,6 +1300,10 @@ inputs, and they put no limit on the slew at an input. The top is therefore
 free to drive an engine input slowly, and on the fifth route it drives
 1,122 of them slower than 150 ps at SS. Flat timing then reads the core
 reset into ``u_engine0`` 36 ps short of setup where the views read it as met.
-The flow's engine views now limit every data input to 100 ps, which the
-top's repair then meets. A top built with them has reached global route,
-where every engine input is at most 70 ps, but not yet detailed routing.
+A limit of 100 ps on every data input of the views, which the top's repair
+then met, brought every engine input under 70 ps, but the repair put most
+of its 1,500 extra buffers at the engines' west edges, where the pins are
+densest, and detailed routing no longer converged. The limit was taken back.
+Most of the slowest inputs are nets that one driver takes to all four
+engines up the column, and those are to be buffered once per engine, away
+from the edge.

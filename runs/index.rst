@@ -52,6 +52,7 @@ capture levelling (B)         top        detailed     n/a      n/a          n/a 
 capture levelling (B), again  top        detailed     n/a      n/a          n/a        49    stopped at iteration 46
 fifth route, after the ECO    top        GDS          +3.3 ps  0            +1.3 ps    0     39,092 own cells
 input slew limit (D)          top        global route +3.3 ps  n/a          met        n/a   + 3,525 repair buffers
+input slew limit (D)          top        detailed     n/a      n/a          n/a        n/a   10,304 markers at iteration 6, stopped
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC

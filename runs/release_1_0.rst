@@ -30,9 +30,8 @@ What was built
        tree database was byte for byte A's and its global route placed the
        same cells at the same places, so A's detailed route and final stage
        were taken over and the ECO stage run on them. That detailed
-       route, run again from this flow's global route in a scratch folder,
-       repeated A's marker counts through its 36th iteration when this
-       record was written.
+       route, run again to the end from this flow's global route in a
+       scratch folder, wrote a database byte for byte equal to A's.
 
 The whole ``make signoff`` from a clean checkout was not run for this
 release. It takes the engine's and the top's flows (about 5 hours on this

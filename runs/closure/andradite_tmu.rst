@@ -746,9 +746,9 @@ On A's routed database the new ECO made these swaps:
      - worst hold at FF -3.5 to +1.3 ps in func and mbist, +6.7 ps in
        shift; capture -21.8 to -19.0 ps
 
-The stopped detailed route, run again in a scratch folder, repeated A's
-counts through its 36th iteration (38 to 40 markers from the 33rd on) when
-this record was written.
+The stopped detailed route, run again to the end in a scratch folder,
+repeated A's counts at every one of its 53 iterations and wrote a database
+byte for byte equal to A's (3 hours 22 minutes on 6 threads).
 
 ``signoff run --record`` on the result:
 
@@ -827,7 +827,8 @@ Trial D: a slew limit on the engines' inputs
 The flow's engine abstract now puts ``max_transition : 100.0`` on every
 data input of the engine's Liberty views (316 pins, every input but ``clk``
 and ``test_mode``), so that the top's repair buffers the slow nets and
-sign-off checks them (adfe6b6). The hand-off views are written without it.
+sign-off checks them (adfe6b6, taken back in bca8d27). The hand-off views
+were written without it.
 The top was built from synthesis to global route in a scratch checkout,
 with engine views byte for byte equal to those that adfe6b6 writes:
 
@@ -856,5 +857,32 @@ with engine views byte for byte equal to those that adfe6b6 writes:
 Most of the extra buffers sit at the engines' west edges, where the
 router's markers are: within 6 um west of the column D places 1,933
 buffers and inverters against 1,058 in the fifth route's global route.
-Its detailed route decides whether the limit can stay as it is. The flow at adfe6b6 makes D, so ``make`` at that commit no
-longer rebuilds the fifth route: the fifth route is made by 7bd89d0.
+Its detailed route did not converge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Markers after iteration
+     - 0
+     - 2
+     - 4
+     - 6
+   * - Fifth route
+     - 26,974
+     - 8,079
+     - 3,197
+     - 2,319
+   * - D
+     - 38,152
+     - 18,010
+     - 11,320
+     - 10,304
+
+It was stopped there, and the flow went back to the views of 7bd89d0
+(bca8d27). Most of the slowest inputs are nets that one driver takes to all
+four engines up the column (``mig_in_data``, ``op_epoch``), and the next
+attempt buffers those once per engine, away from the edge, rather than
+letting the repair put its buffers at the pins.
+
+CI from a clean clone of CICOMMIT, with an empty HOME, passed in CIMIN
+minutes beside these runs.

@@ -48,11 +48,9 @@ the placement of trial A, which `make` had built with the same floorplan and
 placement settings, and since both came out identical to A's, A's detailed
 route and final stage were taken over and the flow's ECO was run on them.
 The top's `signoff run --release` on the same layout read the same figures
-(its record check passes) and fails on the open rows below. The flow at HEAD
-adds a 100 ps slew limit on the inputs of the engines' views (adfe6b6),
-which changes the top from synthesis on, so `make` at HEAD builds a top
-that differs from the layout of record; that trial reached global route but
-not detailed routing (same record). Timing is at the slow corner (SS, 0.63
+(its record check passes) and fails on the open rows below. The detailed
+route of that flow, run again from its own global route, came out byte for
+byte equal to A's, and `make` at HEAD builds the same layout. Timing is at the slow corner (SS, 0.63
 V, 100 C) for setup and the fast corner for hold, with 5% derates and 35 ps of setup
 uncertainty. Paths through the SRAMs use their typical-only views and are
 estimates.
@@ -123,8 +121,11 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   views take their checks
   with ideally driven inputs and put no slew limit on them, while the top
   drives 1,122 engine inputs slower than 150 ps at SS (worst 583 ps). A
-  100 ps limit in the views, which the top then repairs to, was tried to
-  global route (trial D in the run record).
+  100 ps limit in the views, which the top then repaired to, put most of
+  its 1,500 extra buffers at the engines' west edges, and its detailed route
+  did not converge (10,304 markers after 6 iterations against 2,319), so it
+  was taken back (trial D in the run record). The next step buffers the
+  nets that feed all four engines once per engine, away from the edge.
 * Slew: 2 pins at SS, 3.7 ps over the limit, on the wire that
   `u_engine2/clm_post_epoch[10]` drives.
 * The locked scan-port budget counts from the registers' mean arrival,
