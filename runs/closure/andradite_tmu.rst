@@ -884,5 +884,6 @@ four engines up the column (``mig_in_data``, ``op_epoch``), and the next
 attempt buffers those once per engine, away from the edge, rather than
 letting the repair put its buffers at the pins.
 
-CI from a clean clone of CICOMMIT, with an empty HOME, passed in CIMIN
-minutes beside these runs.
+CI from a clean clone of adfe6b6, with an empty HOME, passed in 17 minutes
+beside two detailed routes, and again from a clean clone of 66cd86c, with
+the views of 7bd89d0, in 14 minutes.

@@ -50,10 +50,10 @@ route and final stage were taken over and the flow's ECO was run on them.
 The top's `signoff run --release` on the same layout read the same figures
 (its record check passes) and fails on the open rows below. The detailed
 route of that flow, run again from its own global route, came out byte for
-byte equal to A's, and `make` at HEAD builds the same layout. Timing is at the slow corner (SS, 0.63
-V, 100 C) for setup and the fast corner for hold, with 5% derates and 35 ps of setup
-uncertainty. Paths through the SRAMs use their typical-only views and are
-estimates.
+byte equal to A's, and `make` at HEAD builds the same layout. Timing is at
+the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold,
+with 5% derates and 35 ps of setup uncertainty. Paths through the SRAMs use
+their typical-only views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -91,8 +91,7 @@ estimates.
 
 Closed: the specification and interface, the design review with the
 closure findings, the protocol models, the RTL and its bench with the claim
-round trip, lint in CI (17 minutes from a clean clone of adfe6b6 with an empty HOME,
-beside a detailed route), the constraints of all four modes at
+round trip, lint in CI (14 minutes from a clean clone of 66cd86c with an empty HOME), the constraints of all four modes at
 both levels with every scan port timed against `scan_clk` at the port, the
 engine from RTL to GDS with every sign-off check passing except power and
 IR, which signoff cannot run on the locked SRAM power (the own check stands
@@ -118,8 +117,8 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   core reset into `u_engine0`, and hold at FF -3.9 ps in func and -38.0 ps
   in capture on one path from `u_engine1` into the arbiter. Sign-off on the
   engines' views reads the setup path and the func hold path as met. The
-  views take their checks
-  with ideally driven inputs and put no slew limit on them, while the top
+  views take their checks with ideally driven inputs and put no slew limit
+  on them, while the top
   drives 1,122 engine inputs slower than 150 ps at SS (worst 583 ps). A
   100 ps limit in the views, which the top then repaired to, put most of
   its 1,500 extra buffers at the engines' west edges, and its detailed route
@@ -148,7 +147,7 @@ Debian for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`): lint, then side by side the locked limits, the design file, the bench, its coverage and mutants on the RTL under `signoff`, and the engine through placement with the floorplan and scan checks and `signoff run --early` on both levels (17 minutes from a clean clone of adfe6b6 with an empty HOME, beside a detailed route) |
+| `make ci` | what CI runs (`.ci/run`): lint, then side by side the locked limits, the design file, the bench, its coverage and mutants on the RTL under `signoff`, and the engine through placement with the floorplan and scan checks and `signoff run --early` on both levels (14 minutes from a clean clone of 66cd86c with an empty HOME) |
 | `make lint` | Verilator lint of both levels |
 | `make bench` | the top-level testbench's twelve runs on the RTL |
 | `make units` | unit benches of the memories, BIST, TAP and clock units, each with a planted fault |
