@@ -53,6 +53,8 @@ capture levelling (B), again  top        detailed     n/a      n/a          n/a 
 fifth route, after the ECO    top        GDS          +3.3 ps  0            +1.3 ps    0     39,092 own cells
 input slew limit (D)          top        global route +3.3 ps  n/a          met        n/a   + 3,525 repair buffers
 input slew limit (D)          top        detailed     n/a      n/a          n/a        n/a   10,304 markers at iteration 6, stopped
+early reset clock (E)         top        global route -0.58 ps n/a          met        n/a   + 622 capture hold cells, not routed
+capture from the ports (E)    top        global route -7.4 ps  n/a          met        n/a   + 495 capture hold cells, not routed
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC
@@ -94,4 +96,7 @@ route*); its row is ``signoff``'s reading with ``--record`` after the new
 ECO (setup at SS over every mode, hold at FF in func, shift and mbist, with
 capture hold at -19.0 ps; DRC is the deck's, and the router left 33
 markers). D is the top from synthesis with the engine views' input slew
-limit, read by the hold sessions at global route (setup at SS in func).
+limit, read by the hold sessions at global route (setup at SS in func). The
+E rows are two trials on the fifth route's placement, read the same way
+(record *Top*, section *Trial E*); the first also repaired capture from
+the ports with 30 ps in hand.

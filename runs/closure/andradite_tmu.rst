@@ -884,6 +884,91 @@ four engines up the column (``mig_in_data``, ``op_epoch``), and the next
 attempt buffers those once per engine, away from the edge, rather than
 letting the repair put its buffers at the pins.
 
+Trial E: reset clock and capture hold from the ports, at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two changes to the fifth route's flow were built from its placement to
+global route (flow of 4add55c with the changes on top, not committed) and
+read there. Neither was routed.
+
+The first clocked the core reset synchronizer's output flop early, to take
+the flat setup miss into ``u_engine0`` (-36.3 ps) at its start. The flop
+sits in the west channel's clock group, which is padded by 16 buffers to
+the latest group, so a copy of its leaf buffer on the padding chain put it
+95 ps earlier at SS on placement estimates::
+
+   clock: u_core_reset.stage\[1\]$_DFF_P_ below clock_group_channel0_west_pad_13_out (447.9 ps),
+   at 483.1 ps against 578.4 ps on its leaf at SS
+
+Its short paths into the top then missed hold at FF (the closest had 36 ps
+before), and the hold repair put its delay cells on the flop's output,
+ahead of the AND that feeds every load of the reset, so the engines lost
+the gain and more:
+
+.. code-block:: text
+
+   0.22  507.72 ^ u_core_reset.stage[1]$_DFF_P_/CLK (DFFHQNx3_ASAP7_75t_SL)
+  58.73  566.45 ^ u_core_reset.stage[1]$_DFF_P_/QN (DFFHQNx3_ASAP7_75t_SL)
+  91.97  658.42 ^ hold7329/Y (HB4xp67_ASAP7_75t_R)
+  30.36  688.78 ^ hold6490/Y (BUFx3_ASAP7_75t_SL)
+
+``u_engine0/rst_n`` read +1.95 ps at SS on the engine's view after the hold
+sessions, against +70.4 ps on the fifth route's global route. The early
+clock would need the engines' reset and the top's own reset loads on
+separate flops, which the reset synchronizer's RTL does not have, so the
+change was dropped.
+
+The second repaired capture hold on the paths from the ports (every other
+capture path cut from the session, all engines included), which the flow
+leaves to sign-off: the payload bus's first stage read -3.9 ps here and
+-19.0 ps after routing. With 25 ps in hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold sessions at global route
+     - Fifth route
+     - E, capture from the ports
+   * - Capture hold at FF before / after its session
+     - not repaired
+     - -12.5 ps at 531 endpoints / +11.4 ps, 495 delay cells
+   * - Setup at SS before the setup guard
+     - -152.6 ps, 348 endpoints
+     - -152.6 ps, 1,109 endpoints
+   * - Setup at SS after the guard
+     - +0.15 ps
+     - -7.4 ps, 89 endpoints, all ``u_bus.stage_a``
+   * - Hold at SS in mbist after the guard's resizing
+     - met
+     - 26 misses, -13.0 ps, mended by 26 cells
+
+The first stage has a narrow window. Both modes count the bus's budgets
+from ``at_mean_arrival``, which picks a register near the mean clock
+arrival of all registers, engines included. In func at SS that register
+(in the reorder buffer's east gate group) is clocked at 648 ps and the bus
+flop at 581 ps, and in capture at FF the reference reads 487 ps and the
+bus flop 605 ps, so the data path must be short at SS and long at FF. A
+delay cell gives about 39 ps at FF for 116 ps at SS (HB4xp67), so every
+picosecond of capture hold repaired costs nearly three of functional setup
+on the same path. The change was dropped, and capture hold on the bus
+stays open at -19.0 ps.
+
+A third step of the first trial gave paths that start in an engine 20 ps
+of hold margin at FF. It cut the top's paths with ``all_registers``, which
+also returns the four engine instances, so it saw no path at all. Read
+again on that trial's global route with the engines left in, three
+endpoints were under 20 ps, all on ``scan_tail`` flops and none on ``u_arbiter.report_epoch``,
+whose flat hold miss is therefore not a margin of the pre-route repair.
+
+A flat reading of capture on the fifth route, with the skew check's port
+registers on scan_clk, puts the top's at 532.8 to 591.1 ps and the
+engines' at 511.8 to 581.1 ps at FF (827.9 to 899.0 and 850.7 to 931.5 ps
+at SS), so the engines are not early in capture as a whole. The capture
+miss at ``u_arbiter.report_epoch[1][0]`` (-38.0 ps) is its own launch and
+capture pair: 461.4 ps at the engine's flop (early, with the 5% derate)
+against 588.4 ps at the arbiter's (late), with 10 ps of reconvergence
+credit.
+
 CI from a clean clone of adfe6b6, with an empty HOME, passed in 17 minutes
 beside two detailed routes, and again from a clean clone of 66cd86c, with
 the views of 7bd89d0, in 14 minutes.
