@@ -1,8 +1,7 @@
 # andradite_tmu: ECO on the routed database, one mode and corner a session
-# Every edit is a Vt swap, which keeps the footprint and the pins, so the
-# routing stands and only the GDS is written again (FLOW_ODB in,
-# FLOW_ECO_RESULTS out). FLOW_SPEF is the flow's extraction. FLOW_ECO_STEP
-# names the session's work:
+# Every edit but the last step's is a Vt swap, which keeps the footprint and
+# the pins, so the routing stands (FLOW_ODB in, FLOW_ECO_RESULTS out).
+# FLOW_SPEF is the flow's extraction. FLOW_ECO_STEP names the session's work:
 #   setup        slow corner: engine clock levelling and slew swaps (func), setup swaps
 #   slew_hold    fast corner: hold cells that the setup session found driving a pin over
 #                the slew limit, one flavour faster where hold through them allows
@@ -10,6 +9,8 @@
 #   hold_apply   slow corner: those swaps, each kept only where setup through the cell holds
 #   hold_before, hold_after   fast corner: worst and total hold, kept in FLOW_HOLD_FILE;
 #                the second fails if hold came out worse than on the routed database
+#   hold_insert  fast corner, capture: delay cells on the hold misses from the ports,
+#                and the nets that they touch routed again
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 source [file join $root flow andradite_tmu setup.tcl]
 source [file join $root checks corner.tcl]
@@ -77,6 +78,63 @@ if {$step in {hold_before hold_after}} {
   if {$worst < $worst_before - 0.1 || $total < $total_before - 0.1} {
     error "eco: hold in $mode came out worse ([format %.1f $worst_before] to [format %.1f $worst] ps, total [format %.1f $total_before] to [format %.1f $total] ps)"
   }
+  exit
+}
+
+# Delay cells on capture hold from the ports
+# In capture the payload bus's first stage misses hold at FF by up to
+# 19 ps, behind input buffers that are RVT already, while functional setup
+# at SS on the same flops keeps 88 ps and more after routing (fifth route).
+# Repairing it before routing cost that setup on global-route estimates
+# (trial E), so the delay cells go in here. Every other capture path is cut,
+# since between registers capture paths are functional paths too. Fillers
+# make room for the cells, and only the nets of the new cells and of the
+# cells that the legalizer moved lose their routing; the router keeps the
+# rest and routes those again.
+if {$step eq "hold_insert"} {
+  set block [ord::get_db_block]
+  set_false_path -hold -from [all_registers]
+  puts "eco: capture hold from the ports at fast, worst [format %.1f [eco_worst min]] ps"
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  remove_fillers
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin 5.0 -verbose
+  detailed_placement
+  check_placement -verbose
+
+  set dirty [dict create]
+  set inserted 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      if {[$inst getLocation] eq [dict get $before $name]} continue
+      incr moved
+    } else {
+      incr inserted
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] $net }
+    }
+  }
+  dict for {name net} $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: capture hold, $inserted cells in, $moved cells moved, [dict size $dirty] nets to route again"
+
+  set fill {}
+  foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6} { lappend fill ${cell}_ASAP7_75t_$vt }
+  }
+  filler_placement $fill
+  detailed_route -output_drc $::env(FLOW_ECO_RESULTS)/hold_insert_drc.rpt \
+    -droute_end_iter $::env(FLOW_ECO_ROUTE_ITERATIONS) -verbose 1
+  eco_write
   exit
 }
 
