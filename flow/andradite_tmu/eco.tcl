@@ -9,8 +9,9 @@
 #   hold_apply   slow corner: those swaps, each kept only where setup through the cell holds
 #   hold_before, hold_after   fast corner: worst and total hold, kept in FLOW_HOLD_FILE;
 #                the second fails if hold came out worse than on the routed database
-#   hold_insert  fast corner, capture: delay cells on the hold misses from the ports,
-#                and the nets that they touch routed again
+#   hold_room    slow corner: endpoints with less than 75 ps of setup, kept in FLOW_ROOM_FILE
+#   hold_insert  fast corner, capture: delay cells on the hold misses from the ports
+#                into the other endpoints, and the nets that they touch routed again
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 source [file join $root flow andradite_tmu setup.tcl]
 source [file join $root checks corner.tcl]
@@ -87,14 +88,43 @@ if {$step in {hold_before hold_after}} {
 # at SS on the same flops keeps 88 ps and more after routing (fifth route).
 # Repairing it before routing cost that setup on global-route estimates
 # (trial E), so the delay cells go in here. Every other capture path is cut,
-# since between registers capture paths are functional paths too. Fillers
-# make room for the cells, and only the nets of the new cells and of the
-# cells that the legalizer moved lose their routing; the router keeps the
-# rest and routes those again.
+# since between registers capture paths are functional paths too, and so are
+# the endpoints that keep less than 75 ps of setup at SS in func or mbist: a
+# delay cell costs about three times at SS what it gives at FF, and the
+# worst miss with the margin is 24 ps. Without that cut, delay cells from
+# in_valid took func setup to -91.8 ps. Fillers make room for the cells,
+# and only the nets of the new cells and of the cells that the legalizer
+# moved lose their routing; the router keeps the rest and routes those again.
+if {$step eq "hold_room"} {
+  set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 75.0]
+  set handle [open $::env(FLOW_ROOM_FILE) a]
+  foreach path $paths {
+    puts $handle [get_full_name [get_property $path endpoint]]
+  }
+  close $handle
+  puts "eco: [llength $paths] endpoints under 75 ps of setup in $mode at slow"
+  exit
+}
 if {$step eq "hold_insert"} {
   set block [ord::get_db_block]
   set_false_path -hold -from [all_registers]
-  puts "eco: capture hold from the ports at fast, worst [format %.1f [eco_worst min]] ps"
+  set handle [open $::env(FLOW_ROOM_FILE)]
+  set tight [lsort -unique [split [string trim [read $handle]] "\n"]]
+  close $handle
+  # names first, since a new exception invalidates the paths found
+  set cut {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 5.0] {
+    set name [get_full_name [get_property $path endpoint]]
+    if {[lsearch -sorted $tight $name] >= 0} { lappend cut $name }
+  }
+  foreach name $cut {
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set object [get_pins -quiet $pattern]
+    if {$object eq ""} { set object [get_ports $pattern] }
+    set_false_path -hold -to $object
+  }
+  set cut [llength $cut]
+  puts "eco: capture hold from the ports at fast, $cut endpoints cut for setup, worst [format %.1f [eco_worst min]] ps"
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
@@ -132,6 +162,7 @@ if {$step eq "hold_insert"} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6} { lappend fill ${cell}_ASAP7_75t_$vt }
   }
   filler_placement $fill
+  global_connect
   detailed_route -output_drc $::env(FLOW_ECO_RESULTS)/hold_insert_drc.rpt \
     -droute_end_iter $::env(FLOW_ECO_ROUTE_ITERATIONS) -verbose 1
   eco_write
