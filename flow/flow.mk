@@ -133,14 +133,9 @@ flow-tmu_engine-eco: $(FLOW_ENGINE_ECO)/6_final.gds
 # a pin over the slew limit made faster where hold allows, then three rounds
 # of hold swaps found at the fast corner in every mode and kept where setup
 # and slew at the slow corner allow. The fast sessions before and after fail the stage
-# if hold came out worse in func, mbist or shift. Last, delay cells go on the
-# capture hold misses from the ports where setup at SS leaves room, and the
-# nets that they touch are routed again. Its results are the flow variant "eco", which the top's sign-off reads.
+# if hold came out worse in func, mbist or shift. Its results are the flow
+# variant "eco", which the top's sign-off reads.
 FLOW_TOP_ECO := $(FLOW_OUT)/andradite_tmu/results/asap7/andradite_tmu/eco
-# The router's iterations after the delay cells. The markers left at the
-# engines' west edges keep it busy to the last one, and on a trial with 20
-# cells it was at 32 after six (the routed database had 33).
-FLOW_ECO_ROUTE_ITERATIONS := 8
 FLOW_TOP_ECO_INPUTS := flow/andradite_tmu/eco.tcl flow/andradite_tmu/setup.tcl flow/common/load.tcl \
   checks/corner.tcl $(foreach mode,func mbist shift capture,constraints/andradite_tmu/$(mode).sdc)
 flow_top_eco = FLOW_LEVEL=andradite_tmu FLOW_ODB=$(1) FLOW_SPEF=$(call flow_results,andradite_tmu)/6_final.spef \
@@ -180,13 +175,6 @@ $(FLOW_TOP_ECO)/6_final.gds: $(call flow_results,andradite_tmu)/6_final.gds $(ca
 	  FLOW_HOLD_FILE=$(FLOW_TOP_ECO)/hold_$$mode.txt \
 	    $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,fast,$$mode,hold_after); \
 	done
-	rm -f $(FLOW_TOP_ECO)/setup_tight.txt
-	for mode in func mbist; do \
-	  FLOW_ROOM_FILE=$(FLOW_TOP_ECO)/setup_tight.txt \
-	    $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,slow,$$mode,hold_room); \
-	done
-	FLOW_ROOM_FILE=$(FLOW_TOP_ECO)/setup_tight.txt FLOW_ECO_ROUTE_ITERATIONS=$(FLOW_ECO_ROUTE_ITERATIONS) \
-	  $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,fast,capture,hold_insert)
 	cp $(call flow_results,andradite_tmu)/6_final.spef $(call flow_results,andradite_tmu)/6_final.sdc $(FLOW_TOP_ECO)/
 	mkdir -p $(FLOW_OUT)/andradite_tmu/logs/asap7/andradite_tmu/eco $(FLOW_OUT)/andradite_tmu/reports/asap7/andradite_tmu/eco
 	$(call flow_orfs,andradite_tmu) FLOW_VARIANT=eco do-gds

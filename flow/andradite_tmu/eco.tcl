@@ -1,7 +1,8 @@
 # andradite_tmu: ECO on the routed database, one mode and corner a session
-# Every edit but the last step's is a Vt swap, which keeps the footprint and
-# the pins, so the routing stands (FLOW_ODB in, FLOW_ECO_RESULTS out).
-# FLOW_SPEF is the flow's extraction. FLOW_ECO_STEP names the session's work:
+# Every edit is a Vt swap, which keeps the footprint and the pins, so the
+# routing stands and only the GDS is written again (FLOW_ODB in,
+# FLOW_ECO_RESULTS out). FLOW_SPEF is the flow's extraction. FLOW_ECO_STEP
+# names the session's work:
 #   setup        slow corner: engine clock levelling and slew swaps (func), setup swaps
 #   slew_hold    fast corner: hold cells that the setup session found driving a pin over
 #                the slew limit, one flavour faster where hold through them allows
@@ -9,9 +10,6 @@
 #   hold_apply   slow corner: those swaps, each kept only where setup through the cell holds
 #   hold_before, hold_after   fast corner: worst and total hold, kept in FLOW_HOLD_FILE;
 #                the second fails if hold came out worse than on the routed database
-#   hold_room    slow corner: endpoints with less than 75 ps of setup, kept in FLOW_ROOM_FILE
-#   hold_insert  fast corner, capture: delay cells on the hold misses from the ports
-#                into the other endpoints, and the nets that they touch routed again
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 source [file join $root flow andradite_tmu setup.tcl]
 source [file join $root checks corner.tcl]
@@ -79,93 +77,6 @@ if {$step in {hold_before hold_after}} {
   if {$worst < $worst_before - 0.1 || $total < $total_before - 0.1} {
     error "eco: hold in $mode came out worse ([format %.1f $worst_before] to [format %.1f $worst] ps, total [format %.1f $total_before] to [format %.1f $total] ps)"
   }
-  exit
-}
-
-# Delay cells on capture hold from the ports
-# In capture the payload bus's first stage misses hold at FF by up to
-# 19 ps, behind input buffers that are RVT already, while functional setup
-# at SS on the same flops keeps 88 ps and more after routing (fifth route).
-# Repairing it before routing cost that setup on global-route estimates
-# (trial E), so the delay cells go in here. Every other capture path is cut,
-# since between registers capture paths are functional paths too, and so are
-# the endpoints that keep less than 75 ps of setup at SS in func or mbist: a
-# delay cell costs about three times at SS what it gives at FF, and the
-# worst miss with the margin is 24 ps. Without that cut, delay cells from
-# in_valid took func setup to -91.8 ps. Fillers make room for the cells,
-# and only the nets of the new cells and of the cells that the legalizer
-# moved lose their routing; the router keeps the rest and routes those again.
-if {$step eq "hold_room"} {
-  set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 75.0]
-  set handle [open $::env(FLOW_ROOM_FILE) a]
-  foreach path $paths {
-    puts $handle [get_full_name [get_property $path endpoint]]
-  }
-  close $handle
-  puts "eco: [llength $paths] endpoints under 75 ps of setup in $mode at slow"
-  exit
-}
-if {$step eq "hold_insert"} {
-  set block [ord::get_db_block]
-  set_false_path -hold -from [all_registers]
-  set handle [open $::env(FLOW_ROOM_FILE)]
-  set tight [lsort -unique [split [string trim [read $handle]] "\n"]]
-  close $handle
-  # names first, since a new exception invalidates the paths found
-  set cut {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 5.0] {
-    set name [get_full_name [get_property $path endpoint]]
-    if {[lsearch -sorted $tight $name] >= 0} { lappend cut $name }
-  }
-  foreach name $cut {
-    set pattern [string map {[ \\[ ] \\]} $name]
-    set object [get_pins -quiet $pattern]
-    if {$object eq ""} { set object [get_ports $pattern] }
-    set_false_path -hold -to $object
-  }
-  set cut [llength $cut]
-  puts "eco: capture hold from the ports at fast, $cut endpoints cut for setup, worst [format %.1f [eco_worst min]] ps"
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
-  }
-  remove_fillers
-  unset_dont_use [get_lib_cells */HB*]
-  repair_timing -hold -hold_margin 5.0 -verbose
-  detailed_placement
-  check_placement -verbose
-
-  set dirty [dict create]
-  set inserted 0
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-      if {[$inst getLocation] eq [dict get $before $name]} continue
-      incr moved
-    } else {
-      incr inserted
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] $net }
-    }
-  }
-  dict for {name net} $dirty {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  puts "eco: capture hold, $inserted cells in, $moved cells moved, [dict size $dirty] nets to route again"
-
-  set fill {}
-  foreach vt {R L SL} {
-    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6} { lappend fill ${cell}_ASAP7_75t_$vt }
-  }
-  filler_placement $fill
-  global_connect
-  detailed_route -output_drc $::env(FLOW_ECO_RESULTS)/hold_insert_drc.rpt \
-    -droute_end_iter $::env(FLOW_ECO_ROUTE_ITERATIONS) -verbose 1
-  eco_write
   exit
 }
 
