@@ -55,6 +55,7 @@ input slew limit (D)          top        global route +3.3 ps  n/a          met 
 input slew limit (D)          top        detailed     n/a      n/a          n/a        n/a   10,304 markers at iteration 6, stopped
 early reset clock (E)         top        global route -0.58 ps n/a          met        n/a   + 622 capture hold cells, not routed
 capture from the ports (E)    top        global route -7.4 ps  n/a          met        n/a   + 495 capture hold cells, not routed
+delay cells after routing (F) top        GDS          -91.8 ps -17.2 ns     -16.6 ps   n/a   + 120 delay cells, 32 router markers, not kept
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC
@@ -99,4 +100,7 @@ markers). D is the top from synthesis with the engine views' input slew
 limit, read by the hold sessions at global route (setup at SS in func). The
 E rows are two trials on the fifth route's placement, read the same way
 (record *Top*, section *Trial E*); the first also repaired capture from
-the ports with 30 ps in hand.
+the ports with 30 ps in hand. F is the fifth route with delay cells put in
+by its ECO after routing, read by ``signoff --record`` up to the slack
+check (setup at SS in func and mbist, hold at FF in capture), and not
+kept.

@@ -969,6 +969,86 @@ capture pair: 461.4 ps at the engine's flop (early, with the 5% derate)
 against 588.4 ps at the arbiter's (late), with 10 ps of reconvergence
 credit.
 
+Trial F: delay cells after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the fifth route after its ECO, the bus's first-stage flops that miss
+capture hold at FF keep 65 to 179 ps of functional setup at SS (68 flops,
+read on the sign-off extraction), so a delay cell of the 19 ps that the
+worst needs at FF (about 60 ps at SS) fits after routing, where trial E
+found no room on global-route estimates. The ECO got a last session
+(7400d3c, 5622c3e, taken back in a67df8c): at FF in capture, with every
+path from a register cut, ``repair_timing -hold`` at a 5 ps margin,
+fillers removed for room, the cells legalized, the routing cleared on
+every net that a new or moved cell touches, fillers put back and those
+nets routed again by ``detailed_route`` on the routed database.
+
+The router kept the rest of the routing. On a probe with 20 cells it
+started from 202 markers and was at 32 after six iterations (25 minutes
+for ten); the ECO's run with 120 cells and 482 nets to route again ended
+at 32 markers after eight, every one at the engines' west edges, against the
+routed database's 33, and
+DRT-1231, which stopped every earlier incremental route of the top, did not
+come up. This procedure clears the routing of every net that a new or
+moved cell touches before the router starts; whether that is what avoids
+DRT-1231 is not known.
+
+``signoff run --record`` on it (stopped after the checks below, since the
+layout was not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fifth route
+     - F, first run
+     - F, second run
+   * - Delay cells, nets routed again
+     - none
+     - 136, 516
+     - 120, 482
+   * - grid
+     - pass
+     - fail: 337,228 supply pins on no net (no ``global_connect`` after the fillers)
+     - pass
+   * - LVS, equivalence, gate-level bench
+     - pass
+     - pass
+     - pass
+   * - Capture hold at FF
+     - -19.0 ps, 284 endpoints (bus first stage)
+     - -16.6 ps, 213 endpoints (``u_arbiter.report_epoch[1][0]``)
+     - -16.6 ps, 214 endpoints
+   * - Setup at SS, func and mbist
+     - +3.3 ps
+     - -91.8 ps, 428 endpoints
+     - -91.8 ps, 412 endpoints
+   * - Slew at SS
+     - 2 pins, 323.7 ps
+     - 2 pins, 323.7 ps
+     - 2 pins, 323.7 ps
+
+The bus's first stage met capture hold. The setup miss is on ``in_valid``,
+whose capture hold into the reorder buffer the same session repaired with
+one cell on the port's own net, ahead of every load:
+
+.. code-block:: text
+
+   0.5000    1.1243 v input external delay
+   0.0099    1.1342 v in_valid (in)
+   0.1559    1.2901 v hold8917/Y (HB4xp67_ASAP7_75t_R)
+   0.0390    1.3291 v input840/Y (BUFx3_ASAP7_75t_SL)
+
+The second run cut hold to the 16 capture endpoints that keep less than
+75 ps of setup in func or mbist (558 endpoints in all), but the repair
+reached ``in_valid``'s other loads through the same net and put the cell in
+the same place. The step was taken back, so the fifth route stays the
+layout of record. The next attempt inserts the cells at the failing flops'
+D pins by name (``insert_buffer -load_pins``) from the bus's ports alone,
+and keeps the procedure of clearing and routing the touched nets. The
+capture miss that it leaves, ``u_arbiter.report_epoch[1][0]`` at -16.6 ps
+behind the bus, starts in an engine and has no top cell but two NOR2.
+
 CI from a clean clone of adfe6b6, with an empty HOME, passed in 17 minutes
 beside two detailed routes, and again from a clean clone of 66cd86c, with
 the views of 7bd89d0, in 14 minutes.

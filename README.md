@@ -112,11 +112,21 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   which needs the engine rebuilt.
 * Capture hold at FF: -19.0 ps at 284 endpoints on the payload bus's first
   stage (-99.6 ps on the fourth route, before the capture levelling). The
-  ECO's swaps cannot slow those input buffers further.
+  ECO's swaps cannot slow those input buffers further. Repaired before
+  routing (trial E) it cost functional setup on global-route estimates.
+  Delay cells after routing, with the nets that they touch routed again
+  (trial F), met it, but the repair also put a cell on `in_valid`'s port
+  net (functional setup -91.8 ps), so that step was taken back; the next
+  attempt puts the cells at the bus flops by name. Behind the bus, trial F's
+  sign-off read capture hold at -16.6 ps at `u_arbiter.report_epoch[1][0]`,
+  a path from `u_engine1` through two top gates.
 * Flat timing across both levels (own check): setup -36.3 ps at SS on the
   core reset into `u_engine0`, and hold at FF -3.9 ps in func and -38.0 ps
   in capture on one path from `u_engine1` into the arbiter. Sign-off on the
-  engines' views reads the setup path and the func hold path as met. The
+  engines' views reads the setup path and the func hold path as met.
+  Clocking the reset synchronizer's output flop early (trial E) made the
+  hold repair put its delay cells on that flop's output, ahead of every
+  reset load, and lost the gain. The
   views take their checks with ideally driven inputs and put no slew limit
   on them, while the top
   drives 1,122 engine inputs slower than 150 ps at SS (worst 583 ps). A
@@ -132,10 +142,13 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   lock refuses the pin-timed entry (`andradite_tmu:sdc:*`).
 * signoff's power and IR checks stop on the locked `macro_mw` of 0 at both
   levels (`tool:` rows, tried again under signoff 1.6d at the engine after
-  the fifth route, with the same refusal); the own IR check stands in
+  the fifth route and again in trial E's session, with the same refusal); the own IR check stands in
   (summed over both levels on the fifth route: 2.29% VDD and 1.95% VSS at
   1.25 times peak, 1.32% and 1.35% in shift).
-* The cause of DRT-1231 in incremental routes was not found.
+* The cause of DRT-1231 in the earlier incremental routes was not found.
+  Trial F's incremental route, which clears the routing of every net that
+  a new or moved cell touches first, did not meet it and ended at 32
+  markers.
 
 ## Building
 
