@@ -1043,12 +1043,33 @@ The second run cut hold to the 16 capture endpoints that keep less than
 75 ps of setup in func or mbist (558 endpoints in all), but the repair
 reached ``in_valid``'s other loads through the same net and put the cell in
 the same place. The step was taken back, so the fifth route stays the
-layout of record. The next attempt inserts the cells at the failing flops'
-D pins by name (``insert_buffer -load_pins``) from the bus's ports alone,
-and keeps the procedure of clearing and routing the touched nets. The
-capture miss that it leaves, ``u_arbiter.report_epoch[1][0]`` at -16.6 ps
-behind the bus, starts in an engine and has no top cell but two NOR2.
+layout of record.
+
+A third run (a scratch copy of the step, not committed) cut hold from
+every input port but ``bus_in``, whose nets each feed one flop, so no cell
+can land ahead of another load. It put 111 cells in, routed 419 nets again
+and left 32 markers. ``signoff run --only slack,electrical,grid`` on it
+(with its own ``--out``, the ECO database of record put back afterwards):
+grid passes, capture hold at FF is -16.7 ps at
+``u_arbiter.report_epoch[1][0]`` (218 endpoints), and functional setup at
+SS is -85.2 ps at 65 endpoints of the bus's first stage:
+
+.. code-block:: text
+
+   0.0037    1.2429 v bus_in[160] (in)
+   0.1250    1.3679 v hold8949/Y (HB4xp67_ASAP7_75t_R)
+   0.1461    1.5140 v hold4079/Y (HB4xp67_ASAP7_75t_R)
+   0.0591    1.5731 v input234/Y (BUFx2_ASAP7_75t_R)
+   0.1442    1.7172 v hold4080/Y (HB4xp67_ASAP7_75t_R)
+
+The repair picks its cells at FF alone and chose HB4xp67 (about 145 ps at
+SS) where a few picoseconds were missing. The next attempt keeps this cut
+and adds a slow session that steps each new cell down (HB4xp67, HB3xp67,
+HB1xp67, BUFx2) while setup at SS misses, as the hold swaps do for Vt. The
+capture miss that it leaves, ``u_arbiter.report_epoch[1][0]``, starts in an
+engine and has no top cell but two NOR2.
 
 CI from a clean clone of adfe6b6, with an empty HOME, passed in 17 minutes
 beside two detailed routes, and again from a clean clone of 66cd86c, with
-the views of 7bd89d0, in 14 minutes.
+the views of 7bd89d0, in 14 minutes. From a clean clone of a67df8c, whose flow is that of 4add55c,
+it passed in 18 minutes beside trial F's run on the bus's ports alone.

@@ -91,7 +91,7 @@ their typical-only views and are estimates.
 
 Closed: the specification and interface, the design review with the
 closure findings, the protocol models, the RTL and its bench with the claim
-round trip, lint in CI (14 minutes from a clean clone of 66cd86c with an empty HOME), the constraints of all four modes at
+round trip, lint in CI (18 minutes from a clean clone of a67df8c with an empty HOME, beside an ECO trial), the constraints of all four modes at
 both levels with every scan port timed against `scan_clk` at the port, the
 engine from RTL to GDS with every sign-off check passing except power and
 IR, which signoff cannot run on the locked SRAM power (the own check stands
@@ -116,8 +116,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   routing (trial E) it cost functional setup on global-route estimates.
   Delay cells after routing, with the nets that they touch routed again
   (trial F), met it, but the repair also put a cell on `in_valid`'s port
-  net (functional setup -91.8 ps), so that step was taken back; the next
-  attempt puts the cells at the bus flops by name. Behind the bus, trial F's
+  net (functional setup -91.8 ps), so that step was taken back. Cut to the
+  bus's ports alone it chose cells too slow at SS (-85.2 ps at 65 bus
+  flops); the next attempt steps each cell down at SS. Behind the bus, trial F's
   sign-off read capture hold at -16.6 ps at `u_arbiter.report_epoch[1][0]`,
   a path from `u_engine1` through two top gates.
 * Flat timing across both levels (own check): setup -36.3 ps at SS on the
@@ -160,7 +161,7 @@ Debian for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`): lint, then side by side the locked limits, the design file, the bench, its coverage and mutants on the RTL under `signoff`, and the engine through placement with the floorplan and scan checks and `signoff run --early` on both levels (14 minutes from a clean clone of 66cd86c with an empty HOME) |
+| `make ci` | what CI runs (`.ci/run`): lint, then side by side the locked limits, the design file, the bench, its coverage and mutants on the RTL under `signoff`, and the engine through placement with the floorplan and scan checks and `signoff run --early` on both levels (18 minutes from a clean clone of a67df8c with an empty HOME, beside an ECO trial; 14 minutes from 66cd86c alone) |
 | `make lint` | Verilator lint of both levels |
 | `make bench` | the top-level testbench's twelve runs on the RTL |
 | `make units` | unit benches of the memories, BIST, TAP and clock units, each with a planted fault |
