@@ -57,6 +57,7 @@ early reset clock (E)         top        global route -0.58 ps n/a          met 
 capture from the ports (E)    top        global route -7.4 ps  n/a          met        n/a   + 495 capture hold cells, not routed
 delay cells after routing (F) top        GDS          -91.8 ps -17.2 ns     -16.6 ps   n/a   + 120 delay cells, 32 router markers, not kept
 F, bus ports alone            top        GDS          -85.2 ps -2.1 ns      -16.7 ps   n/a   + 111 delay cells, 32 router markers, not kept
+F, bus ports, small cells     top        GDS          -8.2 ps  -8.2 ps      -16.7 ps   n/a   + 113 delay cells, 32 router markers, not kept
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC

@@ -1063,11 +1063,16 @@ SS is -85.2 ps at 65 endpoints of the bus's first stage:
    0.1442    1.7172 v hold4080/Y (HB4xp67_ASAP7_75t_R)
 
 The repair picks its cells at FF alone and chose HB4xp67 (about 145 ps at
-SS) where a few picoseconds were missing. The next attempt keeps this cut
-and adds a slow session that steps each new cell down (HB4xp67, HB3xp67,
-HB1xp67, BUFx2) while setup at SS misses, as the hold swaps do for Vt. The
-capture miss that it leaves, ``u_arbiter.report_epoch[1][0]``, starts in an
-engine and has no top cell but two NOR2.
+SS) where a few picoseconds were missing. A fourth run, with the same cut
+and HB2, HB3 and HB4 barred, put in 113 cells without moving any other
+cell, routed 226 nets again and left 32 markers (8 threads). The same
+checks read grid passing, capture hold at FF -16.7 ps at
+``u_arbiter.report_epoch[1][0]`` (216 endpoints), and functional setup at
+SS -8.2 ps at one endpoint (``bus_in[114]`` to ``u_bus.stage_a[114]``).
+The next attempt takes that run into the flow with a slow session that
+removes or steps down a new cell wherever setup at SS misses. The capture
+miss that it leaves, ``u_arbiter.report_epoch[1][0]``, starts in an engine
+and has no top cell but two NOR2.
 
 CI from a clean clone of adfe6b6, with an empty HOME, passed in 17 minutes
 beside two detailed routes, and again from a clean clone of 66cd86c, with

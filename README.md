@@ -118,7 +118,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   (trial F), met it, but the repair also put a cell on `in_valid`'s port
   net (functional setup -91.8 ps), so that step was taken back. Cut to the
   bus's ports alone it chose cells too slow at SS (-85.2 ps at 65 bus
-  flops); the next attempt steps each cell down at SS. Behind the bus, trial F's
+  flops); with the small delay cells alone it left func setup at -8.2 ps
+  on one bus flop, and the next attempt adds a slow session that steps a
+  cell down where setup misses. Behind the bus, trial F's
   sign-off read capture hold at -16.6 ps at `u_arbiter.report_epoch[1][0]`,
   a path from `u_engine1` through two top gates.
 * Flat timing across both levels (own check): setup -36.3 ps at SS on the
