@@ -133,12 +133,20 @@ flow-tmu_engine-eco: $(FLOW_ENGINE_ECO)/6_final.gds
 # a pin over the slew limit made faster where hold allows, then three rounds
 # of hold swaps found at the fast corner in every mode and kept where setup
 # and slew at the slow corner allow. The fast sessions before and after fail the stage
-# if hold came out worse in func, mbist or shift. Its results are the flow
+# if hold came out worse in func, mbist or shift. Then buffers on the engines'
+# capture clocks and on engine nets over the slew limit, and delay cells on
+# capture hold from the ports where setup at SS leaves room, go in, and the
+# router mends the nets that they touch; slow sessions on a new extraction
+# make inserted cells faster where setup or the engines' capture hold at SS
+# misses, and mend what is left of setup and slew as the setup session does. Its results are the flow
 # variant "eco", which the top's sign-off reads.
 FLOW_TOP_ECO := $(FLOW_OUT)/andradite_tmu/results/asap7/andradite_tmu/eco
+# The router's iterations after the inserted cells. The markers left at the
+# engines' west edges keep it busy to the last one.
+FLOW_ECO_ROUTE_ITERATIONS := 8
 FLOW_TOP_ECO_INPUTS := flow/andradite_tmu/eco.tcl flow/andradite_tmu/setup.tcl flow/common/load.tcl \
   checks/corner.tcl $(foreach mode,func mbist shift capture,constraints/andradite_tmu/$(mode).sdc)
-flow_top_eco = FLOW_LEVEL=andradite_tmu FLOW_ODB=$(1) FLOW_SPEF=$(call flow_results,andradite_tmu)/6_final.spef \
+flow_top_eco = FLOW_LEVEL=andradite_tmu FLOW_ODB=$(1) FLOW_SPEF=$(or $(5),$(call flow_results,andradite_tmu)/6_final.spef) \
   FLOW_CORNER=$(2) FLOW_MODE=$(3) FLOW_ECO_STEP=$(4) FLOW_ECO_RESULTS=$(FLOW_TOP_ECO) \
   openroad -no_init -exit -threads $(FLOW_CORES_andradite_tmu) flow/andradite_tmu/eco.tcl \
   > $(FLOW_OUT)/andradite_tmu/eco_$(4)_$(2)_$(3).log 2>&1 || { tail -20 $(FLOW_OUT)/andradite_tmu/eco_$(4)_$(2)_$(3).log; exit 1; }
@@ -175,7 +183,20 @@ $(FLOW_TOP_ECO)/6_final.gds: $(call flow_results,andradite_tmu)/6_final.gds $(ca
 	  FLOW_HOLD_FILE=$(FLOW_TOP_ECO)/hold_$$mode.txt \
 	    $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,fast,$$mode,hold_after); \
 	done
-	cp $(call flow_results,andradite_tmu)/6_final.spef $(call flow_results,andradite_tmu)/6_final.sdc $(FLOW_TOP_ECO)/
+	rm -f $(FLOW_TOP_ECO)/insert.txt
+	for mode in func mbist; do \
+	  FLOW_INSERT_FILE=$(FLOW_TOP_ECO)/insert.txt \
+	    $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,slow,$$mode,insert_find); \
+	done
+	FLOW_INSERT_FILE=$(FLOW_TOP_ECO)/insert.txt FLOW_INSERT_CELLS=$(FLOW_TOP_ECO)/insert_cells.txt \
+	  FLOW_ECO_ROUTE_ITERATIONS=$(FLOW_ECO_ROUTE_ITERATIONS) \
+	  $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,fast,capture,insert)
+	$(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,typical,func,insert_extract)
+	for mode in func mbist capture; do \
+	  FLOW_INSERT_CELLS=$(FLOW_TOP_ECO)/insert_cells.txt \
+	    $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,slow,$$mode,insert_trim,$(FLOW_TOP_ECO)/6_final.spef); \
+	done
+	cp $(call flow_results,andradite_tmu)/6_final.sdc $(FLOW_TOP_ECO)/
 	mkdir -p $(FLOW_OUT)/andradite_tmu/logs/asap7/andradite_tmu/eco $(FLOW_OUT)/andradite_tmu/reports/asap7/andradite_tmu/eco
 	$(call flow_orfs,andradite_tmu) FLOW_VARIANT=eco do-gds
 

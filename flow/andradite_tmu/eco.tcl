@@ -1,8 +1,7 @@
 # andradite_tmu: ECO on the routed database, one mode and corner a session
-# Every edit is a Vt swap, which keeps the footprint and the pins, so the
-# routing stands and only the GDS is written again (FLOW_ODB in,
-# FLOW_ECO_RESULTS out). FLOW_SPEF is the flow's extraction. FLOW_ECO_STEP
-# names the session's work:
+# Every edit up to the insert step is a Vt swap, which keeps the footprint
+# and the pins, so the routing stands (FLOW_ODB in, FLOW_ECO_RESULTS out).
+# FLOW_SPEF is the flow's extraction. FLOW_ECO_STEP names the session's work:
 #   setup        slow corner: engine clock levelling and slew swaps (func), setup swaps
 #   slew_hold    fast corner: hold cells that the setup session found driving a pin over
 #                the slew limit, one flavour faster where hold through them allows
@@ -10,6 +9,13 @@
 #   hold_apply   slow corner: those swaps, each kept only where setup through the cell holds
 #   hold_before, hold_after   fast corner: worst and total hold, kept in FLOW_HOLD_FILE;
 #                the second fails if hold came out worse than on the routed database
+#   insert_find  slow corner: endpoints short of setup room and engine nets over the
+#                slew limit, kept in FLOW_INSERT_FILE
+#   insert       fast corner, capture: buffers and delay cells put in, the nets that
+#                they touch routed again, their names kept in FLOW_INSERT_CELLS
+#   insert_extract   the SPEF of the insert step's routing, in FLOW_ECO_RESULTS
+#   insert_trim  slow corner on that SPEF: inserted cells on setup misses one
+#                flavour faster
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 source [file join $root flow andradite_tmu setup.tcl]
 source [file join $root checks corner.tcl]
@@ -21,6 +27,15 @@ flow_read_design $::env(FLOW_ODB) $corner read_gate_mended_liberty
 set ::env(FLOW_ROOT) $root
 set ::clock_tree_built 1
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# Extraction after the insert step
+# extract_parasitics drops the router's patches from the database, so this
+# session writes only the SPEF, which the insert_trim sessions read.
+if {$step eq "insert_extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $::env(FLOW_ECO_RESULTS)/6_final.spef
+  exit
+}
 read_spef $::env(FLOW_SPEF)
 source [file join $root constraints andradite_tmu $mode.sdc]
 set_propagated_clock [all_clocks]
@@ -78,6 +93,308 @@ if {$step in {hold_before hold_after}} {
     error "eco: hold in $mode came out worse ([format %.1f $worst_before] to [format %.1f $worst] ps, total [format %.1f $total_before] to [format %.1f $total] ps)"
   }
   exit
+}
+
+# Inserted cells
+# Three misses need cells that swaps cannot give, so they all go in at once,
+# and the router then mends only the nets that they touch.
+# In capture the engines' clocks take the direct gate of their stagger
+# group, and after routing engine 1's clock pin came out 15 to 23 ps ahead of
+# the others at FF, so its outputs miss hold into the reorder buffer, the
+# context marks and the arbiter by up to 16.7 ps. Buffers between the direct
+# gate's pads and the group's OR delay that clock alone, since shift takes
+# the delayed gate and func the mode multiplexer's other input.
+# Two loads of u_engine2/clm_post_epoch[10] read 323.7 ps of slew at SS
+# (limit 320), and the driver is the engine's, so a buffer splits the wire.
+# The payload bus's first stage misses capture hold at FF by up to 19 ps
+# behind RVT input buffers. Repairing it before routing cost functional
+# setup at SS on the same flops (trial E), and after routing repair_timing
+# chose HB4xp67 cells that cost 85 ps of setup at SS (trial F), since it
+# picks its cells at FF and a delay cell costs about three times at SS what
+# it gives there. So HB1xp67 is the only delay cell allowed, every path from
+# a register is cut, and so is every endpoint whose setup at SS in func or
+# mbist is less than 10 ps plus three times the delay that its hold asks
+# for at FF, counted as at least the 12 ps of one HB1xp67. The same rule holds for an input port against the worst setup
+# through it, since a cell on the port's own net delays every load behind it
+# (cpl_ready, 14.3 ps of setup, took one and missed by 6.9 ps). The
+# insert_trim sessions then make a cell faster wherever setup still misses
+# on the new extraction.
+if {$step eq "insert_find"} {
+  set handle [open $::env(FLOW_INSERT_FILE) a]
+  set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 100.0]
+  foreach path $paths {
+    puts $handle [list tight [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  foreach port [all_inputs -no_clocks] {
+    set slack [get_property $port slack_max]
+    if {$slack ne "" && $slack < 100.0} { puts $handle [list port [get_full_name $port] $slack] }
+  }
+  set nets {}
+  if {$mode eq "func"} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set over [sta::max_slew_violation_count]
+    set names [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $report]
+    if {[llength $names] / 2 != $over} {
+      error "eco: $over pins over the slew limit, but [expr {[llength $names] / 2}] read from the report"
+    }
+    foreach {line name} $names {
+      set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $name]]]
+      foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+        if {[get_property [get_cells -of_objects $driver] ref_name] eq "tmu_engine"} {
+          lappend nets [get_full_name $net]
+        }
+      }
+    }
+    set nets [lsort -unique $nets]
+    foreach name $nets {
+      puts $handle [list slew $name]
+    }
+  }
+  close $handle
+  puts "eco: [llength $paths] endpoints under 100 ps of setup in $mode at slow, [llength $nets] engine nets over the slew limit"
+  exit
+}
+
+proc eco_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { error "eco: no location for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+
+proc eco_iterm {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  if {$iterm eq "NULL"} { error "eco: no pin [get_full_name $pin] in the database" }
+  return $iterm
+}
+
+# Worst hold through an engine's outputs or at its inputs, read at the pins,
+# since a search with -from or -to an instance took minutes a call here.
+# The clock pin carries every path that the engine launches.
+proc eco_hold {engine direction} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $engine -filter "direction==$direction"] {
+    if {[get_property $pin lib_pin_name] eq "clk"} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+if {$step eq "insert"} {
+  set block [ord::get_db_block]
+  set handle [open $::env(FLOW_INSERT_FILE)]
+  set tight [dict create]
+  set slew_nets {}
+  foreach line [split [string trim [read $handle]] "\n"] {
+    lassign $line kind name slack
+    if {$kind eq "slew"} {
+      lappend slew_nets $name
+    } elseif {![dict exists $tight $kind $name] || $slack < [dict get $tight $kind $name]} {
+      dict set tight $kind $name $slack
+    }
+  }
+  close $handle
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  remove_fillers
+
+  # Global routing follows every change from here, so that the new nets get
+  # the guides without which the detailed router leaves them open.
+  set ::env(MIN_ROUTING_LAYER) M2
+  set ::env(MAX_ROUTING_LAYER) [dict get $::flow_settings max_routing_layer]
+  set ::env(MIN_CLK_ROUTING_LAYER) M4
+  source $::env(FLOW_HOME)/platforms/asap7/fastroute.tcl
+  global_route -start_incremental
+
+  # capture clock of each engine
+  # Buffers go in until the engine's outputs keep 8 ps of hold, as long as
+  # its inputs keep 25 ps.
+  set clock_buffers 0
+  foreach engine {0 1 2 3} {
+    set or_cell [get_cells u_stagger.g_engine\[$engine\].u_clock_or]
+    set or_pin ""
+    foreach pin [get_pins -of_objects $or_cell -filter "direction==input"] {
+      set trace $pin
+      for {set depth 0} {$depth < 20} {incr depth} {
+        set driver [get_pins -of_objects [get_nets -of_objects $trace] -filter "direction==output"]
+        set cell [get_cells -of_objects $driver]
+        if {[string match *u_direct_gate* [get_full_name $cell]]} {
+          set or_pin $pin
+          break
+        }
+        set inputs [get_pins -of_objects $cell -filter "direction==input"]
+        if {[llength $inputs] != 1} break
+        set trace $inputs
+      }
+    }
+    if {$or_pin eq ""} { error "eco: no direct clock path found into [get_full_name $or_cell]" }
+    set engine_cell [get_cells u_engine$engine]
+    for {set count 0} {$count < 6} {incr count} {
+      set out_slack [eco_hold $engine_cell output]
+      set in_slack [eco_hold $engine_cell input]
+      puts [format "eco: engine %d capture clock at %.1f ps, hold from it %.1f ps, into it %.1f ps" $engine \
+        [get_property [get_pins u_engine$engine/clk] arrival_min_rise] $out_slack $in_slack]
+      if {$out_slack >= 8.0 || $in_slack < 25.0} break
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $or_pin \
+        -location [eco_location [eco_iterm $or_pin]] -buffer_name eco_capture_clock_${engine}_$count
+      incr clock_buffers
+    }
+  }
+
+  # engine nets over the slew limit
+  set slew_buffers 0
+  foreach name $slew_nets {
+    set net [get_nets [string map {[ \\[ ] \\]} $name]]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    lassign [eco_location [eco_iterm $driver]] x0 y0
+    set x1 0.0
+    set y1 0.0
+    foreach load $loads {
+      lassign [eco_location [eco_iterm $load]] x y
+      set x1 [expr {$x1 + $x / [llength $loads]}]
+      set y1 [expr {$y1 + $y / [llength $loads]}]
+    }
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net \
+      -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] -buffer_name eco_slew_$slew_buffers
+    incr slew_buffers
+  }
+
+  # capture hold from the ports
+  set hold_margin 10.0
+  set_false_path -hold -from [all_registers]
+  set cut {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    set name [get_full_name [get_property $path endpoint]]
+    set needed [expr {max(12.0, $hold_margin - [get_property $path slack])}]
+    if {[dict exists $tight tight $name] && [dict get $tight tight $name] < 10.0 + 3.0 * $needed} { lappend cut $name }
+  }
+  set cut_ports {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    set hold [get_property $port slack_min]
+    if {$hold eq "" || $hold >= $hold_margin || ![dict exists $tight port $name]} continue
+    if {[dict get $tight port $name] < 10.0 + 3.0 * max(12.0, $hold_margin - $hold)} { lappend cut_ports $port }
+  }
+  if {[llength $cut_ports]} { set_false_path -hold -from $cut_ports }
+  foreach name $cut {
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set object [get_pins -quiet $pattern]
+    if {$object eq ""} { set object [get_ports $pattern] }
+    set_false_path -hold -to $object
+  }
+  puts "eco: capture hold from the ports at fast, [llength $cut] endpoints and [llength $cut_ports] ports cut for setup, worst [format %.1f [eco_worst min]] ps"
+  unset_dont_use [get_lib_cells */HB*]
+  set_dont_use [get_lib_cells {*/HB2* */HB3* */HB4*}]
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  detailed_placement
+  check_placement -verbose
+
+  set dirty [dict create]
+  set inserted {}
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      if {[$inst getLocation] eq [dict get $before $name]} continue
+      incr moved
+    } else {
+      lappend inserted $name
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] $net }
+    }
+  }
+  dict for {name net} $dirty {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  set handle [open $::env(FLOW_INSERT_CELLS) w]
+  puts $handle [join $inserted "\n"]
+  close $handle
+  puts "eco: insert, $clock_buffers capture clock buffers, $slew_buffers slew buffers, [expr {[llength $inserted] - $clock_buffers - $slew_buffers}] hold cells; $moved cells moved, [dict size $dirty] nets to route again"
+
+  # fillers back, then the detailed router on the routed database
+  set fill {}
+  foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6} { lappend fill ${cell}_ASAP7_75t_$vt }
+  }
+  filler_placement $fill
+  global_connect
+  detailed_route -output_drc $::env(FLOW_ECO_RESULTS)/insert_drc.rpt \
+    -droute_end_iter $::env(FLOW_ECO_ROUTE_ITERATIONS) -verbose 1
+  eco_write
+  exit
+}
+
+# Inserted cells after routing, at the slow corner
+# In capture, each buffer on an engine's clock read about 30 ps at SS
+# against 13 to 16 ps at FF after routing, so the hold of paths into the
+# engine can miss at SS (engine 1, -21.4 ps with three buffers) while the
+# engine's outputs keep 25 ps at FF. Those buffers change to a faster
+# flavour, one at a time, until the paths into the engine keep 10 ps.
+# In func and mbist, inserted cells on setup misses change to a faster
+# flavour, one step a round, and then the session goes on as the setup
+# session does (faster flavours on the worst paths, then slew) for what
+# they could not mend.
+if {$step eq "insert_trim" && $mode eq "capture"} {
+  set swaps 0
+  foreach engine {0 1 2 3} {
+    set engine_cell [get_cells u_engine$engine]
+    set buffers [get_cells -quiet eco_capture_clock_${engine}_*]
+    while {[eco_hold $engine_cell input] < 10.0} {
+      set changed 0
+      foreach buffer $buffers {
+        set faster [eco_flavour [get_property $buffer ref_name] -1]
+        if {$faster eq ""} continue
+        replace_cell $buffer $faster
+        puts [format "eco: insert trim in capture, %s to %s, into engine %d %.1f ps at slow" \
+          [get_full_name $buffer] $faster $engine [eco_hold $engine_cell input]]
+        incr swaps
+        set changed 1
+        break
+      }
+      if {!$changed} break
+    }
+  }
+  puts "eco: insert trim in capture, $swaps swaps, worst hold [format %.1f [eco_worst min]] ps at slow"
+  eco_write
+  exit
+}
+if {$step eq "insert_trim"} {
+  set handle [open $::env(FLOW_INSERT_CELLS)]
+  set inserted [lsort [split [string trim [read $handle]] "\n"]]
+  close $handle
+  set swaps 0
+  for {set round 0} {$round < 3} {incr round} {
+    set done [dict create]
+    set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 5.0]
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[lsearch -sorted $inserted $name] < 0 || [dict exists $done $name]} continue
+        set faster [eco_flavour [get_property $cell ref_name] -1]
+        if {$faster eq ""} continue
+        puts "eco: insert trim in $mode, $name to $faster, [get_full_name [get_property $path endpoint]] at [format %.1f [get_property $path slack]] ps"
+        replace_cell $cell $faster
+        dict set done $name 1
+        incr swaps
+      }
+    }
+    if {![dict size $done]} break
+  }
+  puts "eco: insert trim in $mode, $swaps swaps, worst setup [format %.1f [eco_worst max]] ps at slow"
 }
 
 # Hold cells over the slew limit, at the fast corner
@@ -204,7 +521,7 @@ if {$step eq "hold_apply"} {
   exit
 }
 
-if {$step ne "setup"} { error "eco: unknown step $step" }
+if {$step ni {setup insert_trim}} { error "eco: unknown step $step" }
 
 # Engine clock levelling
 # The top's tree is levelled on global-route estimates, and after detailed
@@ -232,7 +549,7 @@ proc engine_clock_arrivals {} {
   return $arrivals
 }
 
-if {$mode eq "func"} {
+if {$step eq "setup" && $mode eq "func"} {
   puts "eco: engine clock pins at [lmap value [engine_clock_arrivals] {format %.1f $value}] ps (slow corner)"
   set swaps 0
   for {set round 0} {$round < 40} {incr round} {
@@ -354,8 +671,10 @@ if {$mode eq "func"} {
     }
   }
   puts "eco: slew, $slew_swaps drivers swapped, [sta::max_slew_violation_count] pins still over at the slow corner"
+}
 
-  # hold cells still driving a pin over the limit, for the slew_hold session
+# hold cells still driving a pin over the limit, for the slew_hold session
+if {$step eq "setup" && $mode eq "func"} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set report [sta::redirect_string_end]
