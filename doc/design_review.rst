@@ -283,11 +283,17 @@ kind as well (S2).
        (``flow/andradite_tmu/hold.tcl``). After detailed routing nothing
        but footprint-preserving swaps: the ECO slows cells on paths that
        miss hold at FF in every mode, where setup at SS keeps 10 ps.
-       Capture is left out of the buffer repair (repairing it cost 210 ps
-       of functional setup); its clocks are levelled in the tree instead,
-       and on the fifth route capture hold is -19.0 ps at FF.
-       The fast sessions still need a setup guard at SS (a delay cell on
-       ``cpl_ready`` cost 94 ps on the third route).
+       Capture is left out of the buffer repair before routing (repairing
+       it cost 210 ps of functional setup); its clocks are levelled in the
+       tree instead. After routing, the ECO's insert step puts buffers on
+       the engines' capture clocks and HB1xp67 cells on capture hold from
+       the ports where setup at SS leaves room, routes the touched nets
+       again, and slow sessions make the new cells faster where setup
+       misses: capture hold +5.2 ps at FF on the fifth route with its ECO
+       (-19.0 ps before the insert step). The fast sessions still need a
+       setup guard at SS (a delay cell on ``cpl_ready`` cost 94 ps on the
+       third route, and 34 ps, 21 ps once made SLVT, in a run of the insert
+       step before ports got their own rule).
      - ``signoff`` hold in every mode
    * - S6
      - 397 pins over the slew limit at SS after extraction, worst 496 ps,

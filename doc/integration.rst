@@ -460,8 +460,8 @@ of 2a71212), with the gate-level workload's activity, the own check reads:
      - 0.320%
      - 0.6%
 
-On the top's fifth route (run record *Top*, section *Fifth route*), the same
-check reads for the whole block:
+On the top's fifth route with its ECO (run record *Top*, section *ECO with
+inserted cells*), the same check reads for the whole block:
 
 .. list-table::
    :header-rows: 1
@@ -473,12 +473,12 @@ check reads for the whole block:
      - VSS drop
      - Sum with the engine
    * - func, at peak
-     - 60.3 mW
+     - 60.4 mW
      - 1.46%
      - 1.19%
      - 2.29% and 1.95% at 1.25 times peak
    * - shift, flops at 50%
-     - 45.8 mW
+     - 45.9 mW
      - 1.07%
      - 1.03%
      - 1.32% and 1.35%
@@ -503,8 +503,12 @@ levels the four engines' clock pins once more. On the fifth route they
 arrive at 341 to 347 ps at SS from the ``clk`` pin, and the port registers
 on ``clk`` of both levels between 582.0 and 660.2 ps at SS and between 366.6
 and 444.9 ps at FF, 78.2 ps apart at both corners against the 100 ps that
-the specification allows, read flat by ``make check-flat-timing`` (run
-record *Top*, section *Fifth route*).
+the specification allows, read flat by ``make check-flat-timing`` on the
+fifth route with its ECO (run record *Top*, section *ECO with inserted
+cells*). In capture, the ECO puts one to three buffers between each
+engine's direct clock gate and its group's OR, so that the engines' outputs
+keep their hold into the top at FF and the paths into the engines keep
+theirs at SS. Shift and func do not pass through these buffers.
 
 Test
 ----
@@ -646,8 +650,8 @@ line of 24 ``BUFx4`` cells delays a rising edge by about 410 ps at FF and
 800 ps at SS, and the requirement is at least 200 ps between adjacent groups
 at FF. The offsets are measured by ``make check-stagger`` from the latest
 register clock arrival of one group to the earliest of the next, and are
-handed over in ``handoff/stagger_offsets.txt``. On the fifth route (run
-record *Top*, section *Fifth route*) they are:
+handed over in ``handoff/stagger_offsets.txt``. On the fifth route with its
+ECO (run record *Top*, section *ECO with inserted cells*) they are:
 
 .. list-table::
    :header-rows: 1
@@ -819,12 +823,12 @@ What is not signed off
 
 Release 1.0 is not signed off. The README lists the open items, each with its
 figure in ``signoff/pending``. The top's layout of this release (its fifth
-route) matches the engines' abstract, passes DRC and LVS, and meets setup at
-SS and hold at FF in func, shift and mbist. The router left 33 spacing
-markers at the engines' west edges (no short), which sign-off's routing
-check reports, so its GDS must not be taken for a chip until they are
-mended. Capture hold misses by 19 ps at FF on the payload bus's first stage,
-two pins driven by ``u_engine2`` are 4 ps over the slew limit at SS, and
-flat timing across both levels misses setup by 36 ps on the core reset into
-``u_engine0`` and hold at FF by 4 ps (38 ps in capture) on one path from
-``u_engine1`` into the arbiter.
+route with its ECO) matches the engines' abstract, passes DRC and LVS, and
+meets setup at SS and hold at FF in all four modes and the slew and
+capacitance limits. The router left 32 spacing markers at the
+engines' west edges (no short), which sign-off's routing check reports, so
+its GDS must not be taken for a chip until they are mended. Flat timing
+across both levels misses setup by 37 ps on the core reset into
+``u_engine0``, hold at FF by 4 ps on one path from ``u_engine1`` into the
+arbiter, and capture hold at FF by 9 ps at ``scan_tail[10]`` from
+``u_engine0``.

@@ -111,11 +111,11 @@ levels. ``ENTRIES`` stays 20.
      - 41,695
    * - Top, final
      - 28,846
-     - 4,001
-     - 1,679
-     - 4,566
+     - 4,002
+     - 1,686
+     - 4,972
      - 9,018
-     - 48,110
+     - 48,524
    * - Block, netlist (four engines and the top)
      - 128,251
      - 0
@@ -125,20 +125,21 @@ levels. ``ENTRIES`` stays 20.
      - 128,251
    * - Block, final (four engines and the top)
      - 120,350
-     - 11,685
-     - 5,499
-     - 27,574
+     - 11,686
+     - 5,506
+     - 27,980
      - 14,014
-     - 179,122
+     - 179,536
 
 The netlist rows are the flow's flat synthesis of the current RTL, with the
 macros left out. The other rows count the layouts of record with
 ``scripts/cell_counts.tcl``, which sorts cells by the names that the flow
 gives them and leaves fill and macros out. They are the engine's third
-route and the top's fifth route, each after its ECO.
+route and the top's fifth route, each after its ECO (the top's with the
+insert step of its capture clock buffers, slew buffer and delay cells).
 Each new layout of record is counted again into this table.
 
-Without taps the final layouts hold 165,108 cells against the plan's
+Without taps the final layouts hold 165,522 cells against the plan's
 126,000, and most of the difference is hold repair. On the second route
 5,326 of the engine's 5,765 hold cells lay on scan links. Such a path runs
 from one flop straight to the SI pin of the next and has almost no delay,
@@ -146,7 +147,8 @@ so hold at the fast corner, with the engine's 20 ps margin, is met there
 with delay cells. At the top, 1,026 of the second route's 2,691 hold cells
 were on scan links and the rest on functional paths. The top's later routes
 repair hold in every mode's own constraints after global routing, which
-took its hold cells to 4,566 on the fifth route. Note that the engine is placed by timing and removes the
+took its hold cells to 4,566 on the fifth route, and the ECO's delay
+cells for capture hold from the ports to 4,972. Note that the engine is placed by timing and removes the
 2,068 buffers of its netlist first, so its synthesis column lies below the
 netlist and repair adds buffers of its own. The top is placed by wirelength
 and keeps them.
@@ -1284,16 +1286,26 @@ report line, a review finding or a failing test:
 Open points
 -----------
 
-Capture hold is not repaired with hold buffers. In capture the engines are
-clocked through the stagger's clock gates and OR, and the top through its
-root multiplexer behind the shift clock's own tree, so the two levels are
-not levelled by the functional levelling. Repairing the misses with hold
-buffers put them on functional paths and cost 210 ps of setup at SS, so the
-capture clocks get a levelling of their own (Clock trees, above), and the
-ECO slows cells on the paths that still miss where setup allows. On the
-fifth route capture hold at FF is -19.0 ps at 284 endpoints of the payload
-bus's first stage (-99.6 ps on the fourth route, before the levelling), and
-met at TT and SS. The input buffers on those paths are RVT already.
+Capture hold is not repaired with hold buffers before routing. In capture
+the engines are clocked through the stagger's clock gates and OR, and the
+top through its root multiplexer behind the shift clock's own tree, so the
+two levels are not levelled by the functional levelling. Repairing the
+misses with hold buffers put them on functional paths and cost 210 ps of
+setup at SS, so the capture clocks get a levelling of their own (Clock
+trees, above), and the ECO slows cells on the paths that still miss where
+setup allows. That left capture hold at FF at -19.0 ps on 284 endpoints of
+the payload bus's first stage, behind RVT input buffers, and -16.7 ps on
+paths out of ``u_engine1``, whose capture clock came out early after
+routing. The ECO's insert step then works on the routed database. It puts
+one to three BUFx2 between each engine's direct capture gate and its
+group's OR, until the engine's outputs keep 8 ps of hold at FF, and HB1xp67
+cells on capture hold from the ports at a 10 ps margin. An endpoint or an
+input port is left out where its setup at SS is below 10 ps plus three
+times the delay needed (at least 12 ps), because a delay cell costs about
+three times at SS what it gives at FF. After an incremental route of the
+touched nets, slow sessions make the new cells faster where setup, or hold
+into an engine at SS, misses. On the fifth route with its ECO capture hold
+is +5.2 ps at FF and +10.8 ps at SS.
 
 The engines' timing views are single values taken with ideally driven
 inputs, and they put no limit on the slew at an input. The top is therefore

@@ -58,6 +58,10 @@ capture from the ports (E)    top        global route -7.4 ps  n/a          met 
 delay cells after routing (F) top        GDS          -91.8 ps -17.2 ns     -16.6 ps   n/a   + 120 delay cells, 32 router markers, not kept
 F, bus ports alone            top        GDS          -85.2 ps -2.1 ns      -16.7 ps   n/a   + 111 delay cells, 32 router markers, not kept
 F, bus ports, small cells     top        GDS          -8.2 ps  -8.2 ps      -16.7 ps   n/a   + 113 delay cells, 32 router markers, not kept
+insert step, first run        top        GDS          +3.5 ps  0            -2.9 ps    n/a   + 152 cells, 152 open nets, patches lost, not kept
+insert step, second run       top        GDS          -6.9 ps  -29.2 ps     met        n/a   + 429 cells, 429 open nets, not kept
+insert step, third run        top        GDS          -12.1 ps -60.7 ps     -21.4 ps   n/a   + 414 cells, 32 router markers, not kept
+fifth route, insert step      top        GDS          +2.0 ps  0            +5.2 ps    0     39,506 own cells, 32 router markers
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC
@@ -105,4 +109,8 @@ E rows are two trials on the fifth route's placement, read the same way
 the ports with 30 ps in hand. F is the fifth route with delay cells put in
 by its ECO after routing, read by ``signoff --record`` up to the slack
 check (setup at SS in func and mbist, hold at FF in capture), and not
-kept.
+kept. The insert-step rows are the ECO's insert step of the fifth route
+(record *Top*, section *ECO with inserted cells*): three failed runs read by
+``signoff --only grid,slack,electrical,routing`` (hold is capture's at FF
+in the first, the worst over all modes and corners after that), and the
+run of record, read by ``signoff --record`` in full.

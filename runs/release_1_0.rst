@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 Release 1.0 hands over the engine of its third route and the top of its
-fifth route. It is not signed off. This record gives the commits that built
+fifth route with its ECO. It is not signed off. This record gives the commits that built
 them, the verdict lines of each level, the project's own checks and what was
 skipped or not met.
 
@@ -23,15 +23,19 @@ What was built
        and came out byte for byte equal, so ``make`` has nothing to rebuild
        there.
    * - ``andradite_tmu``
-     - RTL of 2a71212, flow of 7bd89d0 (run record *Top*, section *Fifth
-       route*). Synthesis is the fourth route's, and floorplan and placement
+     - RTL of 2a71212, flow of ac107fc (run record *Top*, sections *Fifth
+       route* and *ECO with inserted cells*). Synthesis is the fourth route's, and floorplan and placement
        those of trial A, which ``make`` built with the same settings. This
        flow's ``make`` ran the clock tree and global route on them, and its
        tree database was byte for byte A's and its global route placed the
        same cells at the same places, so A's detailed route and final stage
        were taken over and the ECO stage run on them. That detailed
        route, run again to the end from this flow's global route in a
-       scratch folder, wrote a database byte for byte equal to A's.
+       scratch folder, wrote a database byte for byte equal to A's. The
+       ECO of ac107fc differs from 7bd89d0's only in its last sessions (the
+       insert step and the slow sessions after it), so those ran on the
+       earlier sessions' database, which they reproduce byte for byte, at
+       the flow's 6 threads.
 
 The whole ``make signoff`` from a clean checkout was not run for this
 release. It takes the engine's and the top's flows (about 5 hours on this
@@ -48,31 +52,36 @@ Verdicts
    tmu_engine, signoff run --release:
    SIGNOFF FAIL tmu_engine (not signed off): 27 passed; failed: power, ir
 
-   andradite_tmu, signoff run --record (36 minutes):
-   SIGNOFF FAIL andradite_tmu (not signed off): 20 passed; failed: lvs,
-   clocks; open: routing, power, ir, slack, electrical, sdc, levels
+   andradite_tmu, signoff run --record (61 minutes, beside the IR check):
+   SIGNOFF OPEN andradite_tmu (not signed off): 24 passed; open: routing,
+   power, ir, sdc, levels
 
-   andradite_tmu, signoff run --release (46 minutes, beside the own checks):
-   SIGNOFF FAIL andradite_tmu (not signed off): 23 passed; failed: routing,
-   power, ir, slack, electrical, sdc, levels
+   andradite_tmu, signoff run --release (64 minutes, beside the record run):
+   SIGNOFF FAIL andradite_tmu (not signed off): 24 passed; failed: routing,
+   power, ir, sdc, levels, record
 
-signoff refuses ``--record`` and ``--release`` in one run, so the top's
-release run followed its record run. The record run failed LVS and clocks
-only because their pending rows, written for the fourth route, were still
-listed with nothing failing under them; they were removed before the release
-run. Under the release bars every open row fails. LVS and clocks pass
-there, and its figures lie within 2% of the record run's (``record``, 24 of
-24). The engine's runs are those of the previous release record (signoff
-1.6d), and its power and IR checks, tried again under 1.6d for this
-release, still stop on the locked ``macro_mw`` of 0 (``tool:`` rows). The top's rows are in
-``signoff/pending``: 33 router markers at the engines' west pins, capture
-hold at FF, 2 pins over the slew limit, and the locked scan-port budget.
+The first pair of top runs on this layout failed slack and electrical only
+because their pending rows were still listed with nothing failing under
+them (both checks passed every item), so both were stopped, the rows
+removed and both started again. That record run was stopped by the kernel
+for memory beside the BIST simulation's build and was started a third
+time. The release run ran beside it, before the record run had written the
+new figures into ``runs/signoff.csv``, so its record check read the new
+hold figure (+5.2 ps) against the old one (-19.0 ps) and failed on that
+item alone (23 of 24); it was not run again. Under the release bars every
+open row fails.
+The engine's runs are those of the previous release record (signoff 1.6d).
+The power and IR checks, tried again at the top in these runs, still stop
+on the locked ``macro_mw`` of 0 (``tool:`` rows). The top's other rows in
+``signoff/pending`` are 32 router markers at the engines' west pins,
+the locked scan-port budget, and ``levels``, which follows from the
+engine's tool rows.
 
 Own checks
 ----------
 
-Run on the top's sign-off netlist and parasitics of the fifth route with the
-engine's final netlist and parasitics (``make`` targets with the sign-off
+Run on the top's sign-off netlist and parasitics of the fifth route with its
+ECO and the engine's final netlist and parasitics (``make`` targets with the sign-off
 outputs copied aside):
 
 .. list-table::
@@ -98,27 +107,29 @@ outputs copied aside):
      - no control output unknown after reset (RTL and final netlists)
    * - ``check-slvt``
      - pass
-     - 8.40% in the engine, 11.27% in the top's own cells, 9.08% over both
+     - 8.40% in the engine, 11.18% in the top's own cells, 9.06% over both
        levels
    * - ``check-stagger``
      - pass
      - 213, 251, 312 and 294 ps at FF (535, 564, 598 and 579 ps at SS)
    * - ``check-flat-timing``
      - fail
-     - skew through the hierarchy 78.2 ps at SS and FF (passes); func and
-       mbist setup -36.3 ps at SS on the core reset into ``u_engine0``, hold
-       -3.9 ps at FF in func and mbist and -38.0 ps in capture at
-       ``u_arbiter.report_epoch[1][0]``; shift passes at both corners,
-       capture at SS; the exceptions' proofs pass
+     - skew through the hierarchy 78.2 ps at SS and 78.3 ps at FF
+       (passes); func and mbist setup -36.8 ps at SS on the core reset into
+       ``u_engine0``, hold -3.8 ps at FF in func and mbist at
+       ``u_arbiter.report_epoch[1][0]``, capture hold -9.1 ps at FF at
+       ``scan_tail[10]``; shift passes at both corners, capture at SS; the
+       exceptions' proofs pass
    * - ``check-clock-slew``
      - pass
      - nothing to measure: no SDC of either level limits clock-path slew
    * - ``check-ir``
      - pass
      - at 1.25 times peak 2.29% VDD and 1.95% VSS summed (top 1.46% and
-       1.19% at 60.3 mW, engine 0.37%), in shift 1.32% and 1.35%; SRAMs at
-       the specification's estimates (81 minutes together with the flat timing
-       runs, beside the other runs)
+       1.19% at 60.4 mW, engine 0.37%), in shift 1.32% and 1.35%; SRAMs at
+       the specification's estimates (36 minutes, run again on its own
+       after its first run's simulation build was stopped by the kernel
+       for memory beside the sign-off runs)
 
 Hand-off views
 --------------
@@ -169,12 +180,11 @@ sequence are in *Andradite-TMU integration notes*, Test.
 Skipped or not met
 ------------------
 
-* Routing at the top: 33 router markers, all spacing, at the engines' west
-  pins.
-* Capture hold at FF (-19.0 ps at 284 endpoints) and 2 pins 3.7 ps over the
-  slew limit at SS, at the top.
-* Flat timing: setup -36.3 ps at SS on the core reset into ``u_engine0``
-  and hold at FF on one path from ``u_engine1`` into the arbiter.
+* Routing at the top: 32 router markers, all spacing, at the engines'
+  west pins.
+* Flat timing: setup -36.8 ps at SS on the core reset into ``u_engine0``,
+  hold at FF on one path from ``u_engine1`` into the arbiter (-3.8 ps) and
+  in capture at ``scan_tail[10]`` (-9.1 ps).
 * signoff's power and IR at both levels (``tool:`` rows).
 * The locked scan-port budget (``andradite_tmu:sdc:*``).
 * One ``make signoff`` from a clean checkout.

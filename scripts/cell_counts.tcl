@@ -7,9 +7,9 @@ set origins {
   fill     {FILLER* DECAP*}
   taps     {TAP_* PHY_EDGE_ROW_*}
   macros   {}
-  clock    {clkbuf_* clkload* clock_* sram_clock_buffer_* result_clock_delay_* engine_clock_*}
+  clock    {clkbuf_* clkload* clock_* sram_clock_buffer_* result_clock_delay_* engine_clock_* eco_capture_clock_*}
   hold     {hold*}
-  repair   {input* output* wire* load_slew* rebuffer* clone* split* max_cap* max_length* place*}
+  repair   {input* output* wire* load_slew* rebuffer* clone* split* max_cap* max_length* place* eco_slew_*}
 }
 
 set counts [dict create]

@@ -11,7 +11,7 @@ receives in an epoch-ordered arbiter and merges results through a reorder
 buffer. It is built in ASAP7 at 893 MHz (1.12 ns) with 20 SRAM macros,
 staggered-shift scan in five groups and memory BIST through a 1149.1 TAP.
 
-![Top level after its fifth route: engines in the middle column, context-table SRAMs west, reorder buffer east, the payload bus's repeaters in the channels, the south strip and the north margin](runs/closure/andradite_tmu_final.png)
+![Top level after its fifth route and its ECO: engines in the middle column, context-table SRAMs west, reorder buffer east, the payload bus's repeaters in the channels, the south strip and the north margin](runs/closure/andradite_tmu_final.png)
 
 The specification is in [doc/](doc/index.rst): the design and its sizes in
 *Andradite-TMU specification*, everything seen at the ports and registers in
@@ -22,7 +22,7 @@ review*.
 
 This is release 1.0 of the block. It is not signed off: the engine passes
 every sign-off check that runs, and the top's layout of record (its fifth
-route) has open rows, listed below and in [signoff/pending](signoff/pending)
+route with its ECO) has open rows, listed below and in [signoff/pending](signoff/pending)
 with their figures. The release record is
 [runs/release_1_0.rst](runs/release_1_0.rst).
 
@@ -41,16 +41,19 @@ The engine figures are from `signoff run` in full, with `--record`, on its
 third route (grid of f259a4e, RTL of 2a71212, read by signoff 1.6d, record
 [runs/closure/tmu_engine.rst](runs/closure/tmu_engine.rst)). The top's
 figures are from `signoff run` in full, with `--record`, and the own checks
-on its fifth route (flow of 7bd89d0, RTL of 2a71212, record
-[runs/closure/andradite_tmu.rst](runs/closure/andradite_tmu.rst), section
-*Fifth route*). That flow's `make` ran the clock tree and global route on
-the placement of trial A, which `make` had built with the same floorplan and
-placement settings, and since both came out identical to A's, A's detailed
-route and final stage were taken over and the flow's ECO was run on them.
-The top's `signoff run --release` on the same layout read the same figures
-(its record check passes) and fails on the open rows below. The detailed
-route of that flow, run again from its own global route, came out byte for
-byte equal to A's, and `make` at HEAD builds the same layout. Timing is at
+on its fifth route after the ECO of ac107fc (RTL of 2a71212, record
+[runs/closure/andradite_tmu.rst](runs/closure/andradite_tmu.rst), sections
+*Fifth route* and *ECO with inserted cells*). The flow of 7bd89d0 ran the
+clock tree and global route on the placement of trial A, which `make` had
+built with the same floorplan and placement settings, and since both came
+out identical to A's, A's detailed route and final stage were taken over.
+Its detailed route, run again from its own global route, came out byte for
+byte equal to A's. The ECO of ac107fc then ran on that routed database:
+the Vt swaps of the earlier ECO, reproduced byte for byte, and the new
+insert step with its incremental route and slow sessions, run at the
+flow's 6 threads. `make` at HEAD builds the same layout. The top's
+`signoff run --release` on it read the same figures and fails only on the
+open rows below. Timing is at
 the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold,
 with 5% derates and 35 ps of setup uncertainty. Paths through the SRAMs use
 their typical-only views and are estimates.
@@ -61,29 +64,29 @@ their typical-only views and are estimates.
 | Hold, engine | met at FF | +12.3 ps | engine sign-off, third route |
 | DRC, LVS, equivalence, crossings, gate-level bench, engine | pass | pass | engine sign-off, third route |
 | Engine outline | at most 7,850 um² | 7,847 um² | engine sign-off |
-| Static IR drop, engine | 0.6% (its share) | 0.37% at peak, 0.25% VDD and 0.32% VSS in shift (own check, SRAMs at the estimates); signoff's power and IR checks refuse the locked SRAM power of 0 | `make check-ir`, engine's third route in the fifth route's run |
-| Core clock, top | 1.12 ns | setup +3.3 ps at SS over every mode (`u_engine3` into a clock gate of the arbiter; `s_axi_awready` +4.5 ps), after the ECO's 72 Vt swaps for setup and engine clock levelling | top sign-off, fifth route |
-| Hold, top | met at FF in every mode | +1.3 ps in func and mbist, +6.7 ps in shift; capture -19.0 ps at 284 endpoints (met at TT and SS) | top sign-off, fifth route |
+| Static IR drop, engine | 0.6% (its share) | 0.37% at peak, 0.25% VDD and 0.32% VSS in shift (own check, SRAMs at the estimates); signoff's power and IR checks refuse the locked SRAM power of 0 | `make check-ir`, engine's third route in the run on the fifth route with its ECO |
+| Core clock, top | 1.12 ns | setup +2.0 ps at SS over every mode (`u_engine3/clm_report` into a clock gate of the arbiter), after the ECO's Vt swaps, engine clock levelling and insert step | top sign-off, fifth route with its ECO |
+| Hold, top | met at FF in every mode | +6.7 ps in func, mbist and shift; capture +5.2 ps (`bus_in[433]`), and +10.8 ps at SS into `u_engine1` (-19.0 ps at 284 endpoints before the insert step) | top sign-off, fifth route with its ECO |
 | Top outline | at most 80,100 um² | 80,094 um² | top sign-off |
-| Skew through the hierarchy | 100 ps | 78.2 ps at SS and at FF (123.0 ps at SS on the fourth route, before the ECO levelled the engines' clock pins) | `make check-flat-timing`, fifth route |
+| Skew through the hierarchy | 100 ps | 78.2 ps at SS and 78.3 ps at FF (123.0 ps at SS on the fourth route, before the ECO levelled the engines' clock pins) | `make check-flat-timing`, fifth route with its ECO |
 | Clock-pin slew, top | 60 ps at TT | met at all 8,459 clock pins | top sign-off, fifth route |
-| Slew and capacitance, top | Liberty limits | 2 pins over at SS, 323.7 ps, both loads of `u_engine2/clm_post_epoch[10]` (19 before the ECO) | top sign-off, fifth route |
-| Routing, DRC, LVS, top | pass | DRC and LVS clean, macros match the engines' abstract; 33 router markers at the engines' west pins, all spacing | top sign-off, fifth route |
-| Equivalence, crossings, gate-level bench, top | pass | pass | top sign-off, fifth route |
-| Static IR drop, top | 1.8% (its share) | 1.46% VDD, 1.19% VSS at peak (60.3 mW), 1.07% and 1.03% in shift (own check, SRAMs at the estimates); signoff's power and IR checks refuse the locked SRAM power of 0 | `make check-ir`, fifth route |
+| Slew and capacitance, top | Liberty limits | met (the insert step's buffer on `u_engine2/clm_post_epoch[10]`, whose loads read 323.7 ps) | top sign-off, fifth route with its ECO |
+| Routing, DRC, LVS, top | pass | DRC and LVS clean, macros match the engines' abstract; 32 router markers at the engines' west pins, all spacing | top sign-off, fifth route with its ECO |
+| Equivalence, crossings, gate-level bench, top | pass | pass | top sign-off, fifth route with its ECO |
+| Static IR drop, top | 1.8% (its share) | 1.46% VDD, 1.19% VSS at peak (60.4 mW), 1.07% and 1.03% in shift (own check, SRAMs at the estimates); signoff's power and IR checks refuse the locked SRAM power of 0 | `make check-ir`, fifth route with its ECO |
 | Claim round trip | at most 3 cycles | 3 | bench `test=latency` |
 | Header in to completion out | at most 14 cycles | 12 | bench `test=latency` |
 | Operations per 1,000 cycles | at least 667 | 786 | bench `test=workload` |
 | Stall cycles in the stream phase | 0 | 0 | bench `test=workload` |
-| Cells | about 126,000 (estimate) | synthesized logic 128,251 (engines 24,899 each, top 28,655); placed 145,711 with taps (engines 26,004 each on their third route, top 41,695 on its fifth); final 179,122 with taps, 27,574 of them hold cells (engines' third route, top's fifth), 165,108 without taps | *Andradite-TMU specification*, Cell counts (`scripts/cell_counts.tcl`) |
+| Cells | about 126,000 (estimate) | synthesized logic 128,251 (engines 24,899 each, top 28,655); placed 145,711 with taps (engines 26,004 each on their third route, top 41,695 on its fifth); final 179,536 with taps, 27,980 of them hold cells (engines' third route, top's fifth with its ECO), 165,522 without taps | *Andradite-TMU specification*, Cell counts (`scripts/cell_counts.tcl`) |
 | ENTRIES | 16 to 32 | 20 | first synthesis |
-| SLVT share | at most 28% | 8.40% in the engine, 11.27% in the top, 9.08% over both levels | `make check-slvt`, fifth route |
-| Stagger offsets | at least 200 ps at FF | 213, 251, 312 and 294 ps at FF (535, 564, 598 and 579 ps at SS) | `make check-stagger`, fifth route |
-| Static IR drop, both levels summed | 3% at 1.25 times peak and in shift | 2.29% VDD and 1.95% VSS at 1.25 times peak, 1.32% and 1.35% in shift | `make check-ir`, fifth route |
-| Scan chains | at most 350 flops, one length | 107 chains of 303 to 304 scan flops (top 27, engines 20 each), 306 shifts at an engine's ports with its head and tail; chains check and shift simulation pass at slow and fast line delays | `make check-chains`, `make check-shift-sim`, fifth route |
+| SLVT share | at most 28% | 8.40% in the engine, 11.18% in the top, 9.06% over both levels | `make check-slvt`, fifth route with its ECO |
+| Stagger offsets | at least 200 ps at FF | 213, 251, 312 and 294 ps at FF (535, 564, 598 and 579 ps at SS) | `make check-stagger`, fifth route with its ECO |
+| Static IR drop, both levels summed | 3% at 1.25 times peak and in shift | 2.29% VDD and 1.95% VSS at 1.25 times peak, 1.32% and 1.35% in shift | `make check-ir`, fifth route with its ECO |
+| Scan chains | at most 350 flops, one length | 107 chains of 303 to 304 scan flops (top 27, engines 20 each), 306 shifts at an engine's ports with its head and tail; chains check and shift simulation pass at slow and fast line delays | `make check-chains`, `make check-shift-sim`, fifth route with its ECO |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff` coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | `signoff` mutants |
-| Memory BIST through the TAP, four-state reset simulation | pass | pass on the fifth route's final netlists | `make check-bist-sim`, `make check-fourstate` |
+| Memory BIST through the TAP, four-state reset simulation | pass | pass on the final netlists of the fifth route with its ECO | `make check-bist-sim`, `make check-fourstate` |
 | Hand-off views | build and load | both levels built and loaded, every port's worst slack equal with the stand-alone SDCs within 1 ps; the top's views read setup +3.3 ps at SS and hold +1.3 ps at FF in func, as sign-off does | `make views`, fifth route |
 | Protocol models | no error | both pass (6.6 and 1.8 million states) | `make model` |
 
@@ -91,67 +94,53 @@ their typical-only views and are estimates.
 
 Closed: the specification and interface, the design review with the
 closure findings, the protocol models, the RTL and its bench with the claim
-round trip, lint in CI (18 minutes from a clean clone of a67df8c with an empty HOME, beside an ECO trial), the constraints of all four modes at
-both levels with every scan port timed against `scan_clk` at the port, the
-engine from RTL to GDS with every sign-off check passing except power and
-IR, which signoff cannot run on the locked SRAM power (the own check stands
-in and reads 0.37% against the engine's 0.6% share), the hand-off views of
-both levels, and in the top's fifth route: setup at SS and hold at FF in
-func, shift and mbist, LVS, DRC, the clock pins' slew, the skew through the
-hierarchy, the stagger offsets, the scan chains with the shift simulation on
-the final netlists, and the capture protocol, in which the heads'
-capture-time bits are masked.
+round trip, lint in CI, the constraints of all four modes at both levels
+with every scan port timed against `scan_clk` at the port, the engine from
+RTL to GDS with every sign-off check passing except power and IR, which
+signoff cannot run on the locked SRAM power (the own check stands in and
+reads 0.37% against the engine's 0.6% share), the hand-off views of both
+levels, and in the top's fifth route with its ECO: setup at SS and hold at
+FF in all four modes, slew and capacitance, LVS, DRC, the clock pins' slew,
+the skew through the hierarchy, the stagger offsets, the scan chains with
+the shift simulation on the final netlists, and the capture protocol, in
+which the heads' capture-time bits are masked.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
 * Routing at the engines' west pins (602 pins on every second M4 track):
-  the router stops at 33 spacing markers, no short. With the column edge
-  27 nm off the M3 track grid (fourth route) it stopped at 21 markers, three
-  of them shorts; blockages along the pin edges made it worse. The next
-  step is the engine's pin plan (fewer pins a track, or pins on M6 too),
-  which needs the engine rebuilt.
-* Capture hold at FF: -19.0 ps at 284 endpoints on the payload bus's first
-  stage (-99.6 ps on the fourth route, before the capture levelling). The
-  ECO's swaps cannot slow those input buffers further. Repaired before
-  routing (trial E) it cost functional setup on global-route estimates.
-  Delay cells after routing, with the nets that they touch routed again
-  (trial F), met it, but the repair also put a cell on `in_valid`'s port
-  net (functional setup -91.8 ps), so that step was taken back. Cut to the
-  bus's ports alone it chose cells too slow at SS (-85.2 ps at 65 bus
-  flops); with the small delay cells alone it left func setup at -8.2 ps
-  on one bus flop, and the next attempt adds a slow session that steps a
-  cell down where setup misses. Behind the bus, trial F's
-  sign-off read capture hold at -16.6 ps at `u_arbiter.report_epoch[1][0]`,
-  a path from `u_engine1` through two top gates.
-* Flat timing across both levels (own check): setup -36.3 ps at SS on the
-  core reset into `u_engine0`, and hold at FF -3.9 ps in func and -38.0 ps
-  in capture on one path from `u_engine1` into the arbiter. Sign-off on the
-  engines' views reads the setup path and the func hold path as met.
+  32 spacing markers, no short. The fifth route's router stopped at
+  33; the ECO's incremental route of the nets that its inserted cells
+  touch ended at 32, every one at the engines' west edges, and
+  DRT-1231, which stopped the earlier incremental routes, did not come up
+  (its cause was not found). With the
+  column edge 27 nm off the M3 track grid (fourth route) the router stopped
+  at 21 markers, three of them shorts; blockages along the pin edges made
+  it worse. The next step is the engine's pin plan (fewer pins a track, or
+  pins on M6 too), which needs the engine rebuilt.
+* Flat timing across both levels (own check): setup -36.8 ps at SS on the
+  core reset into `u_engine0`, hold at FF -3.8 ps in func and mbist on one
+  path from `u_engine1` into the arbiter, and capture hold at FF -9.1 ps at
+  `scan_tail[10]` from `u_engine0` (-38.0 ps before the ECO's capture clock
+  buffers). Sign-off on the engines' views reads all of them as met.
   Clocking the reset synchronizer's output flop early (trial E) made the
   hold repair put its delay cells on that flop's output, ahead of every
-  reset load, and lost the gain. The
-  views take their checks with ideally driven inputs and put no slew limit
-  on them, while the top
-  drives 1,122 engine inputs slower than 150 ps at SS (worst 583 ps). A
-  100 ps limit in the views, which the top then repaired to, put most of
-  its 1,500 extra buffers at the engines' west edges, and its detailed route
-  did not converge (10,304 markers after 6 iterations against 2,319), so it
-  was taken back (trial D in the run record). The next step buffers the
-  nets that feed all four engines once per engine, away from the edge.
-* Slew: 2 pins at SS, 3.7 ps over the limit, on the wire that
-  `u_engine2/clm_post_epoch[10]` drives.
+  reset load, and lost the gain. The views take their checks with ideally
+  driven inputs and put no slew limit on them, while the top drives 1,122
+  engine inputs slower than 150 ps at SS (worst 583 ps). A 100 ps limit in
+  the views, which the top then repaired to, put most of its 1,500 extra
+  buffers at the engines' west edges, and its detailed route did not
+  converge (10,304 markers after 6 iterations against 2,319), so it was
+  taken back (trial D in the run record). The next step buffers the nets
+  that feed all four engines once per engine, away from the edge.
 * The locked scan-port budget counts from the registers' mean arrival,
   which the specification rules out for the staggered groups, and signoff's
   lock refuses the pin-timed entry (`andradite_tmu:sdc:*`).
 * signoff's power and IR checks stop on the locked `macro_mw` of 0 at both
-  levels (`tool:` rows, tried again under signoff 1.6d at the engine after
-  the fifth route and again in trial E's session, with the same refusal); the own IR check stands in
-  (summed over both levels on the fifth route: 2.29% VDD and 1.95% VSS at
-  1.25 times peak, 1.32% and 1.35% in shift).
-* The cause of DRT-1231 in the earlier incremental routes was not found.
-  Trial F's incremental route, which clears the routing of every net that
-  a new or moved cell touches first, did not meet it and ended at 32
-  markers.
+  levels (`tool:` rows, tried again in this layout's sign-off runs under
+  signoff 1.6d, with the same refusal); the own IR check stands in
+  (summed over both levels: 2.29% VDD and 1.95% VSS at 1.25 times peak, 1.32% and 1.35% in shift).
+* The top's verdict also names `levels`, since the engine's own run is open
+  on those tool rows.
 
 ## Building
 
