@@ -135,11 +135,11 @@ Hand-off views
 --------------
 
 ``make views`` built both levels' views from their final databases and
-sign-off's parasitics (25 minutes) and loaded each folder in fresh sessions
-that read nothing else. Every stand-alone SDC gives the same worst slacks as
-the sourced one on the same layout (3,562 to 3,564 port paths compared at
-the top, 1,476 at the engine, none more than 1 ps apart). The top's worst
-slacks from its views equal the record run's:
+sign-off's parasitics (21 minutes, beside CI) and loaded each folder in
+fresh sessions that read nothing else. Every stand-alone SDC gives the same
+worst slacks as the sourced one on the same layout (3,562 to 3,564 port
+paths compared at the top, 1,476 at the engine, none more than 1 ps apart).
+The top's worst slacks from its views equal the record run's:
 
 .. list-table::
    :header-rows: 1
@@ -149,30 +149,30 @@ slacks from its views equal the record run's:
      - Hold at FF
      - Sign-off (record run)
    * - func
-     - +3.3 ps
-     - +1.3 ps
-     - setup +3.3 ps, hold +1.3 ps
+     - +2.0 ps
+     - +6.7 ps
+     - setup +2.0 ps, hold +6.7 ps
    * - shift
      - +159.3 ps
      - +6.7 ps
      - met
    * - capture
      - +159.3 ps
-     - -19.0 ps
-     - hold -19.0 ps
+     - +5.2 ps (+10.8 ps at SS)
+     - hold +5.2 ps at FF, +10.8 ps at SS
    * - mbist
-     - +3.3 ps
-     - +1.3 ps
-     - setup +3.3 ps, hold +1.3 ps
+     - +2.0 ps
+     - +6.7 ps
+     - setup +2.0 ps, hold +6.7 ps
 
-The views carry the layout with its open rows (33 router markers), so they
+The views carry the layout with its open rows (32 router markers), so they
 are fit for integration trials, not for a chip.
 
 Scan and stagger hand-off
 -------------------------
 
 ``handoff/`` holds the chain descriptions of the engine's final layout and
-of the top's fifth route, written by ``make scan-description``, and
+of the top's fifth route with its ECO, written by ``make scan-description``, and
 ``handoff/stagger_offsets.txt``. The stagger offsets are the
 ``check-stagger`` figures above. The shift and capture protocol and the BIST
 sequence are in *Andradite-TMU integration notes*, Test.

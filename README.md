@@ -52,8 +52,9 @@ byte equal to A's. The ECO of ac107fc then ran on that routed database:
 the Vt swaps of the earlier ECO, reproduced byte for byte, and the new
 insert step with its incremental route and slow sessions, run at the
 flow's 6 threads. `make` at HEAD builds the same layout. The top's
-`signoff run --release` on it read the same figures and fails only on the
-open rows below. Timing is at
+`signoff run --release` on it read the same figures and fails on the open
+rows below, and on its record check only because it ran before the record
+run had written the new figures (see the release record). Timing is at
 the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold,
 with 5% derates and 35 ps of setup uncertainty. Paths through the SRAMs use
 their typical-only views and are estimates.
@@ -69,7 +70,7 @@ their typical-only views and are estimates.
 | Hold, top | met at FF in every mode | +6.7 ps in func, mbist and shift; capture +5.2 ps (`bus_in[433]`), and +10.8 ps at SS into `u_engine1` (-19.0 ps at 284 endpoints before the insert step) | top sign-off, fifth route with its ECO |
 | Top outline | at most 80,100 um² | 80,094 um² | top sign-off |
 | Skew through the hierarchy | 100 ps | 78.2 ps at SS and 78.3 ps at FF (123.0 ps at SS on the fourth route, before the ECO levelled the engines' clock pins) | `make check-flat-timing`, fifth route with its ECO |
-| Clock-pin slew, top | 60 ps at TT | met at all 8,459 clock pins | top sign-off, fifth route |
+| Clock-pin slew, top | 60 ps at TT | met at all 8,459 clock pins | top sign-off, fifth route with its ECO |
 | Slew and capacitance, top | Liberty limits | met (the insert step's buffer on `u_engine2/clm_post_epoch[10]`, whose loads read 323.7 ps) | top sign-off, fifth route with its ECO |
 | Routing, DRC, LVS, top | pass | DRC and LVS clean, macros match the engines' abstract; 32 router markers at the engines' west pins, all spacing | top sign-off, fifth route with its ECO |
 | Equivalence, crossings, gate-level bench, top | pass | pass | top sign-off, fifth route with its ECO |
@@ -87,14 +88,15 @@ their typical-only views and are estimates.
 | Coverage | 90% of lines and branches | passes at both levels | `signoff` coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | `signoff` mutants |
 | Memory BIST through the TAP, four-state reset simulation | pass | pass on the final netlists of the fifth route with its ECO | `make check-bist-sim`, `make check-fourstate` |
-| Hand-off views | build and load | both levels built and loaded, every port's worst slack equal with the stand-alone SDCs within 1 ps; the top's views read setup +3.3 ps at SS and hold +1.3 ps at FF in func, as sign-off does | `make views`, fifth route |
+| Hand-off views | build and load | both levels built and loaded, every port's worst slack equal with the stand-alone SDCs within 1 ps; the top's views read setup +2.0 ps at SS and hold +6.7 ps at FF in func and +5.2 ps in capture, as sign-off does | `make views`, fifth route with its ECO |
 | Protocol models | no error | both pass (6.6 and 1.8 million states) | `make model` |
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the design review with the
 closure findings, the protocol models, the RTL and its bench with the claim
-round trip, lint in CI, the constraints of all four modes at both levels
+round trip, lint in CI (16 minutes from a clean clone of ac107fc with an
+empty HOME, beside the views build), the constraints of all four modes at both levels
 with every scan port timed against `scan_clk` at the port, the engine from
 RTL to GDS with every sign-off check passing except power and IR, which
 signoff cannot run on the locked SRAM power (the own check stands in and
