@@ -293,7 +293,11 @@ kind as well (S2).
        (-19.0 ps before the insert step). The fast sessions still need a
        setup guard at SS (a delay cell on ``cpl_ready`` cost 94 ps on the
        third route, and 34 ps, 21 ps once made SLVT, in a run of the insert
-       step before ports got their own rule).
+       step before ports got their own rule). DRT-1231 is the router's: a
+       worker that rips up a net stops when one of the net's pins lies in
+       its route box and all of the pin's access points lie outside it. It
+       stopped trial G's incremental route on untouched scan pins whose
+       cells and access points had not changed.
      - ``signoff`` hold in every mode
    * - S6
      - 397 pins over the slew limit at SS after extraction, worst 496 ps,
@@ -335,8 +339,12 @@ kind as well (S2).
      - Not fixed. A 100 ps limit on the views' data inputs, which the
        top's repair then met (trial D), put most of its extra buffers at
        the engines' west edges, and its detailed route did not converge,
-       so it was taken back. The nets that feed all four engines are to be
-       buffered once per engine, away from the edge.
+       so it was taken back. Trial G fed engines 0 and 1's reset from a
+       buffer at the synchronizer's end of the tree and put delay cells at
+       the top registers that flat sessions in the ECO listed: flat timing
+       then passed in func and capture, but the incremental route stopped
+       with DRT-1231 and, routed again, left 186 markers or more, so it was
+       not kept.
      - ``make check-flat-timing``
 
 Review of the closure changes

@@ -62,6 +62,9 @@ insert step, first run        top        GDS          +3.5 ps  0            -2.9
 insert step, second run       top        GDS          -6.9 ps  -29.2 ps     met        n/a   + 429 cells, 429 open nets, not kept
 insert step, third run        top        GDS          -12.1 ps -60.7 ps     -21.4 ps   n/a   + 414 cells, 32 router markers, not kept
 fifth route, insert step      top        GDS          +2.0 ps  0            +5.2 ps    0     39,506 own cells, 32 router markers
+flat cells (G), same session  top        GDS (flow)   -11.5 ps n/a          not read   n/a   + 662 cells, 1,480 router markers, not kept
+flat cells (G), fresh         top        detailed     n/a      n/a          n/a        186   + 662 cells, 8 iterations, not kept
+M6/M7 edge band (H)           top        detailed     n/a      n/a          n/a        1,157 stopped at iteration 6 by DRT-1231
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC
@@ -114,3 +117,11 @@ kept. The insert-step rows are the ECO's insert step of the fifth route
 ``signoff --only grid,slack,electrical,routing`` (hold is capture's at FF
 in the first, the worst over all modes and corners after that), and the
 run of record, read by ``signoff --record`` in full.
+The G rows are the ECO's insert step with flat hold cells and a reset
+buffer for the engines (record *Top*, section *Trial G*): the same-session
+row is the flow's own reading after its slow sessions (setup at SS on the
+views, TNS and hold not read), with the router started again in the same
+session after DRT-1231; the fresh row is its detailed route in a session of
+its own on the step's database. H is the M6 and M7 band along the engines'
+west edges with the band's nets routed again on the layout of record
+(section *Trial H*).

@@ -117,8 +117,12 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   (its cause was not found). With the
   column edge 27 nm off the M3 track grid (fourth route) the router stopped
   at 21 markers, three of them shorts; blockages along the pin edges made
-  it worse. The next step is the engine's pin plan (fewer pins a track, or
-  pins on M6 too), which needs the engine rebuilt.
+  it worse, and so did an M6 and M7 band of 150 nm along the edges with the
+  100 nets that crossed it routed again (trial H: 1,157 markers after six
+  iterations, then DRT-1231). The 30 nm markers are the M6 enclosures of
+  V6 on the last M7 track before the edge, where nets climb from the
+  engines' M4 pins. The next step is the engine's pin plan (fewer pins a
+  track, or pins on M6 too), which needs the engine rebuilt.
 * Flat timing across both levels (own check): setup -36.8 ps at SS on the
   core reset into `u_engine0`, hold at FF -3.8 ps in func and mbist on one
   path from `u_engine1` into the arbiter, and capture hold at FF -9.1 ps at
@@ -132,14 +136,25 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   the views, which the top then repaired to, put most of its 1,500 extra
   buffers at the engines' west edges, and its detailed route did not
   converge (10,304 markers after 6 iterations against 2,319), so it was
-  taken back (trial D in the run record). The next step buffers the nets
-  that feed all four engines once per engine, away from the edge.
+  taken back (trial D in the run record). Trial G added flat sessions to
+  the ECO and, from their lists, a buffer feeding engines 0 and 1's reset
+  from the synchronizer's end of the tree and 247 delay cells at the top
+  registers whose flat hold from an engine keeps under 5 ps. The flat check
+  on its result (flow's extraction) passed func at SS (+0.7 ps) and FF
+  (+5.6 ps) and capture at FF (+2.9 ps), but its incremental route stopped
+  with DRT-1231 on nets it had not touched (a worker holding a pin whose
+  access points all lie outside its box), and routed again it left 186
+  markers in a fresh session and 1,480 in the same one, so it was not kept.
+  The change, with the router in sessions of its own that start again
+  after DRT-1231, is kept as `runs/trial/flat_eco/flow.patch` for the next
+  run, which needs fewer cells at the engines' west edge.
 * The locked scan-port budget counts from the registers' mean arrival,
   which the specification rules out for the staggered groups, and signoff's
   lock refuses the pin-timed entry (`andradite_tmu:sdc:*`).
 * signoff's power and IR checks stop on the locked `macro_mw` of 0 at both
   levels (`tool:` rows, tried again in this layout's sign-off runs under
-  signoff 1.6d, with the same refusal); the own IR check stands in
+  signoff 1.6d, and again with `--only` on both levels of record, with the
+  same refusal); the own IR check stands in
   (summed over both levels: 2.29% VDD and 1.95% VSS at 1.25 times peak, 1.32% and 1.35% in shift).
 * The top's verdict also names `levels`, since the engine's own run is open
   on those tool rows.
