@@ -344,7 +344,10 @@ kind as well (S2).
        the top registers that flat sessions in the ECO listed: flat timing
        then passed in func and capture, but the incremental route stopped
        with DRT-1231 and, routed again, left 186 markers or more, so it was
-       not kept.
+       not kept. Trial G2, with more capture clock buffers and 55 delay
+       cells, routed to 33 markers and passed flat timing on the flow's
+       extraction, but missed capture hold at SS by 7.35 ps into
+       ``u_engine1`` and has one short; not kept.
      - ``make check-flat-timing``
 
 Review of the closure changes

@@ -64,6 +64,7 @@ insert step, third run        top        GDS          -12.1 ps -60.7 ps     -21.
 fifth route, insert step      top        GDS          +2.0 ps  0            +5.2 ps    0     39,506 own cells, 32 router markers
 flat cells (G), same session  top        GDS (flow)   -11.5 ps n/a          not read   n/a   + 662 cells, 1,480 router markers, not kept
 flat cells (G), fresh         top        detailed     n/a      n/a          n/a        186   + 662 cells, 8 iterations, not kept
+more capture buffers (G2)     top        GDS          +0.8 ps  0            -7.35 ps   n/a   + 474 cells, 33 markers (1 short), not kept
 M6/M7 edge band (H)           top        detailed     n/a      n/a          n/a        1,157 stopped at iteration 6 by DRT-1231
 ============================= ========== ============ ======== ============ ========== ===== ============
 
@@ -122,6 +123,9 @@ buffer for the engines (record *Top*, section *Trial G*): the same-session
 row is the flow's own reading after its slow sessions (setup at SS on the
 views, TNS and hold not read), with the router started again in the same
 session after DRT-1231; the fresh row is its detailed route in a session of
-its own on the step's database. H is the M6 and M7 band along the engines'
+its own on the step's database. G2 is G with more capture clock buffers
+and its own routing session, read by ``signoff --only
+slack,electrical,routing`` without ``--record`` (setup at SS over every
+mode, hold at SS in capture, the worst of all). H is the M6 and M7 band along the engines'
 west edges with the band's nets routed again on the layout of record
 (section *Trial H*).

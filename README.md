@@ -145,9 +145,15 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   with DRT-1231 on nets it had not touched (a worker holding a pin whose
   access points all lie outside its box), and routed again it left 186
   markers in a fresh session and 1,480 in the same one, so it was not kept.
-  The change, with the router in sessions of its own that start again
-  after DRT-1231, is kept as `runs/trial/flat_eco/flow.patch` for the next
-  run, which needs fewer cells at the engines' west edge.
+  Trial G2 put more buffers on the engines' capture clocks, which left 55
+  delay cells, and routed in a session of its own: 33 markers, the flat
+  check passed in every mode at both corners on the flow's extraction, and
+  `signoff --only slack,electrical,routing` read setup +0.8 ps at SS but
+  capture hold at SS -7.35 ps at one input of `u_engine1` and one M2
+  short. Its change is kept as `runs/trial/flat_eco/flow.patch` for the
+  next run, which needs the capture clock buffers of engine 1 held back
+  where hold into it at SS cannot be restored, the short mended, and then
+  the full sign-off, own checks, views and release on the result.
 * The locked scan-port budget counts from the registers' mean arrival,
   which the specification rules out for the staggered groups, and signoff's
   lock refuses the pin-timed entry (`andradite_tmu:sdc:*`).
