@@ -5,7 +5,7 @@ FLOW_PYTHON ?= python3
 
 # Thread counts are pinned so that runs repeat.
 FLOW_CORES_tmu_engine := 8
-FLOW_CORES_andradite_tmu := 6
+FLOW_CORES_andradite_tmu := 12
 
 # The top is placed by wirelength alone (see its configuration), so its
 # placement stage ends with a timing repair.
@@ -247,7 +247,15 @@ FLOW_ENGINE_VIEWS := $(FLOW_OUT)/tmu_engine/abstract
 
 $(FLOW_ENGINE_ECO)/6_final.odb: $(FLOW_ENGINE_ECO)/6_final.gds
 
-$(FLOW_ENGINE_VIEWS)/tmu_engine_fast.lib: $(FLOW_ENGINE_ODB)
+FLOW_ABSTRACT_INPUTS := flow/common/abstract.tcl flow/common/edge_abstract.tcl flow/common/load.tcl \
+  flow/tmu_engine/setup.tcl flow/tmu_engine/flow.sdc
+
+$(call flow_stamp,tmu_engine,abstract): flow-always
+	@mkdir -p $(dir $@)
+	@sha256sum $(FLOW_ABSTRACT_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "abstract: inputs changed"; fi
+
+$(FLOW_ENGINE_VIEWS)/tmu_engine_fast.lib: $(FLOW_ENGINE_ODB) $(call flow_stamp,tmu_engine,abstract)
 	rm -f $@
 	for corner in slow typical fast; do \
 	  FLOW_LEVEL=tmu_engine FLOW_ODB=$< FLOW_CORNER=$$corner FLOW_ABSTRACT=$(FLOW_ENGINE_VIEWS) \
