@@ -39,7 +39,13 @@ Outline and pins
 
 The outlines are set in each level's flow configuration and frozen with the
 RTL. The abstract LEF obstructs every routing layer that a level uses over
-its whole outline, so the chip routes nothing across the block.
+its outline, so the chip routes nothing across the block. Within 0.5 um of
+each edge the obstruction is the level's own metal (shapes as
+``write_abstract_lef`` gives them at its default bloat) rather than one
+solid rectangle, so a router keeps its spacing to the real wires and pins
+there. Against a solid rectangle up to the edge, the top's router left
+spacing markers beside the engines' pins that the merged layout does not
+have.
 
 The pin scripts pick the ports by name pattern from each level's pin-side
 settings and hold them to their edge. The pin placer then puts them on the
