@@ -115,7 +115,6 @@ $(addprefix views-,$(LEVELS)): views-%:
 	    openroad -no_init -exit -threads 4 flow/common/abstract.tcl > $(VIEWS_OUT)/logs/$*/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(VIEWS_OUT)/logs/$*/abstract_$$corner.log; exit 1; }; \
 	done
-	rm $(VIEWS_OUT)/$*/$*_solid.lef $(VIEWS_OUT)/$*/$*_shapes.lef
 	cp $(dir $(call views_odb,$*))6_final.gds $(VIEWS_OUT)/$*/$*.gds
 	cp $(SIGNOFF_OUT)/$*/layout/final.v $(VIEWS_OUT)/$*/$*.v
 	for corner in SS TT FF; do cp $(SIGNOFF_OUT)/$*/parasitics/$$corner.spef $(VIEWS_OUT)/$*/$*_$$corner.spef; done

@@ -38,14 +38,16 @@ Outline and pins
      - 1.08 um on every side
 
 The outlines are set in each level's flow configuration and frozen with the
-RTL. The abstract LEF obstructs every routing layer that a level uses over
-its outline, so the chip routes nothing across the block. Within 0.5 um of
-each edge the obstruction is the level's own metal (shapes as
-``write_abstract_lef`` gives them at its default bloat) rather than one
-solid rectangle, so a router keeps its spacing to the real wires and pins
-there. Against a solid rectangle up to the edge, the top's router left
-spacing markers beside the engines' pins that the merged layout does not
-have.
+RTL. The abstract LEF (``LEVEL.lef``) obstructs every routing layer that a
+level uses over its whole outline, so the chip routes nothing across the
+block and no wire enters the outline. Route against it. The views also hold
+``LEVEL_edge.lef``, the same abstract with the level's own metal (shapes as
+``write_abstract_lef`` gives them at its default bloat) in place of the
+obstruction within 0.5 um of each edge. Check the routed chip against that
+one. Against the solid rectangle, the router's checker reads spacing
+markers beside the pins that the merged layout does not have. The top's
+own flow does the same with the engines (32 such markers on its layout,
+none with the edge abstract).
 
 The pin scripts pick the ports by name pattern from each level's pin-side
 settings and hold them to their edge. The pin placer then puts them on the
@@ -140,7 +142,7 @@ Views
      - ``LEVEL.gds``
    * - LEF abstract
      - written from the final database
-     - ``LEVEL.lef``
+     - ``LEVEL.lef`` (for routing), ``LEVEL_edge.lef`` (for checking)
    * - Liberty, one per corner
      - timing model of the final database on sign-off's parasitics of that
        corner, one corner per session, with ideally driven inputs and the

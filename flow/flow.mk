@@ -5,7 +5,7 @@ FLOW_PYTHON ?= python3
 
 # Thread counts are pinned so that runs repeat.
 FLOW_CORES_tmu_engine := 8
-FLOW_CORES_andradite_tmu := 12
+FLOW_CORES_andradite_tmu := 6
 
 # The top is placed by wirelength alone (see its configuration), so its
 # placement stage ends with a timing repair.
@@ -140,13 +140,15 @@ flow-tmu_engine-eco: $(FLOW_ENGINE_ECO)/6_final.gds
 # flat timing (eco_flat.tcl) wants them, and the router, in sessions of its
 # own that start again after DRT-1231 or a short, mends the nets that they touch; slow sessions on a new extraction
 # make inserted cells faster where setup or the engines' capture hold at SS
-# misses, and mend what is left of setup and slew as the setup session does. Its results are the flow
+# misses, and mend what is left of setup and slew as the setup session does. Last, the engines
+# take their edge abstract (flow/common/abstract.tcl). Its results are the flow
 # variant "eco", which the top's sign-off reads.
 FLOW_TOP_ECO := $(FLOW_OUT)/andradite_tmu/results/asap7/andradite_tmu/eco
 # The router's iterations after the inserted cells. The markers left at the
 # engines' west edges keep it busy to the last one.
 FLOW_ECO_ROUTE_ITERATIONS := 8
 FLOW_TOP_ECO_INPUTS := flow/andradite_tmu/eco.tcl flow/andradite_tmu/eco_flat.tcl flow/andradite_tmu/setup.tcl flow/common/load.tcl \
+  flow/andradite_tmu/final_abstract.tcl \
   checks/corner.tcl $(foreach mode,func mbist shift capture,constraints/andradite_tmu/$(mode).sdc)
 flow_top_eco = FLOW_LEVEL=andradite_tmu FLOW_ODB=$(1) FLOW_SPEF=$(or $(5),$(call flow_results,andradite_tmu)/6_final.spef) \
   FLOW_CORNER=$(2) FLOW_MODE=$(3) FLOW_ECO_STEP=$(4) FLOW_ECO_RESULTS=$(FLOW_TOP_ECO) \
@@ -231,6 +233,9 @@ $(FLOW_TOP_ECO)/6_final.gds: $(call flow_results,andradite_tmu)/6_final.gds $(ca
 	    $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,slow,$$mode,insert_trim,$(FLOW_TOP_ECO)/6_final.spef); \
 	done
 	$(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,typical,func,names,$(FLOW_TOP_ECO)/6_final.spef)
+	FLOW_ODB=$(FLOW_TOP_ECO)/6_final.odb FLOW_EDGE_LEF=$(FLOW_ENGINE_VIEWS)/tmu_engine_edge.lef \
+	  openroad -no_init -exit flow/andradite_tmu/final_abstract.tcl > $(FLOW_OUT)/andradite_tmu/eco_final_abstract.log 2>&1 \
+	  || { tail -20 $(FLOW_OUT)/andradite_tmu/eco_final_abstract.log; exit 1; }
 	cp $(call flow_results,andradite_tmu)/6_final.sdc $(FLOW_TOP_ECO)/
 	mkdir -p $(FLOW_OUT)/andradite_tmu/logs/asap7/andradite_tmu/eco $(FLOW_OUT)/andradite_tmu/reports/asap7/andradite_tmu/eco
 	$(call flow_orfs,andradite_tmu) FLOW_VARIANT=eco do-gds

@@ -33,14 +33,18 @@ if {[regexp {^([0-9])_} [file tail $::env(FLOW_ODB)] -> stage] && $stage >= 4} {
 
 file mkdir $::env(FLOW_ABSTRACT)
 write_timing_model -library_name ${level}_$corner $::env(FLOW_ABSTRACT)/${level}_$corner.lib
-# The LEF is solid inside but gives the level's own shapes within 0.5 um of
-# its edges. Against a whole-layer obstruction the router left spacing markers
-# at the engines' pin edges that the real metal does not cause.
+
+# The level above routes against the solid LEF, which keeps its wires out of
+# the outline. Its routed database then carries the edge LEF, solid inside
+# but with the level's own shapes within 0.5 um of its edges, for the final
+# checks: against a solid rectangle up to the edge, the router's checker
+# reads spacing markers beside the pins that the merged layout does not have.
 if {$corner eq "slow"} {
-  set solid_lef $::env(FLOW_ABSTRACT)/${level}_solid.lef
+  set solid_lef $::env(FLOW_ABSTRACT)/$level.lef
   set shapes_lef $::env(FLOW_ABSTRACT)/${level}_shapes.lef
   write_abstract_lef -bloat_occupied_layers $solid_lef
   write_abstract_lef $shapes_lef
   source [file join $root flow common edge_abstract.tcl]
-  edge_abstract $solid_lef $shapes_lef 0.5 $::env(FLOW_ABSTRACT)/$level.lef
+  edge_abstract $solid_lef $shapes_lef 0.5 $::env(FLOW_ABSTRACT)/${level}_edge.lef
+  file delete $shapes_lef
 }
