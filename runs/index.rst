@@ -68,6 +68,7 @@ more capture buffers (G2)     top        GDS          +0.8 ps  0            -7.3
 M6/M7 edge band (H)           top        detailed     n/a      n/a          n/a        1,157 stopped at iteration 6 by DRT-1231
 ECO with flat sessions        top        GDS          +1.6 ps  0            +4.8 ps    0     39,594 own cells, 32 router markers
 abstract of shapes (I)        top        detailed     n/a      n/a          n/a        0     first iteration on the wires of record, not kept
+edge abstract, routed         top        detailed     n/a      n/a          n/a        11    stopped at iteration 42 (8 M6 in the band, 2 shorts), not kept
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC
