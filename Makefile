@@ -62,17 +62,23 @@ ci-signoff:
 	signoff run signoff/andradite_tmu.toml -j 8 --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci-andradite_tmu
 
 # Sign-off: every level from its sources to GDS, signoff in full at both
-# levels, then our own checks. A failing step does not stop the later ones;
-# the target fails at the end if any did.
+# levels, then our own checks. The engine's sign-off runs beside the top's
+# flow, which reads none of its outputs; the top's sign-off waits for it,
+# since its levels check reads the engine's verdict. After the flows a
+# failing step does not stop the later ones; the target fails at the end if
+# any did.
 .PHONY: signoff
 signoff:
 	$(MAKE) flow-tmu_engine-final flow-tmu_engine-eco
-	$(MAKE) flow-andradite_tmu-final flow-andradite_tmu-eco
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/tmu_engine.toml -j 6 --record --out $(SIGNOFF_OUT)/tmu_engine \
+	  > $(SIGNOFF_OUT)/tmu_engine.log 2>&1 & engine=$$!; \
+	$(MAKE) flow-andradite_tmu-final flow-andradite_tmu-eco || { wait $$engine; exit 1; }; \
+	wait $$engine; echo $$? > $(SIGNOFF_OUT)/tmu_engine.status
 	python3 scripts/bump_sources.py
-	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 8 --record --out $(SIGNOFF_OUT)/$$level || status=1; \
-	done; \
+	status=$$(cat $(SIGNOFF_OUT)/tmu_engine.status); \
+	tail -3 $(SIGNOFF_OUT)/tmu_engine.log; \
+	signoff run signoff/andradite_tmu.toml -j 8 --record --out $(SIGNOFF_OUT)/andradite_tmu || status=1; \
 	$(MAKE) scan-description || status=1; \
 	$(MAKE) -k own-checks views || status=1; \
 	exit $$status
