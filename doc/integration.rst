@@ -833,15 +833,11 @@ What is not signed off
 
 Release 1.0 is not signed off. The README lists the open items, each with its
 figure in ``signoff/pending``. The top's layout of this release (its fifth
-route with its ECO) matches the engines' abstract, passes DRC and LVS, and
-meets setup at SS and hold at FF in all four modes and the slew and
-capacitance limits. The router left 32 spacing markers at the
-engines' west edges (no short), which sign-off's routing check reports.
-They are spacing to the engine abstract's obstruction, which covers each
-of M1 to M6 whole, and against the engine's own shapes the same wires read
-clean (run record *Top*, section *Trial I*), as DRC on the merged GDS does.
-The row stays open until the abstract follows the engine's shapes at its
-edges and the top is routed again on it. Timing
+route with its ECO) matches the engines' abstract, passes routing, DRC and
+LVS, and meets setup at SS and hold at FF in all four modes and the slew
+and capacitance limits. Its routing check reads the engines' edge abstract
+(section Outline and pins), and with the solid one it would read 32
+spacing markers at the engines' west pins, all to the rectangle. Timing
 across both levels, read flat, is met in every mode at both corners.
 The scan ports are timed against ``scan_clk`` at the port, as above, while
 the locked sign-off limit counts their budget from the registers' mean

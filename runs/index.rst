@@ -69,6 +69,7 @@ M6/M7 edge band (H)           top        detailed     n/a      n/a          n/a 
 ECO with flat sessions        top        GDS          +1.6 ps  0            +4.8 ps    0     39,594 own cells, 32 router markers
 abstract of shapes (I)        top        detailed     n/a      n/a          n/a        0     first iteration on the wires of record, not kept
 edge abstract, routed         top        detailed     n/a      n/a          n/a        11    stopped at iteration 42 (8 M6 in the band, 2 shorts), not kept
+edge abstract for the check   top        GDS          +1.6 ps  0            +4.8 ps    0     39,594 own cells, no router marker
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC
@@ -131,9 +132,12 @@ and its own routing session, read by ``signoff --only
 slack,electrical,routing`` without ``--record`` (setup at SS over every
 mode, hold at SS in capture, the worst of all). H is the M6 and M7 band along the engines'
 west edges with the band's nets routed again on the layout of record
-(section *Trial H*). The last row is the layout of record, the fifth route
+(section *Trial H*). The row "ECO with flat sessions" is the fifth route
 with the ECO of d909600 (section *ECO with flat sessions*), read by
 ``signoff --record`` in full. I is the router's first iteration on the layout of record's
 wires with the engines swapped to an abstract of their own shapes (section
 *Trial I*); the same session with the project's abstract reads the 32
-markers.
+markers. The last two rows are in section *Edge abstract*: the top routed
+again against the edge-band abstract, stopped, and the layout of record,
+the same database with its engines moved onto the edge abstract by the
+ECO's last step, read by ``signoff --record`` in full at afb0a77.

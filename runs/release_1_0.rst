@@ -2,7 +2,8 @@ Release 1.0
 ===========
 
 Release 1.0 hands over the engine of its third route and the top of its
-fifth route with the ECO of d909600. It is not signed off. This record gives the commits that built
+fifth route with the ECO of d909600, whose last step (b771f4a) puts the
+engines onto their edge abstract for the checks. It is not signed off. This record gives the commits that built
 them, the verdict lines of each level, the project's own checks and what was
 skipped or not met.
 
@@ -34,12 +35,20 @@ What was built
        a scratch folder, wrote a database byte for byte equal to A's.
        ``make flow-andradite_tmu-eco`` ran the ECO at fcaea98 (6 threads),
        and d909600's last session (a net renamed for the netlists) and the
-       GDS merge then ran on its result; ``make`` at d909600 finds the
-       stage built.
+       GDS merge then ran on its result. The step of b771f4a, which moves
+       the four engine instances onto ``tmu_engine_edge.lef`` and changes
+       no cell or wire, was run by hand on that database, and synthesis to
+       global routing were built again at 6 threads after the route against
+       the edge abstract had been stopped (run record *Top*, section *Edge
+       abstract*); ``make`` at ddfabba finds every stage built.
 
-The whole ``make signoff`` from a clean checkout was not run for this
-release. It takes the engine's and the top's flows (about 5 hours on this
-machine, 3 of them in the top's detailed route) before the sign-off runs.
+The whole ``make signoff`` from a clean checkout has not finished for this
+release. One started from a clean clone of f53b09f rebuilt the engine
+through its ECO with netlists and DEF identical to the engine of record,
+and, resumed at ddfabba, signed off the engine with the same verdict and
+figures as the engine's record run and built the top to its global route,
+byte for byte as in the build of record, where it was stopped. The top's flow takes about 4 hours on this machine, 3 of them
+in its detailed route, before its ECO and the sign-off runs.
 
 Verdicts
 --------
@@ -52,26 +61,26 @@ Verdicts
    tmu_engine, signoff run --release:
    SIGNOFF FAIL tmu_engine (not signed off): 27 passed; failed: power, ir
 
-   andradite_tmu, signoff run --record (45 minutes, beside the own checks):
-   SIGNOFF OPEN andradite_tmu (not signed off): 24 passed; open: routing,
-   power, ir, sdc, levels
+   andradite_tmu, signoff run --record (29 minutes, at afb0a77):
+   SIGNOFF OPEN andradite_tmu (not signed off): 25 passed; open: power, ir,
+   sdc, levels
 
-   andradite_tmu, signoff run --release (43 minutes, after the record run):
-   SIGNOFF FAIL andradite_tmu (not signed off): 25 passed; failed: routing,
-   power, ir, sdc, levels
+   andradite_tmu, signoff run --release (39 minutes, after the record run,
+   beside the own checks):
+   SIGNOFF FAIL andradite_tmu (not signed off): 26 passed; failed: power,
+   ir, sdc, levels
 
-The record run wrote the new figures into ``runs/signoff.csv`` (setup
-+1.6 ps at SS, hold +4.8 ps at FF, both the worst over every mode), and the
-release run's record check then passed all 24 items. Under the release
-bars every open row fails. A first record run on this layout stopped in
-yosys on a net named like its cell (run record *Top*, section *ECO with
-flat sessions*) and was stopped; the ECO's last session now renames such
-nets. The engine's runs are those of the previous release record (signoff
-1.6d) on the same engine. The power and IR checks, tried again at the top
-in both runs, still stop on the locked ``macro_mw`` of 0 (``tool:``
-rows). The top's other rows in ``signoff/pending`` are 32 router markers
-at the engines' west pins, the locked scan-port budget, and ``levels``,
-which follows from the engine's tool rows.
+The record run wrote the figures into ``runs/signoff.csv`` (setup +1.6 ps
+at SS, hold +4.8 ps at FF, both the worst over every mode), the same as the
+record run before the engines' edge abstract, and the release run's record
+check then passed all 24 items. The routing check passed all 6 items in
+both runs. Under the release bars every open row fails. The engine's runs
+are those of the previous release record (signoff 1.6d) on the same engine.
+The power and IR checks, tried again on the engine alone with ``--only``
+and at the top in both runs, still stop on the locked ``macro_mw`` of 0
+(``tool:`` rows). The top's other rows in ``signoff/pending`` are the
+locked scan-port budget and ``levels``, which follows from the engine's
+tool rows.
 
 Own checks
 ----------
@@ -177,10 +186,7 @@ sequence are in *Andradite-TMU integration notes*, Test.
 Skipped or not met
 ------------------
 
-* Routing at the top: 32 router markers, all spacing, at the engines'
-  west pins. They are spacing to the engine abstract's whole-layer
-  obstruction. Against the engine's own shapes the same wires read 0
-  (run record *Top*, section *Trial I*).
 * signoff's power and IR at both levels (``tool:`` rows).
 * The locked scan-port budget (``andradite_tmu:sdc:*``).
-* One ``make signoff`` from a clean checkout.
+* One ``make signoff`` from a clean checkout, which has run through the
+  engine and up to the top's detailed route.

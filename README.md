@@ -22,11 +22,11 @@ review*.
 
 This is release 1.0 of the block. It is not signed off: the engine passes
 every sign-off check that runs, and the top's layout of record (its fifth
-route with the ECO of d909600) passes every check but the router markers
-at the engines' west pins, the locked scan-port budget and signoff's power
-and IR, which refuse the locked SRAM power. These rows are listed below and
-in [signoff/pending](signoff/pending) with their figures. The release record is
-[runs/release_1_0.rst](runs/release_1_0.rst).
+route with the ECO of d909600, whose last step puts the engines onto their
+edge abstract) passes every check but the locked scan-port budget and
+signoff's power and IR, which refuse the locked SRAM power. These rows are
+listed below and in [signoff/pending](signoff/pending) with their figures.
+The release record is [runs/release_1_0.rst](runs/release_1_0.rst).
 
 ## Targets and results
 
@@ -45,11 +45,14 @@ third route (grid of f259a4e, RTL of 2a71212, read by signoff 1.6d, record
 figures are from `signoff run` in full, with `--record`, and the own checks
 on its fifth route after the ECO of d909600 (RTL of 2a71212, record
 [runs/closure/andradite_tmu.rst](runs/closure/andradite_tmu.rst), sections
-*Fifth route* and *ECO with flat sessions*). Its routed database is the
-fifth route's, which `make` rebuilds byte for byte. `make
-flow-andradite_tmu-eco` ran the ECO on it at fcaea98, and d909600's last
-session, which renames one net, and the GDS merge then ran on that result;
-`make` at HEAD finds the stage built. The top's `signoff run --release`
+*Fifth route*, *ECO with flat sessions* and *Edge abstract*), read by the
+record run of afb0a77. Its routed database is the fifth route's, which
+`make` rebuilds byte for byte. `make flow-andradite_tmu-eco` ran the ECO
+on it at fcaea98, and d909600's last session, which renames one net, and
+the GDS merge then ran on that result. The ECO's step of b771f4a, which
+moves the engine instances onto their edge abstract and changes no cell or
+wire, was run on that database by hand; `make` at HEAD finds every stage
+built. The top's `signoff run --release`
 on it fails on the open rows below alone (25 passed, the record check
 among them; see the release record). Timing is at
 the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold,
@@ -70,7 +73,7 @@ their typical-only views and are estimates.
 | Flat timing across both levels | met in every mode | setup +4.4 ps at SS, hold +4.3 ps at FF in func and mbist, +3.2 ps in capture, +6.7 ps in shift (setup -36.8 ps on the core reset into `u_engine0` before the ECO's flat sessions) | `make check-flat-timing`, fifth route with its ECO |
 | Clock-pin slew, top | 60 ps at TT | met at all 8,459 clock pins | top sign-off, fifth route with its ECO |
 | Slew and capacitance, top | Liberty limits | met (the insert step's buffer on `u_engine2/clm_post_epoch[10]`, whose loads read 323.7 ps) | top sign-off, fifth route with its ECO |
-| Routing, DRC, LVS, top | pass | DRC and LVS clean, macros match the engines' abstract; 32 router markers at the engines' west pins, all spacing, no short | top sign-off, fifth route with its ECO |
+| Routing, DRC, LVS, top | pass | pass: no router marker, no open or short, with the engines on their edge abstract (32 spacing markers against the solid abstract, all to its rectangle); DRC and LVS clean | top sign-off, fifth route with its ECO, record run of afb0a77 |
 | Equivalence, crossings, gate-level bench, top | pass | pass | top sign-off, fifth route with its ECO |
 | Static IR drop, top | 1.8% (its share) | 1.46% VDD, 1.19% VSS at peak (60.4 mW), 1.07% and 1.03% in shift (own check, SRAMs at the estimates); signoff's power and IR checks refuse the locked SRAM power of 0 | `make check-ir`, fifth route with its ECO |
 | Claim round trip | at most 3 cycles | 3 | bench `test=latency` |
@@ -99,39 +102,35 @@ RTL to GDS with every sign-off check passing except power and IR, which
 signoff cannot run on the locked SRAM power (the own check stands in and
 reads 0.37% against the engine's 0.6% share), the hand-off views of both
 levels, and in the top's fifth route with its ECO: setup at SS and hold at
-FF in all four modes, slew and capacitance, LVS, DRC, the clock pins'
-slew, flat timing across both levels with the skew through the hierarchy,
+FF in all four modes, slew and capacitance, routing, LVS, DRC, the clock
+pins' slew, flat timing across both levels with the skew through the hierarchy,
 the stagger offsets, the scan chains with the shift simulation on the
 final netlists, and the capture protocol, in which the heads' capture-time
 bits are masked.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-* Routing at the engines' west edges: 32 spacing markers, no short. The
-  fifth route's router stopped at 33, and the ECO's incremental route
-  ended at 32. Four attempts at the edge made it worse or did not converge
-  (blockages along the pin edges, the edge off the M3 grid, and an M6 and
-  M7 band with its nets routed again). Trial I found the cause: the
-  markers are spacing to the engine abstract's whole-layer M1 to M6
-  obstruction, not to the engine's metal. With the engines swapped to an
-  abstract of their own shapes, the router reads 0 violations on the same
-  wires, and sign-off DRC on the merged GDS passes. The fix is an abstract
-  that follows the engine's shapes in a band along its edges and stays
-  solid inside. It needs the top's flow run again, which has not been run
-  yet.
 * The locked scan-port budget counts from the registers' mean arrival,
   which the specification rules out for the staggered groups, and signoff's
   lock refuses the pin-timed entry (`andradite_tmu:sdc:*`).
 * signoff's power and IR checks stop on the locked `macro_mw` of 0 at both
-  levels (`tool:` rows, tried again with `--only` on both levels and in
-  the record run of this layout, with the same refusal); the own IR check
+  levels (`tool:` rows, tried again with `--only` on both levels, on the
+  engine at 68b2e0f and in the record run of afb0a77, with the same
+  refusal); the own IR check
   stands in (summed over both levels: 2.29% VDD and 1.95% VSS at 1.25
   times peak, 1.32% and 1.35% in shift).
 * The top's verdict also names `levels`, since the engine's own run is open
   on those tool rows.
-* One `make signoff` from a clean checkout has not been run for this
-  layout: the engine's and the top's flows take about 5 hours before the
-  sign-off runs.
+* One `make signoff` from a clean checkout has not finished. One started
+  from a clean clone of f53b09f with an empty build folder rebuilt the
+  engine through its ECO, with netlists and DEF identical to the engine of
+  record. Resumed at ddfabba, it signed off the engine (SIGNOFF OPEN, 26
+  passed, open on power and IR alone, setup +8.7 ps and hold +12.3 ps as
+  in the record) and built the top to its global route, byte for byte the
+  same as this checkout's, and was stopped as the top's detailed route
+  began. That route alone takes about 3 hours, half of it on the markers
+  against the solid abstract, so the rest of the run needs a session of
+  its own.
 
 ## Building
 
@@ -151,8 +150,8 @@ Debian for the protocol models.
 | `make flow-tmu_engine-place`, `make flow-andradite_tmu-place` | a level through placement; stages are redone when their inputs' content changes |
 | `make flow-LEVEL-cts`, `-grt`, `-route`, `-final` | the later stages, `-final` ending in the GDS |
 | `make flow-tmu_engine-eco` | the engine's ECO on its routed database (Vt swaps), whose results the engine's sign-off and the top read |
-| `make flow-andradite_tmu-eco` | the top's ECO on its routed database: Vt swaps that level the engines' clock pins and mend setup and slew at SS and hold at FF in every mode, then flat sessions on both levels' netlists and an insert step (capture clock buffers, a reset buffer for two engines, delay cells for capture hold from the ports and for flat hold), its incremental route and slow sessions on a new extraction; the top's sign-off reads its results |
-| `make signoff` | every level from its sources to GDS, `signoff run` in full at both levels with `--record`, then the own checks, the hand-off views and the scan chain description |
+| `make flow-andradite_tmu-eco` | the top's ECO on its routed database: Vt swaps that level the engines' clock pins and mend setup and slew at SS and hold at FF in every mode, then flat sessions on both levels' netlists and an insert step (capture clock buffers, a reset buffer for two engines, delay cells for capture hold from the ports and for flat hold), its incremental route and slow sessions on a new extraction, and last the engines onto their edge abstract for the checks; the top's sign-off reads its results |
+| `make signoff` | every level from its sources to GDS, `signoff run` in full at both levels with `--record` (the engine's beside the top's flow), then the own checks, the hand-off views and the scan chain description |
 | `make views` | hand-off views of each level in `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, a stand-alone SDC per mode and corner, the scan chain description, and a load test of the folder (`make views-bad` shows it failing) |
 | `make scan-description` | the scan chain description of both routed levels, written to `handoff/` |
 | `make own-checks` | the project's own checks of what `signoff` does not measure (`checks/`) |
