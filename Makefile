@@ -131,11 +131,13 @@ $(addprefix views-,$(LEVELS)): views-%:
 	$(call views_load,$(VIEWS_OUT)/$*,$(VIEWS_OUT)/logs/$*/load,$(call views_blocks,$*))
 
 # The load test on a small hand-written level: it passes as written, and
-# fails on a Liberty cut short and on an SDC that names a missing pin.
+# fails on a Liberty cut short, on an SDC that names a missing pin and on an
+# edge abstract whose pins differ.
 VIEWS_CASES := tests/cases/views
 VIEWS_CASES_OUT := $(CHECKS_OUT)/views_cases
 views_case = dir=$(VIEWS_CASES_OUT)/$(1)/small_block; rm -rf $(VIEWS_CASES_OUT)/$(1) && mkdir -p $$dir \
   && cp $(addprefix $(VIEWS_CASES)/small_block,.v .lef _scan_chains.json) $$dir/ \
+  && cp $(VIEWS_CASES)/small_block.lef $$dir/small_block_edge.lef \
   && for pair in $(VIEWS_CORNERS); do corner=$${pair%:*}; tag=$${pair\#*:}; \
     cp $(VIEWS_CASES)/small_block.lib $$dir/small_block_$$corner.lib; \
     cp $(VIEWS_CASES)/small_block.spef $$dir/small_block_$$tag.spef; \
@@ -151,6 +153,9 @@ views-bad:
 	@$(call check_expect_fail,$(call views_case_load,truncated),views_truncated,syntax error)
 	@$(call views_case,unknown_pin) && cp $(VIEWS_CASES)/small_block_func_unknown_pin.sdc $(VIEWS_CASES_OUT)/unknown_pin/small_block/small_block_func_SS.sdc
 	@$(call check_expect_fail,$(call views_case_load,unknown_pin),views_unknown_pin,u_sync.stage_reg/D. not found)
+	@$(call views_case,edge_pins) && sed -e 's/^  PIN scan_en$$/  PIN scan_enable/' -e 's/^  END scan_en$$/  END scan_enable/' \
+	  $(VIEWS_CASES)/small_block.lef > $(VIEWS_CASES_OUT)/edge_pins/small_block/small_block_edge.lef
+	@$(call check_expect_fail,$(call views_case_load,edge_pins),views_edge_pins,have different pins)
 
 # Scan chain description of the routed levels, committed under handoff/
 .PHONY: scan-description

@@ -153,6 +153,29 @@ if {[file isfile [view $level.lef]]} {
   }
 }
 
+# Edge abstract for checking, where the folder holds one: the same macro,
+# size and pins as the abstract for routing
+if {[file isfile [view ${level}_edge.lef]] && $lef_size ne ""} {
+  if {[catch { read_lef [view ${level}_edge.lef] } message]} {
+    problem "${level}_edge.lef does not read: $message"
+  } else {
+    set edge_lib [[ord::get_db] findLib ${level}_edge]
+    set edge_master NULL
+    if {$edge_lib ne "NULL"} { set edge_master [$edge_lib findMaster $level] }
+    if {$edge_master eq "NULL"} {
+      problem "${level}_edge.lef has no macro $level"
+    } else {
+      set edge_size [format "%.3f x %.3f um" [expr {[$edge_master getWidth] / double($units)}] [expr {[$edge_master getHeight] / double($units)}]]
+      set edge_pins {}
+      foreach term [$edge_master getMTerms] {
+        if {[$term getSigType] ni {POWER GROUND}} { lappend edge_pins [$term getName] }
+      }
+      if {$edge_size ne $lef_size} { problem "${level}_edge.lef is $edge_size, $level.lef $lef_size" }
+      if {[lsort $edge_pins] ne $lef_pins} { problem "${level}_edge.lef and $level.lef have different pins" }
+    }
+  }
+}
+
 # GDS and scan chain description, through Python
 set python [check_env PYTHON_EXE]
 set gds_top ""
