@@ -87,7 +87,8 @@ Own checks
 
 Run by their ``make`` targets on the top's sign-off netlist and parasitics
 of the fifth route with the ECO of d909600 and the engine's final netlist
-and parasitics, beside the record and release runs:
+and parasitics, at afb0a77 beside the release run (the figures equal those
+of the run before the engines' edge abstract):
 
 .. list-table::
    :header-rows: 1
@@ -139,9 +140,10 @@ Hand-off views
 --------------
 
 ``make views`` built each level's views from its final database and
-sign-off's parasitics (15 minutes for the top and 8 for the engine, beside
-the release run) and loaded each folder in a fresh session that read
-nothing else. Every stand-alone SDC gives the same worst slacks as the
+sign-off's parasitics (19 minutes for both levels at 7b0d306, beside the
+own checks), among them the abstract for routing and the edge abstract for
+checking, and loaded each folder in a fresh session that read nothing
+else. Every stand-alone SDC gives the same worst slacks as the
 sourced one on the same layout (3,562 to 3,564 port paths compared at the
 top, 1,476 at the engine, none more than 1 ps apart). The top's worst slacks from its views
 equal the record run's:
@@ -170,8 +172,9 @@ equal the record run's:
      - +6.7 ps
      - setup +1.6 ps, hold +6.7 ps
 
-The views carry the layout with its open rows (32 router markers), so they
-are fit for integration trials, not for a chip.
+The views carry a layout that is not signed off (the rows in
+``signoff/pending``), so they are fit for integration trials, not for a
+chip.
 
 Scan and stagger hand-off
 -------------------------

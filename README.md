@@ -142,7 +142,7 @@ Debian for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`): lint, then side by side the locked limits, the design file, the bench, its coverage and mutants on the RTL under `signoff`, and the engine through placement with the floorplan and scan checks and `signoff run --early` on both levels (16 minutes from a clean clone of 69c8ae0 with an empty HOME, beside the top's release run; 14 minutes from 66cd86c alone) |
+| `make ci` | what CI runs (`.ci/run`): lint, then side by side the locked limits, the design file, the bench, its coverage and mutants on the RTL under `signoff`, and the engine through placement with the floorplan and scan checks and `signoff run --early` on both levels (13 minutes from a clean clone of 733e732 with an empty HOME, beside the own checks and the views) |
 | `make lint` | Verilator lint of both levels |
 | `make bench` | the top-level testbench's twelve runs on the RTL |
 | `make units` | unit benches of the memories, BIST, TAP and clock units, each with a planted fault |
@@ -152,7 +152,7 @@ Debian for the protocol models.
 | `make flow-tmu_engine-eco` | the engine's ECO on its routed database (Vt swaps), whose results the engine's sign-off and the top read |
 | `make flow-andradite_tmu-eco` | the top's ECO on its routed database: Vt swaps that level the engines' clock pins and mend setup and slew at SS and hold at FF in every mode, then flat sessions on both levels' netlists and an insert step (capture clock buffers, a reset buffer for two engines, delay cells for capture hold from the ports and for flat hold), its incremental route and slow sessions on a new extraction, and last the engines onto their edge abstract for the checks; the top's sign-off reads its results |
 | `make signoff` | every level from its sources to GDS, `signoff run` in full at both levels with `--record` (the engine's beside the top's flow), then the own checks, the hand-off views and the scan chain description |
-| `make views` | hand-off views of each level in `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, a stand-alone SDC per mode and corner, the scan chain description, and a load test of the folder (`make views-bad` shows it failing) |
+| `make views` | hand-off views of each level in `build/views/`: GDS, LEF for routing and edge LEF for checking, Liberty per corner, netlist, SPEF per corner, a stand-alone SDC per mode and corner, the scan chain description, and a load test of the folder (`make views-bad` shows it failing on three bad inputs) |
 | `make scan-description` | the scan chain description of both routed levels, written to `handoff/` |
 | `make own-checks` | the project's own checks of what `signoff` does not measure (`checks/`) |
 
