@@ -133,8 +133,9 @@ of the run before the engines' edge abstract):
      - pass
      - at 1.25 times peak 2.29% VDD and 1.95% VSS summed (top 1.46% and
        1.19% at 60.4 mW, engine 0.37%), in shift 1.32% and 1.35%; SRAMs at
-       the specification's estimates (58 minutes, most of them in the
-       gate-level workload's build)
+       the specification's estimates (most of the own checks' 83
+       minutes, in the gate-level workload's build, beside the release
+       run, the views and CI)
 
 Hand-off views
 --------------
