@@ -15,11 +15,9 @@ top_supply_layer = "M9"
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
-# The specification estimates 1.8 mW per 2048x39 SRAM and 1.0 mW per 128x64
-# register file. Their views' own Liberty power, which is always counted, is
-# already higher, so nothing is added to it.
-macro_mw.fakeram7_2048x39 = 0.0
-macro_mw.fakeregfile_128x64 = 0.0
+# Each SRAM counts at its view's own Liberty power, which at full clock
+# activity is above the requirements' estimates (1.8 mW per 2048x39 SRAM and
+# 1.0 mW per 128x64 register file), so no macro_mw is added.
 
 # Core clock
 [[timing.clock]]
@@ -76,11 +74,27 @@ modes = ["func", "mbist"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
-# Scan and test access ports, in every mode
+# Test access ports, in every mode
 [[timing.port]]
-name = ["scan_in*", "scan_out*", "scan_en", "tms", "tdi", "tdo"]
+name = ["tms", "tdi", "tdo"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+# Scan ports in the functional and BIST modes
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en"]
+modes = ["func", "mbist"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Scan ports in shift and capture, against scan_clk at the port, because the
+# chip test controller launches and strobes every chain on its own edge
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en"]
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+against = "pin"
 
 # Every port in the test modes, against the shift clock
 [[timing.port]]

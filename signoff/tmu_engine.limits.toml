@@ -15,10 +15,9 @@ top_supply_layer = "M6"
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
-# The specification estimates 0.5 mW per 32x46 SRAM. Its view's own Liberty
-# power, which is always counted, is already higher (about 2.4 mW at full
-# clock activity), so nothing is added to it.
-macro_mw.fakeram_32x46 = 0.0
+# Each SRAM counts at its view's own Liberty power, which at full clock
+# activity is above the requirements' estimate of 0.5 mW per 32x46 SRAM, so
+# no macro_mw is added.
 
 # Core clock in functional and memory-BIST modes
 [[timing.clock]]
