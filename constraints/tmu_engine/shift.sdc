@@ -50,9 +50,10 @@ foreach port [all_outputs] {
 
 # Every functional port talks to the top, whose shift edges are a stagger step
 # away from ours, and scan_en deselects every pin these paths end on (design
-# review R11). We bound them and drop their hold check. The bound leaves a
-# capture edge that follows the last shift edge by one period, less the full
-# stagger span (1.6 ns at SS), for the data to settle.
+# review R11). We bound them and drop their hold check. Such a path matters
+# only at the capture edge, which comes at least 20 ns after the last shift
+# edge, because scan_clk stays low for 10 ns on each side of the scan_en
+# change, so 3 ns leaves ample room.
 set_max_delay 3000 -ignore_clock_latency -from $crossing_inputs
 set_false_path -hold -from $crossing_inputs
 set_max_delay 3000 -ignore_clock_latency -to $crossing_outputs
