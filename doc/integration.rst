@@ -259,9 +259,10 @@ The minimum lengths are those of *Andradite-TMU interface*, Resets.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``in_ready`` and ``cpl_valid`` are low from the second ``clk`` edge after
-``rst_n`` is asserted. After ``axi_rst_n`` is asserted, ``axi_clk`` stops
-from the second ``clk`` edge and the AXI ready and valid outputs are low from
-the third. The reset synchronizers are forced inactive while ``test_mode`` is
+``rst_n`` is asserted. After ``axi_rst_n`` is asserted, ``axi_clk`` has no
+edge after the third ``clk`` edge, and the AXI ready and valid outputs are low
+from the third. After release, ``axi_clk`` restarts on the fourth ``clk``
+edge, and the AXI logic leaves reset on that edge. The reset synchronizers are forced inactive while ``test_mode`` is
 high.
 
 Port budgets

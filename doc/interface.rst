@@ -11,7 +11,10 @@ Ports
 -----
 
 All signals are active high unless the name ends in ``_n``. Every valid/ready
-port transfers on a rising edge of its clock where both are high.
+port transfers on a rising edge of its clock where both are high. An offer on
+``in_*`` may be withdrawn or changed while ``in_ready`` is low. ``cpl_valid``
+stays high and ``cpl_data`` unchanged until the completion is taken, unless
+``rst_n`` is asserted.
 
 ================== ====== ====== ======= ===================================================
 Port               Dir    Width  Clock   Use
@@ -142,8 +145,10 @@ mode still searches the hardware's entries, broadcast receives included, and
 completes as matched when it finds one, because every entry that the hardware
 holds for the context is older than anything that software holds. Only where
 it would be stored does it store nothing and complete as overflow with cause
-2. Software clears the context's mark through ``CTX_DATA`` once it holds no
-entry of the context, and the status bit through ``STATUS``.
+2. An insert of a context already in software mode overflows with cause 2,
+even into a full list. Software clears the context's mark through
+``CTX_DATA`` once it holds no entry of the context, and the status bit
+through ``STATUS``.
 
 The block enters software mode (``STATUS.block_software``) with a broadcast
 post that completes as overflow. Every operation accepted after that
@@ -204,11 +209,11 @@ cause 2 or 3 is the context's engine (engine 0 for a broadcast post).
 Timing at the ports
 -------------------
 
-* Latency: on an idle block, a header accepted at edge n gives ``cpl_valid``
+* Latency: on an idle block, an operation accepted at edge n gives ``cpl_valid``
   at edge n + 12, and never later than n + 14 without contention.
 * Throughput: one operation per cycle. With headers and posts without
-  broadcasts, spread over contexts and with ``cpl_ready`` held high,
-  ``in_ready`` never falls after the table sweep.
+  broadcasts and without overflows, spread over contexts and with
+  ``cpl_ready`` held high, ``in_ready`` never falls after the table sweep.
 * ``in_ready`` is low while the core is in reset, during the table sweep
   after a core reset (4,096 entries, two banks in parallel, 2,048 cycles),
   while the top's memory BIST runs, while a migration runs, while 128 operations are accepted and not yet
@@ -221,9 +226,12 @@ Timing at the ports
 Registers
 ---------
 
-AXI4-Lite, 32-bit data, 16-bit byte address. Reads of unlisted addresses
-return zero with OKAY, and writes to them are ignored. ``s_axi_wstrb`` selects
-the bytes that a write changes.
+AXI4-Lite, 32-bit data, 16-bit byte address. Only the listed addresses
+select a register; any other address, an unaligned one included, is unlisted.
+Reads of unlisted addresses return zero with OKAY, and writes to them are
+ignored. ``s_axi_wstrb`` selects the bytes that a write changes. Below, "after
+the write response" means once ``s_axi_bvalid`` of the write's response is
+high.
 
 ========= ================ ====== ===================================================================
 Offset    Name             Access Fields
@@ -243,15 +251,19 @@ Offset    Name             Access Fields
 ========= ================ ====== ===================================================================
 
 STATUS
-  ``block_software`` is set when the block enters software mode, and
-  ``context_software`` when any context is marked. Writing 1 clears a bit.
+  ``block_software`` is set when the block enters software mode.
+  ``context_software`` is set by every overflow with cause 1 and by nothing
+  else; a ``CTX_DATA`` write that sets a mark does not set it. Writing 1
+  clears a bit.
   ``table_ready`` is high once the table sweep after a core reset has ended.
 
 EPOCH
   A read returns the epoch that the next operation will get. A write presets
   the counter and is meant for tests. It must be written only while no
   operation is in flight (every accepted operation completed), and then
-  the next operation gets the written value.
+  the next operation gets the written value. While entries are stored, a
+  preset must not move the counter back or forward across more than one
+  quarter boundary.
 
 CTX_INDEX and CTX_DATA
   A read of CTX_DATA returns the table entry of context CTX_INDEX. A write
@@ -270,8 +282,11 @@ MIGRATE
   Otherwise nothing moves and the result is 2 (no room). A context in
   software mode, or a destination equal to the current engine, gives result 3
   (rejected) and nothing moves. Busy is 1 from the write until the result is
-  set. A write while busy is ignored. ``in_ready`` is low for at most
-  200 cycles plus the time the accepted operations take to complete.
+  set. A write while busy is ignored. Every write starts a migration with
+  the fields that its strobes leave, whichever bytes it enables. A core reset
+  ends a migration under way: busy clears, and the fields and result keep
+  their values. ``in_ready`` is low for at most 200 cycles plus the time the
+  accepted operations take to complete.
 
 CLAIM
   A write takes the live broadcast receive with that id away from the
@@ -283,6 +298,9 @@ CLAIM
   began; for operations accepted while the write is in progress the order is
   free. A claim that takes its turn after the block has entered software
   mode is answered lost. Busy is 1 from the write until the result is set.
+  A write while busy is ignored. Every write starts a claim with the id that
+  its strobes leave, whichever bytes it enables. A core reset ends a claim
+  under way: busy clears, and the id and result keep their values.
 
 Counters
   Each counts completions taken at the completion port since the core reset,
@@ -291,7 +309,10 @@ Counters
 A write to ``STATUS`` or ``CTX_DATA`` changes how later operations complete.
 It applies to every operation accepted after the write response, and to none
 accepted before the write began. For operations accepted while the write is
-in progress either outcome is allowed. Accesses to ``EPOCH``, ``CTX_DATA``,
+in progress either outcome is allowed. A read of ``STATUS``, ``EPOCH`` or
+``CTX_DATA`` shows the effect of every operation whose completion was taken
+before the read began, and of none accepted after its response. Accesses to
+``EPOCH``, ``CTX_DATA``,
 ``MIGRATE``, ``CLAIM`` and the counters need the core: while the core is in
 reset or its table sweep runs, they complete with SLVERR and have no effect.
 
@@ -306,12 +327,13 @@ must run while it is low.
 Reset      Minimum length               Effect
 ========== ============================ =====================================================================
 rst_n      8 cycles of clk              core: engines, lists, table (swept after release), reorder buffer,
-                                        sequence and epoch counters, counters; ``in_ready`` and ``cpl_valid``
+                                        sequence and epoch counters, counters, ``STATUS``; ``in_ready`` and ``cpl_valid``
                                         low from the second clk edge after assertion until released; the
                                         AXI port keeps running
-axi_rst_n  8 cycles of clk              AXI slave and its registers (CTX_INDEX, MIGRATE and CLAIM results);
-                                        the AXI clock stops from the second clk edge after assertion and
-                                        the AXI ready and valid outputs are low from the third, so the
+axi_rst_n  8 cycles of clk              AXI slave and its registers (CTX_INDEX and the MIGRATE and CLAIM
+                                        fields and results, which read zero after it);
+                                        the AXI clock has no edge after the third clk edge after assertion,
+                                        and the AXI ready and valid outputs are low from the third, so the
                                         AXI port takes no transfer and ``axi_phase`` stays low; the
                                         core keeps running, and a table write, migration or claim that it
                                         has taken completes
@@ -325,10 +347,9 @@ completes with SLVERR when the core is in reset or sweeping its table at the
 AXI clock edge that raises its response. The AXI slave sees the core reset
 from the second clk edge after ``rst_n`` is asserted, so every such response
 raised from the third edge on is SLVERR, and one raised earlier may still be
-OKAY. After an
-AXI reset the AXI clock restarts on the third ``clk`` edge after release, and
-the AXI logic leaves reset on that edge, so the AXI master must follow
-``axi_phase`` anew.
+OKAY. After an AXI reset the AXI clock restarts on the fourth ``clk`` edge
+after release, and the AXI logic leaves reset on that edge, so the AXI master
+must follow ``axi_phase`` anew.
 
 Test access port
 ----------------
@@ -344,7 +365,8 @@ Shift-DR rather than left floating.
 
 A memory BIST run overwrites the context table, the reorder buffer and the
 engines' record memories, so ``rst_n`` must be asserted after it before
-functional traffic. The top's BIST holds ``in_ready`` low while it runs; the
+functional traffic. A core reset stops a running memory BIST and clears its
+done and fail bits. The top's BIST holds ``in_ready`` low while it runs; the
 engines' BIST does not, so the host must not send operations during a BIST
 run.
 

@@ -160,15 +160,13 @@ Overflow marks
 --------------
 
 An engine that completes an operation as overflow with cause 1 sends
-``ovf_valid`` with the context and keeps the context in a small set. Every
-later operation of a context in the set completes as overflow with cause 2.
-The top writes the mark into the table and answers ``ovf_ack`` once every
-operation that read the table before the write has left the dispatch queue.
-A context in the set turns only the inserts of later operations into
-overflows with cause 2, and their searches go on. The engine keeps at most
-four contexts, and drops each one the
-cycle after its acknowledgement. The top keeps up to four pending marks per
-engine and acknowledges them in order.
+``ovf_valid`` with the context and keeps the context in a small set. The top
+writes the mark into the table and answers ``ovf_ack`` once every operation
+that read the table before the write has left the dispatch queue. A context in
+the set turns only the inserts of later operations into overflows with cause
+2, and their searches go on. The engine keeps at most four contexts, and drops
+each one the cycle after its acknowledgement. The top keeps up to four pending
+marks per engine and acknowledges them in order.
 
 Migration
 ---------
