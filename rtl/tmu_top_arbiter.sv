@@ -276,6 +276,9 @@ module tmu_top_arbiter
   end
 
   // oldest hit: stale before fresh, then epoch, then the lower engine
+  // Two stale hits go to the lower engine without an epoch compare. Stale
+  // epochs can lie more than half the range apart, where the compare is not
+  // transitive, and three hits could then each lose to another.
   logic [ENGINES-1:0] winner;
   logic [ENGINES-1:0] beats [ENGINES];
 
@@ -288,6 +291,8 @@ module tmu_top_arbiter
         if (j > i) begin
           if (now_stale[i] != now_stale[j]) begin
             beats[i][j] = now_stale[i];
+          end else if (now_stale[i]) begin
+            beats[i][j] = 1'b1;
           end else begin
             beats[i][j] = !older(now_epoch[j], now_epoch[i]);
           end
