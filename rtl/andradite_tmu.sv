@@ -182,6 +182,9 @@ module andradite_tmu
   logic               stage1_software;
   logic               skid_valid;
   logic [EPOCH_W-1:0] skid_epoch;
+  logic               claim_start;
+  logic               claim_slot;
+  logic               migrate_busy;
 
   tmu_top_input u_input (
     .clk                (top_clk),
@@ -194,6 +197,9 @@ module andradite_tmu
     .completion_fire    (completion_fire),
     .block_software     (block_software),
     .block_software_set (block_software_set),
+    .claim_start        (claim_start),
+    .claim_hold         (migrate_busy),
+    .claim_slot         (claim_slot),
     .epoch_write        (epoch_write),
     .epoch_value        (epoch_value),
     .epoch_count        (epoch_count),
@@ -322,7 +328,6 @@ module andradite_tmu
 
   // claim arbiter
   logic               arbiter_idle;
-  logic               claim_start;
   logic               claim_busy;
   logic               claim_finish;
   logic               claim_claimed;
@@ -364,6 +369,7 @@ module andradite_tmu
     .idle               (arbiter_idle),
     .claim_start        (claim_start),
     .claim_bid          (command_claim_bid),
+    .claim_slot         (claim_slot),
     .claim_epoch        (epoch_count[8:0]),
     .claim_busy         (claim_busy),
     .claim_done         (claim_finish),
@@ -372,7 +378,6 @@ module andradite_tmu
 
   // migration
   logic        migrate_start;
-  logic        migrate_busy;
   logic        migrate_finish;
   logic [1:0]  migrate_result;
   logic [31:0] stall_cycles;

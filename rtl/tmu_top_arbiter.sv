@@ -57,6 +57,7 @@ module tmu_top_arbiter
   // software claim
   input  logic                       claim_start,
   input  logic [BID_W-1:0]           claim_bid,
+  input  logic                       claim_slot,
   input  logic [NEAR_W-1:0]          claim_epoch,
   output logic                       claim_busy,
   output logic                       claim_done,
@@ -450,7 +451,7 @@ module tmu_top_arbiter
     end else begin
       claim_done <= software_turn;
       claim_claimed <= software_grant;
-      if (claim_start) begin
+      if (claim_slot) begin
         software_pending <= 1'b1;
       end else if (software_turn) begin
         software_pending <= 1'b0;
@@ -458,9 +459,13 @@ module tmu_top_arbiter
     end
   end
 
+  // The id is taken with the command, because the claim may wait for its
+  // slot while the next register command replaces the write data.
   always_ff @(posedge clk) begin
     if (claim_start) begin
       software_bid <= claim_bid;
+    end
+    if (claim_slot) begin
       software_epoch <= claim_epoch;
     end
   end

@@ -1,7 +1,8 @@
 // Input register (cycle 1) with one skid entry, the slot and epoch counters
 // and the 128-operation window. in_ready comes from a flop: when stage 1
 // cannot move on, the operation taken in that cycle waits in the skid entry
-// and in_ready falls for the next cycle, so nothing is lost.
+// and in_ready falls for the next cycle, so nothing is lost. A software claim
+// takes a cycle of its own with in_ready low, in which it gets the next epoch.
 module tmu_top_input
   import tmu_pkg::*;
 (
@@ -21,6 +22,11 @@ module tmu_top_input
   // block software mode at acceptance
   input  logic               block_software,
   input  logic               block_software_set,
+
+  // software claim
+  input  logic               claim_start,
+  input  logic               claim_hold,
+  output logic               claim_slot,
 
   // EPOCH register
   input  logic               epoch_write,
@@ -54,6 +60,8 @@ module tmu_top_input
   logic               skid_load;
   logic               skid_valid_next;
   logic               incoming_software;
+  logic               claim_waiting;
+  logic               claim_waiting_next;
 
   logic [95:0]        skid_word;
   logic [SEQ_W-1:0]   skid_slot;
@@ -73,24 +81,34 @@ module tmu_top_input
   assign skid_load = accepted && !main_load_input;
   assign skid_valid_next = skid_load || (skid_valid && !main_free);
 
+  // Claim slot
+  // A claim waits with in_ready low until no migration runs. The migration's
+  // drain does not wait for a claim that has no slot yet, and a claim that
+  // takes its slot as a migration starts is pending in the arbiter before
+  // the drain looks, so neither can wait for the other.
+  assign claim_slot = claim_waiting && !claim_hold;
+  assign claim_waiting_next = claim_start || (claim_waiting && claim_hold);
+
   // window of 128 slots
   assign in_flight_next = in_flight + 8'(accepted) - 8'(completion_fire);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
+      claim_waiting <= 1'b0;
       in_flight <= 8'd0;
       slot_count <= '0;
       epoch_count <= '0;
     end else begin
-      ready_q <= accept_enable && !skid_valid_next && in_flight_next < 8'd128;
+      ready_q <= accept_enable && !claim_waiting_next && !skid_valid_next && in_flight_next < 8'd128;
+      claim_waiting <= claim_waiting_next;
       in_flight <= in_flight_next;
       if (accepted) begin
         slot_count <= slot_count + 1'b1;
       end
       if (epoch_write) begin
         epoch_count <= epoch_value;
-      end else if (accepted) begin
+      end else if (accepted || claim_slot) begin
         epoch_count <= epoch_count + 1'b1;
       end
     end
