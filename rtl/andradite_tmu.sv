@@ -390,7 +390,10 @@ module andradite_tmu
   logic        drained;
   logic        top_mbist_busy;
 
-  assign drained = !skid_valid && !stage1_valid && dispatch_idle && !results_pending && !marking && arbiter_idle;
+  // in_ready falls one cycle after migrate_busy rises, and an operation
+  // taken in that cycle is in no register yet, so the drain also waits for
+  // in_ready to be low.
+  assign drained = !in_ready && !skid_valid && !stage1_valid && dispatch_idle && !results_pending && !marking && arbiter_idle;
   assign accept_enable = table_ready && !migrate_busy && !top_mbist_busy;
 
   // The AXI slave treats the core as down from the synchronized reset on,
