@@ -411,6 +411,7 @@ module andradite_tmu
     .result               (migrate_result),
     .stall_cycles         (stall_cycles),
     .drained              (drained),
+    .block_software       (block_software),
     .table_request        (migrate_request),
     .table_write          (migrate_request_write),
     .table_context        (migrate_request_context),

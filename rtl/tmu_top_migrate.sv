@@ -18,8 +18,9 @@ module tmu_top_migrate
   output logic [1:0]                 result,
   output logic [31:0]                stall_cycles,
 
-  // drain
+  // drain and block software mode
   input  logic                       drained,
+  input  logic                       block_software,
 
   // table access
   output logic                       table_request,
@@ -115,7 +116,7 @@ module tmu_top_migrate
           end
         end
         CHECK: begin
-          if (table_rdata[TABLE_SOFTWARE] || table_rdata[TABLE_ENGINE_LO +: 2] == destination) begin
+          if (block_software || table_rdata[TABLE_SOFTWARE] || table_rdata[TABLE_ENGINE_LO +: 2] == destination) begin
             result <= RESULT_REJECTED;
             state <= DONE;
           end else begin
