@@ -77,6 +77,8 @@ module tmu_top_axi
   logic [15:0] read_address;
   logic        serving_write;
   logic        serving_core;
+  logic        load_migrate;
+  logic        load_claim;
   logic        bvalid_q;
   logic        rvalid_q;
 
@@ -290,6 +292,8 @@ module tmu_top_axi
       command_wdata <= merged;
       command_strobe <= start_write ? write_strobe[2:0] : 3'd0;
       command_context <= context_index;
+      load_migrate <= start_write && address == REG_MIGRATE && has_effect && core_up;
+      load_claim <= start_write && address == REG_CLAIM && has_effect && core_up;
     end
   end
 
@@ -302,6 +306,14 @@ module tmu_top_axi
   end
 
   // CTX_INDEX, MIGRATE and CLAIM fields, and the results of the core
+  // A MIGRATE or CLAIM write loads its fields on the edge that raises its
+  // response, and only if that response is OKAY, since a core reset up to
+  // that edge still turns it into SLVERR. A reply sampled on that edge can
+  // only be the write's own, so an SLVERR drops it as well.
+  logic respond_error;
+
+  assign respond_error = s_axi_bresp == SLVERR || !core_up;
+
   always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
       context_index <= '0;
@@ -314,17 +326,17 @@ module tmu_top_axi
       if (start_write && address == REG_CTX_INDEX) begin
         context_index <= CTX_W'((32'(context_index) & ~strobe_mask) | (write_data & strobe_mask));
       end
-      if (start_write && address == REG_MIGRATE && has_effect && core_up) begin
-        migrate_context <= merged[11:0];
-        migrate_destination <= merged[17:16];
+      if (state == RESPOND && load_migrate && !respond_error) begin
+        migrate_context <= command_wdata[11:0];
+        migrate_destination <= command_wdata[17:16];
       end
-      if (start_write && address == REG_CLAIM && has_effect && core_up) begin
-        claim_bid <= merged[BID_W-1:0];
+      if (state == RESPOND && load_claim && !respond_error) begin
+        claim_bid <= command_wdata[BID_W-1:0];
       end
-      if (migrate_reply) begin
+      if (migrate_reply && !(state == RESPOND && load_migrate && respond_error)) begin
         migrate_result <= migrate_reply_result;
       end
-      if (claim_reply) begin
+      if (claim_reply && !(state == RESPOND && load_claim && respond_error)) begin
         claim_result <= claim_reply_result;
       end
     end
