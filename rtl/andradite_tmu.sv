@@ -101,7 +101,11 @@ module andradite_tmu
     .rst_n_out (axi_logic_rst_n)
   );
 
-  tmu_reset_sync u_tap_reset (
+  // The TAP enters reset as soon as trst_n falls, with tck running or not,
+  // and leaves it on the second rising edge of tck after trst_n rises.
+  tmu_reset_sync #(
+    .ASYNC (1'b1)
+  ) u_tap_reset (
     .clk       (tck),
     .rst_n_in  (trst_n),
     .test_mode (test_mode),

@@ -1,7 +1,9 @@
 // IEEE 1149.1 test access port with IDCODE, BYPASS and the BIST registers.
 // The controller, the instruction and data shift registers work on the
 // rising edge of tck. The instruction, the MBIST_CTRL update register and
-// tdo change on the falling edge, as the standard requires.
+// tdo change on the falling edge, as the standard requires. The controller,
+// the instruction and the MBIST_CTRL bits reset asynchronously, so a TAP
+// reset acts with tck stopped, and tdo goes low on the next falling edge.
 module tmu_tap (
   input  logic       tck,
   input  logic       trst_sync_n,
@@ -69,7 +71,7 @@ module tmu_tap (
     endcase
   end
 
-  always_ff @(posedge tck) begin
+  always_ff @(posedge tck or negedge trst_sync_n) begin
     if (!trst_sync_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
@@ -86,8 +88,10 @@ module tmu_tap (
     end
   end
 
-  always_ff @(negedge tck) begin
-    if (!trst_sync_n || state == TEST_LOGIC_RESET) begin
+  always_ff @(negedge tck or negedge trst_sync_n) begin
+    if (!trst_sync_n) begin
+      instruction <= IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
       instruction <= IDCODE;
     end else if (state == UPDATE_IR) begin
       instruction <= instruction_shift;
@@ -109,8 +113,10 @@ module tmu_tap (
     end
   end
 
-  always_ff @(negedge tck) begin
-    if (!trst_sync_n || state == TEST_LOGIC_RESET) begin
+  always_ff @(negedge tck or negedge trst_sync_n) begin
+    if (!trst_sync_n) begin
+      mbist_start <= '0;
+    end else if (state == TEST_LOGIC_RESET) begin
       mbist_start <= '0;
     end else if (state == UPDATE_DR && instruction == MBIST_CTRL) begin
       mbist_start <= control_shift;
