@@ -73,7 +73,7 @@ module andradite_tmu
   logic core_rst_n;
   logic axi_port_rst_n;
   logic axi_logic_rst_n;
-  logic trst_sync_n;
+  logic tap_rst_n;
 
   tmu_reset_sync u_core_reset (
     .clk       (top_clk),
@@ -101,16 +101,11 @@ module andradite_tmu
     .rst_n_out (axi_logic_rst_n)
   );
 
-  // The TAP enters reset as soon as trst_n falls, with tck running or not,
-  // and leaves it on the second rising edge of tck after trst_n rises.
-  tmu_reset_sync #(
-    .ASYNC (1'b1)
-  ) u_tap_reset (
-    .clk       (tck),
-    .rst_n_in  (trst_n),
-    .test_mode (test_mode),
-    .rst_n_out (trst_sync_n)
-  );
+  // The TAP takes trst_n straight to its flops' asynchronous resets, in
+  // assertion and release, so it resets with tck stopped and follows TMS
+  // from the first rising edge of tck after release, as IEEE 1149.1 asks.
+  // The release is timed against tck at the port, like TMS.
+  assign tap_rst_n = trst_n | test_mode;
 
   tmu_clock_div u_clock_div (
     .clk       (top_clk),
@@ -617,7 +612,7 @@ module andradite_tmu
 
   tmu_tap u_tap (
     .tck         (tck),
-    .trst_sync_n (trst_sync_n),
+    .trst_n      (tap_rst_n),
     .tms         (tms),
     .tdi         (tdi),
     .tdo         (tdo),

@@ -6,7 +6,7 @@
 // reset acts with tck stopped, and tdo goes low on the next falling edge.
 module tmu_tap (
   input  logic       tck,
-  input  logic       trst_sync_n,
+  input  logic       trst_n,
   input  logic       tms,
   input  logic       tdi,
   output logic       tdo,
@@ -71,8 +71,8 @@ module tmu_tap (
     endcase
   end
 
-  always_ff @(posedge tck or negedge trst_sync_n) begin
-    if (!trst_sync_n) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
       state <= state_next;
@@ -88,8 +88,8 @@ module tmu_tap (
     end
   end
 
-  always_ff @(negedge tck or negedge trst_sync_n) begin
-    if (!trst_sync_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       instruction <= IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
       instruction <= IDCODE;
@@ -113,8 +113,8 @@ module tmu_tap (
     end
   end
 
-  always_ff @(negedge tck or negedge trst_sync_n) begin
-    if (!trst_sync_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       mbist_start <= '0;
     end else if (state == TEST_LOGIC_RESET) begin
       mbist_start <= '0;

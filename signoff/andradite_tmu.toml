@@ -73,9 +73,9 @@ reason = "the block answers only OKAY (0) or SLVERR (2), so bit 0 of a response 
 # resets and the test access port's synchronizers
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "axi_rst_n", "trst_n"]
+from = ["rst_n", "axi_rst_n"]
 modes = ["func", "mbist"]
-reason = "outside pins, synchronized in assertion and release in their own domains"
+reason = "outside pins, synchronized in assertion and release in their own domains. trst_n is not one of them: it reaches the TAP's flops directly and is timed against tck at the port (Andradite-TMU specification, Resets)"
 
 # scan ports in functional mode
 [[crossing]]
@@ -160,9 +160,9 @@ reason = "a head flop of an engine chain takes scan_in at the capture pulse behi
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "axi_rst_n", "trst_n"]
+from = ["rst_n", "axi_rst_n"]
 modes = ["capture"]
-reason = "in capture the reset synchronizers still sample their pins, on scan_clk and tck, but test_mode forces their outputs inactive (Andradite-TMU specification, Resets), so no reset reaches the logic during a scan test."
+reason = "in capture the reset synchronizers still sample their pins, on scan_clk, but test_mode forces their outputs inactive (Andradite-TMU specification, Resets), so no reset reaches the logic during a scan test. test_mode also holds trst_n off the TAP."
 
 # The head flops take the falling edge of the stagger group ahead of their
 # engine and the tail flops the top's rising edge, so the registers on the

@@ -79,10 +79,11 @@ set_output_delay {*}$tap -max 2000 [get_ports tdo]
 set_output_delay {*}$tap -min 0 [get_ports tdo]
 
 # Resets
-# The resets are asynchronous to their synchronizers. We bound each to one
-# capture period and drop its hold check.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n trst_n}]
-set_false_path -hold -from [get_ports {rst_n axi_rst_n trst_n}]
+# The core and AXI resets are asynchronous to their synchronizers. We bound
+# each to one capture period and drop its hold check. trst_n is timed with tms,
+# and test_mode holds it off the TAP in this mode.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
 # BIST start and status between tck and the capture clock
 # Both pass through level synchronizers, the only paths between these clocks.

@@ -82,24 +82,21 @@ set_input_delay {*}$scan -min 0 [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$scan -max 2000 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 set tap [at_mean_arrival tck]
-set_input_delay {*}$tap -max 2000 [get_ports {tms tdi}]
-set_input_delay {*}$tap -min 0 [get_ports {tms tdi}]
+set_input_delay {*}$tap -max 2000 [get_ports {tms tdi trst_n}]
+set_input_delay {*}$tap -min 0 [get_ports {tms tdi trst_n}]
 set_output_delay {*}$tap -max 2000 [get_ports tdo]
 set_output_delay {*}$tap -min 0 [get_ports tdo]
 
 # Resets
-# Each reset enters a synchronizer of its own clock, so the ports carry no
-# budget of their own.
+# The core and AXI resets enter a synchronizer of their own clock, so the
+# ports carry no budget of their own. trst_n reaches the TAP's flops
+# directly and is timed with tms above, for recovery and removal.
 set_input_delay {*}$core -max 0 [get_ports {rst_n axi_rst_n}]
 set_input_delay {*}$core -min 0 [get_ports {rst_n axi_rst_n}]
-set_input_delay {*}$tap -max 0 [get_ports trst_n]
-set_input_delay {*}$tap -min 0 [get_ports trst_n]
-# The resets are asynchronous to their synchronizers. We bound each to one
+# These resets are asynchronous to their synchronizers. We bound each to one
 # period of the clock it enters and drop its hold check.
 set_max_delay 1120 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
-set_max_delay 5000 -ignore_clock_latency -from [get_ports trst_n]
-set_false_path -hold -from [get_ports trst_n]
 
 # Scan ports against the core clock
 # In this mode the engine chains' head and tail flops run on clk, and scan_en

@@ -106,10 +106,11 @@ set_max_delay 3000 -ignore_clock_latency -to $crossing_outputs
 set_false_path -hold -to $crossing_outputs
 
 # Resets
-# The resets are asynchronous to their synchronizers. We bound each to one
-# shift period and drop its hold check.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n trst_n}]
-set_false_path -hold -from [get_ports {rst_n axi_rst_n trst_n}]
+# The core and AXI resets are asynchronous to their synchronizers. We bound
+# each to one shift period and drop its hold check. trst_n is timed with tms,
+# and test_mode holds it off the TAP in this mode.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 
 # BIST start and status between tck and the shift clocks
 # Both pass through level synchronizers, the only paths between these clocks.

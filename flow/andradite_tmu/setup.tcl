@@ -94,6 +94,6 @@ dict set ::flow_settings scan {
   outputs scan_out
   pin_edge south
   max_length 350
-  exclude {u_tap.* u_status_sync.* u_core_reset.* u_axi_logic_reset.* u_tap_reset.* g_scan_head* scan_tail*}
+  exclude {u_tap.* u_status_sync.* u_core_reset.* u_axi_logic_reset.* g_scan_head* scan_tail*}
   sync_first_stage {u_start_sync.stage*}
 }

@@ -12,7 +12,7 @@ module tap_tb;
   always #2.5 tck = !tck;
   always #0.56 clk = !clk;
 
-  logic       trst_sync_n = 1'b0;
+  logic       trst_n = 1'b0;
   logic       tms = 1'b1;
   logic       tdi = 1'b0;
   logic       tdo;
@@ -22,7 +22,7 @@ module tap_tb;
 
   tmu_tap dut (
     .tck         (tck),
-    .trst_sync_n (trst_sync_n),
+    .trst_n      (trst_n),
     .tms         (tms),
     .tdi         (tdi),
     .tdo         (tdo),
@@ -143,7 +143,7 @@ module tap_tb;
 
   initial begin
     repeat (2) @(negedge tck);
-    trst_sync_n = 1'b1;
+    trst_n = 1'b1;
     rst_n = 1'b1;
     step(1'b0, 1'b0, unused);
 
