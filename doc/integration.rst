@@ -229,15 +229,17 @@ with it ``axi_phase``, stops while the AXI reset is in effect and keeps
 running through a core reset. The master must find the phase again after
 every AXI reset.
 
-``scan_clk`` clocks nothing in functional mode. ``tck`` must run while
-``trst_n`` is low.
+``scan_clk`` clocks nothing in functional mode. ``trst_n`` acts without
+``tck``, and its release is timed against ``tck`` like ``tms``.
 
 Resets
 ------
 
-Each reset is synchronized inside the block in its own clock domain, for
-assertion and release alike, and that clock must run while the reset is low.
-The minimum lengths are those of *Andradite-TMU interface*, Resets.
+``rst_n`` and ``axi_rst_n`` are synchronized inside the block on ``clk``,
+for assertion and release alike, and ``clk`` must run while either is low.
+``trst_n`` resets the TAP asynchronously, with or without ``tck``, and may
+rise from 0 to 2.0 ns after a rising edge of ``tck`` or while ``tck`` is
+stopped. The minimum lengths are those of *Andradite-TMU interface*, Resets.
 
 .. list-table::
    :header-rows: 1
@@ -254,8 +256,9 @@ The minimum lengths are those of *Andradite-TMU interface*, Resets.
      - 8 cycles of ``clk``
      - AXI slave and registers. The core keeps running.
    * - ``trst_n``
-     - 4 cycles of ``tck``
-     - Test access port. A running memory BIST keeps running.
+     - 1 ns
+     - Test access port, with or without ``tck``. A running memory BIST
+       keeps running.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``in_ready`` and ``cpl_valid`` are low from the second ``clk`` edge after
@@ -330,7 +333,7 @@ mode takes the functional constraints unchanged.
      - 0
      - ``scan_clk``
      - capture
-   * - ``tms``, ``tdi`` (in), ``tdo`` (out)
+   * - ``tms``, ``tdi``, ``trst_n`` (in), ``tdo`` (out)
      - 2.0 ns
      - 0
      - ``tck``
@@ -340,13 +343,7 @@ mode takes the functional constraints unchanged.
      - none
      - asynchronous, bounded to 1.12 ns into their synchronizers
      - func, mbist
-   * - ``trst_n`` (in)
-     - none
-     - none
-     - asynchronous, bounded to 5 ns
-     - func, mbist
-
-In shift and capture the resets are bounded to 5 ns, and ``test_mode`` and
+In shift and capture the core and AXI resets are bounded to 5 ns, and ``test_mode`` and
 ``scan_en`` are constant. ``tdo`` is launched on the falling edge of ``tck``
 and strobed on the rising one.
 

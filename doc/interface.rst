@@ -165,8 +165,9 @@ operation after it.
 Epoch window
 ~~~~~~~~~~~~
 
-Every operation gets a 24-bit epoch, which counts accepted operations (the
-count starts at zero after a core reset and can be preset through ``EPOCH``).
+Every operation and every software claim gets a 24-bit epoch, which counts
+accepted operations and claims (the count starts at zero after a core reset
+and can be preset through ``EPOCH``).
 An entry is stale once the epoch counter has entered the second quarter of
 its range after the quarter in which the entry was made (the counter's bits
 23:22 have advanced by two). Within one engine, order is exact for every
@@ -216,7 +217,8 @@ Timing at the ports
   ``cpl_ready`` held high, ``in_ready`` never falls after the table sweep.
 * ``in_ready`` is low while the core is in reset, during the table sweep
   after a core reset (4,096 entries, two banks in parallel, 2,048 cycles),
-  while the top's memory BIST runs, while a migration runs, while 128 operations are accepted and not yet
+  while the top's memory BIST runs, while a migration runs, for one cycle
+  for each software claim, while 128 operations are accepted and not yet
   completed, and while a dispatch queue of the engine that the next
   operation needs is full.
 * The payload bus passes through exactly two register stages: ``bus_out`` at
@@ -258,9 +260,10 @@ STATUS
   ``table_ready`` is high once the table sweep after a core reset has ended.
 
 EPOCH
-  A read returns the epoch that the next operation will get. A write presets
-  the counter and is meant for tests. It must be written only while no
-  operation is in flight (every accepted operation completed), and then
+  A read returns the epoch that the next operation or claim will get. A
+  write presets the counter and is meant for tests. It must be written only
+  while no operation is in flight (every accepted operation completed) and
+  ``CLAIM`` is not busy, and then
   the next operation gets the written value. While entries are stored, a
   preset must not move the counter back or forward across more than one
   quarter boundary.
@@ -280,8 +283,9 @@ MIGRATE
   the context's posted receives and unexpected messages, they move with their
   order kept, the table entry is rewritten, and the result is 1 (done).
   Otherwise nothing moves and the result is 2 (no room). A context in
-  software mode, or a destination equal to the current engine, gives result 3
-  (rejected) and nothing moves. Busy is 1 from the write until the result is
+  software mode, the block in software mode, or a destination equal to the
+  current engine gives result 3 (rejected) and nothing moves. Both are
+  decided after the drain, and result 3 goes before result 2. Busy is 1 from the write until the result is
   set. A write while busy is ignored. Every write starts a migration with
   the fields that its strobes leave, whichever bytes it enables. A core reset
   ends a migration under way: busy clears, and the fields and result keep
@@ -293,10 +297,13 @@ CLAIM
   hardware, as a header would take it, and hands it to software: result 1
   (claimed) removes every copy and frees the id, and result 2 (lost) means
   that no broadcast receive was stored under the id when the claim took its
-  turn. The claim takes its turn before every operation accepted after the
-  write response, and after every operation accepted before the write
-  began; for operations accepted while the write is in progress the order is
-  free. A claim that takes its turn after the block has entered software
+  turn. The claim takes its turn in one ``clk`` cycle in which ``in_ready``
+  is low. It takes the next epoch, so ``EPOCH`` advances by one, but no
+  sequence number, and it gives no completion. The claim takes its turn
+  before every operation accepted after the write response, and after every
+  operation accepted before the write began; for operations accepted while
+  the write is in progress the order is free. A claim written while a
+  migration runs takes its turn after the migration has ended. A claim that takes its turn after the block has entered software
   mode is answered lost. Busy is 1 from the write until the result is set.
   A write while busy is ignored. Every write starts a claim with the id that
   its strobes leave, whichever bytes it enables. A core reset ends a claim
@@ -319,9 +326,13 @@ reset or its table sweep runs, they complete with SLVERR and have no effect.
 Resets
 ------
 
-Each reset is synchronized in its own domain, in assertion and in release,
-so the logic behind it enters and leaves reset on one clock edge. Its clock
-must run while it is low.
+``rst_n`` and ``axi_rst_n`` are synchronized in their own domain, in
+assertion and in release, so the logic behind each enters and leaves reset
+on one clock edge, and ``clk`` must run while either is low. ``trst_n``
+resets the TAP asynchronously, with or without ``tck``, and its release is
+timed against ``tck`` like ``tms``: it may rise from 0 to 2.0 ns after a
+rising edge of ``tck``, or while ``tck`` is stopped. The TAP then follows
+``tms`` from the next rising edge.
 
 ========== ============================ =====================================================================
 Reset      Minimum length               Effect
@@ -337,7 +348,9 @@ axi_rst_n  8 cycles of clk              AXI slave and its registers (CTX_INDEX a
                                         AXI port takes no transfer and ``axi_phase`` stays low; the
                                         core keeps running, and a table write, migration or claim that it
                                         has taken completes
-trst_n     4 cycles of tck              test access port; a running memory BIST keeps running
+trst_n     1 ns                         test access port: Test-Logic-Reset, IDCODE selected and MBIST_CTRL 0
+                                        from the moment ``trst_n`` falls; ``tdo`` low from the next falling
+                                        edge of ``tck``; a running memory BIST keeps running
 ========== ============================ =====================================================================
 
 No port accepts a transfer while the logic behind it is in reset. A

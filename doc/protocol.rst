@@ -237,8 +237,11 @@ should adopt them as written.
    younger broadcast post set the mode first, the start moves back to the
    older one.
 7. The software claim is placed in the operation stream by the top. It takes
-   one input cycle (with ``in_ready`` low) and the next sequence number and
-   epoch, and every operation accepted before it is older. It is granted only
+   one input cycle (with ``in_ready`` low) and the next epoch, which advances
+   ``EPOCH`` by one, but no sequence number, because it gives no completion.
+   Every operation accepted before it is older, and every one accepted after
+   it is younger. A claim that arrives while a migration runs takes its input
+   cycle after the migration ends. It is granted only
    when its epoch is the minimum report. It is answered not live when the id
    is free, holds a different broadcast post, or block-wide software mode
    started before it.
@@ -381,7 +384,10 @@ following, which other tests must cover:
 - Completions are always accepted, the record SRAMs are not modelled, and
   lists keep their entries in age order instead of an age matrix.
 - The pipeline model has no migration and no software claim. The message
-  model has no pipeline, and its engines see exact epoch reports.
+  model has no pipeline, and its engines see exact epoch reports. It gives
+  the software claim a sequence number as its place in the order and
+  retires the claim's answer in order with the completions, where the RTL
+  holds back no completion for it.
 - Software never clears a mark, so leaving software mode is not checked.
 - Only one context lives in each engine, so the broadcast post's choice among
   several contexts' unexpected entries in one engine is not exercised.

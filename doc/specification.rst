@@ -338,7 +338,12 @@ copy against the other engines before it may use it. The steps are these:
    the copy goes ahead in parallel.
 2. Every cycle each engine reports in ``prog_epoch`` the oldest epoch among
    its unresolved operations, and the top adds the heads of its dispatch
-   queues and its own software claim.
+   queues and its own software claim. The software claim takes one input
+   cycle of its own, with ``in_ready`` low, and the next epoch, so no
+   operation shares its epoch and it is never granted in the same cycle as a
+   header's claim. It takes no sequence number, because it gives no
+   completion. A claim that arrives during a migration waits for the
+   migration to end.
 3. The arbiter answers in cycle 7. A claim is granted only when its header
    epoch is the oldest of all those reports, so at most one claim is granted
    in a cycle. A claim that is not the oldest is answered retry and claims
@@ -379,8 +384,11 @@ has room for a copy, and holds its younger operations. When all four reports
 are in, the arbiter decides:
 
 * If some engine hit, the engine with the oldest message wins, removes the
-  message and writes the matched result. Stale ranks before fresh, then the
-  epoch modulo 2^24 decides, then the lowest engine number.
+  message and writes the matched result. Stale ranks before fresh. Two fresh
+  hits are ordered by epoch modulo 2^24, then by the lower engine number. Of
+  two stale hits the lower engine wins, because the modulo compare is not
+  transitive over stale epochs that lie more than half the range apart, and
+  a post with three such hits would otherwise find no winner.
 * If none hit and the post may be stored, every engine inserts a copy with the
   post's epoch under one broadcast id, and ``u_engine0`` writes the queued
   result.
@@ -413,7 +421,8 @@ two quarters back is marked stale. For example, an entry created at epoch
 (quarter 3), after 2^23 operations, and one created at 0x7FFFFF is marked at
 the same moment, after 2^22 + 1. Fresh entries then always come from the
 current or the previous quarter. A stale entry ranks older than every fresh
-one, and two stale entries in different engines may be taken in either order.
+one, and of two stale entries in different engines the arbiter takes the one
+in the lower engine.
 The rule as seen at the ports is in *Andradite-TMU interface*, Epoch window.
 
 Overflow and software mode
@@ -458,8 +467,12 @@ An AXI write to ``MIGRATE`` moves one context to another engine with the
 order of its entries kept. The top holds ``in_ready`` low and lets every
 accepted operation complete. It then asks the source engine for the
 context's counts (``OP_MIGRATE_COUNT``) and compares them with the
-destination's free counts. If the destination lacks room in either list, the
-command ends with result 2 and nothing moves. Otherwise the source sends the
+destination's free counts. The drain ends only once ``in_ready`` is low as
+well, because the input register still takes an operation on the edge after
+the command starts. A context or a block in software mode, or a destination
+equal to the source, ends the command with result 3. If the destination
+lacks room in either list, the command ends with result 2. In both cases
+nothing moves. Otherwise the source sends the
 context's entries (``OP_MIGRATE_OUT``), posted receives first and each list
 oldest first, one a cycle. The top registers each beat once and passes it to
 the destination, which inserts it as the youngest entry of the moved context.
@@ -674,9 +687,10 @@ Resets
 ------
 
 There are three resets: ``rst_n`` (core), ``axi_rst_n`` (AXI slave and
-registers) and ``trst_n`` (TAP). Each passes a two-flop synchronizer in its
-own domain, which synchronizes both assertion and release, and the logic
-behind it takes a synchronous reset from the synchronizer's output. Every
+registers) and ``trst_n`` (TAP). The first two each pass a two-flop
+synchronizer in their own domain, which synchronizes both assertion and
+release, and the logic behind them takes a synchronous reset from the
+synchronizer's output. Every
 flop behind one reset, in the engines as well as at the top, therefore enters
 and leaves reset on one edge. This keeps the engines' credits and the top's
 dispatch queues consistent through a reset. The synchronizers are plain
@@ -685,7 +699,16 @@ flops outside the scan chains, and their output is forced inactive in
 synchronized reset. What each reset does alone, and its minimum length, are
 given in *Andradite-TMU interface*, Resets.
 
-A reset pin is sampled at every rising edge of its synchronizer's clock, but
+``trst_n`` goes straight to the asynchronous resets of the TAP's controller,
+instruction register and ``MBIST_CTRL`` bits, 25 of the kit's
+``DFFASRHQNx1`` outside the scan chains, in assertion and release. IEEE
+1149.1 resets the TAP with ``tck`` stopped and lets it follow ``tms`` from
+the first rising edge after release, which a synchronized release cannot
+do. The release is therefore timed against ``tck`` at the port, like
+``tms``, and the constraints check its recovery and removal at the TAP's
+flops. ``test_mode`` holds the TAP out of reset during a scan test.
+
+A core or AXI reset pin is sampled at every rising edge of its synchronizer's clock, but
 the first edge after it falls may land in the setup window. A pulse of L
 cycles is therefore seen at L − 1 edges at least, and the logic behind it is
 held in reset for as many cycles. The lengths follow from that.
@@ -706,9 +729,10 @@ held in reset for as many cycles. The lengths follow from that.
      - The AXI logic must see an ``axi_clk`` edge in reset, which the longer
        synchronizer of the AXI logic guarantees.
    * - ``trst_n``
-     - 2 tck
-     - The TAP needs one rising edge in reset, and its ``tdo`` flop, which
-       works on the falling edge, needs the falling edge that follows.
+     - 0.35 ns
+     - The TAP's flops clear asynchronously, and their reset pins need
+       35 to 321 ps low at SS, depending on slew. ``tck`` need not run.
+       ``tdo``, which has no reset, goes low at the next falling edge.
 
 The specified lengths are at least twice these.
 
