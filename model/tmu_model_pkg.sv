@@ -491,8 +491,9 @@ package tmu_model_pkg;
 
     function int migrate(logic [CTX_W-1:0] ctx, int destination);
       int source = table_engine[ctx];
-      if (table_software[ctx] || destination == source) begin
+      if (table_software[ctx] || block_software || destination == source) begin
         hit("migrate_rejected");
+        if (block_software) hit("migrate_rejected_block_software");
         return 3;
       end
       if (LIST_ENTRIES - posted_count(destination) < context_posted(ctx) ||
