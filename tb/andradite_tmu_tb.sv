@@ -181,9 +181,11 @@ module andradite_tmu_tb;
   int bench_coverage[string];
   string required[$];
 
+  int failures_shown = 40;
+
   function automatic void fail(string text);
     failures++;
-    if (failures <= 40) $display("FAIL %s (cycle %0d)", text, cycle);
+    if (failures <= failures_shown) $display("FAIL %s (cycle %0d)", text, cycle);
   endfunction
 
   function automatic void note_case(string name);
@@ -221,6 +223,14 @@ module andradite_tmu_tb;
   logic [EPOCH_W-1:0] next_epoch = 0;
   logic [CTX_W-1:0] ctx_index = 0;
   int bid_of_record[int];
+
+  // Completions by the operation's own record, for directed cases
+  typedef struct {
+    completion_t completion;
+    longint accepted;
+  } outcome_t;
+
+  outcome_t outcomes[int];
 
   int core_reset_edges = 0;
   longint since_release = 0;
@@ -337,6 +347,7 @@ module andradite_tmu_tb;
     if (difference != "")
       fail($sformatf("completion %0d (expected/actual):%s | got %s", op.sequence_number, difference, describe(actual)));
     if (verbose) $display("cycle %0d: op %h -> %s", cycle, op.word[95:0], describe(actual));
+    outcomes[int'(op.word[IN_REC_LO +: REC_W])] = '{actual, op.cycle};
 
     // claim round trip
     if (alone_from.exists(op.sequence_number)) begin
@@ -2191,6 +2202,622 @@ module andradite_tmu_tb;
     memory_bist("top", 5'b10000, 60_000, 0, 0);
   endtask
 
+  // 13. directed cases at the ports
+
+  localparam int CASE_CYCLES = 80_000;
+
+  longint case_deadline = 0;
+  string case_label = "";
+
+  function automatic int failure_count();
+    return failures + u_cpl.errors + u_bus.errors + u_axi.errors;
+  endfunction
+
+  // A case that never reaches its verdict ends the run.
+  always @(posedge clk) begin
+    if (case_deadline > 0 && cycle > case_deadline) begin
+      fail($sformatf("case %s: no verdict within %0d cycles", case_label, CASE_CYCLES));
+      $display("case %s: FAIL", case_label);
+      $display("BENCH FAIL (%0d failures)", failure_count());
+      $finish;
+    end
+  end
+
+  // AXI handshakes, for resets placed against a write
+  longint aw_taken_cycle = -1;
+  longint w_taken_cycle = -1;
+
+  always @(posedge clk) begin
+    if (axi_phase && s_axi_awvalid && s_axi_awready) aw_taken_cycle = cycle;
+    if (axi_phase && s_axi_wvalid && s_axi_wready) w_taken_cycle = cycle;
+  end
+
+  function automatic int record_of(logic [IN_W-1:0] word);
+    return int'(word[IN_REC_LO +: REC_W]);
+  endfunction
+
+  function automatic bit outcome_of(logic [IN_W-1:0] word, output completion_t completion);
+    if (!outcomes.exists(record_of(word))) return 0;
+    completion = outcomes[record_of(word)].completion;
+    return 1;
+  endfunction
+
+  function automatic longint accepted_at(logic [IN_W-1:0] word);
+    if (outcomes.exists(record_of(word))) return outcomes[record_of(word)].accepted;
+    foreach (inflight[i]) if (record_of(inflight[i].word) == record_of(word)) return inflight[i].cycle;
+    return -1;
+  endfunction
+
+  task automatic restart();
+    stimulus.outgoing.delete();
+    stimulus.open_keys.delete();
+    u_in.withdraw();
+    start();
+    ctx_index = 0;
+  endtask
+
+  // Wait until a number of clk edges after the edge that accepted the operation
+  task automatic after_acceptance(logic [IN_W-1:0] word, int distance);
+    longint accepted = -1;
+    for (int waited = 0; waited < 4000 && accepted < 0; waited++) begin
+      @(negedge clk);
+      accepted = accepted_at(word);
+    end
+    if (accepted < 0) begin
+      fail("an operation was never accepted");
+      return;
+    end
+    while (cycle < accepted + distance) @(posedge clk);
+  endtask
+
+  // Take every stored entry back with its exact partner, after leaving both software modes
+  task automatic clear_entries();
+    entry_t receives[$];
+    entry_t messages[$];
+    settle();
+    if (model.block_software || model.context_software) write_status(32'h3);
+    for (int c = 0; c < (1 << CTX_W); c++)
+      if (model.table_software[c]) write_context(CTX_W'(c), {29'd0, 1'b0, model.table_engine[c]});
+    settle();
+    receives = stimulus.plan.posted;
+    messages = stimulus.plan.unexpected;
+    foreach (receives[i]) begin
+      logic [CTX_W-1:0] ctx = receives[i].any_ctx ? context_in(0, 0) : receives[i].ctx;
+      send(header(ctx, receives[i].any_src ? SRC_W'(0) : receives[i].src,
+                  receives[i].any_tag ? TAG_W'(0) : receives[i].tag));
+    end
+    foreach (messages[i]) send(post(messages[i].ctx, messages[i].src, messages[i].tag));
+    stimulus.open_keys.delete();
+    settle();
+    if (model.posted.size() != 0 || model.unexpected.size() != 0)
+      fail($sformatf("%0d receives and %0d messages left after clearing", model.posted.size(),
+                     model.unexpected.size()));
+  endtask
+
+  // 1. a software claim and a header on one broadcast receive
+
+  task automatic repair_claim_and_header();
+    logic [IN_W-1:0] stored[2];
+    logic [IN_W-1:0] first;
+    logic [IN_W-1:0] second;
+    completion_t stored_result[2];
+    completion_t first_result;
+    completion_t second_result;
+    logic [31:0] value;
+    logic [1:0] response;
+    int bid;
+    int id;
+    int request;
+    int result;
+    restart();
+
+    // The headers move one cycle later in each round, across the whole write.
+    for (int delay = 0; delay <= 14; delay++) begin
+      int failures_before = failure_count();
+      bit claim_first;
+      bit header_first;
+      foreach (stored[k]) begin
+        stored[k] = broadcast(1, 2, 0, 0);
+        send(stored[k]);
+      end
+      settle();
+      if (!outcome_of(stored[0], stored_result[0]) || !outcome_of(stored[1], stored_result[1]) ||
+          stored_result[0].status != STATUS_QUEUED || stored_result[1].status != STATUS_QUEUED) begin
+        fail("the two broadcast posts were not stored");
+        break;
+      end
+      bid = int'(stored_result[0].ctx);
+      for (int i = 0; i < 5; i++) stream_step();
+
+      first = header(12'h00c, 1, 2);
+      second = header(12'h014, 1, 2);
+      request = u_axi.issued;
+      fork
+        write_action(ACTION_CLAIM, REG_CLAIM, 32'(bid), id, response);
+        begin
+          while (!u_axi.started(request)) @(posedge clk);
+          cycles(delay);
+          send(first);
+          send(second);
+        end
+      join
+      if (response !== 2'd0) fail($sformatf("write of CLAIM: response %0d", response));
+      wait_command(REG_CLAIM, value);
+      result = int'(value[29:28]);
+      settle();
+      if (!action_result.exists(id)) fail("claim never took its turn in the model");
+      else if (action_result[id] != result)
+        fail($sformatf("CLAIM of id %0d: result %0d, expected %0d", bid, result, action_result[id]));
+
+      // Either the claim goes first and the first header takes the other
+      // receive, or the first header takes the claimed one and the claim is
+      // lost. A header accepted before the write began, or after its
+      // response, leaves only one of them.
+      if (!outcome_of(first, first_result) || !outcome_of(second, second_result)) begin
+        fail("a header racing a claim never completed");
+      end else begin
+        claim_first = result == 1 && first_result.status == STATUS_MATCHED &&
+                      first_result.recv_rec == stored_result[1].recv_rec && second_result.status == STATUS_QUEUED &&
+                      accepted_at(first) > u_axi.begin_cycles[request];
+        header_first = result == 2 && first_result.status == STATUS_MATCHED &&
+                       first_result.recv_rec == stored_result[0].recv_rec &&
+                       second_result.status == STATUS_MATCHED && second_result.recv_rec == stored_result[1].recv_rec &&
+                       accepted_at(first) <= u_axi.end_cycles[request];
+        if (!claim_first && !header_first)
+          fail($sformatf("claim of id %0d, headers accepted %0d and %0d cycles after the write began and %0d before its response: claim result %0d, first header %s, second header %s",
+                         bid, accepted_at(first) - u_axi.begin_cycles[request],
+                         accepted_at(second) - u_axi.begin_cycles[request],
+                         u_axi.end_cycles[request] - accepted_at(first), result, describe(first_result),
+                         describe(second_result)));
+      end
+      if (verbose)
+        $display("note: claim round %0d, first header at %0d, response at %0d, claim result %0d", delay,
+                 accepted_at(first) - u_axi.begin_cycles[request], u_axi.end_cycles[request] - u_axi.begin_cycles[request],
+                 result);
+      clear_entries();
+      if (failure_count() != failures_before) break;
+    end
+  endtask
+
+  // 2. a broadcast post over stale messages whose epochs form a cycle
+
+  // One message of key 5/5 in each engine in turn, at the epochs given, then the
+  // presets that make all of them stale, a broadcast post of that key and one header
+  task automatic broadcast_over_stale(logic [EPOCH_W-1:0] made[$], logic [EPOCH_W-1:0] later[$]);
+    logic [IN_W-1:0] messages[$];
+    logic [IN_W-1:0] taker;
+    logic [IN_W-1:0] last;
+    completion_t result;
+    bit found = 0;
+    restart();
+    foreach (made[e]) begin
+      preset_epoch(made[e]);
+      messages.push_back(header(context_in(e, 0), 5, 5));
+      send(messages[e]);
+      settle();
+    end
+    foreach (later[i]) preset_epoch(later[i]);
+    taker = broadcast(5, 5, 0, 0);
+    last = header(context_in(3, 1), 6, new_tag());
+    send(taker);
+    send(last);
+    settle();
+    if (!outcome_of(taker, result)) begin
+      fail($sformatf("broadcast post over %0d stale messages never completed", made.size()));
+    end else begin
+      foreach (messages[e]) if (result.status == STATUS_MATCHED && result.msg_rec == messages[e][IN_REC_LO +: REC_W]) found = 1;
+      if (!found) fail($sformatf("broadcast post over %0d stale messages: %s", made.size(), describe(result)));
+    end
+    if (!outcome_of(last, result)) fail("header after a broadcast post over stale messages never completed");
+  endtask
+
+  task automatic repair_stale_cycle();
+    logic [EPOCH_W-1:0] base = 24'h01_2345;
+    broadcast_over_stale('{base, base + 24'h55_5555, base + 24'hAA_AAAA},
+                         '{base + 24'hAA_AAAA + 24'h40_0000, base + 24'hAA_AAAA + 24'h80_1000});
+    broadcast_over_stale('{base, base + 24'h40_0000, base + 24'h80_0000, base + 24'hC0_0000},
+                         '{base, base + 24'h40_1000});
+  endtask
+
+  // 3. four overflows in one engine, then a broadcast post and one more operation
+
+  task automatic overflow_burst(bit posts);
+    logic [CTX_W-1:0] full;
+    logic [IN_W-1:0] burst[$];
+    completion_t result;
+    string list = posts ? "posted" : "unexpected";
+    restart();
+    full = context_in(1, 0);
+    for (int i = 0; i < LIST_ENTRIES; i++) send(posts ? post(full, 1, new_tag()) : header(full, 1, new_tag()));
+    settle();
+    for (int k = 1; k <= 4; k++)
+      burst.push_back(posts ? post(context_in(1, k), 1, new_tag()) : header(context_in(1, k), 1, new_tag()));
+    burst.push_back(broadcast(0, new_tag(), 1, 0));
+    burst.push_back(header(context_in(2, 0), 1, new_tag()));
+    foreach (burst[i]) send(burst[i]);
+    settle();
+    foreach (burst[i]) begin
+      logic [1:0] cause = i < 4 ? CAUSE_LIST_FULL : CAUSE_BLOCK_SOFTWARE;
+      if (!outcome_of(burst[i], result))
+        fail($sformatf("operation %0d after four overflows of engine 1's %s list never completed", i, list));
+      else if (result.status != STATUS_OVERFLOW || result.cause != cause)
+        fail($sformatf("operation %0d after four overflows: %s, expected overflow with cause %0d", i,
+                       describe(result), cause));
+    end
+    check_status();
+  endtask
+
+  task automatic repair_overflow_burst();
+    overflow_burst(0);
+    overflow_burst(1);
+  endtask
+
+  // 4. software-mode state against later register writes
+
+  // With engine 0's unexpected list full and cpl_ready low, eight headers of
+  // other contexts and then header H of 0x00a overflow, and the writes that
+  // clear H's mark begin near H's acceptance. The writes are started from the
+  // acceptance of the operation that many places ahead of H (early), because
+  // the AXI master needs a few cycles to begin them.
+  task automatic late_context_mark(int engine, int early);
+    logic [CTX_W-1:0] crowded = 12'h005;
+    logic [CTX_W-1:0] late_ctx = 12'h00a;
+    logic [IN_W-1:0] ahead[$];
+    logic [IN_W-1:0] late;
+    logic [IN_W-1:0] fresh;
+    completion_t result;
+    int request;
+    restart();
+    write_register(REG_CTX_INDEX, 32'(late_ctx));
+    for (int i = 0; i < LIST_ENTRIES; i++) send(header(crowded, 1, new_tag()));
+    settle();
+    u_cpl.ready_percent = 0;
+    for (int i = 0; i < 8; i++) ahead.push_back(header(context_in(0, 3 + i), 1, new_tag()));
+    late = header(late_ctx, 1, new_tag());
+    foreach (ahead[i]) send(ahead[i]);
+    send(late);
+    after_acceptance(early == 0 ? late : ahead[ahead.size() - early], 0);
+    request = u_axi.issued;
+    write_context(late_ctx, {29'd0, 1'b0, 2'(engine)});
+    write_status(32'h2);
+    if (verbose)
+      $display("note: late mark, H accepted %0d, CTX_DATA write %0d to %0d", accepted_at(late),
+               u_axi.begin_cycles[request], u_axi.end_cycles[request]);
+    u_cpl.ready_percent = 100;
+    settle();
+    send(stimulus.post_for_message(crowded));
+    settle();
+    fresh = header(late_ctx, 1, new_tag());
+    send(fresh);
+    settle();
+
+    // With H inside the write, the write may also go first, and the scoreboard alone judges.
+    if (accepted_at(late) > u_axi.begin_cycles[request]) note_case("late_mark_inside_write");
+    else if (!outcome_of(late, result) || result.status != STATUS_OVERFLOW || result.cause != CAUSE_LIST_FULL)
+      fail("header H of 0x00a did not overflow with cause 1");
+    if (!outcome_of(fresh, result))
+      fail("header of 0x00a after its mark was cleared never completed");
+    else if (accepted_at(late) <= u_axi.begin_cycles[request] &&
+             (result.status != STATUS_QUEUED || result.engine != 2'(engine)))
+      fail($sformatf("header of 0x00a after CTX_DATA was written with engine %0d, mark 0 (write began %0d cycles after H was accepted): %s",
+                     engine, u_axi.begin_cycles[request] - accepted_at(late), describe(result)));
+    check_context(late_ctx);
+  endtask
+
+  // A broadcast post overflows behind twelve operations with cpl_ready low,
+  // and the STATUS write that clears both modes begins near its acceptance.
+  // The write is started from the acceptance of an operation ahead of the
+  // post, because the AXI master needs a few cycles to begin it.
+  task automatic late_block_mode(int early);
+    logic [CTX_W-1:0] marked;
+    logic [IN_W-1:0] ahead[$];
+    logic [IN_W-1:0] wide;
+    logic [IN_W-1:0] later;
+    completion_t result;
+    int request;
+    restart();
+    marked = context_in(2, 0);
+    for (int i = 0; i <= LIST_ENTRIES; i++) send(post(marked, 1, new_tag()));
+    settle();
+    u_cpl.ready_percent = 0;
+    for (int i = 0; i < 6; i++) begin
+      logic [CTX_W-1:0] ctx = context_in(3, i);
+      logic [TAG_W-1:0] tag = new_tag();
+      ahead.push_back(header(ctx, 1, tag));
+      ahead.push_back(post(ctx, 1, tag));
+    end
+    wide = broadcast(0, new_tag(), 1, 0);
+    foreach (ahead[i]) send(ahead[i]);
+    send(wide);
+    after_acceptance(early == 0 ? wide : ahead[ahead.size() - early], 0);
+    request = u_axi.issued;
+    write_status(32'h3);
+    if (verbose)
+      $display("note: late block mode, broadcast accepted %0d, STATUS write %0d to %0d", accepted_at(wide),
+               u_axi.begin_cycles[request], u_axi.end_cycles[request]);
+    u_cpl.ready_percent = 100;
+    settle();
+    later = header(context_in(1, 0), 1, new_tag());
+    send(later);
+    settle();
+
+    // With the post inside the write, the write may go first and the post is then stored.
+    if (!outcome_of(wide, result))
+      fail("broadcast post with a context marked never completed");
+    else if (!(result.status == STATUS_OVERFLOW && result.cause == CAUSE_BLOCK_SOFTWARE) &&
+             !(result.status == STATUS_QUEUED && accepted_at(wide) > u_axi.begin_cycles[request]))
+      fail($sformatf("broadcast post with a context marked, STATUS write of 3 beginning %0d cycles after it was accepted: %s, expected overflow with cause 3",
+                     u_axi.begin_cycles[request] - accepted_at(wide), describe(result)));
+    if (!outcome_of(later, result))
+      fail("header after STATUS was cleared never completed");
+    else if (result.status != STATUS_QUEUED)
+      fail($sformatf("header after a STATUS write of 3 that began %0d cycles after a broadcast post overflowed: %s",
+                     u_axi.begin_cycles[request] - accepted_at(wide), describe(result)));
+    check_status();
+  endtask
+
+  // Each variant stops at its first failing round. With H inside the writes,
+  // the first variant allows both a mark and none, while the scoreboard
+  // fixes the order at H's own completion, so its writes begin only after H.
+  task automatic repair_late_mark();
+    int failures_before = failure_count();
+    for (int early = 0; early <= 2 && failure_count() == failures_before; early++) late_context_mark(0, early);
+    failures_before = failure_count();
+    for (int early = 0; early <= 4 && failure_count() == failures_before; early++) late_context_mark(1, early);
+    failures_before = failure_count();
+    for (int early = 0; early <= 5 && failure_count() == failures_before; early++) late_block_mode(early);
+  endtask
+
+  // 5. a post against the start of a migration's drain
+
+  task automatic repair_migrate_drain();
+    logic [CTX_W-1:0] crowded;
+    logic [CTX_W-1:0] moved;
+    logic [IN_W-1:0] late;
+    completion_t result;
+    int outcome;
+    int request;
+    restart();
+    crowded = context_in(1, 0);
+    moved = context_in(0, 0);
+
+    // The post is offered one cycle later in each round. Accepted before the
+    // drain, it takes the last entry and the migration finds no room; held
+    // until the migration ends, it overflows behind the moved receive.
+    for (int delay = 0; delay <= 24; delay++) begin
+      int failures_before = failure_count();
+      for (int i = 0; i < LIST_ENTRIES - 1; i++) send(post(crowded, 1, new_tag()));
+      send(post(moved, 1, new_tag()));
+      settle();
+      late = post(crowded, 1, new_tag());
+      request = u_axi.issued;
+      fork
+        migrate(moved, 1, outcome);
+        begin
+          while (!u_axi.started(request)) @(posedge clk);
+          cycles(delay);
+          send(late);
+        end
+      join
+      settle();
+      if (!outcome_of(late, result))
+        fail("post offered against a migration never completed");
+      else if (!(outcome == 2 && result.status == STATUS_QUEUED) &&
+               !(outcome == 1 && result.status == STATUS_OVERFLOW && result.cause == CAUSE_LIST_FULL))
+        fail($sformatf("MIGRATE into a list with one free entry, post accepted %0d cycles after the write began: result %0d, post %s",
+                       accepted_at(late) - u_axi.begin_cycles[request], outcome, describe(result)));
+      if (verbose)
+        $display("note: migration round %0d, post at %0d, result %0d", delay,
+                 accepted_at(late) - u_axi.begin_cycles[request], outcome);
+      check_context(moved);
+      clear_entries();
+      if (model.table_engine[moved] != 2'd0) write_context(moved, {29'd0, 1'b0, 2'd0});
+      if (failure_count() != failures_before) break;
+    end
+  endtask
+
+  // 6. writes answered SLVERR in a core reset
+
+  // rst_n falls a number of clk edges after the write's address and data are taken.
+  task automatic write_into_core_reset(logic [15:0] address, logic [31:0] data, int distance,
+                                       output logic [1:0] response);
+    longint mark = cycle;
+    fork
+      u_axi.write(address, data, 4'hF, response);
+      begin
+        longint taken;
+        while (aw_taken_cycle <= mark || w_taken_cycle <= mark) @(posedge clk);
+        taken = aw_taken_cycle > w_taken_cycle ? aw_taken_cycle : w_taken_cycle;
+        while (cycle < taken + distance) @(posedge clk);
+        #(0.3 * period);
+        rst_n = 0;
+        cycles(RESET_CYCLES);
+        #(0.3 * period);
+        rst_n = 1;
+      end
+    join
+    u_in.withdraw();
+    after_core_reset();
+  endtask
+
+  // A field read after each reset must hold the last value that a write answered OKAY gave it.
+  task automatic sweep_command_writes(logic [15:0] address, logic [31:0] data, logic [31:0] initial_value,
+                                      logic [31:0] fields);
+    logic [31:0] expected = initial_value;
+    logic [31:0] mask = fields | 32'hB000_0000;
+    logic [31:0] value;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    for (int distance = 0; distance <= 4; distance++) begin
+      write_into_core_reset(address, data, distance, response);
+      read_register(address, value, read_response);
+      if (read_response !== 2'd0) begin
+        fail($sformatf("read of %s after a core reset: response %0d", register_name(address), read_response));
+      end else if (response === 2'd2) begin
+        if ((value & mask) !== (expected & mask))
+          fail($sformatf("%s reads %08h after a write of %08h answered SLVERR (reset %0d edges after the handshake), expected %08h (mask %08h)",
+                         register_name(address), value, data, distance, expected, mask));
+      end else if (response === 2'd0) begin
+        // an OKAY write has its effect, and its result is not known across the reset
+        note_case("command_write_okay_before_reset");
+        expected = (expected & ~fields) | (data & fields);
+        mask = fields;
+      end else begin
+        fail($sformatf("write of %s into a core reset: response %0d", register_name(address), response));
+      end
+    end
+  endtask
+
+  task automatic repair_slverr_fields();
+    logic [IN_W-1:0] stored;
+    completion_t result;
+    int outcome;
+    int bid;
+    restart();
+    migrate(12'h00e, 2, outcome);
+    if (outcome != 1) fail($sformatf("MIGRATE of 0x00e to engine 2: result %0d, expected 1", outcome));
+    sweep_command_writes(REG_MIGRATE, {14'd0, 2'd1, 4'd0, 12'h123}, {2'b00, 2'd1, 10'd0, 2'd2, 4'd0, 12'h00e},
+                         32'h0003_0FFF);
+
+    stored = broadcast(0, new_tag(), 1, 0);
+    send(stored);
+    settle();
+    if (!outcome_of(stored, result) || result.status != STATUS_QUEUED) begin
+      fail("broadcast post for the claim was not stored");
+      return;
+    end
+    bid = int'(result.ctx);
+    software_claim(bid, outcome);
+    if (outcome != 1) fail($sformatf("CLAIM of id %0d: result %0d, expected 1", bid, outcome));
+    sweep_command_writes(REG_CLAIM, 32'((bid + 7) % LIST_ENTRIES), {2'b00, 2'd1, 23'd0, 5'(bid)}, 32'h0000_001F);
+  endtask
+
+  // 7. TAP reset with tck stopped
+
+  // trst_n low for 45 ns with tck stopped low, then tck runs TMS 0, 1, 0, 0
+  // from Test-Logic-Reset to Shift-DR and shifts 32 bits.
+  task automatic tap_reset_stopped(string where);
+    logic [63:0] out;
+    u_tap.tms = 0;
+    #(10.0);
+    u_tap.trst_n = 0;
+    #(45.0);
+    u_tap.trst_n = 1;
+    #(10.0);
+    u_tap.running = 1;
+    u_tap.shift_dr(64'd0, 32, out);
+    if (out[31:0] !== 32'h1A7D_0001)
+      fail($sformatf("TAP reset with tck stopped %s: scan reads %08h, expected IDCODE 1a7d0001", where, out[31:0]));
+  endtask
+
+  task automatic repair_tap_reset_stopped();
+    logic [3:0] captured;
+
+    // Power-up without a TAP reset needs the case to start at time zero. The
+    // force hides the driver's own power-up reset. The driver is set high
+    // before the release, because Verilator updates a released net only when
+    // its driver changes.
+    if ($realtime == 0) begin
+      force trst_n = 1'b1;
+      u_tap.running = 0;
+      #(1.0);
+      u_tap.trst_n = 1;
+      release trst_n;
+      #(20.0);
+      tap_reset_stopped("after power-up");
+    end else begin
+      $display("note: the TAP case started after power-up, so only its second part runs");
+    end
+
+    u_tap.running = 1;
+    u_tap.reset_by_pin(5);
+    u_tap.shift_ir(4'hF, captured);
+    @(negedge tck);
+    u_tap.running = 0;
+    #(20.0);
+    tap_reset_stopped("in Run-Test/Idle with BYPASS");
+    u_tap.reset_by_pin(5);
+  endtask
+
+  // 8. migration in block software mode
+
+  task automatic repair_migrate_block_software();
+    logic [CTX_W-1:0] crowded;
+    logic [CTX_W-1:0] moved;
+    logic [TAG_W-1:0] tag;
+    logic [IN_W-1:0] wide;
+    logic [IN_W-1:0] taker;
+    completion_t result;
+    int outcome;
+    restart();
+    crowded = context_in(2, 0);
+    moved = context_in(1, 0);
+    tag = new_tag();
+
+    // engine 2 full, so a broadcast post overflows and the block enters software mode
+    for (int i = 0; i < LIST_ENTRIES; i++) send(post(crowded, 1, new_tag()));
+    send(post(moved, 3, tag));
+    settle();
+    wide = broadcast(0, new_tag(), 1, 0);
+    send(wide);
+    settle();
+    if (!outcome_of(wide, result) || result.status != STATUS_OVERFLOW || result.cause != CAUSE_BLOCK_SOFTWARE)
+      fail("broadcast post with engine 2 full did not overflow with cause 3");
+    check_status();
+
+    migrate(moved, 3, outcome);
+    if (outcome != 3) fail($sformatf("MIGRATE in block software mode: result %0d, expected 3 (rejected)", outcome));
+
+    // out of software mode, the receive is still in engine 1
+    write_status(32'h1);
+    check_context(moved);
+    taker = header(moved, 3, tag);
+    send(taker);
+    settle();
+    if (!outcome_of(taker, result))
+      fail("header for the receive of a rejected migration never completed");
+    else if (result.status != STATUS_MATCHED || result.engine != 2'd1)
+      fail($sformatf("header for the receive of a rejected migration: %s, expected matched in engine 1",
+                     describe(result)));
+  endtask
+
+  // The TAP case goes first, because its first part needs the TAP as it
+  // powers up. The claim and migration cases go last, because the RTL's own
+  // assertions can stop the simulation in them.
+  task automatic run_repairs();
+    string names[8] = '{"claim_and_header", "stale_cycle", "overflow_burst", "late_mark", "migrate_drain",
+                        "slverr_fields", "tap_reset_stopped", "migrate_block_software"};
+    int order[8] = '{7, 2, 3, 4, 6, 8, 1, 5};
+    string chosen = "";
+    bit only = $value$plusargs("case=%s", chosen);
+    bit any = 0;
+    required = '{};
+    failures_shown = 200;
+    foreach (order[i]) begin
+      int number = order[i];
+      int failures_before;
+      if (only && chosen != names[number - 1] && chosen != $sformatf("%0d", number)) continue;
+      any = 1;
+      failures_before = failure_count();
+      case_label = $sformatf("%0d %s", number, names[number - 1]);
+      case_deadline = cycle + CASE_CYCLES;
+      case (number)
+        1: repair_claim_and_header();
+        2: repair_stale_cycle();
+        3: repair_overflow_burst();
+        4: repair_late_mark();
+        5: repair_migrate_drain();
+        6: repair_slverr_fields();
+        7: repair_tap_reset_stopped();
+        8: repair_migrate_block_software();
+        default: ;
+      endcase
+      case_deadline = 0;
+      $display("case %s: %s", case_label, failure_count() == failures_before ? "pass" : "FAIL");
+    end
+    if (!any) fail($sformatf("unknown case %s", chosen));
+  endtask
+
   // run selection
 
   initial begin : runs
@@ -2211,6 +2838,7 @@ module andradite_tmu_tb;
       "axi": run_axi();
       "resets": run_resets();
       "tap": run_tap();
+      "repairs": run_repairs();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
