@@ -97,8 +97,7 @@
       "+test=axi",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+8",
       "+test=tap +fakeram_32x46_coupling=24,23,5 +fakeregfile_128x64_coupling=14,13,0",
-      "+test=traffic +seed=2",
-      "+test=repairs"
+      "+test=traffic +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2781,25 +2781,24 @@ module andradite_tmu_tb;
                      describe(result)));
   endtask
 
-  // The TAP case goes first, because its first part needs the TAP as it
-  // powers up. The claim and migration cases go last, because the RTL's own
-  // assertions can stop the simulation in them.
-  task automatic run_repairs();
-    string names[8] = '{"claim_and_header", "stale_cycle", "overflow_burst", "late_mark", "migrate_drain",
-                        "slverr_fields", "tap_reset_stopped", "migrate_block_software"};
-    int order[8] = '{7, 2, 3, 4, 6, 8, 1, 5};
+  // Directed cases, each from a fresh reset, run after the run of their
+  // subject. +case=NAME or +case=N picks one of them in +test=repairs. The
+  // TAP case goes first in its run, because its first part needs the TAP as
+  // it powers up.
+  string case_names[8] = '{"claim_and_header", "stale_cycle", "overflow_burst", "late_mark", "migrate_drain",
+                           "slverr_fields", "tap_reset_stopped", "migrate_block_software"};
+
+  task automatic run_cases(input int numbers[$]);
     string chosen = "";
     bit only = $value$plusargs("case=%s", chosen);
     bit any = 0;
-    required = '{};
-    failures_shown = 200;
-    foreach (order[i]) begin
-      int number = order[i];
+    foreach (numbers[i]) begin
+      int number = numbers[i];
       int failures_before;
-      if (only && chosen != names[number - 1] && chosen != $sformatf("%0d", number)) continue;
+      if (only && chosen != case_names[number - 1] && chosen != $sformatf("%0d", number)) continue;
       any = 1;
       failures_before = failure_count();
-      case_label = $sformatf("%0d %s", number, names[number - 1]);
+      case_label = $sformatf("%0d %s", number, case_names[number - 1]);
       case_deadline = cycle + CASE_CYCLES;
       case (number)
         1: repair_claim_and_header();
@@ -2815,7 +2814,14 @@ module andradite_tmu_tb;
       case_deadline = 0;
       $display("case %s: %s", case_label, failure_count() == failures_before ? "pass" : "FAIL");
     end
-    if (!any) fail($sformatf("unknown case %s", chosen));
+    if (only && !any) fail($sformatf("unknown case %s", chosen));
+  endtask
+
+  // every case, in an order in which the RTL's own assertions come last
+  task automatic run_repairs();
+    required = '{};
+    failures_shown = 200;
+    run_cases('{7, 2, 3, 4, 6, 8, 1, 5});
   endtask
 
   // run selection
@@ -2831,13 +2837,31 @@ module andradite_tmu_tb;
       "latency": run_latency();
       "traffic": run_traffic(3000);
       "forward": run_forward();
-      "broadcast": run_broadcast();
-      "overflow": run_overflow();
-      "migrate": run_migrate();
-      "epoch": run_epoch();
-      "axi": run_axi();
+      "broadcast": begin
+        run_broadcast();
+        run_cases('{1});
+      end
+      "overflow": begin
+        run_overflow();
+        run_cases('{3, 4});
+      end
+      "migrate": begin
+        run_migrate();
+        run_cases('{5, 8});
+      end
+      "epoch": begin
+        run_epoch();
+        run_cases('{2});
+      end
+      "axi": begin
+        run_axi();
+        run_cases('{6});
+      end
       "resets": run_resets();
-      "tap": run_tap();
+      "tap": begin
+        run_cases('{7});
+        run_tap();
+      end
       "repairs": run_repairs();
       default: fail($sformatf("unknown test %s", test));
     endcase

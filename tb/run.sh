@@ -26,8 +26,7 @@ fi
 status=0
 for run in "+test=workload" "+test=latency +fakeram7_2048x39_coupling=14,13,38" "+test=traffic +seed=1" \
            "+test=forward" "+test=broadcast" "+test=overflow" "+test=migrate" "+test=epoch" "+test=axi" "+test=resets" \
-           "+test=tap +fakeram_32x46_coupling=24,23,5 +fakeregfile_128x64_coupling=14,13,0" "+test=traffic +seed=2" \
-           "+test=repairs"; do
+           "+test=tap +fakeram_32x46_coupling=24,23,5 +fakeregfile_128x64_coupling=14,13,0" "+test=traffic +seed=2"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$build/log/$name.log"
   start=$(date +%s.%N)
