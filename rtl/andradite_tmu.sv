@@ -284,6 +284,8 @@ module andradite_tmu
     .stage2_valid       (stage2_valid),
     .stage2_epoch       (stage2_epoch),
     .block_software_set (block_software_set),
+    .mark_written       (|fence_set),
+    .mark_context       (access_context),
     .fence_set          (fence_set),
     .fence_pending      (fence_pending),
     .release_hold       (broadcast_decided),

@@ -24,6 +24,8 @@ module tmu_top_dispatch
 
   // software marks
   input  logic                       block_software_set,
+  input  logic                       mark_written,
+  input  logic [CTX_W-1:0]           mark_context,
   input  logic [ENGINES-1:0]         fence_set,
   output logic [ENGINES-1:0]         fence_pending,
 
@@ -55,7 +57,7 @@ module tmu_top_dispatch
   logic [95:0]        word;
   logic [SEQ_W-1:0]   slot;
   logic               software;
-  logic [ENGINES-1:0] fence;
+  logic               marked;
   logic               hold;
 
   logic               is_post;
@@ -85,12 +87,17 @@ module tmu_top_dispatch
       slot <= stage1_slot;
       stage2_epoch <= stage1_epoch;
       software <= stage1_software || block_software_set;
-      fence <= '0;
+      marked <= 1'b0;
     end else begin
       if (block_software_set) begin
         software <= 1'b1;
       end
-      fence <= fence | fence_set;
+      // The entry was read before the mark was written, so the mark is added
+      // here. A mark then never waits for stage 2, which may itself wait on
+      // the engine that needs the acknowledgement.
+      if (mark_written && mark_context == word[IN_CTX_LO +: CTX_W]) begin
+        marked <= 1'b1;
+      end
     end
   end
 
@@ -98,7 +105,7 @@ module tmu_top_dispatch
   assign is_post = word[IN_KIND];
   assign is_broadcast = is_post && word[IN_ANY_CONTEXT];
   assign engine = table_entry[TABLE_ENGINE_LO +: 2];
-  assign context_software = table_entry[TABLE_SOFTWARE];
+  assign context_software = table_entry[TABLE_SOFTWARE] || marked;
 
   always_comb begin
     if (software) begin
@@ -138,11 +145,14 @@ module tmu_top_dispatch
       end else begin
         credits <= credits - 3'(send[k]) + 3'(op_credit[k]);
         op_valid[k] <= send[k];
-        out_fence[k] <= send[k] && stage2_valid && (fence[k] || fence_set[k]);
+        out_fence[k] <= send[k] && stage2_valid && fence_set[k];
       end
     end
 
-    assign fence_pending[k] = out_fence[k] || (stage2_valid && fence[k]);
+    // The operation sent in the write cycle took its entry without the
+    // mark, so the engine must still see it arrive while the context is in
+    // its overflow set.
+    assign fence_pending[k] = out_fence[k];
   end
 
   // One operation is sent a cycle, or one broadcast post to all four, so

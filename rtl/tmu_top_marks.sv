@@ -1,7 +1,6 @@
 // Software-mode marks from the engines' overflows. Each engine's contexts
 // wait in a short queue, are written into the table one at a time, and are
-// acknowledged once every operation that read the table before the write has
-// left that engine's dispatch queue.
+// acknowledged once the operation sent in the write cycle has left dispatch.
 module tmu_top_marks
   import tmu_pkg::*;
 #(
