@@ -259,6 +259,8 @@ module andradite_tmu
   // dispatch
   logic                       stage2_valid;
   logic [EPOCH_W-1:0]         stage2_epoch;
+  logic                       mark_written;
+  logic [CTX_W-1:0]           mark_context;
   logic [ENGINES-1:0]         fence_set;
   logic [ENGINES-1:0]         fence_pending;
   logic                       broadcast_decided;
@@ -284,8 +286,8 @@ module andradite_tmu
     .stage2_valid       (stage2_valid),
     .stage2_epoch       (stage2_epoch),
     .block_software_set (block_software_set),
-    .mark_written       (|fence_set),
-    .mark_context       (access_context),
+    .mark_written       (mark_written),
+    .mark_context       (mark_context),
     .fence_set          (fence_set),
     .fence_pending      (fence_pending),
     .release_hold       (broadcast_decided),
@@ -308,10 +310,13 @@ module andradite_tmu
   );
 
   // software-mode marks
-  logic [ENGINES-1:0]       mark_request;
-  logic [ENGINES*CTX_W-1:0] mark_context;
-  logic [ENGINES-1:0]       mark_grant;
-  logic                     marking;
+  logic       mark_request;
+  logic       mark_request_write;
+  logic [2:0] mark_data;
+  logic       mark_grant;
+  logic       drain_start;
+  logic       drain_done;
+  logic       marking;
 
   tmu_top_marks u_marks (
     .clk             (top_clk),
@@ -320,15 +325,23 @@ module andradite_tmu
     .ovf_context     (ovf_context),
     .ovf_ack         (ovf_ack),
     .request         (mark_request),
+    .request_write   (mark_request_write),
     .request_context (mark_context),
+    .request_data    (mark_data),
     .grant           (mark_grant),
+    .table_engine    (access_rdata[TABLE_ENGINE_LO +: 2]),
+    .written         (mark_written),
     .fence_set       (fence_set),
     .fence_pending   (fence_pending),
+    .drain_start     (drain_start),
+    .drain_done      (drain_done),
     .marking         (marking)
   );
 
   // claim arbiter
   logic               arbiter_idle;
+  logic               unresolved_valid;
+  logic [8:0]         unresolved_epoch;
   logic               claim_busy;
   logic               claim_finish;
   logic               claim_claimed;
@@ -368,6 +381,8 @@ module andradite_tmu
     .broadcast_decided  (broadcast_decided),
     .block_software_set (block_software_set),
     .idle               (arbiter_idle),
+    .unresolved_valid   (unresolved_valid),
+    .unresolved_epoch   (unresolved_epoch),
     .claim_start        (claim_start),
     .claim_bid          (command_claim_bid),
     .claim_slot         (claim_slot),
@@ -526,6 +541,10 @@ module andradite_tmu
     .block_software          (block_software),
     .context_software        (context_software),
     .epoch_count             (epoch_count),
+    .unresolved_valid        (unresolved_valid),
+    .unresolved_epoch        (unresolved_epoch),
+    .drain_start             (drain_start),
+    .drain_done              (drain_done),
     .epoch_write             (epoch_write),
     .epoch_value             (epoch_value),
     .migrate_busy            (migrate_busy),
@@ -543,7 +562,9 @@ module andradite_tmu
     .claim_reply_result      (claim_reply_result),
     .claim_pending           (claim_pending),
     .mark_request            (mark_request),
+    .mark_request_write      (mark_request_write),
     .mark_context            (mark_context),
+    .mark_data               (mark_data),
     .mark_grant              (mark_grant),
     .migrate_request         (migrate_request),
     .migrate_request_write   (migrate_request_write),

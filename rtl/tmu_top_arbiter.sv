@@ -54,6 +54,10 @@ module tmu_top_arbiter
   output logic                       block_software_set,
   output logic                       idle,
 
+  // oldest unresolved epoch, for the order of register commands
+  output logic                       unresolved_valid,
+  output logic [NEAR_W-1:0]          unresolved_epoch,
+
   // software claim
   input  logic                       claim_start,
   input  logic [BID_W-1:0]           claim_bid,
@@ -188,6 +192,9 @@ module tmu_top_arbiter
   always_ff @(posedge clk) begin
     oldest_epoch <= least_epoch;
   end
+
+  assign unresolved_valid = oldest_valid;
+  assign unresolved_epoch = oldest_epoch;
 
   assign software_turn = software_pending && oldest_valid && software_epoch == oldest_epoch;
 

@@ -1,6 +1,8 @@
 // Core side of the registers: takes each command of the AXI slave once,
 // holds STATUS, starts table accesses, migrations and software claims, and
 // shares the table's access port between marks, CTX_DATA and migration.
+// A STATUS write or a CTX_DATA access waits until every operation accepted
+// before it was taken has been resolved and its marks are in the table.
 // Replies to the AXI domain are held until an edge on which axi_phase is
 // high, because only those clk edges are axi_clk edges.
 module tmu_top_control
@@ -29,8 +31,12 @@ module tmu_top_control
   output logic                     block_software,
   output logic                     context_software,
 
-  // EPOCH
+  // EPOCH, and the order against operations
   input  logic [EPOCH_W-1:0]       epoch_count,
+  input  logic                     unresolved_valid,
+  input  logic [8:0]               unresolved_epoch,
+  output logic                     drain_start,
+  input  logic                     drain_done,
   output logic                     epoch_write,
   output logic [EPOCH_W-1:0]       epoch_value,
 
@@ -53,9 +59,11 @@ module tmu_top_control
   output logic                     claim_pending,
 
   // table access port
-  input  logic [ENGINES-1:0]       mark_request,
-  input  logic [ENGINES*CTX_W-1:0] mark_context,
-  output logic [ENGINES-1:0]       mark_grant,
+  input  logic                     mark_request,
+  input  logic                     mark_request_write,
+  input  logic [CTX_W-1:0]         mark_context,
+  input  logic [2:0]               mark_data,
+  output logic                     mark_grant,
   input  logic                     migrate_request,
   input  logic                     migrate_request_write,
   input  logic [CTX_W-1:0]         migrate_request_context,
@@ -76,6 +84,7 @@ module tmu_top_control
   logic [23:0]       wdata;
   logic [2:0]        strobe;
   logic [CTX_W-1:0]  command_ctx;
+  logic [8:0]        command_epoch;
   logic              table_request;
   logic              table_wait;
   logic              table_grant;
@@ -92,6 +101,7 @@ module tmu_top_control
       wdata <= command_wdata;
       strobe <= command_strobe;
       command_ctx <= command_context;
+      command_epoch <= epoch_count[8:0];
     end
   end
 
@@ -108,13 +118,44 @@ module tmu_top_control
   assign is_migrate = address == REG_MIGRATE[7:0];
   assign is_claim = address == REG_CLAIM[7:0];
 
+  // Order against operations. The command's epoch is that of the next
+  // operation at the take, and unresolved operations lie within 128 of the
+  // epoch counter, so nine bits tell which is older. Once no older operation
+  // is unresolved, the marks then queued are drained, and the command goes
+  // on in the cycle after.
+  logic       ordered;
+  logic       older_unresolved;
+  logic       turn;
+  logic       turn_seen;
+  logic       settled;
+
+  assign ordered = is_table || (is_status && write);
+  assign older_unresolved = unresolved_epoch[8] ^ command_epoch[8] ^ (unresolved_epoch[7:0] < command_epoch[7:0]);
+  assign turn = !unresolved_valid || !older_unresolved;
+  assign drain_start = active && ordered && !turn_seen && turn;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      turn_seen <= 1'b0;
+      settled <= 1'b0;
+    end else if (take || finish) begin
+      turn_seen <= 1'b0;
+      settled <= 1'b0;
+    end else begin
+      if (drain_start) begin
+        turn_seen <= 1'b1;
+      end
+      settled <= turn_seen && drain_done;
+    end
+  end
+
   for (genvar b = 0; b < 3; b++) begin : g_mask
     assign strobe_mask[b*8 +: 8] = {8{strobe[b]}};
   end
 
   // A CTX_DATA write without byte 0 changes nothing, so it skips the table.
-  assign table_request = active && is_table && (!write || strobe[0]) && !table_wait;
-  assign finish = active && (!is_table || (!write && table_wait) || (write && (!strobe[0] || table_grant)));
+  assign table_request = active && is_table && (!write || strobe[0]) && !table_wait && settled;
+  assign finish = active && (!ordered || settled) && (!is_table || (!write && table_wait) || (write && (!strobe[0] || table_grant)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -220,42 +261,38 @@ module tmu_top_control
     end
   end
 
-  // table port: marks first, then CTX_DATA, then migration
-  logic [ENGINES-1:0] mark_first;
+  // Table port: a mark's write-back, CTX_DATA, a mark's read, then
+  // migration. CTX_DATA goes ahead of a mark's read so that marks of later
+  // operations cannot hold it off.
+  logic mark_write_first;
+  logic mark_read_next;
 
-  always_comb begin
-    mark_first = '0;
-    for (int k = ENGINES - 1; k >= 0; k--) begin
-      if (mark_request[k]) begin
-        mark_first = 4'b0001 << k;
-      end
-    end
-  end
+  assign mark_write_first = mark_request && mark_request_write;
+  assign mark_read_next = mark_request && !mark_request_write && !table_request;
 
   always_comb begin
     access_valid = 1'b1;
     access_write = 1'b1;
     access_context = migrate_request_context;
     access_data = migrate_request_data;
-    if (|mark_request) begin
-      for (int k = 0; k < ENGINES; k++) begin
-        if (mark_first[k]) begin
-          access_context = mark_context[k*CTX_W +: CTX_W];
-          access_data = {1'b1, 2'(k)};
-        end
-      end
+    if (mark_write_first) begin
+      access_context = mark_context;
+      access_data = mark_data;
     end else if (table_request) begin
       access_write = write;
       access_context = command_ctx;
       access_data = wdata[2:0];
+    end else if (mark_request) begin
+      access_write = 1'b0;
+      access_context = mark_context;
     end else begin
       access_valid = migrate_request;
       access_write = migrate_request_write;
     end
   end
 
-  assign mark_grant = access_grant ? mark_first : '0;
-  assign table_grant = access_grant && !(|mark_request) && table_request;
-  assign migrate_grant = access_grant && !(|mark_request) && !table_request && migrate_request;
+  assign mark_grant = access_grant && (mark_write_first || mark_read_next);
+  assign table_grant = access_grant && !mark_write_first && table_request;
+  assign migrate_grant = access_grant && !mark_request && !table_request && migrate_request;
 
 endmodule
