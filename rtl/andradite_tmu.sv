@@ -311,8 +311,7 @@ module andradite_tmu
 
   // software-mode marks
   logic       mark_request;
-  logic       mark_request_write;
-  logic [2:0] mark_data;
+  logic [1:0] mark_engine;
   logic       mark_grant;
   logic       drain_start;
   logic       drain_done;
@@ -325,11 +324,9 @@ module andradite_tmu
     .ovf_context     (ovf_context),
     .ovf_ack         (ovf_ack),
     .request         (mark_request),
-    .request_write   (mark_request_write),
     .request_context (mark_context),
-    .request_data    (mark_data),
+    .request_engine  (mark_engine),
     .grant           (mark_grant),
-    .table_engine    (access_rdata[TABLE_ENGINE_LO +: 2]),
     .written         (mark_written),
     .fence_set       (fence_set),
     .fence_pending   (fence_pending),
@@ -562,9 +559,8 @@ module andradite_tmu
     .claim_reply_result      (claim_reply_result),
     .claim_pending           (claim_pending),
     .mark_request            (mark_request),
-    .mark_request_write      (mark_request_write),
     .mark_context            (mark_context),
-    .mark_data               (mark_data),
+    .mark_engine             (mark_engine),
     .mark_grant              (mark_grant),
     .migrate_request         (migrate_request),
     .migrate_request_write   (migrate_request_write),

@@ -60,9 +60,8 @@ module tmu_top_control
 
   // table access port
   input  logic                     mark_request,
-  input  logic                     mark_request_write,
   input  logic [CTX_W-1:0]         mark_context,
-  input  logic [2:0]               mark_data,
+  input  logic [1:0]               mark_engine,
   output logic                     mark_grant,
   input  logic                     migrate_request,
   input  logic                     migrate_request_write,
@@ -261,38 +260,58 @@ module tmu_top_control
     end
   end
 
-  // Table port: a mark's write-back, CTX_DATA, a mark's read, then
-  // migration. CTX_DATA goes ahead of a mark's read so that marks of later
-  // operations cannot hold it off.
-  logic mark_write_first;
-  logic mark_read_next;
+  // A mark sets the software bit and must leave the engine field as it is.
+  // The field differs from the engine that overflowed only when a CTX_DATA
+  // write or a migration changed it after the operation read the table, and
+  // such a mark is written before the next CTX_DATA write applies, which
+  // waits for it. So a mark of the context written last takes the engine of
+  // that write, and any other mark the engine that overflowed.
+  logic             last_valid;
+  logic [CTX_W-1:0] last_context;
+  logic [1:0]       last_engine;
+  logic             table_changed;
+  logic [1:0]       mark_field;
 
-  assign mark_write_first = mark_request && mark_request_write;
-  assign mark_read_next = mark_request && !mark_request_write && !table_request;
+  assign table_changed = access_grant && access_write && !mark_grant;
+  assign mark_field = last_valid && last_context == mark_context ? last_engine : mark_engine;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+    end else if (table_changed) begin
+      last_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_changed) begin
+      last_context <= access_context;
+      last_engine <= access_data[TABLE_ENGINE_LO +: 2];
+    end
+  end
+
+  // Table port: CTX_DATA, then marks, then migration. CTX_DATA goes first so
+  // that marks of later operations cannot hold it off.
   always_comb begin
     access_valid = 1'b1;
     access_write = 1'b1;
     access_context = migrate_request_context;
     access_data = migrate_request_data;
-    if (mark_write_first) begin
-      access_context = mark_context;
-      access_data = mark_data;
-    end else if (table_request) begin
+    if (table_request) begin
       access_write = write;
       access_context = command_ctx;
       access_data = wdata[2:0];
     end else if (mark_request) begin
-      access_write = 1'b0;
       access_context = mark_context;
+      access_data = {1'b1, mark_field};
     end else begin
       access_valid = migrate_request;
       access_write = migrate_request_write;
     end
   end
 
-  assign mark_grant = access_grant && (mark_write_first || mark_read_next);
-  assign table_grant = access_grant && !mark_write_first && table_request;
-  assign migrate_grant = access_grant && !mark_request && !table_request && migrate_request;
+  assign table_grant = access_grant && table_request;
+  assign mark_grant = access_grant && !table_request && mark_request;
+  assign migrate_grant = access_grant && !table_request && !mark_request && migrate_request;
 
 endmodule

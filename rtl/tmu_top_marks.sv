@@ -1,10 +1,9 @@
 // Software-mode marks from the engines' overflows. Each engine's contexts
-// wait in a short queue, and one mark at a time reads its table entry and
-// writes it back with the software bit set, so that the engine field stays
-// as it is. A written mark is acknowledged once the operation sent in the
-// write cycle has left dispatch. A register command can ask for a drain
-// point, which is passed once every mark queued at that moment has been
-// acknowledged.
+// wait in a short queue, and the marks of all queues take turns to be
+// written into the table, one a cycle. Written marks are acknowledged in
+// order once the operation sent in the latest write cycle has left
+// dispatch. A register command can ask for a drain point, which is passed
+// once every mark queued at that moment has been acknowledged.
 module tmu_top_marks
   import tmu_pkg::*;
 #(
@@ -18,13 +17,11 @@ module tmu_top_marks
   input  logic [ENGINES*CTX_W-1:0] ovf_context,
   output logic [ENGINES-1:0]       ovf_ack,
 
-  // table read and write-back
+  // table writes
   output logic                     request,
-  output logic                     request_write,
   output logic [CTX_W-1:0]         request_context,
-  output logic [2:0]               request_data,
+  output logic [1:0]               request_engine,
   input  logic                     grant,
-  input  logic [1:0]               table_engine,
 
   // written marks, to dispatch
   output logic                     written,
@@ -55,12 +52,10 @@ module tmu_top_marks
 
   logic [ENGINES-1:0]       busy;
   logic [ENGINES-1:0]       ready;
-  logic [ENGINES-1:0]       head_written;
-  logic [ENGINES*CTX_W-1:0] head_context;
+  logic [ENGINES*CTX_W-1:0] next_context;
   logic [ENGINES-1:0]       drained;
 
-  // sequencer state
-  logic                     reading;
+  // mark on the table port
   logic                     writing;
   logic [ENGINES-1:0]       current;
   logic [CTX_W-1:0]         current_context;
@@ -68,37 +63,43 @@ module tmu_top_marks
   for (genvar k = 0; k < ENGINES; k++) begin : g_engine
     logic [CTX_W-1:0] contexts [DEPTH];
     logic [PTR_W-1:0] read_pointer;
+    logic [PTR_W-1:0] mark_pointer;
     logic [PTR_W-1:0] write_pointer;
     logic [PTR_W:0]   count;
     logic [PTR_W:0]   count_next;
+    logic [PTR_W:0]   marked;
     logic [PTR_W:0]   ahead;
+    logic             advance;
     logic             pop;
 
-    assign pop = head_written[k] && !fence_pending[k];
+    // The entry written in this cycle is no longer a candidate, so the next
+    // one of the same queue can follow it directly.
+    assign advance = written && current[k];
+    assign pop = marked != 0 && !fence_pending[k];
     assign count_next = count + (PTR_W+1)'(ovf_valid[k]) - (PTR_W+1)'(pop);
-    assign ready[k] = count != 0 && !head_written[k] && !((reading || writing) && current[k]);
-    assign head_context[k*CTX_W +: CTX_W] = contexts[read_pointer];
+    assign ready[k] = count - marked != (PTR_W+1)'(advance);
+    assign next_context[k*CTX_W +: CTX_W] = contexts[mark_pointer + PTR_W'(advance)];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_pointer <= '0;
+        mark_pointer <= '0;
         write_pointer <= '0;
         count <= '0;
+        marked <= '0;
         ahead <= '0;
-        head_written[k] <= 1'b0;
         ovf_ack[k] <= 1'b0;
       end else begin
         count <= count_next;
+        marked <= marked + (PTR_W+1)'(advance) - (PTR_W+1)'(pop);
         if (ovf_valid[k]) begin
           write_pointer <= write_pointer + 1'b1;
         end
+        if (advance) begin
+          mark_pointer <= mark_pointer + 1'b1;
+        end
         if (pop) begin
           read_pointer <= read_pointer + 1'b1;
-        end
-        if (fence_set[k]) begin
-          head_written[k] <= 1'b1;
-        end else if (pop) begin
-          head_written[k] <= 1'b0;
         end
         ovf_ack[k] <= pop;
 
@@ -125,9 +126,9 @@ module tmu_top_marks
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(ovf_valid[k] && count == (PTR_W+1)'(DEPTH) && !pop));
   end
 
-  // Read, then write back in the next cycle. The write-back has the first
-  // claim on the table port, so it is always granted and nothing can write
-  // the entry between the two.
+  // The next mark is chosen a cycle ahead, so that the table port sees
+  // flops only. A CTX_DATA access can take the port first, and the mark
+  // then stays for the next cycle.
   logic [ENGINES-1:0] first;
 
   always_comb begin
@@ -141,31 +142,28 @@ module tmu_top_marks
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reading <= 1'b0;
       writing <= 1'b0;
-    end else begin
-      reading <= reading ? !grant : |ready;
-      writing <= reading && grant;
+    end else if (!writing || grant) begin
+      writing <= |ready;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reading) begin
+    if (!writing || grant) begin
       current <= first;
       for (int k = 0; k < ENGINES; k++) begin
         if (first[k]) begin
-          current_context <= head_context[k*CTX_W +: CTX_W];
+          current_context <= next_context[k*CTX_W +: CTX_W];
         end
       end
     end
   end
 
-  assign request = reading || writing;
-  assign request_write = writing;
+  assign request = writing;
   assign request_context = current_context;
-  assign request_data = {1'b1, table_engine};
-  assign written = writing;
-  assign fence_set = writing ? current : '0;
+  assign request_engine = {current[3] || current[2], current[3] || current[1]};
+  assign written = writing && grant;
+  assign fence_set = written ? current : '0;
 
   assign drain_done = &drained;
   assign marking = |busy || |ovf_valid;
