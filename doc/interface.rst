@@ -146,7 +146,8 @@ completes as matched when it finds one, because every entry that the hardware
 holds for the context is older than anything that software holds. Only where
 it would be stored does it store nothing and complete as overflow with cause
 2. An insert of a context already in software mode overflows with cause 2,
-even into a full list. Software clears the context's mark through
+even into a full list. A mark sets only the software mode bit of the
+context's entry and leaves its engine as it is. Software clears the context's mark through
 ``CTX_DATA`` once it holds no entry of the context, and the status bit
 through ``STATUS``.
 
@@ -219,8 +220,10 @@ Timing at the ports
   after a core reset (4,096 entries, two banks in parallel, 2,048 cycles),
   while the top's memory BIST runs, while a migration runs, for one cycle
   for each software claim, while 128 operations are accepted and not yet
-  completed, and while a dispatch queue of the engine that the next
-  operation needs is full.
+  completed, while a dispatch queue of the engine that the next
+  operation needs is full, and for one cycle when a mark or a ``CTX_DATA``
+  access takes the table port as the next operation reads the same bank
+  (``ctx[0]``).
 * The payload bus passes through exactly two register stages: ``bus_out`` at
   edge n + 2 equals ``bus_in`` sampled at edge n. It has no reset and keeps
   passing data through every reset.
@@ -314,11 +317,17 @@ Counters
   and wraps. A completion is counted in the clk cycle after it is taken.
 
 A write to ``STATUS`` or ``CTX_DATA`` changes how later operations complete.
-It applies to every operation accepted after the write response, and to none
-accepted before the write began. For operations accepted while the write is
-in progress either outcome is allowed. A read of ``STATUS``, ``EPOCH`` or
-``CTX_DATA`` shows the effect of every operation whose completion was taken
-before the read began, and of none accepted after its response. Accesses to
+It takes effect after every software-mode effect of every operation accepted
+before the write began: the operation's mark, ``STATUS.context_software``,
+and block software mode with ``STATUS.block_software``. It applies to every
+operation accepted after the write response, and to none accepted before the
+write began. For operations accepted while the write is in progress either
+outcome is allowed. The response waits until every earlier operation is
+resolved and its mark is in the table, but never for completions to be
+taken. A read of ``STATUS``, ``EPOCH`` or ``CTX_DATA`` shows the effect of
+every operation whose completion was taken before the read began, and of
+none accepted after its response. A read of ``CTX_DATA`` also shows the mark
+of every operation accepted before the read began. Accesses to
 ``EPOCH``, ``CTX_DATA``,
 ``MIGRATE``, ``CLAIM`` and the counters need the core: while the core is in
 reset or its table sweep runs, they complete with SLVERR and have no effect.

@@ -29,7 +29,7 @@ op_quarter                   in     2          bits 23:22 of the top's epoch cou
 op_credit                    out    1          one input buffer slot freed (4 slots, so 4 credits after reset)
 ovf_valid                    out    1          mark this context in software mode
 ovf_context                  out    12         context
-ovf_ack                      in     1          the mark is in the table and earlier readers have drained
+ovf_ack                      in     1          the mark is in the table and the operation sent to this engine in the write cycle has left dispatch
 res_valid                    out    1          result
 res_seq                      out    7          reorder buffer slot
 res_data                     out    128        completion bits 127:0, engine field zero
@@ -161,8 +161,8 @@ Overflow marks
 
 An engine that completes an operation as overflow with cause 1 sends
 ``ovf_valid`` with the context and keeps the context in a small set. The top
-writes the mark into the table and answers ``ovf_ack`` once every operation
-that read the table before the write has left the dispatch queue. A context in
+writes the mark into the table and answers ``ovf_ack`` one cycle later, or
+two when it sent an operation to this engine in the write cycle. A context in
 the set turns only the inserts of later operations into overflows with cause
 2, and their searches go on. The engine keeps at most four contexts, and drops
 each one the cycle after its acknowledgement. The top keeps up to four pending

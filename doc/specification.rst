@@ -439,14 +439,36 @@ Overflow and software mode.
 The mark is made in three steps, because operations of the same context may
 already have read the table when the list is found full (cycle 7). The engine
 puts the context into a small set of recently overflowed contexts and turns
-every later insert of a context in that set into an overflow. It
-sends the context on ``ovf_*`` to the top, which writes the mark into the
-table entry. The table has one port, so the write takes it in a cycle when
-the incoming operation reads the other bank, and otherwise input stalls for a
-cycle. Once every operation that read the table before the write has left the
-dispatch queue, the top answers ``ovf_ack``, and the engine drops the context
-from its set after the operations then in its input buffer have passed
-compare.
+every later insert of a context in that set into an overflow. It sends the
+context on ``ovf_*`` to the top, whose marks unit queues up to four marks per
+engine and writes one a cycle into the table, lowest engine first, two cycles
+after ``ovf_valid``. The table has one port, which a ``CTX_DATA`` access takes
+first, then a mark, then a migration. The write takes it in a cycle when the
+incoming operation reads the other bank, and otherwise input stalls for a
+cycle. An operation that read the table before the write and still waits in
+dispatch stage 2 takes the mark by a compare of its context with the written
+one. The top answers ``ovf_ack`` one cycle after the write, or two when it
+sent an operation to that engine in the write cycle, and the engine drops the
+context from its set after the operations then in its input buffer have
+passed compare. The top never waits for an operation that waits for the
+engine, because an engine whose set is full holds its compare stage, and a
+broadcast post in it would otherwise hold the operation behind it in stage 2
+for ever.
+
+A mark sets only the software mode bit and keeps the engine field. The top
+keeps the context and engine of the last ``CTX_DATA`` or migration write of
+the table, and a mark of that context writes that engine, where any other
+mark writes the engine that overflowed. That is enough, because a later
+``CTX_DATA`` write waits until every mark that read the older entry is in
+the table.
+
+A ``STATUS`` write and a ``CTX_DATA`` read or write record the epoch of the
+next operation when the core takes them. They wait until the arbiter's
+oldest unresolved epoch is no older than that, then until every mark queued
+at that moment has been acknowledged, and only then apply. So every
+software-mode effect of an earlier operation (its mark, ``STATUS`` bits and
+block software mode) lands before the register access, and none of a later
+one does. Nothing in this wait depends on ``cpl_ready``.
 
 A post that finds its posted list full while the list holds a broadcast copy
 may not overflow at once, because an older header may already have won that
