@@ -420,3 +420,88 @@ specification, the constraints and the flow. K1 to K6 are its findings.
      - The chain count follows the final flop counts (27 top chains of 303
        to 304 scan flops, engines 20 of 303 to 304).
      - ``make check-chains``
+
+Faults found at the ports of release 1.0
+----------------------------------------
+
+Cases worked at the ports of release 1.0 found the faults below. Each has a
+directed testbench case that failed before its fix (``+test=repairs
++case=N`` runs case N alone) and runs inside the run named in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A ``CLAIM`` write of a broadcast id and a header that matches its
+       copy, accepted a few cycles before the write response, are both
+       granted the receive, because the claim took the epoch of the next
+       operation.
+     - serious
+     - The claim takes an input cycle of its own with ``in_ready`` low and
+       the next epoch (*Protocol models*, rule 7).
+     - case 1, ``test=broadcast``
+   * - F2
+     - A broadcast post whose hits are three stale messages a quarter of
+       the epoch range apart never completes, because the modulo compare is
+       not transitive there and no engine wins.
+     - serious
+     - Of two stale hits the lower engine wins.
+     - case 2, ``test=epoch``
+   * - F3
+     - Four overflows in one engine, then a broadcast post and one more
+       operation: the block hangs. The engine's full overflow set holds
+       compare, the operation behind the broadcast post waits in dispatch
+       stage 2 for its verdict, and the mark's acknowledgement waited for
+       that operation.
+     - serious
+     - The operation in stage 2 takes a written mark by a context compare,
+       so the acknowledgement no longer waits for it.
+     - case 3, ``test=overflow``
+   * - F4
+     - Under back-pressure a mark, ``STATUS.context_software`` or block
+       software mode of an earlier operation lands after a later
+       ``STATUS`` or ``CTX_DATA`` write, and a mark overwrote the engine
+       field.
+     - serious
+     - Those accesses wait for every earlier operation's software-mode
+       effects, and a mark sets only the software mode bit.
+     - case 4, ``test=overflow``
+   * - F5
+     - A migration leaves its drain on the edge at which ``in_ready`` still
+       takes an operation, so a receive moves into a list that the post
+       then fills.
+     - serious
+     - The drain also waits for ``in_ready`` to be low.
+     - case 5, ``test=migrate``
+   * - F6
+     - A ``MIGRATE`` or ``CLAIM`` write that a core reset turns into
+       SLVERR still changes the register's fields.
+     - moderate
+     - The fields load with an OKAY response only.
+     - case 6, ``test=axi``
+   * - F7
+     - ``trst_n`` resets the TAP only while ``tck`` runs.
+     - moderate
+     - ``trst_n`` goes straight to the TAP flops' asynchronous resets, and
+       its release is timed against ``tck`` like ``tms``.
+     - case 7, ``test=tap``
+   * - F8
+     - A migration while the block is in software mode moves the context,
+       where the protocol models reject it.
+     - moderate
+     - Result 3, as for a context in software mode.
+     - case 8, ``test=migrate``
+   * - F9
+     - The engine's shift constraints justified their 3 ns crossing bound
+       by a stagger span of 1.6 ns at SS, which is the fast corner's.
+     - minor
+     - The reason is the 20 ns from the last shift edge to the capture
+       edge.
+     - constraints review
