@@ -504,4 +504,4 @@ column.
      - minor
      - The reason is the 20 ns from the last shift edge to the capture
        edge.
-     - constraints review
+     - none, a comment of the constraints
