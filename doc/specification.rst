@@ -1330,6 +1330,28 @@ report line, a review finding or a failing test:
        chains, 27 top chains, delay lines of ``BUFx4``.
      - shift hold at the scan ports, the first shift pulse and the missing
        gating check (design review S2, S3, S6)
+   * - ff5f6ee
+     - Of two stale broadcast hits the lower engine wins.
+     - design review F2
+   * - 583daf7
+     - The software claim takes an input cycle and an epoch of its own.
+     - design review F1
+   * - 3ae9f61, 5e0071b
+     - The migration's drain waits for ``in_ready`` to be low, and a
+       migration in block software mode is rejected.
+     - design review F5, F8
+   * - f828d52
+     - ``MIGRATE`` and ``CLAIM`` fields load with an OKAY response only.
+     - design review F6
+   * - d74eccf, c9776a7
+     - ``trst_n`` resets the TAP's flops asynchronously, with its release
+       timed against ``tck``.
+     - design review F7
+   * - 643759e, 16dfa9f, 09449c4
+     - A written mark reaches the operation in dispatch stage 2, register
+       accesses wait for earlier software-mode effects, and a mark keeps the
+       engine field.
+     - design review F3, F4
 
 Open points
 -----------
