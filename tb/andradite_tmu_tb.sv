@@ -2817,18 +2817,12 @@ module andradite_tmu_tb;
     if (only && !any) fail($sformatf("unknown case %s", chosen));
   endtask
 
-  // every case, in an order in which the RTL's own assertions come last
-  task automatic run_repairs();
-    required = '{};
-    failures_shown = 200;
-    run_cases('{7, 2, 3, 4, 6, 8, 1, 5});
-  endtask
-
   // run selection
 
   initial begin : runs
     string test;
     int seed;
+    int cases[$];
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     else void'($urandom(7));
@@ -2839,32 +2833,36 @@ module andradite_tmu_tb;
       "forward": run_forward();
       "broadcast": begin
         run_broadcast();
-        run_cases('{1});
+        cases = '{1};
       end
       "overflow": begin
         run_overflow();
-        run_cases('{3, 4});
+        cases = '{3, 4};
       end
       "migrate": begin
         run_migrate();
-        run_cases('{5, 8});
+        cases = '{5, 8};
       end
       "epoch": begin
         run_epoch();
-        run_cases('{2});
+        cases = '{2};
       end
       "axi": begin
         run_axi();
-        run_cases('{6});
+        cases = '{6};
       end
       "resets": run_resets();
-      "tap": begin
-        run_cases('{7});
-        run_tap();
+      "tap": cases = '{7};
+      // every case, with the ones that the RTL's own assertions can stop last
+      "repairs": begin
+        required = '{};
+        failures_shown = 200;
+        cases = '{7, 2, 3, 4, 6, 8, 1, 5};
       end
-      "repairs": run_repairs();
       default: fail($sformatf("unknown test %s", test));
     endcase
+    run_cases(cases);
+    if (test == "tap") run_tap();
     finish_run();
   end
 
