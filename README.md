@@ -20,13 +20,15 @@ the protocol models in *Protocol models*, what chip integration needs in
 *Andradite-TMU integration notes*, and the review findings in *Design
 review*.
 
-This is release 1.0 of the block. It is not signed off: the engine passes
-every sign-off check that runs, and the top's layout of record (its fifth
-route with the ECO of d909600, whose last step puts the engines onto their
-edge abstract) passes every check but the locked scan-port budget and
-signoff's power and IR, which refuse the locked SRAM power. These rows are
-listed below and in [signoff/pending](signoff/pending) with their figures.
-The release record is [runs/release_1_0.rst](runs/release_1_0.rst).
+The block is not signed off. Release 1.0 (950e7f3, release record
+[runs/release_1_0.rst](runs/release_1_0.rst)) had nine faults that cases at
+its ports found (*Design review*, Faults found at the ports of release 1.0).
+HEAD mends them in the top's RTL, its constraints and the engine's shift
+constraints' comments, with a directed bench case for each; the engine's RTL
+and layout are unchanged. The top has not yet been laid out with the
+repairs, so its figures below are release 1.0's layout, of RTL 2a71212.
+What is open is listed below and in [signoff/pending](signoff/pending) with
+its figures.
 
 ## Targets and results
 
@@ -37,7 +39,9 @@ synchronizers (e4d892f), assertions that wait for the first reset edge
 (10c12f5), the migration select registered per slice (71df86f), lint fixes
 that leave the netlists unchanged (f7e3746), and the stagger by clock-gate
 pairs with head and tail flops on the engine chains and 27 top chains
-(2a71212).
+(2a71212). After release 1.0 came the repairs of design review F1 to F8
+(ff5f6ee to 09449c4), whose directed cases are recorded in
+[runs/bench/repairs.rst](runs/bench/repairs.rst).
 
 The engine figures are from `signoff run` in full, with `--record`, on its
 third route (grid of f259a4e, RTL of 2a71212, read by signoff 1.6d, record
@@ -46,13 +50,16 @@ figures are from `signoff run` in full, with `--record`, and the own checks
 on its fifth route after the ECO of d909600 (RTL of 2a71212, record
 [runs/closure/andradite_tmu.rst](runs/closure/andradite_tmu.rst), sections
 *Fifth route*, *ECO with flat sessions* and *Edge abstract*), read by the
-record run of afb0a77. Its routed database is the fifth route's, which
-`make` rebuilds byte for byte. `make flow-andradite_tmu-eco` ran the ECO
+record run of afb0a77. That layout is of release 1.0's RTL: `make` rebuilds
+it at 950e7f3, and at HEAD it builds the top of the repaired RTL instead.
+Its routed database is the fifth route's, which `make` at 950e7f3 rebuilds
+byte for byte. `make flow-andradite_tmu-eco` ran the ECO
 on it at fcaea98, and d909600's last session, which renames one net, and
 the GDS merge then ran on that result. The ECO's step of b771f4a, which
 moves the engine instances onto their edge abstract and changes no cell or
-wire, was run on that database by hand; `make` at HEAD finds every stage
-built. The top's `signoff run --release`
+wire, was run on that database by hand. The top's ECO finds its cells and
+nets by query, so `make` runs it on the repaired top's route as well; the
+figures in its comments are the fifth route's. The top's `signoff run --release`
 on it fails on the open rows below alone (26 passed, the record and
 routing checks among them; see the release record). Timing is at
 the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold,
