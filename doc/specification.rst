@@ -1398,3 +1398,13 @@ engines' west edge, driven from the synchronizer's end of the reset tree,
 and puts an HB1xp67 at a listed register for each 11 ps wanted, where setup
 allows. On the fifth route this took 84 cells, and flat timing is met in
 every mode at both corners (setup +4.4 ps at SS, hold +3.2 ps at FF).
+
+Three points of the register and command rules are known and not covered
+by a test. A ``CTX_DATA`` write of a context that a migration is moving can
+be lost, because the migration rewrites the whole table entry when it ends,
+and the interface gives no order between the two. A migration or claim that
+a core reset cuts after an OKAY response clears busy and keeps the result of
+the command before it. A mark of an operation accepted while a ``CTX_DATA``
+write is in progress can land after the write, which the interface allows
+but which software cannot order when it moves a context with operations in
+flight.
