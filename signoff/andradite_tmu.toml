@@ -7,6 +7,14 @@ synth = "build/flow/andradite_tmu/results/asap7/andradite_tmu/base/1_2_yosys.v"
 odb = "build/flow/andradite_tmu/results/asap7/andradite_tmu/eco/6_final.odb"
 gds = "build/flow/andradite_tmu/results/asap7/andradite_tmu/eco/6_final.gds"
 
+# The TAP reset's release, timed against tck at the port like tms in the
+# functional and BIST modes (Andradite-TMU interface, Resets). The test
+# modes' entry for every port covers it in shift and capture.
+[[timing.port]]
+name = ["trst_n"]
+modes = ["func", "mbist"]
+input_pct = [0, 40]
+
 # modes, in the plan's names
 [[mode]]
 name = "func"
