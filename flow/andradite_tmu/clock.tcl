@@ -237,10 +237,16 @@ foreach iterm [$top_net getITerms] {
 clock_buffer $top_net $loads clock_root [list $mux_x $mux_y]
 
 # Nets that get a tree: every net that reaches two or more clock pins of
-# registers or clock gates, except the multiplexers' nets and the trunk
+# registers or clock gates, except the multiplexers' nets and the trunk.
+# The stage's repair_clock_inverters clones each clock inverter (the TAP's
+# falling-edge flops with asynchronous reset sit behind one) and deletes its
+# net before the tree is built, so such a net is left out, and its clock's
+# own net carries the tree.
 set tree_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]]} continue
   set sinks 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
