@@ -2718,6 +2718,9 @@ module andradite_tmu_tb;
     // before the release, because Verilator updates a released net only when
     // its driver changes.
     if ($realtime == 0) begin
+      // Completions are refused until a core reset has acted, as in start(),
+      // because the core's state is unknown at power-up.
+      u_cpl.ready_percent = 0;
       force trst_n = 1'b1;
       u_tap.running = 0;
       #(1.0);
