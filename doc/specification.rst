@@ -1194,8 +1194,12 @@ SRAM power is estimated at 2.0 mW per engine (four ``fakeram_32x46`` at
 ``fakeregfile_128x64`` at 1.0 mW), 13.6 mW in all. Our own summed IR check
 uses these estimates in place of the SRAM views' Liberty power. Sign-off
 counts each SRAM at its view's own Liberty power, which at full clock
-activity is above the estimates (about 2.4 mW per clock pin), so its IR
-figures for both levels are the more pessimistic ones.
+activity is above the estimates. On the engine it counted 2.53 mW for each
+``fakeram_32x46`` and 17.18 mW in all over the peak window, and measured
+0.37% on each rail (2.61 mV on VDD, 2.59 mV on VSS) against the 0.6% share
+(run from a clean checkout of 3536839). Our own check, with the estimates,
+read 0.37% at peak on the same layout. The top has not been measured by
+sign-off under these rules yet.
 
 Timing budgets
 --------------

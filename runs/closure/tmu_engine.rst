@@ -112,3 +112,41 @@ that run. A run with ``--release`` (40 minutes) gave ``SIGNOFF FAIL
 tmu_engine (not signed off): 27 passed; failed: power, ir``, since a release
 allows no open row. A run of ``--only power,ir`` under 1.6d still stops on
 the locked ``macro_mw`` of 0 with the same message.
+
+Clean rebuild under the changed limits
+--------------------------------------
+
+The locked limits stopped giving the SRAMs a ``macro_mw`` of 0, so signoff
+now counts each at its view's Liberty power and runs its power and IR
+checks. ``make signoff`` in a clean clone of 950e7f3 with an empty build
+folder, pulled to 3536839 (limits, top RTL and documents; no engine input
+changed) before the engine's sign-off began, rebuilt the engine from
+synthesis through its ECO. Detailed routing took about three hours on a
+shared machine (8 threads), and the engine's ``signoff run --record``
+(``-j 6``) then read:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  gatesim      22 of 24 items passed
+           fail synth/test=tap,...: fails from ones: BENCH FAIL (1 failures), after:
+                FAIL completion with no operation outstanding: status 3 ... ctx fff src fffff ...
+   SIGNOFF FAIL tmu_engine (not signed off): 26 passed; failed: gatesim
+
+   power_mw 17.18   macro_power_mw 10.14 (2.53 per fakeram_32x46)   clock_power_mw 3.29
+   ir_drop_pct 0.373   VDD worst 2.61 mV, VSS worst 2.59 mV, fed over the M6 pin shapes
+
+Setup (+8.7 ps at SS) and hold (+12.3 ps at FF) are those of the record.
+Power and IR are met against the engine's 0.6% share, with the SRAMs at
+about five times the specification's estimate; the own check had read
+0.37% at peak with the estimates.
+
+The gate-level miss is a fault of the bench. The TAP case, which runs first
+in ``test=tap`` because it needs the TAP as it powers up, left the
+completion port ready before any core reset, so a run from an all-ones
+state took the unknown core's ``cpl_valid`` as a completion. 18b06d7 keeps
+completions refused until the core reset has acted, as every run's start
+does.

@@ -72,7 +72,7 @@ their typical-only views and are estimates.
 | Hold, engine | met at FF | +12.3 ps | engine sign-off, third route |
 | DRC, LVS, equivalence, crossings, gate-level bench, engine | pass | pass | engine sign-off, third route |
 | Engine outline | at most 7,850 um² | 7,847 um² | engine sign-off |
-| Static IR drop, engine | 0.6% (its share) | 0.37% at peak, 0.25% VDD and 0.32% VSS in shift (own check, SRAMs at the estimates); signoff's power and IR checks refuse the locked SRAM power of 0 | `make check-ir`, engine's third route in the run on the fifth route with its ECO |
+| Static IR drop, engine | 0.6% (its share) | 0.37% (2.61 mV) VDD and 0.37% (2.59 mV) VSS at peak, 17.18 mW with each SRAM at its Liberty power (2.53 mW); the own check reads 0.25% VDD and 0.32% VSS in shift | engine sign-off, run at 3536839 from a clean checkout; `make check-ir`, engine's third route |
 | Core clock, top | 1.12 ns | setup +1.6 ps at SS over every mode (`u_engine3/clm_report` into a clock gate of the arbiter), after the ECO's Vt swaps, engine clock levelling and insert step | top sign-off, fifth route with its ECO |
 | Hold, top | met at FF in every mode | +6.7 ps in func, mbist and shift; capture +4.8 ps (`cpl_ready`), and +10.8 ps at SS into `u_engine1` (-19.0 ps at 284 endpoints before the insert step) | top sign-off, fifth route with its ECO |
 | Top outline | at most 80,100 um² | 80,094 um² | top sign-off |
@@ -82,7 +82,7 @@ their typical-only views and are estimates.
 | Slew and capacitance, top | Liberty limits | met (the insert step's buffer on `u_engine2/clm_post_epoch[10]`, whose loads read 323.7 ps) | top sign-off, fifth route with its ECO |
 | Routing, DRC, LVS, top | pass | pass: no router marker, no open or short, with the engines on their edge abstract (32 spacing markers against the solid abstract, all to its rectangle); DRC and LVS clean | top sign-off, fifth route with its ECO, record run of afb0a77 |
 | Equivalence, crossings, gate-level bench, top | pass | pass | top sign-off, fifth route with its ECO |
-| Static IR drop, top | 1.8% (its share) | 1.46% VDD, 1.19% VSS at peak (60.4 mW), 1.07% and 1.03% in shift (own check, SRAMs at the estimates); signoff's power and IR checks refuse the locked SRAM power of 0 | `make check-ir`, fifth route with its ECO |
+| Static IR drop, top | 1.8% (its share) | 1.46% VDD, 1.19% VSS at peak (60.4 mW), 1.07% and 1.03% in shift (own check, SRAMs at the estimates); signoff's power and IR checks have not run on a top since the locked limits count the SRAMs' Liberty power | `make check-ir`, release 1.0's top |
 | Claim round trip | at most 3 cycles | 3 | bench `test=latency` |
 | Header in to completion out | at most 14 cycles | 12 | bench `test=latency` |
 | Operations per 1,000 cycles | at least 667 | 786 | bench `test=workload` |
@@ -102,42 +102,40 @@ their typical-only views and are estimates.
 ## What is closed and what is open
 
 Closed: the specification and interface, the design review with the
-closure findings, the protocol models, the RTL and its bench with the claim
-round trip, lint in CI, the constraints of all four modes at both levels
-with every scan port timed against `scan_clk` at the port, the engine from
-RTL to GDS with every sign-off check passing except power and IR, which
-signoff cannot run on the locked SRAM power (the own check stands in and
-reads 0.37% against the engine's 0.6% share), the hand-off views of both
-levels, and in the top's fifth route with its ECO: setup at SS and hold at
-FF in all four modes, slew and capacitance, routing, LVS, DRC, the clock
-pins' slew, flat timing across both levels with the skew through the hierarchy,
-the stagger offsets, the scan chains with the shift simulation on the
-final netlists, and the capture protocol, in which the heads' capture-time
-bits are masked.
+closure findings and the faults found at release 1.0's ports, the protocol
+models, the RTL with those repairs and its bench with a directed case for
+each, lint in CI, the constraints of all four modes at both levels, and the
+engine from RTL to GDS. The engine's RTL and layout are those of release
+1.0, and a `make signoff` from a clean checkout of 3536839 rebuilt them and
+passed every engine check but the gate-level bench (26 passed), with power
+and IR now judged by signoff: 17.18 mW at peak and 0.37% drop on each rail
+against the engine's 0.6% share. The gate-level miss was the new TAP case,
+which took completions from the core's unknown state at power-up in a run
+from all ones; 18b06d7 mends the case. In release 1.0's top (fifth route
+with its ECO, RTL 2a71212): setup at SS and hold at FF in all four modes,
+slew and capacitance, routing, LVS, DRC, the clock pins' slew, flat timing
+across both levels with the skew through the hierarchy, the stagger
+offsets, the scan chains with the shift simulation on the final netlists,
+and the capture protocol, in which the heads' capture-time bits are masked.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-* The locked scan-port budget counts from the registers' mean arrival,
-  which the specification rules out for the staggered groups, and signoff's
-  lock refuses the pin-timed entry (`andradite_tmu:sdc:*`).
-* signoff's power and IR checks stop on the locked `macro_mw` of 0 at both
-  levels (`tool:` rows, tried again with `--only` on both levels, on the
-  engine at 68b2e0f and in the record run of afb0a77, with the same
-  refusal); the own IR check
-  stands in (summed over both levels: 2.29% VDD and 1.95% VSS at 1.25
-  times peak, 1.32% and 1.35% in shift).
-* The top's verdict also names `levels`, since the engine's own run is open
-  on those tool rows.
-* One `make signoff` from a clean checkout has not finished. One started
-  from a clean clone of f53b09f with an empty build folder rebuilt the
-  engine through its ECO, with netlists and DEF identical to the engine of
-  record. Resumed at ddfabba, it signed off the engine (SIGNOFF OPEN, 26
-  passed, open on power and IR alone, setup +8.7 ps and hold +12.3 ps as
-  in the record) and built the top to its global route, byte for byte the
-  same as this checkout's, and was stopped as the top's detailed route
-  began. That route alone takes about 3 hours, half of it on the markers
-  against the solid abstract, so the rest of the run needs a session of
-  its own.
+* The top has not been laid out with the repaired RTL. The clean
+  checkout's `make signoff` stopped at the top's clock tree (CTS-0056): the
+  TAP's falling-edge flops with asynchronous reset sit behind a clock
+  inverter, whose net the clock tree script named although the stage
+  deletes it first. 19e2422 leaves such nets out, and the repaired top has
+  since been built to its global route in that checkout (see the run
+  index). Its detailed route, ECO and sign-off are the next run.
+* Until then signoff has not judged the top's power and IR under the
+  locked limits that count each SRAM at its Liberty power, nor its sdc and
+  timing checks with the scan ports timed against `scan_clk` at the pin in
+  shift and capture. The own IR check on release 1.0's top, with the SRAMs
+  at the specification's estimates, read 2.29% VDD and 1.95% VSS summed
+  over both levels at 1.25 times peak.
+* The top's `levels` check follows the engine's record run.
+* Weaknesses that no test covers are listed in *Andradite-TMU
+  specification*, Open points, and in the directed cases' record.
 
 ## Building
 
