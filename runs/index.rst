@@ -70,6 +70,9 @@ ECO with flat sessions        top        GDS          +1.6 ps  0            +4.8
 abstract of shapes (I)        top        detailed     n/a      n/a          n/a        0     first iteration on the wires of record, not kept
 edge abstract, routed         top        detailed     n/a      n/a          n/a        11    stopped at iteration 42 (8 M6 in the band, 2 shorts), not kept
 edge abstract for the check   top        GDS          +1.6 ps  0            +4.8 ps    0     39,594 own cells, no router marker
+clean rebuild, 3536839        engine     GDS          +8.7 ps  0            +12.3 ps   0     as the record
+repaired RTL, first build     top        clock tree   n/a      n/a          n/a        n/a   stopped at CTS-0056
+repaired RTL, 19e2422         top        global route -251 ps  -1.2 ns      +10.0 ps   n/a   + 2,796 hold buffers
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC
@@ -141,3 +144,9 @@ markers. The last two rows are in section *Edge abstract*: the top routed
 again against the edge-band abstract, stopped, and the layout of record,
 the same database with its engines moved onto the edge abstract by the
 ECO's last step, read by ``signoff --record`` in full at afb0a77.
+The last three rows come from the clean clone's build of this layout
+pair: the engine's row is its ``signoff --record`` (section *Clean rebuild
+under the changed limits*), and the top's rows are the flow's own figures
+at the stages named (section *Repaired RTL, first build to global route*),
+with TNS summed over the violating endpoints and hold at the repair's
+10 ps margin.
