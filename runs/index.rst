@@ -144,6 +144,7 @@ markers. The last two rows are in section *Edge abstract*: the top routed
 again against the edge-band abstract, stopped, and the layout of record,
 the same database with its engines moved onto the edge abstract by the
 ECO's last step, read by ``signoff --record`` in full at afb0a77.
+
 The last three rows come from the clean clone's build of this layout
 pair: the engine's row is its ``signoff --record`` (section *Clean rebuild
 under the changed limits*), and the top's rows are the flow's own figures
