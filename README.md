@@ -124,9 +124,13 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   checkout's `make signoff` stopped at the top's clock tree (CTS-0056): the
   TAP's falling-edge flops with asynchronous reset sit behind a clock
   inverter, whose net the clock tree script named although the stage
-  deletes it first. 19e2422 leaves such nets out, and the repaired top has
-  since been built to its global route in that checkout (see the run
-  index). Its detailed route, ECO and sign-off are the next run.
+  deletes it first. 19e2422 leaves such nets out, and the repaired top was
+  then built to its global route in that checkout without overflow, but
+  with setup -251 ps at SS on five AXI outputs (`s_axi_wready` first),
+  whose reset gating launches 165 ps late behind the west register group's
+  tree (run record, *Repaired RTL, first build to global route*). That
+  clock placement comes first in the next run, then the detailed route,
+  the ECO and sign-off.
 * Until then signoff has not judged the top's power and IR under the
   locked limits that count each SRAM at its Liberty power, nor its sdc and
   timing checks with the scan ports timed against `scan_clk` at the pin in
