@@ -59,9 +59,10 @@ the GDS merge then ran on that result. The ECO's step of b771f4a, which
 moves the engine instances onto their edge abstract and changes no cell or
 wire, was run on that database by hand. The top's ECO finds its cells and
 nets by query, so `make` runs it on the repaired top's route as well; the
-figures in its comments are the fifth route's. The top's `signoff run --release`
-on it fails on the open rows below alone (26 passed, the record and
-routing checks among them; see the release record). Timing is at
+figures in its comments are the fifth route's. At 950e7f3, under the
+limits of that time, the top's `signoff run --release` on it failed only on
+the rows then open (26 passed, the record and routing checks among them;
+see the release record). Timing is at
 the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold,
 with 5% derates and 35 ps of setup uncertainty. Paths through the SRAMs use
 their typical-only views and are estimates.
