@@ -435,13 +435,15 @@ over the levels, and the limit is shared out at peak.
 The chip's own drop ahead of the bumps is not included.
 
 Peak power is taken over the peak phase of the testbench's workload run
-(``test=workload``, 4,007 to 6,595 ns). Sign-off's power and IR checks could
-not run at either level, because ``signoff`` refuses the locked SRAM power
-(``macro_mw``) of 0 (rows ``tmu_engine:power:run`` and
-``andradite_tmu:power:run`` in ``signoff/pending``). The project's own IR
-check (``make check-ir``, ``checks/ir.py``) stands in. It takes 0.5, 1.0 and
-1.8 mW for each 32x46, 128x64 and 2048x39 macro in place of the views' own
-Liberty power, and its figures are estimates.
+(``test=workload``, 4,007 to 6,595 ns). Sign-off counts each SRAM at its
+view's own Liberty power. On the engine it counted 17.18 mW, 2.53 mW of it
+for each ``fakeram_32x46``, and measured 0.37% on each rail against the
+0.6% share (run record *Engine*, section *Clean rebuild under the changed
+limits*). Sign-off has not measured the top under this rule, because the
+top of the current RTL has not been routed yet. The project's own IR check
+(``make check-ir``, ``checks/ir.py``) sums both levels and covers shift. It
+takes 0.5, 1.0 and 1.8 mW for each 32x46, 128x64 and 2048x39 macro in place
+of the views' own Liberty power, and its figures are estimates.
 
 On the engine alone (run record *Engine, third route*, grid of f259a4e, RTL
 of 2a71212), with the gate-level workload's activity, the own check reads:
