@@ -36,7 +36,8 @@ module tmu_tap_driver (
     repeat (cycles) step(0, 0, unused);
   endtask
 
-  // TMS stays high for a while after release, because trst_n is synchronized in the TAP.
+  // TMS stays high for a few edges after release, which keeps the TAP in
+  // Test-Logic-Reset whatever edge the release meets.
   task automatic leave_reset();
     bit unused;
     repeat (3) step(1, 0, unused);
