@@ -39,6 +39,7 @@ tmu_engine,exceptions,10
 tmu_engine,hold_slack_ns,0.012291
 tmu_engine,max_delays_ns,3
 tmu_engine,period_ns,1.12
+tmu_engine,power_mw,17.1831
 tmu_engine,setup_slack_ns,0.008707
 tmu_engine,synth_cells,24899
 tmu_engine,timed_endpoints,51248

@@ -150,3 +150,9 @@ completion port ready before any core reset, so a run from an all-ones
 state took the unknown core's ``cpl_valid`` as a completion. 18b06d7 keeps
 completions refused until the core reset has acted, as every run's start
 does.
+
+The same build was read again in full with ``--record`` at 18b06d7 (51
+minutes at ``-j 6``, beside other runs): ``SIGNOFF PASS tmu_engine: 27
+passed``, with gatesim at 24 of 24, power and IR as above, and every figure
+in ``runs/signoff.csv`` unchanged but the new ``power_mw``. The engine is
+signed off.

@@ -71,9 +71,9 @@ their typical-only views and are estimates.
 |---|---|---|---|
 | Core clock, engine | 1.12 ns | setup +8.7 ps | engine sign-off, third route |
 | Hold, engine | met at FF | +12.3 ps | engine sign-off, third route |
-| DRC, LVS, equivalence, crossings, gate-level bench, engine | pass | pass | engine sign-off, third route |
+| DRC, LVS, equivalence, crossings, gate-level bench, engine | pass | pass; SIGNOFF PASS, 27 checks | engine sign-off, third route, read again at 18b06d7 from a clean checkout's build |
 | Engine outline | at most 7,850 um² | 7,847 um² | engine sign-off |
-| Static IR drop, engine | 0.6% (its share) | 0.37% (2.61 mV) VDD and 0.37% (2.59 mV) VSS at peak, 17.18 mW with each SRAM at its Liberty power (2.53 mW); the own check reads 0.25% VDD and 0.32% VSS in shift | engine sign-off, run at 3536839 from a clean checkout; `make check-ir`, engine's third route |
+| Static IR drop, engine | 0.6% (its share) | 0.37% (2.61 mV) VDD and 0.37% (2.59 mV) VSS at peak, 17.18 mW with each SRAM at its Liberty power (2.53 mW); the own check reads 0.25% VDD and 0.32% VSS in shift | engine sign-off at 3536839 and 18b06d7 from a clean checkout's build; `make check-ir`, engine's third route |
 | Core clock, top | 1.12 ns | setup +1.6 ps at SS over every mode (`u_engine3/clm_report` into a clock gate of the arbiter), after the ECO's Vt swaps, engine clock levelling and insert step | top sign-off, fifth route with its ECO |
 | Hold, top | met at FF in every mode | +6.7 ps in func, mbist and shift; capture +4.8 ps (`cpl_ready`), and +10.8 ps at SS into `u_engine1` (-19.0 ps at 284 endpoints before the insert step) | top sign-off, fifth route with its ECO |
 | Top outline | at most 80,100 um² | 80,094 um² | top sign-off |
@@ -106,13 +106,15 @@ Closed: the specification and interface, the design review with the
 closure findings and the faults found at release 1.0's ports, the protocol
 models, the RTL with those repairs and its bench with a directed case for
 each, lint in CI, the constraints of all four modes at both levels, and the
-engine from RTL to GDS. The engine's RTL and layout are those of release
-1.0, and a `make signoff` from a clean checkout of 3536839 rebuilt them and
-passed every engine check but the gate-level bench (26 passed), with power
-and IR now judged by signoff: 17.18 mW at peak and 0.37% drop on each rail
-against the engine's 0.6% share. The gate-level miss was the new TAP case,
-which took completions from the core's unknown state at power-up in a run
-from all ones; 18b06d7 mends the case. In release 1.0's top (fifth route
+engine, which is signed off: `signoff run signoff/tmu_engine.toml
+--record` gave SIGNOFF PASS (27 passed) at 18b06d7, on the engine that a
+`make signoff` from a clean checkout rebuilt. The engine's RTL and layout
+are those of release 1.0. Power and IR are now judged by signoff: 17.18 mW
+at peak and 0.37% drop on each rail against the engine's 0.6% share. The
+clean checkout's first engine run, at 3536839, had failed only its
+gate-level bench, on the new TAP case, which took completions from the
+core's unknown state at power-up in a run from all ones; 18b06d7 mends the
+case. In release 1.0's top (fifth route
 with its ECO, RTL 2a71212): setup at SS and hold at FF in all four modes,
 slew and capacitance, routing, LVS, DRC, the clock pins' slew, flat timing
 across both levels with the skew through the hierarchy, the stagger
@@ -138,7 +140,6 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   shift and capture. The own IR check on release 1.0's top, with the SRAMs
   at the specification's estimates, read 2.29% VDD and 1.95% VSS summed
   over both levels at 1.25 times peak.
-* The top's `levels` check follows the engine's record run.
 * Weaknesses that no test covers are listed in *Andradite-TMU
   specification*, Open points, and in the directed cases' record.
 
