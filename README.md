@@ -20,7 +20,7 @@ the protocol models in *Protocol models*, what chip integration needs in
 *Andradite-TMU integration notes*, and the review findings in *Design
 review*.
 
-The block is not signed off. Release 1.0 (950e7f3, release record
+The engine is signed off (SIGNOFF PASS at 18b06d7); the top, and so the block, is not. Release 1.0 (950e7f3, release record
 [runs/release_1_0.rst](runs/release_1_0.rst)) had nine faults that cases at
 its ports found (*Design review*, Faults found at the ports of release 1.0).
 HEAD mends them in the top's RTL, its constraints and the engine's shift
