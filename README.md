@@ -20,15 +20,16 @@ the protocol models in *Protocol models*, what chip integration needs in
 *Andradite-TMU integration notes*, and the review findings in *Design
 review*.
 
-The engine is signed off (SIGNOFF PASS at 18b06d7); the top, and so the block, is not. Release 1.0 (950e7f3, release record
+The engine is signed off (SIGNOFF PASS at 18b06d7); the top, and so the
+block, is not. Release 1.0 (950e7f3, release record
 [runs/release_1_0.rst](runs/release_1_0.rst)) had nine faults that cases at
 its ports found (*Design review*, Faults found at the ports of release 1.0).
 HEAD mends them in the top's RTL, its constraints and the engine's shift
 constraints' comments, with a directed bench case for each; the engine's RTL
 and layout are unchanged. The top has not yet been laid out with the
-repairs, so its figures below are release 1.0's layout, of RTL 2a71212.
-What is open is listed below and in [signoff/pending](signoff/pending) with
-its figures.
+repairs, so its figures below are release 1.0's layout, of RTL 2a71212. What
+is open is listed below and in [signoff/pending](signoff/pending) with its
+figures.
 
 ## Targets and results
 
