@@ -122,13 +122,21 @@ $top_mux setPlacementStatus PLACED
 puts [format "clock: root multiplexer at (%.1f, %.1f)" [expr {$mux_x / double($units)}] [expr {$mux_y / double($units)}]]
 
 # Loads of the multiplexer's net, by region and kind
+# The AXI reset synchronizers gate the AXI ready and valid outputs, which are
+# timed against axi_clk at the divider's gate one clk period after their
+# launch. In the register group, behind its levelling buffers, they launched
+# 165 ps after that gate and missed by 251 ps at global route. They join the
+# gate group, which the levelling reads only through the registers behind
+# its gates, so they are clocked with the divider's gate.
 set top_net [[$top_mux findITerm Y] getNet]
 set groups [dict create]
 foreach iterm [$top_net getITerms] {
   if {![$iterm isInputSignal]} continue
   lassign [iterm_location $iterm] x y
   set region [clock_region $x $y]
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+  set inst_name [[$iterm getInst] getName]
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]] ||
+      [string match u_axi_logic_reset.* $inst_name] || [string match u_axi_port_reset.* $inst_name]} {
     dict lappend groups [lindex [split $region _] end]_gates [list $iterm $x $y]
   } elseif {[string match channel* $region]} {
     dict lappend groups $region [list $iterm $x $y]
