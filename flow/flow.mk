@@ -6,6 +6,8 @@ FLOW_PYTHON ?= python3
 # Thread counts are pinned so that runs repeat.
 FLOW_CORES_tmu_engine := 8
 FLOW_CORES_andradite_tmu := 6
+# The top's detailed routing takes most of its run, so it gets more threads.
+FLOW_ROUTE_CORES_andradite_tmu := 12
 
 # The top is placed by wirelength alone (see its configuration), so its
 # placement stage ends with a timing repair.
@@ -78,7 +80,8 @@ $(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_cts.odb $(cal
 	$(foreach run,$(FLOW_HOLD_RUNS_$(1)),$(call flow_hold,$(1),$(run)))
 
 $(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/5_1_grt.odb
-	$(call flow_orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call flow_orfs,$(1)) $(if $(FLOW_ROUTE_CORES_$(1)),NUM_CORES=$(FLOW_ROUTE_CORES_$(1))) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(call flow_results,$(1))/6_final.odb: $(call flow_results,$(1))/5_route.odb $(call flow_stamp,$(1),final)
 	$(call flow_orfs,$(1)) do-finish
