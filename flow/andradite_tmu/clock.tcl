@@ -127,7 +127,7 @@ puts [format "clock: root multiplexer at (%.1f, %.1f)" [expr {$mux_x / double($u
 # launch. In the register group, behind its levelling buffers, they launched
 # 165 ps after that gate and missed by 251 ps at global route. They join the
 # gate group, which the levelling reads only through the registers behind
-# its gates, so they are clocked with the divider's gate.
+# its gates, and post_cts.tcl hangs them on the group's driver.
 set top_net [[$top_mux findITerm Y] getNet]
 set groups [dict create]
 foreach iterm [$top_net getITerms] {

@@ -44,6 +44,57 @@ if {[llength $delay_buffers]} {
 puts "clock: $shift_count delay buffers removed on the shift clock,\
  [expr {[llength $delay_buffers] - $shift_count}] ahead of the AXI clock divider"
 
+# AXI reset synchronizers at the gate group's driver
+# The tree builder gives the synchronizers in the west gate group (clock.tcl)
+# a subtree of three buffers of their own, which clocked them with the
+# divider's gate output, and the AXI outputs that they gate missed by 23 ps
+# at this stage. They move onto the group driver's net, about 70 ps ahead of
+# the divider's gate output, and the emptied subtree is removed. Synthesis
+# merges the port synchronizer's flops into the first stages of the logic's.
+set gate_net [$block findNet clock_west_gates]
+if {$gate_net eq "NULL"} { error "clock: net clock_west_gates not found" }
+set old_nets {}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_axi_logic_reset.* $name] && ![string match u_axi_port_reset.* $name]} continue
+  if {![[$inst getMaster] isSequential]} continue
+  set iterm [$inst findITerm CLK]
+  lappend old_nets [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $gate_net
+  incr moved
+}
+if {!$moved} { error "clock: no AXI reset synchronizer flop found" }
+set removed 0
+foreach net [lsort -unique $old_nets] {
+  while {$net ne $gate_net} {
+    # the tree builder's dummy loads drive nothing
+    set loads 0
+    set dummies {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set output [$load findITerm Y]
+      if {$output ne "NULL" && [$output getNet] eq "NULL"} {
+        lappend dummies $load
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    foreach load $dummies { odb::dbInst_destroy $load }
+    set above [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $above
+  }
+}
+puts "clock: $moved AXI reset synchronizer flops on clock_west_gates, $removed subtree buffers removed"
+
 # Levelling
 # The groups' trees (clock.tcl) differ in depth and trunk length, and an
 # engine's registers sit about 270 ps (SS) behind its clock pin. Each group
