@@ -674,6 +674,16 @@ same net. The tree builder's own padding on the shift clock, ahead of the
 stagger multiplexers, would undo the stagger, and it is removed after the
 tree is built if it is there.
 
+The AXI ready and valid outputs are gated by the AXI reset synchronizers,
+which run on ``clk``, and they are timed against ``axi_clk`` at the
+divider's gate. That leaves one ``clk`` period less the 896 ps output delay
+and the uncertainty, 189 ps, for the synchronizer's clock-to-output and four
+gates. In the register group, behind its levelling buffers, the
+synchronizers were clocked 165 ps after the divider's gate and the outputs
+missed by 251 ps at global route. They are therefore clocked straight from
+the west gate group's driver, about 70 ps ahead of the divider's gate
+output (+58.5 ps at the tree stage of the repaired top).
+
 Capture needs a levelling of its own. There the top's registers take
 ``scan_clk`` through the shift clock's own tree and the top's multiplexer,
 and each engine takes it through its group's direct gate and OR. Neither
