@@ -289,7 +289,12 @@ MIGRATE
   software mode, the block in software mode, or a destination equal to the
   current engine gives result 3 (rejected) and nothing moves. Both are
   decided after the drain, and result 3 goes before result 2. Busy is 1 from the write until the result is
-  set. A write while busy is ignored. Every write starts a migration with
+  set. A ``CTX_DATA`` write and a migration take effect in the order in
+  which the core takes them. A write taken before the ``MIGRATE`` write
+  applies before the migration reads the table, so a mark that it sets gives
+  result 3. A write taken while the migration is busy waits, with its
+  response, until the migration has ended, so the value that it writes
+  stays. A write while busy is ignored. Every write starts a migration with
   the fields that its strobes leave, whichever bytes it enables. A core reset
   ends a migration under way: busy clears, and the fields and result keep
   their values. ``in_ready`` is low for at most 200 cycles plus the time the

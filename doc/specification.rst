@@ -467,8 +467,21 @@ next operation when the core takes them. They wait until the arbiter's
 oldest unresolved epoch is no older than that, then until every mark queued
 at that moment has been acknowledged, and only then apply. So every
 software-mode effect of an earlier operation (its mark, ``STATUS`` bits and
-block software mode) lands before the register access, and none of a later
-one does. Nothing in this wait depends on ``cpl_ready``.
+block software mode) lands before the register access, and none of an
+operation accepted after the response does. Nothing in this wait depends on
+``cpl_ready``.
+
+An operation accepted while the access is in progress may land on either
+side of it, and each of its effects lands on the side that agrees with what
+its verdict read. Block software mode entered by a broadcast post lands
+before a ``STATUS`` write whenever the post is decided in or before the
+cycle in which the write applies, because the post read ``STATUS`` before
+the write, so the write's clear of ``block_software`` wins over the post's
+set in that cycle. An overflow with cause 1 reads nothing of ``STATUS``. It
+sets ``context_software`` before the write if it comes in an earlier cycle
+and after it if it comes in the same one, so the bit stays set. A mark
+lands before a ``CTX_DATA`` write if the table takes it in an earlier cycle,
+and after it otherwise, because the write goes first at the table port.
 
 A post that finds its posted list full while the list holds a broadcast copy
 may not overflow at once, because an older header may already have won that
@@ -1413,10 +1426,8 @@ and puts an HB1xp67 at a listed register for each 11 ps wanted, where setup
 allows. On the fifth route this took 84 cells, and flat timing is met in
 every mode at both corners (setup +4.4 ps at SS, hold +3.2 ps at FF).
 
-Three points of the register and command rules are known and not covered
-by a test. A ``CTX_DATA`` write of a context that a migration is moving can
-be lost, because the migration rewrites the whole table entry when it ends,
-and the interface gives no order between the two. A migration or claim that
+Two points of the register and command rules are known and not covered
+by a test. A migration or claim that
 a core reset cuts after an OKAY response clears busy and keeps the result of
 the command before it. A mark of an operation accepted while a ``CTX_DATA``
 write is in progress can land after the write, which the interface allows

@@ -237,17 +237,16 @@ module tmu_top_axi
             serving_core <= needs_core;
             if (needs_core && !core_up) begin
               state <= RESPOND;
-              s_axi_bresp <= SLVERR;
-              s_axi_rresp <= SLVERR;
             end else if (has_effect && core_up) begin
               state <= CORE;
               command_valid <= 1'b1;
-              s_axi_bresp <= OKAY;
-              s_axi_rresp <= OKAY;
             end else begin
               state <= RESPOND;
-              s_axi_bresp <= OKAY;
-              s_axi_rresp <= OKAY;
+            end
+            if (start_write) begin
+              s_axi_bresp <= needs_core && !core_up ? SLVERR : OKAY;
+            end else begin
+              s_axi_rresp <= needs_core && !core_up ? SLVERR : OKAY;
             end
           end
         end
@@ -256,8 +255,11 @@ module tmu_top_axi
             command_valid <= 1'b0;
             state <= RESPOND;
             if (!core_up && command_address != REG_STATUS[7:0]) begin
-              s_axi_bresp <= SLVERR;
-              s_axi_rresp <= SLVERR;
+              if (serving_write) begin
+                s_axi_bresp <= SLVERR;
+              end else begin
+                s_axi_rresp <= SLVERR;
+              end
             end
           end
         end
@@ -265,8 +267,11 @@ module tmu_top_axi
           // A core reset that began after the access was started still
           // turns its response into an error.
           if (serving_core && !core_up) begin
-            s_axi_bresp <= SLVERR;
-            s_axi_rresp <= SLVERR;
+            if (serving_write) begin
+              s_axi_bresp <= SLVERR;
+            end else begin
+              s_axi_rresp <= SLVERR;
+            end
           end
           if (serving_write) begin
             bvalid_q <= 1'b1;

@@ -153,7 +153,9 @@ module tmu_top_control
   end
 
   // A CTX_DATA write without byte 0 changes nothing, so it skips the table.
-  assign table_request = active && is_table && (!write || strobe[0]) && !table_wait && settled;
+  // A write waits while a migration runs, because the migration rewrites the
+  // whole entry at its end and would undo it.
+  assign table_request = active && is_table && (!write || strobe[0]) && !(write && migrate_busy) && !table_wait && settled;
   assign finish = active && (!ordered || settled) && (!is_table || (!write && table_wait) || (write && (!strobe[0] || table_grant)));
 
   always_ff @(posedge clk) begin
@@ -187,6 +189,10 @@ module tmu_top_control
   end
 
   // STATUS
+  // A broadcast verdict in the cycle of a STATUS write's effect read STATUS
+  // before the write, so it is ordered before it and the clear wins. An
+  // overflow in that cycle reads nothing of STATUS and is ordered after it,
+  // so its set of context_software wins.
   logic command_effect;
 
   assign command_effect = finish && write;
@@ -196,10 +202,10 @@ module tmu_top_control
       block_software <= 1'b0;
       context_software <= 1'b0;
     end else begin
-      if (block_software_set) begin
-        block_software <= 1'b1;
-      end else if (command_effect && is_status && strobe[0] && wdata[0]) begin
+      if (command_effect && is_status && strobe[0] && wdata[0]) begin
         block_software <= 1'b0;
+      end else if (block_software_set) begin
+        block_software <= 1'b1;
       end
       if (|ovf_valid) begin
         context_software <= 1'b1;
