@@ -9,7 +9,7 @@ set origins {
   macros   {}
   clock    {clkbuf_* clkload* clock_* sram_clock_buffer_* result_clock_delay_* engine_clock_* eco_capture_clock_*}
   hold     {hold* eco_flat_hold_*}
-  repair   {input* output* wire* load_slew* rebuffer* clone* split* max_cap* max_length* place* eco_slew_* eco_engine_reset}
+  repair   {input* output* wire* load_slew* rebuffer* clone* split* max_cap* max_length* place* eco_slew_* eco_engine_reset*}
 }
 
 set counts [dict create]

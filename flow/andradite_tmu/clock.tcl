@@ -125,7 +125,10 @@ puts [format "clock: root multiplexer at (%.1f, %.1f)" [expr {$mux_x / double($u
 # The AXI reset synchronizers gate the AXI ready and valid outputs, which are
 # timed against axi_clk at the divider's gate one clk period after their
 # launch. In the register group, behind its levelling buffers, they launched
-# 165 ps after that gate and missed by 251 ps at global route. They join the
+# 165 ps after that gate and missed by 251 ps at global route. The core
+# reset synchronizer launched behind its channel group's 15 levelling pads
+# at 631 ps (SS), 114 ps after the engines' registers, and the core reset
+# into engine 0 missed setup by 77 ps read flat after routing. Both join the
 # gate group, which the levelling reads only through the registers behind
 # its gates, and post_cts.tcl hangs them on the group's driver.
 set top_net [[$top_mux findITerm Y] getNet]
@@ -136,7 +139,8 @@ foreach iterm [$top_net getITerms] {
   set region [clock_region $x $y]
   set inst_name [[$iterm getInst] getName]
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]] ||
-      [string match u_axi_logic_reset.* $inst_name] || [string match u_axi_port_reset.* $inst_name]} {
+      [string match u_axi_logic_reset.* $inst_name] || [string match u_axi_port_reset.* $inst_name] ||
+      [string match u_core_reset.* $inst_name]} {
     dict lappend groups [lindex [split $region _] end]_gates [list $iterm $x $y]
   } elseif {[string match channel* $region]} {
     dict lappend groups $region [list $iterm $x $y]

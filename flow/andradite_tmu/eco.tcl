@@ -413,14 +413,13 @@ if {$step eq "insert"} {
 
   # The engines' reset pins
   # The core reset reaches the engines through the top's reset tree, whose
-  # last buffer sits 98 um from u_engine0's pin and drives two engines and
-  # four top loads (192 ps of slew at the pin at SS), and the engines clock
-  # their registers 120 ps before the synchronizer: flat setup at SS missed
-  # by 36.8 ps at u_engine0, and u_engine1 kept 2.8 ps. The engines' views
-  # take the pin's checks with an ideal input slew and read both met. Every
-  # engine under 20 ps of flat reset setup takes the reset from one new
-  # buffer beside the engines' west edge, at the centroid of their pins, fed
-  # from the earliest net of the tree with the pins' polarity.
+  # last buffers drive long wires to the engines' pins. On the fifth route
+  # the last one sat 98 um from u_engine0's pin (192 ps of slew at SS), and
+  # flat setup at SS missed by 36.8 ps at u_engine0 where the engines' views,
+  # which take the pin's checks with an ideal input slew, read it met. Every
+  # engine under 20 ps of flat reset setup takes the reset from a new buffer
+  # beside the engines' west edge, fed from the earliest net of the tree with
+  # the pins' polarity.
   set reset_engines {}
   dict for {engine slack} $flat_reset {
     if {$slack < 20.0} { lappend reset_engines $engine }
@@ -429,8 +428,6 @@ if {$step eq "insert"} {
   set reset_old_nets {}
   if {[llength $reset_engines]} {
     set source ""
-    set xs 0.0
-    set ys 0.0
     foreach engine $reset_engines {
       set pin [get_pins $engine/rst_n]
       set net [get_nets -of_objects $pin]
@@ -454,32 +451,63 @@ if {$step eq "insert"} {
         error "eco: $engine/rst_n traces to [get_full_name $found], not [get_full_name $source]"
       }
       lappend reset_old_nets [get_full_name [get_nets -of_objects $pin]]
-      lassign [eco_location [eco_iterm $pin]] x y
-      set xs [expr {$xs + $x / [llength $reset_engines]}]
-      set ys [expr {$ys + $y / [llength $reset_engines]}]
     }
+
+    # Engines share a buffer while each pin lies within 80 um of their
+    # pins' centroid, so one buffer never drives the column's length.
+    set reset_groups {}
     foreach engine $reset_engines {
       lassign [eco_location [eco_iterm [get_pins $engine/rst_n]]] x y
-      if {abs($x - $xs) + abs($y - $ys) > 80.0} { error "eco: $engine/rst_n lies more than 80 um from the reset buffer" }
+      set joined 0
+      for {set index 0} {$index < [llength $reset_groups]} {incr index} {
+        set members [concat [lindex $reset_groups $index] [list [list $engine $x $y]]]
+        set xs 0.0
+        set ys 0.0
+        foreach member $members {
+          set xs [expr {$xs + [lindex $member 1] / [llength $members]}]
+          set ys [expr {$ys + [lindex $member 2] / [llength $members]}]
+        }
+        set near 1
+        foreach member $members {
+          if {abs([lindex $member 1] - $xs) + abs([lindex $member 2] - $ys) > 80.0} { set near 0 }
+        }
+        if {$near} {
+          lset reset_groups $index $members
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} { lappend reset_groups [list [list $engine $x $y]] }
     }
+
     set source_driver [get_pins -of_objects $source -filter "direction==output"]
     lassign [eco_location [eco_iterm $source_driver]] x0 y0
     set master [$db findMaster BUFx6f_ASAP7_75t_L]
-    set inst [odb::dbInst_create $block $master eco_engine_reset]
-    set new_net [odb::dbNet_create $block eco_engine_reset]
-    [$inst findITerm A] connect [$block findNet [get_full_name $source]]
-    [$inst findITerm Y] connect $new_net
-    foreach engine $reset_engines {
-      set iterm [[$block findInst $engine] findITerm rst_n]
-      $iterm disconnect
-      $iterm connect $new_net
-    }
     set units [$block getDbUnitsPerMicron]
-    $inst setLocation [expr {round(($xs - 3.0) * $units)}] [expr {round($ys * $units)}]
-    $inst setPlacementStatus PLACED
-    incr reset_buffers
-    puts [format "eco: reset of %s from %s (driver at %.1f %.1f um) by eco_engine_reset at %.1f %.1f um" \
-      [join $reset_engines ", "] [get_full_name $source] $x0 $y0 [expr {$xs - 3.0}] $ys]
+    foreach members $reset_groups {
+      set name eco_engine_reset
+      if {$reset_buffers} { append name _$reset_buffers }
+      set xs 0.0
+      set ys 0.0
+      foreach member $members {
+        set xs [expr {$xs + [lindex $member 1] / [llength $members]}]
+        set ys [expr {$ys + [lindex $member 2] / [llength $members]}]
+      }
+      set inst [odb::dbInst_create $block $master $name]
+      set new_net [odb::dbNet_create $block $name]
+      [$inst findITerm A] connect [$block findNet [get_full_name $source]]
+      [$inst findITerm Y] connect $new_net
+      foreach member $members {
+        set iterm [[$block findInst [lindex $member 0]] findITerm rst_n]
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      $inst setLocation [expr {round(($xs - 3.0) * $units)}] [expr {round($ys * $units)}]
+      $inst setPlacementStatus PLACED
+      incr reset_buffers
+      puts [format "eco: reset of %s from %s (driver at %.1f %.1f um) by %s at %.1f %.1f um" \
+        [join [lmap member $members {lindex $member 0}] ", "] [get_full_name $source] $x0 $y0 $name [expr {$xs - 3.0}] $ys]
+    }
   }
 
   # Flat hold at the top's registers

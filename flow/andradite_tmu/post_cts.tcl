@@ -44,30 +44,47 @@ if {[llength $delay_buffers]} {
 puts "clock: $shift_count delay buffers removed on the shift clock,\
  [expr {[llength $delay_buffers] - $shift_count}] ahead of the AXI clock divider"
 
-# AXI reset synchronizers at the gate group's driver
-# The tree builder gives the synchronizers in the west gate group (clock.tcl)
-# a subtree of three buffers of their own, which clocked them with the
+# Reset synchronizers at the gate group's driver
+# The tree builder gives the synchronizers in a gate group (clock.tcl) a
+# subtree of three buffers of their own, which clocked the AXI ones with the
 # divider's gate output, and the AXI outputs that they gate missed by 23 ps
 # at this stage. They move onto the group driver's net, about 70 ps ahead of
 # the divider's gate output, and the emptied subtree is removed. Synthesis
 # merges the port synchronizer's flops into the first stages of the logic's.
-set gate_net [$block findNet clock_west_gates]
-if {$gate_net eq "NULL"} { error "clock: net clock_west_gates not found" }
+proc gate_group_net {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    if {[string match clock_*_gates [$net getName]]} { return $net }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 set old_nets {}
 set moved 0
+set group_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match u_axi_logic_reset.* $name] && ![string match u_axi_port_reset.* $name]} continue
+  if {![string match u_axi_logic_reset.* $name] && ![string match u_axi_port_reset.* $name] &&
+      ![string match u_core_reset.* $name]} continue
   if {![[$inst getMaster] isSequential]} continue
   set iterm [$inst findITerm CLK]
-  lappend old_nets [$iterm getNet]
+  set gate_net [gate_group_net [$iterm getNet]]
+  if {$gate_net eq ""} { error "clock: $name is not clocked from a gate group" }
+  lappend old_nets [list [$iterm getNet] $gate_net]
+  lappend group_nets [$gate_net getName]
   $iterm disconnect
   $iterm connect $gate_net
   incr moved
 }
-if {!$moved} { error "clock: no AXI reset synchronizer flop found" }
+if {!$moved} { error "clock: no reset synchronizer flop found" }
 set removed 0
-foreach net [lsort -unique $old_nets] {
+foreach pair [lsort -unique $old_nets] {
+  lassign $pair net gate_net
   while {$net ne $gate_net} {
     # the tree builder's dummy loads drive nothing
     set loads 0
@@ -93,7 +110,7 @@ foreach net [lsort -unique $old_nets] {
     set net $above
   }
 }
-puts "clock: $moved AXI reset synchronizer flops on clock_west_gates, $removed subtree buffers removed"
+puts "clock: $moved reset synchronizer flops on [join [lsort -unique $group_nets] {, }], $removed subtree buffers removed"
 
 # Levelling
 # The groups' trees (clock.tcl) differ in depth and trunk length, and an
