@@ -505,3 +505,40 @@ column.
      - The reason is the 20 ns from the last shift edge to the capture
        edge.
      - none, a comment of the constraints
+
+Faults found at the ports of the repaired RTL
+---------------------------------------------
+
+Cases worked at the ports of the RTL with the repairs above found three
+more faults, each with a directed case that failed before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F10
+     - A broadcast post decided on the edge at which a ``STATUS`` write of
+       3 takes effect overflows because ``context_software`` was set, and
+       block software mode stays on after the write, so a header accepted
+       after the write response overflows with cause 3.
+     - serious
+     - The write's clear of ``block_software`` wins over a set in the same
+       cycle, since the post read ``STATUS`` before the write.
+     - case 9, ``test=overflow``
+   * - F11
+     - A ``CTX_DATA`` write of a mark, answered OKAY while a migration of
+       the same context is busy, is undone when the migration rewrites the
+       whole table entry.
+     - serious
+     - A ``CTX_DATA`` write waits until the migration has ended.
+     - case 10, ``test=migrate``
+   * - F12
+     - A write started while read data waits changes ``RRESP``.
+     - moderate
+     - Each response is assigned only for its own channel.
+     - case 11, ``test=axi``

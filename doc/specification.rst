@@ -1379,6 +1379,11 @@ report line, a review finding or a failing test:
        accesses wait for earlier software-mode effects, and a mark keeps the
        engine field.
      - design review F3, F4
+   * - ed51ee5
+     - A ``STATUS`` clear wins over block software mode entered in the same
+       cycle, ``CTX_DATA`` writes wait while a migration runs, and each AXI
+       response is assigned only for its own channel.
+     - design review F10, F11, F12
 
 Open points
 -----------

@@ -570,7 +570,7 @@ module andradite_tmu_tb;
 
   // A write that changes outcomes; returns the action id for its result
   task automatic write_action(action_kind_t kind, logic [15:0] address, logic [31:0] data, output int id,
-                              output logic [1:0] response, input logic [3:0] strobe = 4'hF);
+                              output logic [1:0] response, input logic [3:0] strobe = 4'hF, input bit follow = 0);
     action_t action;
     bit aborted;
     id = action_count++;
@@ -581,7 +581,7 @@ module andradite_tmu_tb;
     action.ctx = ctx_index;
     action.responded = 0;
     action.end_cycle = 0;
-    action.request = u_axi.post(1, address, data, strobe);
+    action.request = u_axi.post(1, address, data, strobe, 1, follow);
     actions.push_back(action);
     u_axi.wait_done(action.request);
     response = u_axi.responses[action.request];
@@ -2784,12 +2784,307 @@ module andradite_tmu_tb;
                      describe(result)));
   endtask
 
+  // 9. a STATUS clear against a broadcast post's verdict
+
+  // Engine 1's unexpected list is full and context 0x004 has overflowed, so
+  // context_software is set. A STATUS write of 3 begins as the sixth of eight
+  // headers of engines 0, 2 and 3 is accepted, and a broadcast post that
+  // matches nothing follows them after a delay, so that its verdict and the
+  // write's effect can fall on one clk edge. In either order the block is out
+  // of software mode after the response, so a header of 0x00d accepted then
+  // is queued in engine 2.
+  task automatic status_clear_broadcast(int delay);
+    logic [CTX_W-1:0] crowded = 12'h001;
+    logic [CTX_W-1:0] marked = 12'h004;
+    logic [CTX_W-1:0] later_ctx = 12'h00d;
+    int engines[3] = '{0, 2, 3};
+    logic [IN_W-1:0] overflowed;
+    logic [IN_W-1:0] ahead[$];
+    logic [IN_W-1:0] wide;
+    logic [IN_W-1:0] later;
+    completion_t result;
+    logic [31:0] value;
+    logic [1:0] response;
+    longint began;
+    longint responded;
+    longint wide_at;
+    string timing;
+    int request;
+    restart();
+
+    // context_software set by an overflow in engine 1
+    for (int i = 0; i < LIST_ENTRIES; i++) send(header(crowded, 1, new_tag()));
+    overflowed = header(marked, 1, new_tag());
+    send(overflowed);
+    settle();
+    if (!outcome_of(overflowed, result) || result.status != STATUS_OVERFLOW || result.cause != CAUSE_LIST_FULL) begin
+      fail("header of 0x004 with engine 1's unexpected list full did not overflow with cause 1");
+      return;
+    end
+
+    // eight headers, the write, the broadcast post
+    for (int i = 0; i < 8; i++) ahead.push_back(header(context_in(engines[i % 3], i / 3), 1, new_tag()));
+    wide = broadcast(20'h00777, 32'd7, 0, 0);
+    later = header(later_ctx, 1, new_tag());
+
+    // Counted from AXI clock edge E, headers sent at E+1 are accepted from
+    // E+3 on, and a write queued half a cycle after E+5 begins at E+8, the
+    // edge that accepts the sixth header.
+    u_axi.sync();
+    @(posedge clk);
+    foreach (ahead[i]) send(ahead[i]);
+    send(wide, delay);
+    cycles(4);
+    @(negedge clk);
+    request = u_axi.issued;
+    write_status(32'h3);
+    send(later);
+    settle();
+
+    began = u_axi.begin_cycles[request];
+    responded = u_axi.end_cycles[request];
+    wide_at = accepted_at(wide);
+    timing = $sformatf("broadcast post accepted %0d cycles after a STATUS write of 3 began and %0d before its response",
+                       wide_at - began, responded - wide_at);
+    if (verbose) $display("note: STATUS clear round %0d, %s, sixth header at %0d", delay, timing, accepted_at(ahead[5]) - began);
+
+    // Accepted before the write began the post overflows, and after the
+    // response it is stored, since the clear leaves no context marked.
+    if (!outcome_of(wide, result))
+      fail("broadcast post against a STATUS write never completed");
+    else if (!(result.status == STATUS_OVERFLOW && result.cause == CAUSE_BLOCK_SOFTWARE && wide_at <= responded) &&
+             !(result.status == STATUS_QUEUED && wide_at > began))
+      fail($sformatf("%s: %s, expected overflow with cause 3 or, inside the write, queued", timing,
+                     describe(result)));
+    if (!outcome_of(later, result))
+      fail("header of 0x00d after the STATUS write never completed");
+    else if (result.status != STATUS_QUEUED || result.engine != 2'd2)
+      fail($sformatf("header of 0x00d accepted %0d cycles after the response, %s: %s, expected queued in engine 2",
+                     accepted_at(later) - responded, timing, describe(result)));
+    read_register(REG_STATUS, value, response);
+    if (response !== 2'd0 || value[2:0] !== 3'b100)
+      fail($sformatf("STATUS reads %08h (response %0d) after the header of 0x00d, %s; expected table_ready 1, block_software 0 and context_software 0",
+                     value, response, timing));
+  endtask
+
+  // The post's offer moves one cycle later in each round, across the cycle
+  // in which the core takes the write.
+  task automatic repair_status_clear_broadcast();
+    for (int delay = 0; delay <= 6; delay++) begin
+      int failures_before = failure_count();
+      status_clear_broadcast(delay);
+      if (failure_count() != failures_before) break;
+    end
+  endtask
+
+  // 10. a CTX_DATA write against a migration of the same context
+
+  // Context 0x01a holds no entry and reads engine 1 without a mark. MIGRATE
+  // to engine 3 begins as the third of six headers of other contexts is
+  // accepted, and a CTX_DATA write of 7 (engine 3, mark) begins a number of
+  // cycles after MIGRATE's response, or is queued ahead of MIGRATE when
+  // start is negative. If the write goes first the migration is rejected,
+  // and if the migration goes first the write's value stays, so the entry
+  // must read 7 once MIGRATE is no longer busy.
+  task automatic migrate_table_write(int start);
+    logic [CTX_W-1:0] moved = 12'h01a;
+    int engines[3] = '{0, 2, 3};
+    logic [31:0] moved_value = {14'd0, 2'd3, 4'd0, moved};
+    logic [IN_W-1:0] ahead[$];
+    logic [31:0] value;
+    logic [1:0] response;
+    logic [1:0] migrate_response;
+    logic [1:0] table_response;
+    int migrate_id;
+    int table_id;
+    int first;
+    int migrate_request;
+    int table_request;
+    int outcome;
+    string timing;
+    restart();
+    write_register(REG_CTX_INDEX, 32'(moved));
+    check_read(REG_CTX_DATA, 32'h1);
+
+    for (int i = 0; i < 6; i++) ahead.push_back(header(context_in(engines[i % 3], i / 3), 1, new_tag()));
+
+    // Counted from AXI clock edge E, headers sent at E are accepted from E+2
+    // on, and a write queued half a cycle after E+1 begins at E+4, the edge
+    // that accepts the third header.
+    u_axi.sync();
+    foreach (ahead[i]) send(ahead[i]);
+    @(posedge clk);
+    @(negedge clk);
+
+    // The second write is posted once the first is queued, so that the AXI
+    // order is the one that start asks for, and it follows the first without
+    // a gap unless start asks for one.
+    first = u_axi.issued;
+    migrate_request = start < 0 ? first + 1 : first;
+    table_request = start < 0 ? first : first + 1;
+    fork
+      if (start < 0) write_action(ACTION_CONTEXT, REG_CTX_DATA, 32'h7, table_id, table_response);
+      else write_action(ACTION_MIGRATE, REG_MIGRATE, moved_value, migrate_id, migrate_response);
+      begin
+        wait (u_axi.issued > first);
+        if (start < 0) begin
+          write_action(ACTION_MIGRATE, REG_MIGRATE, moved_value, migrate_id, migrate_response, 4'hF, 1);
+        end else if (start == 0) begin
+          write_action(ACTION_CONTEXT, REG_CTX_DATA, 32'h7, table_id, table_response, 4'hF, 1);
+        end else begin
+          u_axi.wait_done(first);
+          cycles(start - 2);
+          write_action(ACTION_CONTEXT, REG_CTX_DATA, 32'h7, table_id, table_response);
+        end
+      end
+    join
+    wait_command(REG_MIGRATE, value);
+    outcome = int'(value[29:28]);
+    settle();
+
+    if (start < 0)
+      timing = $sformatf("MIGRATE of 0x01a to engine 3 began %0d cycles after the response of a CTX_DATA write of 7",
+                         u_axi.begin_cycles[migrate_request] - u_axi.end_cycles[table_request]);
+    else
+      timing = $sformatf("CTX_DATA write of 7 began %0d cycles after the response of MIGRATE of 0x01a to engine 3 and was answered %0d cycles after it began",
+                         u_axi.begin_cycles[table_request] - u_axi.end_cycles[migrate_request],
+                         u_axi.end_cycles[table_request] - u_axi.begin_cycles[table_request]);
+    if (verbose)
+      $display("note: table write round %0d, %s, MIGRATE result %0d, first write began %0d cycles after the third header",
+               start, timing, outcome, u_axi.begin_cycles[first] - accepted_at(ahead[2]));
+    if (migrate_response !== 2'd0) fail($sformatf("%s: MIGRATE response %0d, expected OKAY", timing, migrate_response));
+    if (table_response !== 2'd0) fail($sformatf("%s: CTX_DATA response %0d, expected OKAY", timing, table_response));
+    if (start < 0 && outcome != 3)
+      fail($sformatf("%s: MIGRATE result %0d, expected 3 (rejected) behind the mark", timing, outcome));
+    else if (outcome != 1 && outcome != 3)
+      fail($sformatf("%s: MIGRATE result %0d, expected 1 (done) or 3 (rejected)", timing, outcome));
+    read_register(REG_CTX_DATA, value, response);
+    if (response !== 2'd0 || value !== 32'h7)
+      fail($sformatf("%s: CTX_DATA reads %08h (response %0d) after MIGRATE result %0d, expected 00000007 (engine 3 with the mark)",
+                     timing, value, response, outcome));
+  endtask
+
+  // The CTX_DATA write starts ahead of MIGRATE, then at each AXI clock edge
+  // from MIGRATE's response until past the migration's end.
+  task automatic repair_migrate_table_write();
+    for (int start = -1; start <= 16; start += start < 0 ? 1 : 2) begin
+      int failures_before = failure_count();
+      migrate_table_write(start);
+      if (failure_count() != failures_before) break;
+    end
+  endtask
+
+  // 11. read and write responses held by the master
+
+  // On every AXI clock edge in the case, a read or write response that was
+  // offered and not taken at the edge before must still be offered with the
+  // same RRESP and RDATA, or BRESP.
+  bit response_watch = 0;
+  string response_step = "";
+  bit read_waiting = 0;
+  bit write_waiting = 0;
+  logic [31:0] read_data_held;
+  logic [1:0] read_response_held;
+  logic [1:0] write_response_held;
+
+  always @(posedge clk) begin
+    if (axi_phase && response_watch) begin
+      if (read_waiting && !s_axi_rvalid)
+        fail($sformatf("%s: RVALID fell with RREADY low, expected it high until the read data is taken", response_step));
+      else if (read_waiting && (s_axi_rresp !== read_response_held || s_axi_rdata !== read_data_held))
+        fail($sformatf("%s: RRESP %0d and RDATA %08h while RVALID waits with RREADY low, expected RRESP %0d and RDATA %08h until the read data is taken",
+                       response_step, s_axi_rresp, s_axi_rdata, read_response_held, read_data_held));
+      if (write_waiting && !s_axi_bvalid)
+        fail($sformatf("%s: BVALID fell with BREADY low, expected it high until the response is taken", response_step));
+      else if (write_waiting && s_axi_bresp !== write_response_held)
+        fail($sformatf("%s: BRESP %0d while BVALID waits with BREADY low, expected BRESP %0d until the response is taken",
+                       response_step, s_axi_bresp, write_response_held));
+      read_waiting = s_axi_rvalid && !s_axi_rready;
+      write_waiting = s_axi_bvalid && !s_axi_bready;
+      read_data_held = s_axi_rdata;
+      read_response_held = s_axi_rresp;
+      write_response_held = s_axi_bresp;
+    end
+  end
+
+  // The read's data waits eight AXI clock edges while the write runs.
+  task automatic held_read_against_write(string step, logic [15:0] read_address, logic [1:0] read_response,
+                                         logic [31:0] read_expected, logic [15:0] write_address,
+                                         logic [31:0] write_data, logic [1:0] write_response);
+    logic [31:0] data;
+    logic [1:0] response;
+    response_step = step;
+    u_axi.hold_read(read_address);
+    fork
+      write_register(write_address, write_data, 4'hF, write_response);
+      begin
+        cycles(16);
+        u_axi.take_read(data, response);
+      end
+    join
+    if (response !== read_response)
+      fail($sformatf("%s: read of %s taken with response %0d, expected %0d", step, register_name(read_address),
+                     response, read_response));
+    else if (read_response == 2'd0 && data !== read_expected)
+      fail($sformatf("%s: read of %s taken as %08h, expected %08h", step, register_name(read_address), data,
+                     read_expected));
+  endtask
+
+  task automatic held_write_against_read(string step, logic [15:0] write_address, logic [31:0] write_data,
+                                         logic [1:0] write_response, logic [15:0] read_address,
+                                         logic [31:0] read_expected, logic [1:0] read_response);
+    logic [1:0] response;
+    response_step = step;
+    u_axi.hold_write(write_address, write_data, 4'hF);
+    fork
+      check_read(read_address, read_expected, '1, read_response);
+      begin
+        cycles(16);
+        u_axi.take_write(response);
+      end
+    join
+    if (response !== write_response)
+      fail($sformatf("%s: write of %s taken with response %0d, expected %0d", step, register_name(write_address),
+                     response, write_response));
+    if (write_address == REG_CTX_INDEX && response === 2'd0) ctx_index = write_data[CTX_W-1:0];
+  endtask
+
+  task automatic repair_held_responses();
+    logic [CTX_W-1:0] ctx = 12'h01a;
+    restart();
+    response_watch = 1;
+
+    // in the table sweep after a core reset
+    core_reset();
+    cycles(8);
+    check_read(REG_STATUS, 0, 32'h4);
+    held_read_against_write("EPOCH read answered SLVERR in the table sweep, then a CTX_INDEX write", REG_EPOCH, 2'd2,
+                            0, REG_CTX_INDEX, 32'(ctx), 2'd0);
+    held_read_against_write("ID read, then a CTX_DATA write answered SLVERR in the table sweep", REG_ID, 2'd0, ID_VALUE,
+                            REG_CTX_DATA, 32'h7, 2'd2);
+    held_write_against_read("EPOCH write answered SLVERR in the table sweep, then an ID read", REG_EPOCH, 32'h55, 2'd2,
+                            REG_ID, ID_VALUE, 2'd0);
+    held_write_against_read("CTX_INDEX write, then an EPOCH read answered SLVERR in the table sweep", REG_CTX_INDEX,
+                            32'(ctx), 2'd0, REG_EPOCH, 0, 2'd2);
+    check_read(REG_STATUS, 0, 32'h4);
+    after_core_reset();
+
+    // with the core up; the CTX_DATA write leaves the entry as it is
+    held_read_against_write("ID read, then a CTX_DATA write with the core up", REG_ID, 2'd0, ID_VALUE, REG_CTX_DATA,
+                            {29'd0, 1'b0, home_engine(ctx)}, 2'd0);
+    held_write_against_read("CTX_DATA write with the core up, then an ID read", REG_CTX_DATA,
+                            {29'd0, 1'b0, home_engine(ctx)}, 2'd0, REG_ID, ID_VALUE, 2'd0);
+    check_context(ctx);
+    response_watch = 0;
+  endtask
+
   // Directed cases, each from a fresh reset, run after the run of their
   // subject. +case=NAME or +case=N picks one of them in +test=repairs. The
   // TAP case goes first in its run, because its first part needs the TAP as
   // it powers up.
-  string case_names[8] = '{"claim_and_header", "stale_cycle", "overflow_burst", "late_mark", "migrate_drain",
-                           "slverr_fields", "tap_reset_stopped", "migrate_block_software"};
+  string case_names[11] = '{"claim_and_header", "stale_cycle", "overflow_burst", "late_mark", "migrate_drain",
+                            "slverr_fields", "tap_reset_stopped", "migrate_block_software", "status_clear_broadcast",
+                            "migrate_table_write", "held_responses"};
 
   task automatic run_cases(input int numbers[$]);
     string chosen = "";
@@ -2812,6 +3107,9 @@ module andradite_tmu_tb;
         6: repair_slverr_fields();
         7: repair_tap_reset_stopped();
         8: repair_migrate_block_software();
+        9: repair_status_clear_broadcast();
+        10: repair_migrate_table_write();
+        11: repair_held_responses();
         default: ;
       endcase
       case_deadline = 0;
@@ -2840,11 +3138,11 @@ module andradite_tmu_tb;
       end
       "overflow": begin
         run_overflow();
-        cases = '{3, 4};
+        cases = '{3, 4, 9};
       end
       "migrate": begin
         run_migrate();
-        cases = '{5, 8};
+        cases = '{5, 8, 10};
       end
       "epoch": begin
         run_epoch();
@@ -2852,7 +3150,7 @@ module andradite_tmu_tb;
       end
       "axi": begin
         run_axi();
-        cases = '{6};
+        cases = '{6, 11};
       end
       "resets": run_resets();
       "tap": cases = '{7};
@@ -2860,7 +3158,7 @@ module andradite_tmu_tb;
       "repairs": begin
         required = '{};
         failures_shown = 200;
-        cases = '{7, 2, 3, 4, 6, 8, 1, 5};
+        cases = '{7, 2, 3, 4, 9, 6, 11, 8, 1, 5, 10};
       end
       default: fail($sformatf("unknown test %s", test));
     endcase

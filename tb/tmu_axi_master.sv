@@ -198,6 +198,115 @@ module tmu_axi_master (
     end
   endtask
 
+  // Held responses
+  // These drive the channels themselves and leave RREADY or BREADY low once
+  // the response is offered, so they must start while the queue below is
+  // idle. Queued transfers may run while a response is held.
+
+  task automatic hold_read(input logic [15:0] address);
+    bit timed_out;
+    int waited = 0;
+    sync();
+    settle_after_edge();
+    s_axi_arvalid = 1;
+    s_axi_araddr = address;
+    s_axi_rready = 0;
+    forever begin
+      axi_edge(timed_out);
+      waited++;
+      if (timed_out || waited > RESPONSE_TIMEOUT) begin
+        fail($sformatf("held read of %04h got no response", address));
+        drop_all();
+        return;
+      end
+      if (s_axi_rvalid) break;
+      if (s_axi_arvalid && s_axi_arready) begin
+        settle_after_edge();
+        s_axi_arvalid = 0;
+      end
+    end
+  endtask
+
+  task automatic take_read(output logic [31:0] data, output logic [1:0] response);
+    bit timed_out;
+    int waited = 0;
+    data = 'x;
+    response = 2'bxx;
+    sync();
+    settle_after_edge();
+    s_axi_rready = 1;
+    forever begin
+      axi_edge(timed_out);
+      waited++;
+      if (timed_out || waited > RESPONSE_TIMEOUT) begin
+        fail("held read data was never taken");
+        drop_all();
+        return;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        data = s_axi_rdata;
+        response = s_axi_rresp;
+        settle_after_edge();
+        s_axi_rready = 0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic hold_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    bit timed_out;
+    int waited = 0;
+    sync();
+    settle_after_edge();
+    s_axi_awvalid = 1;
+    s_axi_awaddr = address;
+    s_axi_wvalid = 1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_bready = 0;
+    forever begin
+      bit address_taken;
+      bit data_taken;
+      axi_edge(timed_out);
+      waited++;
+      if (timed_out || waited > RESPONSE_TIMEOUT) begin
+        fail($sformatf("held write to %04h got no response", address));
+        drop_all();
+        return;
+      end
+      if (s_axi_bvalid) break;
+      address_taken = s_axi_awvalid && s_axi_awready;
+      data_taken = s_axi_wvalid && s_axi_wready;
+      settle_after_edge();
+      if (address_taken) s_axi_awvalid = 0;
+      if (data_taken) s_axi_wvalid = 0;
+    end
+  endtask
+
+  task automatic take_write(output logic [1:0] response);
+    bit timed_out;
+    int waited = 0;
+    response = 2'bxx;
+    sync();
+    settle_after_edge();
+    s_axi_bready = 1;
+    forever begin
+      axi_edge(timed_out);
+      waited++;
+      if (timed_out || waited > RESPONSE_TIMEOUT) begin
+        fail("held write response was never taken");
+        drop_all();
+        return;
+      end
+      if (s_axi_bvalid && s_axi_bready) begin
+        response = s_axi_bresp;
+        settle_after_edge();
+        s_axi_bready = 0;
+        return;
+      end
+    end
+  endtask
+
   // Transfers are queued and served one at a time by a single process.
 
   typedef struct {
@@ -206,6 +315,7 @@ module tmu_axi_master (
     logic [31:0] data;
     logic [3:0] strobe;
     bit abort_on_reset;
+    bit follow;
   } request_t;
 
   request_t requests[$];
@@ -218,17 +328,25 @@ module tmu_axi_master (
   longint seen_cycles[int];
   bit aborts[int];
 
+  // A request that follows starts on the edge that ended the transfer before
+  // it, if it was queued by then, as a master without a gap between transfers.
   initial begin : server
+    bit back_to_back = 0;
     forever begin
       request_t request;
       logic [31:0] data;
       logic [1:0] response;
       longint end_cycle;
       bit aborted;
+      if (requests.size() == 0) back_to_back = 0;
       while (requests.size() == 0) @(posedge clk);
       request = requests[0];
-      sync();
-      begin_cycles[served] = cycle;
+      if (request.follow && back_to_back) begin
+        begin_cycles[served] = end_cycles[served - 1];
+      end else begin
+        sync();
+        begin_cycles[served] = cycle;
+      end
       if (request.write) begin
         write_now(request.address, request.data, request.strobe, response, end_cycle, aborted, request.abort_on_reset);
         data = '0;
@@ -242,12 +360,13 @@ module tmu_axi_master (
       aborts[served] = aborted;
       void'(requests.pop_front());
       served++;
+      back_to_back = !aborted;
     end
   end
 
   function automatic int post(bit write, logic [15:0] address, logic [31:0] data = '0, logic [3:0] strobe = 4'hF,
-                              bit abort_on_reset = 1);
-    requests.push_back('{write, address, data, strobe, abort_on_reset});
+                              bit abort_on_reset = 1, bit follow = 0);
+    requests.push_back('{write, address, data, strobe, abort_on_reset, follow});
     return issued++;
   endfunction
 

@@ -68,6 +68,44 @@ The twelve runs took 43 s together on a loaded machine, against about 36 s
 before the cases. The bench's figures are unchanged: latency 12 cycles,
 claim round trip 3, 786 operations per 1,000 cycles and no stream stall.
 
+Faults found at the ports of the repaired RTL
+---------------------------------------------
+
+Three more faults were found at the ports of the repaired RTL (8f6b7e1)
+and got cases 9 to 11, written from the interface on that RTL before the
+mends of ed51ee5. Each sweeps its timing over a few cycles and checks every
+round against the rule, since the rule leaves the order free for accesses
+in progress. Case 10 needed an option of the bench's AXI master that starts
+a queued transfer on the edge that ends the one before it (``follow``),
+because with a gap of one AXI clock the ``CTX_DATA`` write always reached
+the table after the migration's rewrite. Case 11 added tasks that hold
+``RREADY`` or ``BREADY`` low.
+
+Run alone on 8f6b7e1 (``+test=repairs +case=N``), each case failed:
+
+.. code-block:: text
+
+   9 status_clear_broadcast   round 3 (post's verdict on the edge of the write's effect):
+        FAIL header of 0x00d accepted 2 cycles after the response, broadcast post accepted
+             6 cycles after a STATUS write of 3 began and 12 before its response: ...
+             cause 3 ctx 00d ... expected queued in engine 2
+        FAIL STATUS reads 00000005 ... expected table_ready 1, block_software 0 and context_software 0
+   10 migrate_table_write     round 0 (write begins on the edge of MIGRATE's response):
+        FAIL CTX_DATA write of 7 began 0 cycles after the response of MIGRATE of 0x01a to
+             engine 3 and was answered 14 cycles after it began: CTX_DATA reads 00000003
+             (response 0) after MIGRATE result 1, expected 00000007 (engine 3 with the mark)
+   11 held_responses          (a) and (b); the two mirror cases passed:
+        FAIL EPOCH read answered SLVERR in the table sweep, then a CTX_INDEX write: RRESP 0 and
+             RDATA 00000000 while RVALID waits with RREADY low, expected RRESP 2 ...
+        FAIL ID read, then a CTX_DATA write answered SLVERR in the table sweep: RRESP 2 and
+             RDATA 00011404 while RVALID waits with RREADY low, expected RRESP 0 ...
+
+In the same run of ``sh tb/run.sh`` on 8f6b7e1, ``test=overflow``,
+``test=migrate`` and ``test=axi`` failed only on their new case, and every
+FIGURE line was unchanged. On the mended RTL every run passes and every
+case prints its pass line (case 9 in ``test=overflow``, case 10 in
+``test=migrate``, case 11 in ``test=axi``).
+
 Weaknesses
 ----------
 
@@ -80,3 +118,9 @@ Weaknesses
 * Calling the cases from each run's branch made Verilator inline all eight
   cases at every call and grew the bench's main C++ file from 4 to 18 MB,
   which took over 15 minutes to compile. The runs now share one call.
+* The scoreboard applies register commands in their AXI order, so in case
+  10 it always predicts ``MIGRATE`` result 1. The case accepts result 1 or
+  3 and checks the table entry, which both orders leave at 0x7.
+* The mirror halves of case 11 (a write response waiting while a read
+  starts) passed on 8f6b7e1 too, because the AXI slave does not start a
+  read while a write response waits. They do not show the fault.
