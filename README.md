@@ -20,16 +20,17 @@ the protocol models in *Protocol models*, what chip integration needs in
 *Andradite-TMU integration notes*, and the review findings in *Design
 review*.
 
-The engine is signed off (SIGNOFF PASS at 18b06d7); the top, and so the
-block, is not. Release 1.0 (950e7f3, release record
-[runs/release_1_0.rst](runs/release_1_0.rst)) had nine faults that cases at
-its ports found (*Design review*, Faults found at the ports of release 1.0).
-HEAD mends them in the top's RTL, its constraints and the engine's shift
-constraints' comments, with a directed bench case for each; the engine's RTL
-and layout are unchanged. The top has not yet been laid out with the
-repairs, so its figures below are release 1.0's layout, of RTL 2a71212. What
-is open is listed below and in [signoff/pending](signoff/pending) with its
-figures.
+The engine is signed off (SIGNOFF PASS at 18b06d7, and again at 1a1d15c
+from a clean checkout's build); the top, and so the block, is not. Release
+1.0 (950e7f3, release record [runs/release_1_0.rst](runs/release_1_0.rst))
+had nine faults that cases at its ports found, and the repaired RTL three
+more (*Design review*, Faults found at the ports of release 1.0 and of the
+repaired RTL). HEAD mends all twelve in the top's RTL, its constraints and
+the engine's shift constraints' comments, with a directed bench case for
+each; the engine's RTL and layout are unchanged. The top has not yet been
+laid out and signed off with the repairs, so its figures below are release
+1.0's layout, of RTL 2a71212. What is open is listed below and in
+[signoff/pending](signoff/pending) with its figures.
 
 ## Targets and results
 
@@ -41,8 +42,8 @@ synchronizers (e4d892f), assertions that wait for the first reset edge
 that leave the netlists unchanged (f7e3746), and the stagger by clock-gate
 pairs with head and tail flops on the engine chains and 27 top chains
 (2a71212). After release 1.0 came the repairs of design review F1 to F8
-(ff5f6ee to 09449c4), whose directed cases are recorded in
-[runs/bench/repairs.rst](runs/bench/repairs.rst).
+(ff5f6ee to 09449c4) and F10 to F12 (ed51ee5), whose directed cases are
+recorded in [runs/bench/repairs.rst](runs/bench/repairs.rst).
 
 The engine figures are from `signoff run` in full, with `--record`, on its
 third route (grid of f259a4e, RTL of 2a71212, read by signoff 1.6d, record
@@ -104,37 +105,38 @@ their typical-only views and are estimates.
 ## What is closed and what is open
 
 Closed: the specification and interface, the design review with the
-closure findings and the faults found at release 1.0's ports, the protocol
-models, the RTL with those repairs and its bench with a directed case for
-each, lint in CI, the constraints of all four modes at both levels, and the
-engine, which is signed off: `signoff run signoff/tmu_engine.toml
---record` gave SIGNOFF PASS (27 passed) at 18b06d7, on the engine that a
-`make signoff` from a clean checkout rebuilt. The engine's RTL and layout
-are those of release 1.0. Power and IR are now judged by signoff: 17.18 mW
-at peak and 0.37% drop on each rail against the engine's 0.6% share. The
-clean checkout's first engine run, at 3536839, had failed only its
-gate-level bench, on the new TAP case, which took completions from the
-core's unknown state at power-up in a run from all ones; 18b06d7 mends the
-case. In release 1.0's top (fifth route
-with its ECO, RTL 2a71212): setup at SS and hold at FF in all four modes,
-slew and capacitance, routing, LVS, DRC, the clock pins' slew, flat timing
-across both levels with the skew through the hierarchy, the stagger
-offsets, the scan chains with the shift simulation on the final netlists,
-and the capture protocol, in which the heads' capture-time bits are masked.
+closure findings and the faults found at the ports of release 1.0 and of
+the repaired RTL, the protocol models, the RTL with those repairs and its
+bench with a directed case for each, lint in CI, the constraints of all
+four modes at both levels, and the engine, which is signed off: `signoff
+run signoff/tmu_engine.toml --record` gave SIGNOFF PASS (27 passed) at
+18b06d7 and at 1a1d15c, each time on the engine that a `make signoff` from
+a clean checkout rebuilt. The engine's RTL and layout are those of release
+1.0. Its power and IR are judged by signoff, which counted each
+`fakeram_32x46` at its Liberty power (2.53 mW) and 17.18 mW in all at peak,
+and measured 0.37% drop on each rail against the engine's 0.6% share. In
+release 1.0's top (fifth route with its ECO, RTL 2a71212): setup at SS and
+hold at FF in all four modes, slew and capacitance, routing, LVS, DRC, the
+clock pins' slew, flat timing across both levels with the skew through the
+hierarchy, the stagger offsets, the scan chains with the shift simulation
+on the final netlists, and the capture protocol, in which the heads'
+capture-time bits are masked.
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-* The top has not been laid out with the repaired RTL. The clean
-  checkout's `make signoff` stopped at the top's clock tree (CTS-0056): the
-  TAP's falling-edge flops with asynchronous reset sit behind a clock
-  inverter, whose net the clock tree script named although the stage
-  deletes it first. 19e2422 leaves such nets out, and the repaired top was
-  then built to its global route in that checkout without overflow, but
-  with setup -251 ps at SS on five AXI outputs (`s_axi_wready` first),
-  whose reset gating launches 165 ps late behind the west register group's
-  tree (run record, *Repaired RTL, first build to global route*). That
-  clock placement comes first in the next run, then the detailed route,
-  the ECO and sign-off.
+* The top has not been laid out and signed off with the repaired RTL. A
+  clean checkout's `make signoff` at 1a1d15c (RTL before the F10 to F12
+  mends) routed it: global route without overflow, detailed route to 39
+  markers, every one a spacing marker against an engine's solid abstract,
+  and the ECO then stopped at its insert step, whose one reset buffer for
+  every engine under 20 ps of flat reset setup (all four) lay more than
+  80 um from `u_engine0`'s pin. Read flat, the core reset missed setup at
+  SS into `u_engine0` by 77.5 ps, because its synchronizer launched 114 ps
+  after the engines' registers behind its channel group's levelling pads
+  (run record, *Repaired RTL, first full route*). 170ef82 clocks the reset
+  synchronizers from their gate group's driver and gives the ECO one
+  reset buffer for each group of engines within 80 um, and the top is
+  being built again from ed51ee5's RTL on.
 * Until then signoff has not judged the top's power and IR under the
   locked limits that count each SRAM at its Liberty power, nor its sdc and
   timing checks with the scan ports timed against `scan_clk` at the pin in
