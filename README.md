@@ -21,7 +21,8 @@ the protocol models in *Protocol models*, what chip integration needs in
 review*.
 
 The engine is signed off (SIGNOFF PASS at 18b06d7, and again at 1a1d15c
-from a clean checkout's build); the top, and so the block, is not. Release
+and 170ef82 from a clean checkout's build); the top, and so the block, is
+not. Release
 1.0 (950e7f3, release record [runs/release_1_0.rst](runs/release_1_0.rst))
 had nine faults that cases at its ports found, and the repaired RTL three
 more (*Design review*, Faults found at the ports of release 1.0 and of the
@@ -110,8 +111,8 @@ the repaired RTL, the protocol models, the RTL with those repairs and its
 bench with a directed case for each, lint in CI, the constraints of all
 four modes at both levels, and the engine, which is signed off: `signoff
 run signoff/tmu_engine.toml --record` gave SIGNOFF PASS (27 passed) at
-18b06d7 and at 1a1d15c, each time on the engine that a `make signoff` from
-a clean checkout rebuilt. The engine's RTL and layout are those of release
+18b06d7, 1a1d15c and 170ef82, each time on the engine that a `make
+signoff` from a clean checkout rebuilt. The engine's RTL and layout are those of release
 1.0. Its power and IR are judged by signoff, which counted each
 `fakeram_32x46` at its Liberty power (2.53 mW) and 17.18 mW in all at peak,
 and measured 0.37% drop on each rail against the engine's 0.6% share. In
@@ -156,7 +157,7 @@ Debian for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`): lint, then side by side the locked limits, the design file, the bench, its coverage and mutants on the RTL under `signoff`, and the engine through placement with the floorplan and scan checks and `signoff run --early` on both levels (25 minutes from a clean clone of 9f1ea8f with an empty HOME, 13 of them in the mutants) |
+| `make ci` | what CI runs (`.ci/run`): lint, then side by side the locked limits, the design file, the bench, its coverage and mutants on the RTL under `signoff`, and the engine through placement with the floorplan and scan checks and `signoff run --early` on both levels (30 minutes from a clean clone of bb973ac with an empty HOME, 15 of them in the mutants) |
 | `make lint` | Verilator lint of both levels |
 | `make bench` | the top-level testbench's twelve runs on the RTL |
 | `make units` | unit benches of the memories, BIST, TAP and clock units, each with a planted fault |
