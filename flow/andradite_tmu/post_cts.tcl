@@ -157,10 +157,13 @@ incr capture_pads [clock_capture_level capture1]
 puts "clock: $capture_pads capture levelling buffers"
 
 # SRAM clock pins back on the register tree. Each gets a buffer of its own
-# beside it, a copy of the buffer of the nearest register leaf, driven from
-# the same net, so that it is clocked with the registers around it. Hung on
-# the leaf itself, the SRAMs' pins and wires made the leaf 50 to 110 ps late
-# at SS.
+# beside it, driven from the same net as the nearest register leaf, so that
+# it is clocked with the registers around it. Hung on the leaf itself, the
+# SRAMs' pins and wires made the leaf 50 to 110 ps late at SS. The buffer is
+# a BUFx6f of the leaf buffer's flavour. Copies of the leaf's BUFx24 put four
+# of them at the east end of the reorder buffer's read column, whose rails
+# are fed from the column's west edge only, and static drop there reached
+# 13.6 mV (1.94%) on VDD at peak, over the top's 1.8%.
 set leaves {}
 dict for {name entry} $entries {
   if {[string match clock_group_*_regs $name] || [string match clock_group_channel* $name]} {
@@ -193,7 +196,10 @@ foreach entry $::sram_clock_pins {
     if {[$other isOutputSignal]} { set leaf_driver [$other getInst] }
   }
   set above [[$leaf_driver findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] sram_clock_buffer_$sram_index]
+  regsub {^BUF[^_]*_} [[$leaf_driver getMaster] getName] BUFx6f_ master_name
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "clock: no master $master_name for the SRAM clock buffers" }
+  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$sram_index]
   set net [odb::dbNet_create $block sram_clock_$sram_index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $above
