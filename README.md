@@ -28,9 +28,10 @@ had nine faults that cases at its ports found, and the repaired RTL three
 more (*Design review*, Faults found at the ports of release 1.0 and of the
 repaired RTL). HEAD mends all twelve in the top's RTL, its constraints and
 the engine's shift constraints' comments, with a directed bench case for
-each; the engine's RTL and layout are unchanged. The top has not yet been
-laid out and signed off with the repairs, so its figures below are release
-1.0's layout, of RTL 2a71212. What is open is listed below and in
+each; the engine's RTL and layout are unchanged. The top of the repaired
+RTL has been laid out, and its sign-off fails on setup, capture hold, one
+slew, IR drop, the clock of three port registers and the scan ports' shift
+budgets. What is open is listed below and in
 [signoff/pending](signoff/pending) with its figures.
 
 ## Targets and results
@@ -49,26 +50,20 @@ recorded in [runs/bench/repairs.rst](runs/bench/repairs.rst).
 The engine figures are from `signoff run` in full, with `--record`, on its
 third route (grid of f259a4e, RTL of 2a71212, read by signoff 1.6d, record
 [runs/closure/tmu_engine.rst](runs/closure/tmu_engine.rst)). The top's
-figures are from `signoff run` in full, with `--record`, and the own checks
-on its fifth route after the ECO of d909600 (RTL of 2a71212, record
-[runs/closure/andradite_tmu.rst](runs/closure/andradite_tmu.rst), sections
-*Fifth route*, *ECO with flat sessions* and *Edge abstract*), read by the
-record run of afb0a77. That layout is of release 1.0's RTL: `make` rebuilds
-it at 950e7f3, and at HEAD it builds the top of the repaired RTL instead.
-Its routed database is the fifth route's, which `make` at 950e7f3 rebuilds
-byte for byte. `make flow-andradite_tmu-eco` ran the ECO
-on it at fcaea98, and d909600's last session, which renames one net, and
-the GDS merge then ran on that result. The ECO's step of b771f4a, which
-moves the engine instances onto their edge abstract and changes no cell or
-wire, was run on that database by hand. The top's ECO finds its cells and
-nets by query, so `make` runs it on the repaired top's route as well; the
-figures in its comments are the fifth route's. At 950e7f3, under the
-limits of that time, the top's `signoff run --release` on it failed only on
-the rows then open (26 passed, the record and routing checks among them;
-see the release record). Timing is at
-the slow corner (SS, 0.63 V, 100 C) for setup and the fast corner for hold,
-with 5% derates and 35 ps of setup uncertainty. Paths through the SRAMs use
-their typical-only views and are estimates.
+sign-off figures are from `signoff run` in full, with `--record`, on the top
+of the repaired RTL: its second full route with the ECO, which `make
+signoff` built from a clean checkout of bb973ac (RTL of ed51ee5, flow of
+170ef82; record [runs/closure/andradite_tmu.rst](runs/closure/andradite_tmu.rst),
+section *Repaired RTL, second full route*). That run failed on the items
+marked missed below. The rows whose source names the fifth route are
+release 1.0's top (RTL 2a71212, record sections *Fifth route*, *ECO with
+flat sessions* and *Edge abstract*), which `make` rebuilds at 950e7f3 and
+whose `signoff run --release` at that commit, under the limits of that
+time, failed only on the rows then open; the own checks have not yet run on
+the repaired top. Timing is at the slow corner (SS, 0.63 V, 100 C) for
+setup and the fast corner for hold, with 5% derates and 35 ps of setup
+uncertainty. Paths through the SRAMs use their typical-only views and are
+estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -77,16 +72,19 @@ their typical-only views and are estimates.
 | DRC, LVS, equivalence, crossings, gate-level bench, engine | pass | pass; SIGNOFF PASS, 27 checks | engine sign-off, third route, read again at 18b06d7 from a clean checkout's build |
 | Engine outline | at most 7,850 um² | 7,847 um² | engine sign-off |
 | Static IR drop, engine | 0.6% (its share) | 0.37% (2.61 mV) VDD and 0.37% (2.59 mV) VSS at peak, 17.18 mW with each SRAM at its Liberty power (2.53 mW); the own check reads 0.25% VDD and 0.32% VSS in shift | engine sign-off at 3536839 and 18b06d7 from a clean checkout's build; `make check-ir`, engine's third route |
-| Core clock, top | 1.12 ns | setup +1.6 ps at SS over every mode (`u_engine3/clm_report` into a clock gate of the arbiter), after the ECO's Vt swaps, engine clock levelling and insert step | top sign-off, fifth route with its ECO |
-| Hold, top | met at FF in every mode | +6.7 ps in func, mbist and shift; capture +4.8 ps (`cpl_ready`), and +10.8 ps at SS into `u_engine1` (-19.0 ps at 284 endpoints before the insert step) | top sign-off, fifth route with its ECO |
+| Core clock, top | 1.12 ns | missed: setup -17.8 ps at SS in func and mbist (`u_engine0/clm_report` into a clock gate of the arbiter, 14 endpoints, -103 ps in all), after the ECO's Vt swaps; release 1.0's top met it by +1.6 ps | top sign-off, second full route with its ECO |
+| Hold, top | met at FF in every mode | met in func, mbist and shift; missed in capture: -7.2 ps from `in_data[77]`, 4 endpoints | top sign-off, second full route with its ECO |
 | Top outline | at most 80,100 um² | 80,094 um² | top sign-off |
 | Skew through the hierarchy | 100 ps | 78.5 ps at SS and at FF (123.0 ps at SS on the fourth route, before the ECO levelled the engines' clock pins) | `make check-flat-timing`, fifth route with its ECO |
 | Flat timing across both levels | met in every mode | setup +4.4 ps at SS, hold +4.3 ps at FF in func and mbist, +3.2 ps in capture, +6.7 ps in shift (setup -36.8 ps on the core reset into `u_engine0` before the ECO's flat sessions) | `make check-flat-timing`, fifth route with its ECO |
-| Clock-pin slew, top | 60 ps at TT | met at all 8,459 clock pins | top sign-off, fifth route with its ECO |
-| Slew and capacitance, top | Liberty limits | met (the insert step's buffer on `u_engine2/clm_post_epoch[10]`, whose loads read 323.7 ps) | top sign-off, fifth route with its ECO |
-| Routing, DRC, LVS, top | pass | pass: no router marker, no open or short, with the engines on their edge abstract (32 spacing markers against the solid abstract, all to its rectangle); DRC and LVS clean | top sign-off, fifth route with its ECO, record run of afb0a77 |
-| Equivalence, crossings, gate-level bench, top | pass | pass | top sign-off, fifth route with its ECO |
-| Static IR drop, top | 1.8% (its share) | 1.46% VDD, 1.19% VSS at peak (60.4 mW), 1.07% and 1.03% in shift (own check, SRAMs at the estimates); signoff's power and IR checks have not run on a top since the locked limits count the SRAMs' Liberty power | `make check-ir`, release 1.0's top |
+| Clock-pin slew, top | 60 ps at TT | met | top sign-off, second full route with its ECO |
+| Clock at the port registers, top | within 56 ps of the registers' mean | missed: the AXI reset synchronizers, which gate the AXI ready and valid outputs, 170 ps early at SS (3 of 1,948 port registers) | top sign-off, second full route with its ECO |
+| Slew and capacitance, top | Liberty limits | missed at one pin: `u_arbiter.gnt_answer[11]` D at 348.2 ps against 320 ps at SS | top sign-off, second full route with its ECO |
+| Routing, LVS, top | pass | pass: no router marker, no open or short (the detailed route ended with none against the solid abstract too); LVS clean | top sign-off, second full route with its ECO |
+| Equivalence, crossings, gate-level bench, coverage, top | pass | pass | top sign-off, second full route with its ECO |
+| Power, top | workload peak | 33.2 mW for the top's own cells and SRAMs at TT, each SRAM at its Liberty power (4.95 mW per register file, 2.53 mW per 2048x39 SRAM) | top sign-off, second full route with its ECO |
+| Static IR drop, top | 1.8% (its share) | missed: 2.29% VDD (16.0 mV) and 2.25% VSS (15.7 mV) at the engines, solved at 102.0 mW with each engine at its signed-off 17.18 mW | top sign-off, second full route with its ECO |
+| Scan port budgets in shift | 0 to 2 ns against the `scan_clk` pin edge | missed: `scan_in` timed in windows down to -2.773 to -0.773 ns and `scan_out` in 0.278 to 2.278 ns at SS, against each stagger group's clock | top sign-off (sdc), second full route with its ECO |
 | Claim round trip | at most 3 cycles | 3 | bench `test=latency` |
 | Header in to completion out | at most 14 cycles | 12 | bench `test=latency` |
 | Operations per 1,000 cycles | at least 667 | 786 | bench `test=workload` |
@@ -109,41 +107,41 @@ Closed: the specification and interface, the design review with the
 closure findings and the faults found at the ports of release 1.0 and of
 the repaired RTL, the protocol models, the RTL with those repairs and its
 bench with a directed case for each, lint in CI, the constraints of all
-four modes at both levels, and the engine, which is signed off: `signoff
-run signoff/tmu_engine.toml --record` gave SIGNOFF PASS (27 passed) at
-18b06d7, 1a1d15c and 170ef82, each time on the engine that a `make
-signoff` from a clean checkout rebuilt. The engine's RTL and layout are those of release
-1.0. Its power and IR are judged by signoff, which counted each
-`fakeram_32x46` at its Liberty power (2.53 mW) and 17.18 mW in all at peak,
-and measured 0.37% drop on each rail against the engine's 0.6% share. In
-release 1.0's top (fifth route with its ECO, RTL 2a71212): setup at SS and
-hold at FF in all four modes, slew and capacitance, routing, LVS, DRC, the
-clock pins' slew, flat timing across both levels with the skew through the
-hierarchy, the stagger offsets, the scan chains with the shift simulation
-on the final netlists, and the capture protocol, in which the heads'
-capture-time bits are masked.
+four modes at both levels but the top's scan port budgets in shift, and
+the engine, which is signed off: `signoff run signoff/tmu_engine.toml
+--record` gave SIGNOFF PASS (27 passed) at 18b06d7, 1a1d15c and 170ef82,
+each time on the engine that a `make signoff` from a clean checkout
+rebuilt. The engine's RTL and layout are those of release 1.0. Its power
+and IR are judged by signoff, which counted each `fakeram_32x46` at its
+Liberty power (2.53 mW) and 17.18 mW in all at peak, and measured 0.37%
+drop on each rail against the engine's 0.6% share. On the repaired top's
+second full route, signoff passed routing, LVS, equivalence, crossings, the
+bench, coverage, the gate-level bench, the grid, the macros and the power
+check (33.2 mW).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-* The top has not been laid out and signed off with the repaired RTL. A
-  clean checkout's `make signoff` at 1a1d15c (RTL before the F10 to F12
-  mends) routed it: global route without overflow, detailed route to 39
-  markers, every one a spacing marker against an engine's solid abstract,
-  and the ECO then stopped at its insert step, whose one reset buffer for
-  every engine under 20 ps of flat reset setup (all four) lay more than
-  80 um from `u_engine0`'s pin. Read flat, the core reset missed setup at
-  SS into `u_engine0` by 77.5 ps, because its synchronizer launched 114 ps
-  after the engines' registers behind its channel group's levelling pads
-  (run record, *Repaired RTL, first full route*). 170ef82 clocks the reset
-  synchronizers from their gate group's driver and gives the ECO one
-  reset buffer for each group of engines within 80 um, and the top is
-  being built again from ed51ee5's RTL on.
-* Until then signoff has not judged the top's power and IR under the
-  locked limits that count each SRAM at its Liberty power, nor its sdc and
-  timing checks with the scan ports timed against `scan_clk` at the pin in
-  shift and capture. The own IR check on release 1.0's top, with the SRAMs
-  at the specification's estimates, read 2.29% VDD and 1.95% VSS summed
-  over both levels at 1.25 times peak.
+* The top of the repaired RTL is not signed off. Its second full route
+  (clean checkout of bb973ac) routed without a marker, and the ECO closed
+  the core reset into the engines, which the first full route had missed by
+  77.5 ps, but `signoff run` failed on: setup -17.8 ps at SS from
+  `u_engine0/clm_report` into a clock gate of the arbiter, whose cells are
+  all SLVT already (the ECO sizes no cell); capture hold -7.2 ps from
+  `in_data[77]`; one pin at 348.2 ps of slew; the AXI reset synchronizers,
+  which gate the AXI outputs and so count as port registers, clocked
+  170 ps ahead of the registers' mean; and static IR drop of 2.29% VDD and
+  2.25% VSS over the engines against the top's 1.8%, with each engine at its
+  signed-off 17.18 mW.
+* The scan ports in shift are timed against each stagger group's clock,
+  which leaves windows of up to -2.773 to -0.773 ns against the `scan_clk`
+  pin edge, where the locked limits ask for 0 to 2 ns.
+* HEAD gives each SRAM clock buffer a BUFx6f in place of a copy of its
+  leaf's BUFx24, for the drop of 1.94% that the IR check alone read in the
+  reorder buffer's read column with the engines left out; that change has
+  not been laid out.
+* The own checks (flat timing, stagger, SLVT, summed IR, chains, BIST and
+  four-state simulation, views) have not run on the repaired top; their
+  figures above are release 1.0's.
 * Weaknesses that no test covers are listed in *Andradite-TMU
   specification*, Open points, and in the directed cases' record.
 
