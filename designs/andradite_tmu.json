@@ -66,7 +66,7 @@
     {
       "port": "trst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

@@ -82,7 +82,7 @@ estimates.
 | Slew and capacitance, top | Liberty limits | missed at one pin: `u_arbiter.gnt_answer[11]` D at 348.2 ps against 320 ps at SS | top sign-off, second full route with its ECO |
 | Routing, LVS, top | pass | pass: no router marker, no open or short (the detailed route ended with none against the solid abstract too); LVS clean | top sign-off, second full route with its ECO |
 | Equivalence, crossings, gate-level bench, coverage, top | pass | pass | top sign-off, second full route with its ECO |
-| Power, top | workload peak | 33.2 mW for the top's own cells and SRAMs at TT, each SRAM at its Liberty power (4.95 mW per register file, 2.53 mW per 2048x39 SRAM) | top sign-off, second full route with its ECO |
+| Power, top | workload peak | 102.0 mW at TT with each engine at its own 17.18 mW and each SRAM at its Liberty power (4.95 mW per register file, 2.53 mW per 2048x39 SRAM); 33.3 mW of it in the top's own cells and SRAMs | top sign-off, second full route with its ECO |
 | Static IR drop, top | 1.8% (its share) | missed: 2.29% VDD (16.0 mV) and 2.25% VSS (15.7 mV) at the engines, solved at 102.0 mW with each engine at its signed-off 17.18 mW | top sign-off, second full route with its ECO |
 | Scan port budgets in shift | 0 to 2 ns against the `scan_clk` pin edge | missed: `scan_in` timed in windows down to -2.773 to -0.773 ns and `scan_out` in 0.278 to 2.278 ns at SS, against each stagger group's clock | top sign-off (sdc), second full route with its ECO |
 | Claim round trip | at most 3 cycles | 3 | bench `test=latency` |
@@ -117,7 +117,7 @@ Liberty power (2.53 mW) and 17.18 mW in all at peak, and measured 0.37%
 drop on each rail against the engine's 0.6% share. On the repaired top's
 second full route, signoff passed routing, LVS, equivalence, crossings, the
 bench, coverage, the gate-level bench, the grid, the macros and the power
-check (33.2 mW).
+check (102.0 mW with the engines).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
