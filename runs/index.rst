@@ -73,6 +73,8 @@ edge abstract for the check   top        GDS          +1.6 ps  0            +4.8
 clean rebuild, 3536839        engine     GDS          +8.7 ps  0            +12.3 ps   0     as the record
 repaired RTL, first build     top        clock tree   n/a      n/a          n/a        n/a   stopped at CTS-0056
 repaired RTL, 19e2422         top        global route -251 ps  -1.2 ns      +10.0 ps   n/a   + 2,796 hold buffers
+repaired RTL, first full      top        detailed     n/a      n/a          n/a        39    52 iterations, ECO stopped at its reset buffer
+repaired RTL, second full     top        GDS          -17.8 ps -103 ps      -7.2 ps    0     8 + 10 + 194 inserted cells, no router marker
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC
