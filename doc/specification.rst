@@ -1221,8 +1221,14 @@ activity is above the estimates. On the engine it counted 2.53 mW for each
 ``fakeram_32x46`` and 17.18 mW in all over the peak window, and measured
 0.37% on each rail (2.61 mV on VDD, 2.59 mV on VSS) against the 0.6% share
 (run from a clean checkout of 3536839). Our own check, with the estimates,
-read 0.37% at peak on the same layout. The top has not been measured by
-sign-off under these rules yet.
+read 0.37% at peak on the same layout. On the top, sign-off counts each
+engine at the 17.18 mW of the engine's own sign-off and each SRAM at its
+Liberty power (4.95 mW for each ``fakeregfile_128x64``, 2.53 mW for each
+``fakeram7_2048x39``), 102.0 mW in all over the peak window, 33.3 mW of it
+in the top's own cells and SRAMs. On the repaired top's second route it
+measured 2.29% on VDD and 2.25% on VSS, both over the engines, against the
+top's 1.8% share, so the top's grid over the engine column is not yet
+strong enough for the engines' measured power.
 
 Timing budgets
 --------------
