@@ -38,11 +38,13 @@ ran:
    ERROR ir           0 of 1 items passed, 835 s
    SIGNOFF FAIL tmu_engine (not signed off): 26 passed; failed: power, ir
 
-The locked limits set ``macro_mw`` to 0 for the SRAMs because their views'
-own Liberty power is already above the specification's estimates, and
-signoff refuses that value. Both stay open as ``tool:`` rows in
-``signoff/pending`` (a run of ``--only power,ir`` then reads OPEN), and the
-project's IR check stands in.
+The locked limits of that time set ``macro_mw`` to 0 for the SRAMs, and
+signoff's documented rule asks for a macro power above zero, so the stop
+was that rule applied to the locked value and not a fault of the command.
+The rows were filed as ``tool:`` rows all the same, which was wrong. The
+locked limits now set no ``macro_mw``, signoff counts each SRAM at its
+view's Liberty power (2.53 mW), and the engine's power and IR checks pass
+(17.18 mW, 0.37% on each rail).
 
 .. list-table::
    :header-rows: 1
