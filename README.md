@@ -22,17 +22,18 @@ review*.
 
 The engine is signed off (SIGNOFF PASS at 18b06d7, and again at 1a1d15c
 and 170ef82 from a clean checkout's build); the top, and so the block, is
-not. Release
-1.0 (950e7f3, release record [runs/release_1_0.rst](runs/release_1_0.rst))
-had nine faults that cases at its ports found, and the repaired RTL three
-more (*Design review*, Faults found at the ports of release 1.0 and of the
-repaired RTL). HEAD mends all twelve in the top's RTL, its constraints and
-the engine's shift constraints' comments, with a directed bench case for
-each; the engine's RTL and layout are unchanged. The top of the repaired
-RTL has been laid out, and its sign-off fails on setup, capture hold, one
-slew, IR drop, the clock of three port registers and the scan ports' shift
-budgets. What is open is listed below and in
-[signoff/pending](signoff/pending) with its figures.
+not. Release 1.0 (950e7f3, release record
+[runs/release_1_0.rst](runs/release_1_0.rst)) had nine faults that cases
+at its ports found, and the repaired RTL three more (*Design review*,
+Faults found at the ports of release 1.0 and of the repaired RTL). HEAD
+mends all twelve in the top's RTL, its constraints and the engine's shift
+constraints' comments, with a directed bench case for each of the eleven
+that show at the ports; the engine's RTL and layout are unchanged. The top
+of the repaired RTL has been laid out (a clean checkout of bb973ac), and
+its sign-off fails on setup, capture hold, one slew, IR drop, the clock of
+three port registers, the scan ports' shift budgets, and the design file's
+description of `trst_n`, which HEAD corrects. What is open is listed below
+and in [signoff/pending](signoff/pending) with its figures.
 
 ## Targets and results
 
