@@ -32,7 +32,8 @@ that show at the ports; the engine's RTL and layout are unchanged. The top
 of the repaired RTL has been laid out (a clean checkout of bb973ac), and
 its sign-off fails on setup, capture hold, one slew, IR drop, the clock of
 three port registers, the scan ports' shift budgets, and the design file's
-description of `trst_n`, which HEAD corrects. What is open is listed below
+description of `trst_n`, which HEAD corrects (the rtl check alone then
+passed on the same layout). What is open is listed below
 and in [signoff/pending](signoff/pending) with its figures.
 
 ## Targets and results
