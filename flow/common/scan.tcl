@@ -285,6 +285,14 @@ proc scan_reaches_block {net} {
     set nets [lassign $nets current]
     if {$current eq "NULL" || [dict exists $seen [$current getName]]} continue
     dict set seen [$current getName] 1
+    # A net driven by a scan flop belongs to one of the level's own chains.
+    # The last flop of such a chain can also drive logic into a block (a
+    # BIST start flop into an engine, through an inverter).
+    set own_chain 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} { set own_chain 1 }
+    }
+    if {$own_chain} continue
     foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] isBlock]} { return 1 }

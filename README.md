@@ -141,9 +141,15 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   leaf's BUFx24, for the drop of 1.94% that the IR check alone read in the
   reorder buffer's read column with the engines left out; that change has
   not been laid out.
-* The own checks (flat timing, stagger, SLVT, summed IR, chains, BIST and
-  four-state simulation, views) have not run on the repaired top; their
-  figures above are release 1.0's.
+* The own checks on the repaired top stopped at the scan chains: the
+  chain description missed one of the top's 27 chains, whose last flop also
+  drives an engine input through an inverter, and HEAD's tracer finds all
+  27. The chains check then reads 305 to 306 scan flops in the top's
+  chains against 303 to 304 in the engines' (305 to 306 shifts at every
+  port pair) and fails on balance. The shift simulation, flat timing,
+  stagger, SLVT, summed IR, BIST and four-state simulations and the views
+  have not run on the repaired top; their figures above are release
+  1.0's, and so is the scan chain description in `handoff/`.
 * Weaknesses that no test covers are listed in *Andradite-TMU
   specification*, Open points, and in the directed cases' record.
 
