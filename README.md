@@ -77,8 +77,8 @@ estimates.
 | Core clock, top | 1.12 ns | missed: setup -17.8 ps at SS in func and mbist (`u_engine0/clm_report` into a clock gate of the arbiter, 14 endpoints, -103 ps in all), after the ECO's Vt swaps; release 1.0's top met it by +1.6 ps | top sign-off, second full route with its ECO |
 | Hold, top | met at FF in every mode | met in func, mbist and shift; missed in capture: -7.2 ps from `in_data[77]`, 4 endpoints | top sign-off, second full route with its ECO |
 | Top outline | at most 80,100 um² | 80,094 um² | top sign-off |
-| Skew through the hierarchy | 100 ps | 78.5 ps at SS and at FF (123.0 ps at SS on the fourth route, before the ECO levelled the engines' clock pins) | `make check-flat-timing`, fifth route with its ECO |
-| Flat timing across both levels | met in every mode | setup +4.4 ps at SS, hold +4.3 ps at FF in func and mbist, +3.2 ps in capture, +6.7 ps in shift (setup -36.8 ps on the core reset into `u_engine0` before the ECO's flat sessions) | `make check-flat-timing`, fifth route with its ECO |
+| Skew through the hierarchy | 100 ps | missed: 121.6 ps at SS (560.0 to 681.6 ps over 9,994 port registers, the engines' latest) and 113.0 ps at FF; release 1.0's top read 78.5 ps | `make check-flat-timing`, second full route with its ECO |
+| Flat timing across both levels | met in every mode | missed: setup -34.1 ps at SS in func and mbist at `u_bus.stage_a[390]`; hold +2.8 ps at FF in func and mbist, +6.0 ps in shift and capture; shift and capture met at both corners | `make check-flat-timing`, second full route with its ECO |
 | Clock-pin slew, top | 60 ps at TT | met | top sign-off, second full route with its ECO |
 | Clock at the port registers, top | within 56 ps of the registers' mean | missed: the AXI reset synchronizers, which gate the AXI ready and valid outputs, 170 ps early at SS (3 of 1,948 port registers) | top sign-off, second full route with its ECO |
 | Slew and capacitance, top | Liberty limits | missed at one pin: `u_arbiter.gnt_answer[11]` D at 348.2 ps against 320 ps at SS | top sign-off, second full route with its ECO |
@@ -94,7 +94,7 @@ estimates.
 | Cells | about 126,000 (estimate) | synthesized logic 128,251 (engines 24,899 each, top 28,655); placed 145,711 with taps (engines 26,004 each on their third route, top 41,695 on its fifth); final 179,624 with taps, 28,064 of them hold cells (engines' third route, top's fifth with its ECO), 165,610 without taps | *Andradite-TMU specification*, Cell counts (`scripts/cell_counts.tcl`) |
 | ENTRIES | 16 to 32 | 20 | first synthesis |
 | SLVT share | at most 28% | 8.40% in the engine, 11.14% in the top, 9.06% over both levels | `make check-slvt`, fifth route with its ECO |
-| Stagger offsets | at least 200 ps at FF | 213, 252, 312 and 294 ps at FF (535, 564, 598 and 580 ps at SS) | `make check-stagger`, fifth route with its ECO |
+| Stagger offsets | at least 200 ps at FF | 253, 282, 288 and 287 ps at FF (595, 582, 585 and 567 ps at SS) | `make check-stagger`, second full route with its ECO |
 | Static IR drop, both levels summed | 3% at 1.25 times peak and in shift | 2.29% VDD and 1.95% VSS at 1.25 times peak, 1.32% and 1.35% in shift | `make check-ir`, fifth route with its ECO |
 | Scan chains | at most 350 flops, one length | 107 chains of 303 to 304 scan flops (top 27, engines 20 each), 306 shifts at an engine's ports with its head and tail; chains check and shift simulation pass at slow and fast line delays | `make check-chains`, `make check-shift-sim`, fifth route with its ECO |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff` coverage |
@@ -146,10 +146,13 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   drives an engine input through an inverter, and HEAD's tracer finds all
   27. The chains check then reads 305 to 306 scan flops in the top's
   chains against 303 to 304 in the engines' (305 to 306 shifts at every
-  port pair) and fails on balance. The shift simulation, flat timing,
-  stagger, SLVT, summed IR, BIST and four-state simulations and the views
-  have not run on the repaired top; their figures above are release
-  1.0's, and so is the scan chain description in `handoff/`.
+  port pair) and fails on balance. Flat timing on the repaired top misses
+  setup at SS by 34.1 ps at the payload bus's first stage and the skew
+  through the hierarchy by 21.6 ps at SS; the stagger offsets are met. The
+  shift simulation, SLVT, summed IR, BIST and four-state simulations and
+  the views had not finished on the repaired top when these figures were
+  written; their rows above are release 1.0's, and so is the scan chain
+  description in `handoff/`.
 * Weaknesses that no test covers are listed in *Andradite-TMU
   specification*, Open points, and in the directed cases' record.
 
@@ -163,7 +166,7 @@ Debian for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`): lint, then side by side the locked limits, the design file, the bench, its coverage and mutants on the RTL under `signoff`, and the engine through placement with the floorplan and scan checks and `signoff run --early` on both levels (26 minutes from a clean clone of e09e03b with an empty HOME, 14 of them in the mutants) |
+| `make ci` | what CI runs (`.ci/run`): lint, then side by side the locked limits, the design file, the bench, its coverage and mutants on the RTL under `signoff`, and the engine through placement with the floorplan and scan checks and `signoff run --early` on both levels (27 minutes from a clean clone of 5dcae49 with an empty HOME, 14 of them in the mutants) |
 | `make lint` | Verilator lint of both levels |
 | `make bench` | the top-level testbench's twelve runs on the RTL |
 | `make units` | unit benches of the memories, BIST, TAP and clock units, each with a planted fault |
