@@ -174,7 +174,7 @@ Debian for the protocol models.
 | `make flow-tmu_engine-place`, `make flow-andradite_tmu-place` | a level through placement; stages are redone when their inputs' content changes |
 | `make flow-LEVEL-cts`, `-grt`, `-route`, `-final` | the later stages, `-final` ending in the GDS |
 | `make flow-tmu_engine-eco` | the engine's ECO on its routed database (Vt swaps), whose results the engine's sign-off and the top read |
-| `make flow-andradite_tmu-eco` | the top's ECO on its routed database: Vt swaps that level the engines' clock pins and mend setup and slew at SS and hold at FF in every mode, then flat sessions on both levels' netlists and an insert step (capture clock buffers, a reset buffer for two engines, delay cells for capture hold from the ports and for flat hold), its incremental route and slow sessions on a new extraction, and last the engines onto their edge abstract for the checks; the top's sign-off reads its results |
+| `make flow-andradite_tmu-eco` | the top's ECO on its routed database: Vt swaps that level the engines' clock pins and mend setup and slew at SS and hold at FF in every mode, then flat sessions on both levels' netlists and an insert step (capture clock buffers, a reset buffer for each group of engines under 20 ps of flat reset setup, delay cells for capture hold from the ports and for flat hold), its incremental route and slow sessions on a new extraction, and last the engines onto their edge abstract for the checks; the top's sign-off reads its results |
 | `make signoff` | every level from its sources to GDS, `signoff run` in full at both levels with `--record` (the engine's beside the top's flow), then the own checks, the hand-off views and the scan chain description |
 | `make views` | hand-off views of each level in `build/views/`: GDS, LEF for routing and edge LEF for checking, Liberty per corner, netlist, SPEF per corner, a stand-alone SDC per mode and corner, the scan chain description, and a load test of the folder (`make views-bad` shows it failing on three bad inputs) |
 | `make scan-description` | the scan chain description of both routed levels, written to `handoff/` |
