@@ -130,7 +130,8 @@ puts [format "clock: root multiplexer at (%.1f, %.1f)" [expr {$mux_x / double($u
 # at 631 ps (SS), 114 ps after the engines' registers, and the core reset
 # into engine 0 missed setup by 77 ps read flat after routing. Both join the
 # gate group, which the levelling reads only through the registers behind
-# its gates, and post_cts.tcl hangs them on the group's driver.
+# its gates, and post_cts.tcl hangs them on the group's driver behind pads
+# that bring them within the port skew limit of the registers' mean.
 set top_net [[$top_mux findITerm Y] getNet]
 set groups [dict create]
 foreach iterm [$top_net getITerms] {

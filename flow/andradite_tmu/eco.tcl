@@ -61,6 +61,29 @@ proc eco_flavour {master direction} {
   return $name
 }
 
+# The same function at the next larger drive in the same flavour, or ""
+# (names such as AND2x2_ASAP7_75t_SL; drives below x1 and between x1 and
+# x2 are left out, as in the flow)
+proc eco_larger {master} {
+  if {![regexp {^([A-Z0-9]+)x[0-9a-z]+_ASAP7_75t_(SL|L|R)$} $master -> function vt]} { return "" }
+  set width [[$::db findMaster $master] getWidth]
+  set best ""
+  set best_width 0
+  foreach lib [$::db getLibs] {
+    foreach other [$lib getMasters] {
+      set name [$other getName]
+      if {![regexp "^${function}x\[0-9\]+f?_ASAP7_75t_${vt}\$" $name] || [string match *x1p* $name]} continue
+      set other_width [$other getWidth]
+      if {$other_width <= $width} continue
+      if {$best eq "" || $other_width < $best_width} {
+        set best $name
+        set best_width $other_width
+      }
+    }
+  }
+  return $best
+}
+
 # Cells without timing, left out of the netlists
 proc eco_physical_masters {} {
   set physical {}
@@ -261,8 +284,52 @@ if {$step eq "insert_find"} {
       puts $handle [list slew $name]
     }
   }
+
+  # Cells sized up, found here and applied in the insert step
+  # Vt swaps leave a setup miss where every cell on the path is SLVT already
+  # (on the repaired top's second route, -17.8 ps at SS from
+  # u_engine0/clm_report through an AND chain to a clock gate's enable, whose
+  # setup grows with the slew there), and a pin over the slew limit where the
+  # driver is a top cell (u_arbiter.gnt_answer[11], 348.2 ps against 320).
+  # In func, the resizer sizes up cells on the paths within 5 ps of a setup
+  # miss, as it does before routing, and a top cell that drives a pin over
+  # the slew limit takes the next larger drive of its own function and
+  # flavour. The session keeps the new masters in FLOW_INSERT_FILE and writes
+  # no database.
+  set sized 0
+  if {$mode eq "func"} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* */HB*}
+    repair_timing -setup -setup_margin 5 -sequence sizeup -skip_last_gasp -verbose
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $report] {
+      set net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $name]]]
+      foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+        set cell [get_cells -of_objects $driver]
+        set larger [eco_larger [get_property $cell ref_name]]
+        if {[get_property $cell ref_name] eq "tmu_engine" || $larger eq ""} continue
+        replace_cell $cell $larger
+        puts "eco: [get_full_name $cell] to $larger for the slew at $name"
+      }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $masters $name] && [dict get $masters $name] ne $master} {
+        puts $handle [list size $name $master]
+        puts "eco: size [dict get $masters $name] $name to $master"
+        incr sized
+      }
+    }
+    puts "eco: worst setup after sizing [format %.1f [eco_worst max]] ps in $mode at slow (not written)"
+  }
   close $handle
-  puts "eco: [llength $paths] endpoints under 100 ps of setup in $mode at slow, [llength $nets] engine nets over the slew limit"
+  puts "eco: [llength $paths] endpoints under 100 ps of setup in $mode at slow, [llength $nets] engine nets over the slew limit, $sized cells to size up"
   # The netlist for the flat sessions (eco_flat.tcl)
   if {$mode eq "func"} {
     write_verilog -remove_cells [eco_physical_masters] $::env(FLOW_ECO_RESULTS)/flat_top.v
@@ -302,10 +369,13 @@ if {$step eq "insert"} {
   set handle [open $::env(FLOW_INSERT_FILE)]
   set tight [dict create]
   set slew_nets {}
+  set sizes [dict create]
   foreach line [split [string trim [read $handle]] "\n"] {
     lassign $line kind name slack
     if {$kind eq "slew"} {
       lappend slew_nets $name
+    } elseif {$kind eq "size"} {
+      dict set sizes $name $slack
     } elseif {![dict exists $tight $kind $name] || $slack < [dict get $tight $kind $name]} {
       dict set tight $kind $name $slack
     }
@@ -346,6 +416,16 @@ if {$step eq "insert"} {
   set ::env(MIN_CLK_ROUTING_LAYER) M4
   source $::env(FLOW_HOME)/platforms/asap7/fastroute.tcl
   global_route -start_incremental
+
+  # cells sized up for setup and slew at slow (insert_find)
+  set resized {}
+  dict for {name master} $sizes {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no cell $name to size" }
+    $inst swapMaster [$db findMaster $master]
+    lappend resized $inst
+  }
+  puts "eco: [llength $resized] cells sized up"
 
   # capture clock of each engine
   # Buffers go in until the engine's outputs keep 18 ps of hold on the
@@ -570,6 +650,34 @@ if {$step eq "insert"} {
     if {$hold eq "" || $hold >= $hold_margin || ![dict exists $tight port $name]} continue
     if {[dict get $tight port $name] < 10.0 + 3.0 * max(12.0, $hold_margin - $hold)} { lappend cut_ports $port }
   }
+  # A port whose worst setup cannot pay for a cell on its own net may still
+  # lead to registers that can: each such register pin takes HB1xp67 cells
+  # of its own, one for each 11 ps wanted, where its setup at SS leaves room
+  # by the rule above. On the repaired top's second route in_data[77] missed
+  # capture hold at FF by 7.2 ps into u_input.skid_word[77] after its port
+  # was cut.
+  set port_cells 0
+  set port_pins 0
+  set port_done [dict create]
+  foreach port $cut_ports {
+    foreach path [find_timing_paths -from $port -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+      set endpoint [get_property $path endpoint]
+      set name [get_full_name $endpoint]
+      if {[get_property $endpoint direction] ne "input" || [llength [get_ports -quiet [string map {[ \\[ ] \\]} $name]]]} continue
+      if {[dict exists $port_done $name]} continue
+      dict set port_done $name 1
+      set need [expr {max(12.0, $hold_margin - [get_property $path slack])}]
+      if {[dict exists $tight tight $name] && [dict get $tight tight $name] < 10.0 + 3.0 * $need} continue
+      for {set i 0} {$i < int(ceil($need / 11.0))} {incr i} {
+        insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $endpoint \
+          -location [eco_location [eco_iterm $endpoint]] -buffer_name eco_port_hold_$port_cells
+        incr port_cells
+      }
+      incr port_pins
+      puts [format "eco: capture hold from %s at %s, %.1f ps wanted" [get_full_name $port] $name $need]
+    }
+  }
+  puts "eco: capture hold from cut ports, $port_cells cells at $port_pins register pins"
   if {[llength $cut_ports]} { set_false_path -hold -from $cut_ports }
   foreach name $cut {
     set pattern [string map {[ \\[ ] \\]} $name]
@@ -590,6 +698,12 @@ if {$step eq "insert"} {
   foreach name $reset_old_nets {
     set net [$block findNet $name]
     dict set dirty $name $net
+  }
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set dirty [$net getName] $net }
+    }
   }
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -62,7 +62,12 @@ if {$mode eq "flow"} {
   if {$corner eq "fast"} {
     set margin [expr {$mode eq "shift" ? 15 : 12}]
     if {$mode eq "shift"} {
-      set_input_delay -clock scan_clk -min -45 [get_ports scan_in*]
+      foreach group $::scan_groups {
+        lassign $group first last clock
+        for {set bit $first} {$bit <= $last} {incr bit} {
+          set_input_delay -clock $clock -min -45 [get_ports "scan_in\[$bit\]"]
+        }
+      }
     }
   }
   repair_timing -hold -hold_margin $margin -verbose
@@ -72,9 +77,11 @@ if {$mode eq "flow"} {
   # route one delay cell on cpl_ready took functional setup from -14 ps to
   # -108 ps. The slow functional session, which runs after the fast ones,
   # takes setup back by sizing and pin swaps alone, so that no hold buffer
-  # is removed.
+  # is removed. It repairs to 20 ps: on the repaired top's second route,
+  # setup at SS from u_engine0/clm_report to a clock gate's enable in the
+  # arbiter went from +2.7 ps after this session to -17.8 ps at sign-off.
   if {$corner eq "slow" && $mode eq "func"} {
-    repair_timing -setup -setup_margin 0 -sequence sizeup,swap,vt_swap -verbose
+    repair_timing -setup -setup_margin 20 -sequence sizeup,swap,vt_swap -verbose
   }
 }
 

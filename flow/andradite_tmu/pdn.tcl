@@ -46,3 +46,33 @@ define_pdn_grid -name memories -voltage_domains CORE -macro \
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.0 -offset 0.85
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+
+# Extra strap pairs
+# signoff's IR analysis feeds an engine's current into the middle of each of
+# its M6 supply straps. With the core grid's M7 straps 4.9 and 6.0 um on
+# either side of that point, the M6 between them dropped about 9 mV of the
+# 16.0 mV that the repaired top's second route read at u_engine1 (2.29%). A
+# VSS and a VDD M7 strap stand 0.544 um either side of the engines' middle,
+# over the whole column; with them that layout read 10.2 mV at the worst
+# engine.
+# The reorder buffer's read column, between the two register file halves,
+# held one core M5 strap pair at its west side, since the east half's halo
+# takes the next. Its rails fed the SRAM clock buffers at its east end from
+# there alone, 13.9 mV (1.98%) on that layout. A second M5 pair stands 0.9 um
+# inside the halo. Both pairs were tried on that layout's database, with vias
+# copied from the neighbouring straps: 1.46% on VDD and 1.72% on VSS.
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set core_xmin [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($units)}]
+set engine_box [[[ord::get_db_block] findInst u_engine0] getBBox]
+set engine_middle [expr {([$engine_box xMin] + [$engine_box xMax]) / 2.0 / $units}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 400.0 \
+  -offset [format %.3f [expr {$engine_middle - 0.544 - $core_xmin}]]
+set east_half ""
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64" && [$inst getOrient] eq "R0"} { set east_half $inst }
+}
+if {$east_half eq ""} { error "pdn: no east register file half (fakeregfile_128x64, R0)" }
+set read_strap [expr {[[$east_half getBBox] xMin] / double($units) - 2.0 - 0.928}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 400.0 \
+  -offset [format %.3f [expr {$read_strap - $core_xmin}]]
+puts [format "pdn: extra M7 pair about x = %.3f um, extra M5 pair from x = %.3f um" $engine_middle $read_strap]

@@ -156,6 +156,77 @@ estimate_parasitics -placement
 incr capture_pads [clock_capture_level capture1]
 puts "clock: $capture_pads capture levelling buffers"
 
+# Reset synchronizers within the port skew limit
+# The synchronizers' flops start and end port paths (the reset pins in, the
+# ready and valid outputs that they gate out), so sign-off holds their clock
+# within 5% of the period (56 ps) of the registers' mean arrival. Hung on the
+# gate group's driver they came 170 ps ahead of it at SS. Pads between that
+# driver and the synchronizers bring them to 30 ps ahead of the mean of the
+# register groups' clock pins at the slow corner, which keeps the AXI outputs
+# that they gate as early as the limit allows. The pads stand beside the
+# synchronizers, on a net of their own.
+set sync_pins {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_axi_logic_reset.* $name] && ![string match u_axi_port_reset.* $name] &&
+      ![string match u_core_reset.* $name]} continue
+  if {![[$inst getMaster] isSequential]} continue
+  lappend sync_pins [$inst findITerm CLK]
+}
+set register_pins {}
+dict for {name entry} $entries {
+  if {[string match clock_group_*_regs $name] || [string match clock_group_channel* $name]} {
+    lappend register_pins {*}[lindex $entry 1]
+  }
+}
+proc sync_arrival {iterms} {
+  set values {}
+  foreach iterm $iterms {
+    set arrival [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e5} {
+      error "clock: no arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend values $arrival
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set sync_pads 0
+foreach sync_net [lsort -unique [lmap iterm $sync_pins {$iterm getNet}]] {
+  set pins {}
+  foreach iterm $sync_pins {
+    if {[$iterm getNet] eq $sync_net} { lappend pins $iterm }
+  }
+  set net_name [$sync_net getName]
+  lassign [[lindex $pins 0] getAvgXY] found sync_x sync_y
+  for {set round 0} {$round < 16} {incr round} {
+    estimate_parasitics -placement
+    set mean [sync_arrival $register_pins]
+    set arrival [sync_arrival $pins]
+    puts [format "clock: reset synchronizers on %s at %.1f ps, register mean %.1f ps (slow corner)" \
+      $net_name $arrival $mean]
+    if {$arrival >= $mean - 30.0 - [dict get $::flow_settings clock_pad_delay] / 2} break
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] \
+      clock_reset_sync_pad_${sync_pads}]
+    set below [odb::dbNet_create $block clock_reset_syncs_${sync_pads}]
+    $below setSigType CLOCK
+    [$pad findITerm A] connect $sync_net
+    [$pad findITerm Y] connect $below
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $below
+    }
+    $pad setLocation $sync_x $sync_y
+    $pad setPlacementStatus PLACED
+    set sync_net $below
+    incr sync_pads
+  }
+  if {$arrival < $mean - 56.0 || $arrival > $mean + 56.0} {
+    error [format "clock: reset synchronizers on %s at %.1f ps against a register mean of %.1f ps" \
+      $net_name $arrival $mean]
+  }
+}
+puts "clock: $sync_pads pads ahead of the reset synchronizers"
+
 # SRAM clock pins back on the register tree. Each gets a buffer of its own
 # beside it, driven from the same net as the nearest register leaf, so that
 # it is clocked with the registers around it. Hung on the leaf itself, the
