@@ -303,6 +303,14 @@ if {$step eq "insert_find"} {
       dict set masters [$inst getName] [[$inst getMaster] getName]
     }
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* */HB*}
+    # A cell that changes its footprint marks its nets for the global
+    # router, which stops the session (signal 11 in addDirtyNet) unless the
+    # router holds the routing as in the insert step.
+    set ::env(MIN_ROUTING_LAYER) M2
+    set ::env(MAX_ROUTING_LAYER) [dict get $::flow_settings max_routing_layer]
+    set ::env(MIN_CLK_ROUTING_LAYER) M4
+    source $::env(FLOW_HOME)/platforms/asap7/fastroute.tcl
+    global_route -start_incremental
     repair_timing -setup -setup_margin 5 -sequence sizeup -skip_last_gasp -verbose
     sta::redirect_string_begin
     report_check_types -max_slew -violators
