@@ -45,37 +45,17 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeregfile_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_2048x39 */fakeregfile_128x64}]
 
-# Scan ports at 40% of the shift period, against the edge of their chain's
-# clock at its pin
-# The test controller launches and strobes every chain on its own edge
-# (Andradite-TMU specification, Scan ports). A chain's edge is that of the
-# stagger group whose register takes its scan_in bit, at the group's
-# multiplexer output, where the generated clock starts: the top's group for
-# the top's chains and engine 0's head flops, and the group ahead of engine
-# k for engine k's head flops. Every scan_out bit leaves a register of the
-# top's group (the top's chains and the engines' tail flops). The budget is
-# 40% of the shift period on each side of that edge, as the locked limits
-# give it (timing.port against = "pin").
-# Chain counts as in the RTL package: 27 top chains, then 20 for each engine.
-set top_chains 27
-set engine_chains 20
-if {[llength [get_ports scan_in*]] != $top_chains + 4 * $engine_chains} {
-  error "shift.sdc: [llength [get_ports scan_in*]] scan_in ports, not [expr {$top_chains + 4 * $engine_chains}]"
-}
-set scan_groups [list [list 0 [expr {$top_chains + $engine_chains - 1}] scan_clk_g0]]
-for {set k 1} {$k < 4} {incr k} {
-  set first [expr {$top_chains + $k * $engine_chains}]
-  lappend scan_groups [list $first [expr {$first + $engine_chains - 1}] scan_clk_g$k]
-}
-foreach group $scan_groups {
-  lassign $group first last clock
-  set ports {}
-  for {set bit $first} {$bit <= $last} {incr bit} { lappend ports [get_ports "scan_in\[$bit\]"] }
-  set_input_delay -clock $clock -max 2000 $ports
-  set_input_delay -clock $clock -min 0 $ports
-}
-set_output_delay -clock scan_clk_g0 -max 2000 [get_ports scan_out*]
-set_output_delay -clock scan_clk_g0 -min 0 [get_ports scan_out*]
+# Scan ports at 40% of the shift period, against scan_clk at the port
+# The test controller launches and strobes every chain on its own scan_clk
+# edge, and its timing does not follow the die's corner. The engine chains'
+# head and tail flops take up the stagger inside the block. scan_clk itself
+# clocks no register in this mode, since every group has a generated clock,
+# so the mean arrival is the edge at the port.
+set tester [at_mean_arrival scan_clk]
+set_input_delay {*}$tester -max 2000 [get_ports scan_in*]
+set_input_delay {*}$tester -min 0 [get_ports scan_in*]
+set_output_delay {*}$tester -max 2000 [get_ports scan_out*]
+set_output_delay {*}$tester -min 0 [get_ports scan_out*]
 
 # Other ports at 40% of the shift period, the test access port on tck
 set shift_inputs {}

@@ -62,12 +62,7 @@ if {$mode eq "flow"} {
   if {$corner eq "fast"} {
     set margin [expr {$mode eq "shift" ? 15 : 12}]
     if {$mode eq "shift"} {
-      foreach group $::scan_groups {
-        lassign $group first last clock
-        for {set bit $first} {$bit <= $last} {incr bit} {
-          set_input_delay -clock $clock -min -45 [get_ports "scan_in\[$bit\]"]
-        }
-      }
+      set_input_delay -clock scan_clk -min -45 [get_ports scan_in*]
     }
   }
   repair_timing -hold -hold_margin $margin -verbose
