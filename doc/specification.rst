@@ -691,11 +691,14 @@ The AXI ready and valid outputs are gated by the AXI reset synchronizers,
 which run on ``clk``, and they are timed against ``axi_clk`` at the
 divider's gate. That leaves one ``clk`` period less the 896 ps output delay
 and the uncertainty, 189 ps, for the synchronizer's clock-to-output and four
-gates. In the register group, behind its levelling buffers, the
-synchronizers were clocked 165 ps after the divider's gate and the outputs
-missed by 251 ps at global route. They are therefore clocked straight from
-the west gate group's driver, about 70 ps ahead of the divider's gate
-output (+58.5 ps at the tree stage of the repaired top).
+gates. The synchronizers start and end port paths, so their clock must also
+lie within 56 ps of the registers' mean arrival, like every port register.
+They hang on the west gate group's driver, behind a chain of pads of their
+own that brings them to 30 ps ahead of the register groups' mean at SS on
+placement estimates (nine pads on the repaired top's third route, 564.7 ps
+against a mean of 590.0 ps). Before the pads they were 170 ps early, and in
+the register group, behind its levelling buffers and the hold cells that
+their early clock drew, the AXI outputs missed setup.
 
 Capture needs a levelling of its own. There the top's registers take
 ``scan_clk`` through the shift clock's own tree and the top's multiplexer,
@@ -1195,7 +1198,9 @@ Each level has its own grid, and the top joins them.
    * - Top
      - The engine's rails and straps in the strips, and M8 and M9 straps
        under the bumps, joined to the engines' M6 pins by via stacks through
-       M7.
+       M7. One more M7 pair stands 0.544 um either side of the engine
+       column's middle, and one more M5 pair in the reorder buffer's read
+       column.
 
 We read the 50 um bump grid as one grid with VDD and VSS alternating, so the
 nearest bumps of one rail lie on the diagonal, 70.7 um apart, and each bump
