@@ -11,7 +11,7 @@ receives in an epoch-ordered arbiter and merges results through a reorder
 buffer. It is built in ASAP7 at 893 MHz (1.12 ns) with 20 SRAM macros,
 staggered-shift scan in five groups and memory BIST through a 1149.1 TAP.
 
-![The repaired top after its second full route and the ECO: engines in the middle column, context-table SRAMs west, the reorder buffer's register files east, the payload bus's repeaters in the channels, the south strip and the north margin](runs/closure/andradite_tmu_second_route.png)
+![The repaired top after its third full route and the ECO: engines in the middle column, context-table SRAMs west, the reorder buffer's register files east, the payload bus's repeaters in the channels, the south strip and the north margin](runs/closure/andradite_tmu_third_route.png)
 
 The specification is in [doc/](doc/index.rst): the design and its sizes in
 *Andradite-TMU specification*, everything seen at the ports and registers in
