@@ -37,8 +37,13 @@ third full route (a clean checkout of a5ba1cc, record section *Repaired RTL,
 third full route*) answers the first five with stronger straps over the
 engines and the reorder buffer's read column, pads on the reset
 synchronizers' clock, a setup margin before routing and the ECO's sizing
-and port-hold steps; its `signoff run` had not finished when this was
-written, so the figures below are still the second route's. What is open is listed below
+and port-hold steps; its `signoff run --record`, still running at the time of
+writing, has passed setup (+7.9 ps at SS), slew, the port registers' clock,
+power and static IR drop (1.46% VDD at `u_engine1`, 1.72% VSS at the
+reorder buffer, against 1.8%), routing, LVS, equivalence, crossings and the
+benches, and missed capture hold by 1.1 ps at one endpoint
+(`bus_in[290]`); drc, mutants and the levels check had not reported. The
+table's figures below are still the second route's. What is open is listed below
 and in [signoff/pending](signoff/pending) with its figures.
 
 ## Targets and results
