@@ -133,20 +133,11 @@ check (102.0 mW with the engines).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-* The top of the repaired RTL is not signed off. On its second full route
-  `signoff run` failed on: setup -17.8 ps at SS from `u_engine0/clm_report`
-  into a clock gate of the arbiter; capture hold -7.2 ps from
-  `in_data[77]`; one pin at 348.2 ps of slew; the AXI reset synchronizers,
-  which gate the AXI outputs and so count as port registers, clocked
-  170 ps ahead of the registers' mean; and static IR drop of 2.29% VDD and
-  2.25% VSS over the engines against the top's 1.8%, with each engine at its
-  signed-off 17.18 mW. The third full route answers each of these: signoff's
-  own IR script read 1.46% and 1.72% on the second route's database with the
-  new strap pairs copied in, the synchronizers' pads put them 25 ps ahead of
-  the mean on placement estimates, and the ECO's own slow sessions read
-  setup +7.9 ps at SS, with 3 pins still over the slew limit and 2 router
-  markers against the engines' solid abstract. Its sign-off verdict is not
-  yet read.
+* The top of the repaired RTL is not signed off. On its third full route
+  (a clean checkout of a5ba1cc) `signoff run` met setup, slew, the port
+  registers' clock and IR drop, which the second route had missed, and
+  misses capture hold at FF by 1.1 ps from `bus_in[290]` (one endpoint);
+  its drc, mutants and levels checks had not reported when this was written.
 * `tool:` in shift, signoff restates each scan port's budget against the
   edge of the stagger group's generated clock at the group's multiplexer
   (up to 2.8 ns after the `scan_clk` port edge at SS), because `scan_clk`
