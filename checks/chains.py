@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Scan chains: one stagger group each, balanced, at most 350 scan flops, every flop covered, heads and tails as described
+# Scan chains: one stagger group each, balanced and at most 350 flops between the ports, every flop covered, heads and tails as described
 import argparse
 import json
 import os
@@ -360,28 +360,26 @@ def main():
         print("%-6s %-12s %7d %10d %5d %5d %6d to %d" % (group_name(group), members[0]["clock"], len(members),
                                                          sum(lengths), min(lengths), max(lengths), min(ports),
                                                          max(ports)))
-    lengths = [len(chain["order"]) for chain in chains]
-    extended = [chain for chain in chains if chain["head"] is not None or chain["tail"] is not None]
-    if extended:
-        extra = max(int(chain["head"] is not None) + int(chain["tail"] is not None) for chain in extended)
-        print("%d chains shift through head or tail flops at the top, up to %d cycles more at the ports than"
-              " their scan flops" % (len(extended), extra))
-    if max(lengths) - min(lengths) > 1:
-        top_lengths = [len(chain["order"]) for chain in top_own]
-        block_lengths = [len(chain["order"]) for chain in block_chains]
-        problems.append("chains are not balanced: %d to %d scan flops (top %d to %d in %d chains, engines %d to %d in"
-                        " %d chains)" % (min(lengths), max(lengths), min(top_lengths), max(top_lengths),
-                                         len(top_lengths), min(block_lengths), max(block_lengths),
-                                         len(block_lengths)))
-    if max(lengths) > args.max_length:
-        problems.append("longest chain has %d scan flops, over %d" % (max(lengths), args.max_length))
+    # Balance and the limit count the flops that a chain shifts through
+    # between its ports, its head and tail flops at the top included.
+    shifts = [len(chain["order"]) + int(chain["head"] is not None) + int(chain["tail"] is not None)
+              for chain in chains]
+    if max(shifts) - min(shifts) > 1:
+        top_shifts = shifts[:len(top_own)]
+        block_shifts = shifts[len(top_own):]
+        problems.append("chains are not balanced: %d to %d flops between the ports (top %d to %d in %d chains,"
+                        " engines %d to %d in %d chains with heads and tails)"
+                        % (min(shifts), max(shifts), min(top_shifts), max(top_shifts), len(top_shifts),
+                           min(block_shifts), max(block_shifts), len(block_shifts)))
+    if max(shifts) > args.max_length:
+        problems.append("longest chain has %d flops between its ports, over %d" % (max(shifts), args.max_length))
 
     for problem in problems:
         print("FAIL " + problem)
     sys.stdout.flush()
     if problems:
         sys.exit("FAIL: %d scan chain problems" % len(problems))
-    print("PASS: %d chains of %d to %d scan flops" % (len(lengths), min(lengths), max(lengths)))
+    print("PASS: %d chains of %d to %d flops between their ports" % (len(shifts), min(shifts), max(shifts)))
 
 
 if __name__ == "__main__":

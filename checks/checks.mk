@@ -86,6 +86,7 @@ check-chains-bad:
 	$(call check_chains,$(CHECK_CASES)/scan_top.json,$(CHECK_CASES)/scan_top.v,$(CHECK_CASES)/scan_engine.json,$(CHECK_CASES)/scan_engine.v)
 	@$(call check_expect_fail,$(call check_chains,$(CHECK_CASES)/scan_top_bad.json,$(CHECK_CASES)/scan_top.v,$(CHECK_CASES)/scan_engine.json,$(CHECK_CASES)/scan_engine.v),chains_bad,ends on synchronizer first stage)
 	@$(call check_expect_fail,$(call check_chains,$(CHECK_CASES)/scan_top.json,$(CHECK_CASES)/scan_top_rising_head.v,$(CHECK_CASES)/scan_engine.json,$(CHECK_CASES)/scan_engine.v),chains_rising_head,must take the falling edge of g1)
+	@$(call check_expect_fail,$(call check_chains,$(CHECK_CASES)/scan_top_long.json,$(CHECK_CASES)/scan_top.v,$(CHECK_CASES)/scan_engine_long.json,$(CHECK_CASES)/scan_engine_long.v),chains_long,chains are not balanced: 3 to 5)
 
 # Scan shift simulation, with the stagger lines at their slow and fast delays
 # One line delays about 825 ps at SS and 275 ps at FF, the on-die stagger

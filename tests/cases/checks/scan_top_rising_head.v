@@ -80,7 +80,6 @@ module andradite_tmu(clk, scan_clk, test_mode, scan_en, tck, scan_in, scan_out);
   // u_axi_port_reset merged into u_axi_logic_reset, as synthesis leaves it
   DFFHQNx1_ASAP7_75t_R \u_axi_logic_reset.stage[0]$_DFF_P_  (.CLK(top_clk), .D(q[12]), .QN(q[11]));
   DFFHQNx1_ASAP7_75t_R \u_axi_logic_reset.stage[1]$_DFF_P_  (.CLK(top_clk), .D(q[11]), .QN(q[12]));
-  DFFHQNx1_ASAP7_75t_R \u_tap_reset.stage[0]$_DFF_P_  (.CLK(tck), .D(q[13]), .QN(q[13]));
 
   // engines
   tmu_engine u_engine0 (.clk(engine_clk[0]), .scan_en(scan_en), .scan_in(head[0]), .scan_out(engine_out[0]));
