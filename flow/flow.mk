@@ -143,7 +143,11 @@ flow-tmu_engine-eco: $(FLOW_ENGINE_ECO)/6_final.gds
 # flat timing (eco_flat.tcl) wants them, and the router, in sessions of its
 # own that start again after DRT-1231 or a short, mends the nets that they touch; slow sessions on a new extraction
 # make inserted cells faster where setup or the engines' capture hold at SS
-# misses, and mend what is left of setup and slew as the setup session does. Last, the engines
+# misses, and mend what is left of setup and slew as the setup session does. Hold is then
+# read again on that extraction in every mode at FF, and in shift and capture at SS, because
+# the router's changes and the faster flavours move the paths that the delay cells were
+# placed for. Two rounds of footprint swaps mend what falls short, and a third reading is
+# the stage's record. Last, the engines
 # take their edge abstract (flow/common/abstract.tcl). Its results are the flow
 # variant "eco", which the top's sign-off reads.
 FLOW_TOP_ECO := $(FLOW_OUT)/andradite_tmu/results/asap7/andradite_tmu/eco
@@ -235,6 +239,20 @@ $(FLOW_TOP_ECO)/6_final.gds: $(call flow_results,andradite_tmu)/6_final.gds $(ca
 	  FLOW_INSERT_CELLS=$(FLOW_TOP_ECO)/insert_cells.txt \
 	    $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,slow,$$mode,insert_trim,$(FLOW_TOP_ECO)/6_final.spef); \
 	done
+	for round in 1 2 3; do \
+	  rm -f $(FLOW_TOP_ECO)/hold_swaps.txt; \
+	  for run in fast:func fast:mbist fast:shift fast:capture slow:shift slow:capture; do \
+	    FLOW_HOLD_FILE=$(FLOW_TOP_ECO)/hold_swaps.txt \
+	      $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,$${run%:*},$${run#*:},hold_find,$(FLOW_TOP_ECO)/6_final.spef); \
+	    cp $(FLOW_OUT)/andradite_tmu/eco_hold_find_$${run%:*}_$${run#*:}.log \
+	      $(FLOW_OUT)/andradite_tmu/eco_closing_hold_find_$${run%:*}_$${run#*:}_$$round.log; \
+	  done; \
+	  [ $$round -eq 3 ] && break; \
+	  FLOW_HOLD_FILE=$(FLOW_TOP_ECO)/hold_swaps.txt \
+	    $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,slow,func,hold_apply,$(FLOW_TOP_ECO)/6_final.spef); \
+	  cp $(FLOW_OUT)/andradite_tmu/eco_hold_apply_slow_func.log $(FLOW_OUT)/andradite_tmu/eco_closing_hold_apply_$$round.log; \
+	done
+	grep -h "^eco: hold in" $(FLOW_OUT)/andradite_tmu/eco_closing_hold_find_*_3.log
 	$(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,typical,func,names,$(FLOW_TOP_ECO)/6_final.spef)
 	FLOW_ODB=$(FLOW_TOP_ECO)/6_final.odb FLOW_EDGE_LEF=$(FLOW_ENGINE_VIEWS)/tmu_engine_edge.lef \
 	  openroad -no_init -exit flow/andradite_tmu/final_abstract.tcl > $(FLOW_OUT)/andradite_tmu/eco_final_abstract.log 2>&1 \

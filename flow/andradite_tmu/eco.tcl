@@ -5,7 +5,8 @@
 #   setup        slow corner: engine clock levelling and slew swaps (func), setup swaps
 #   slew_hold    fast corner: hold cells that the setup session found driving a pin over
 #                the slew limit, one flavour faster where hold through them allows
-#   hold_find    fast corner: cells that could slow each path short of the hold margin
+#   hold_find    fast corner, and slow after the insert step: cells that could slow each
+#                path short of the hold margin
 #   hold_apply   slow corner: those swaps, each kept only where setup through the cell holds
 #   hold_before, hold_after   fast corner: worst and total hold, kept in FLOW_HOLD_FILE;
 #                the second fails if hold came out worse than on the routed database
@@ -850,7 +851,8 @@ if {$step eq "slew_hold"} {
   exit
 }
 
-# Hold swaps, found at the fast corner
+# Hold swaps, found at the fast corner (and at the slow one on the insert
+# step's extraction)
 # Each endpoint short of the margin lists the cells of its worst path that
 # have a slower flavour, nearest the endpoint first, since those carry the
 # fewest other paths, and the launching register last, since a scan path
@@ -884,7 +886,7 @@ if {$step eq "hold_find"} {
     puts $handle [list $mode $endpoint [format %.1f [get_property $path slack]] $candidates]
   }
   close $handle
-  puts "eco: hold in $mode at fast, [llength $paths] endpoints under $hold_margin ps, worst [format %.1f [eco_worst min]] ps"
+  puts "eco: hold in $mode at $corner, [llength $paths] endpoints under $hold_margin ps, worst [format %.1f [eco_worst min]] ps"
   exit
 }
 
