@@ -1230,10 +1230,13 @@ read 0.37% at peak on the same layout. On the top, sign-off counts each
 engine at the 17.18 mW of the engine's own sign-off and each SRAM at its
 Liberty power (4.95 mW for each ``fakeregfile_128x64``, 2.53 mW for each
 ``fakeram7_2048x39``), 102.0 mW in all over the peak window, 33.3 mW of it
-in the top's own cells and SRAMs. On the repaired top's second route it
-measured 2.29% on VDD and 2.25% on VSS, both over the engines, against the
-top's 1.8% share, so the top's grid over the engine column is not yet
-strong enough for the engines' measured power.
+in the top's own cells and SRAMs. On the repaired top's third full route,
+with the extra M7 pair over the engine column and the extra M5 pair in the
+reorder buffer's read column, it measured 1.46% on VDD (10.2 mV over
+``u_engine1``) and 1.72% on VSS (12.0 mV at the reorder buffer's second
+register file), inside the top's 1.8% share. The pairs are needed because
+each engine's current otherwise runs several microns along its M6 straps to
+the nearest M7 strap.
 
 Timing budgets
 --------------

@@ -28,23 +28,20 @@ at its ports found, and the repaired RTL three more (*Design review*,
 Faults found at the ports of release 1.0 and of the repaired RTL). HEAD
 mends all twelve in the top's RTL, its constraints and the engine's shift
 constraints' comments, with a directed bench case for each of the eleven
-that show at the ports; the engine's RTL and layout are unchanged. The top
-of the repaired RTL has been laid out twice. Sign-off of its second full
-route (a clean checkout of bb973ac) failed on setup, capture hold, one slew,
-IR drop, the clock of three port registers, the scan ports' shift budgets
-and the design file's description of `trst_n`, which HEAD corrects. HEAD's
-third full route (a clean checkout of a5ba1cc, record section *Repaired RTL,
-third full route*) answers the first five with stronger straps over the
-engines and the reorder buffer's read column, pads on the reset
-synchronizers' clock, a setup margin before routing and the ECO's sizing
-and port-hold steps; its `signoff run --record`, still running at the time of
-writing, has passed setup (+7.9 ps at SS), slew, the port registers' clock,
-power and static IR drop (1.46% VDD at `u_engine1`, 1.72% VSS at the
-reorder buffer, against 1.8%), routing, LVS, equivalence, crossings and the
-benches, and missed capture hold by 1.1 ps at one endpoint
-(`bus_in[290]`); drc, mutants and the levels check had not reported. The
-table's figures below are still the second route's. What is open is listed below
-and in [signoff/pending](signoff/pending) with its figures.
+that show at the ports; the engine's RTL and layout are unchanged.
+
+The last finished layout of the repaired top is its third full route, built
+from a clean checkout of a5ba1cc (record section *Repaired RTL, third full
+route*). Its `signoff run --record` gave SIGNOFF FAIL: capture hold missed
+by 1.1 ps at one endpoint (`bus_in[290]`), and the scan ports' shift
+budgets stand open on a `tool:` row. Every other check passed, among them
+setup (+7.9 ps at SS), slew, the port registers' clock, DRC, LVS, power
+(102.0 mW) and static IR drop (1.46% VDD and 1.72% VSS against 1.8%). That
+layout's build did not survive to the next session, and the run's rows in
+`runs/signoff.csv` did not land. HEAD's ECO also reads hold again after its
+own routing (879fb59), so HEAD builds a different top, and no layout of
+HEAD's flow has finished. What is open is listed below and in
+[signoff/pending](signoff/pending) with its figures.
 
 ## Targets and results
 
@@ -63,19 +60,19 @@ The engine figures are from `signoff run` in full, with `--record`, on its
 third route (grid of f259a4e, RTL of 2a71212, read by signoff 1.6d, record
 [runs/closure/tmu_engine.rst](runs/closure/tmu_engine.rst)). The top's
 sign-off figures are from `signoff run` in full, with `--record`, on the top
-of the repaired RTL: its second full route with the ECO, which `make
-signoff` built from a clean checkout of bb973ac (RTL of ed51ee5, flow of
-170ef82; record [runs/closure/andradite_tmu.rst](runs/closure/andradite_tmu.rst),
-section *Repaired RTL, second full route*). That run failed on the items
-marked missed below. The rows whose source names the fifth route are
-release 1.0's top (RTL 2a71212, record sections *Fifth route*, *ECO with
-flat sessions* and *Edge abstract*), which `make` rebuilds at 950e7f3 and
-whose `signoff run --release` at that commit, under the limits of that
-time, failed only on the rows then open; the own checks have not yet run on
-the repaired top. Timing is at the slow corner (SS, 0.63 V, 100 C) for
-setup and the fast corner for hold, with 5% derates and 35 ps of setup
-uncertainty. Paths through the SRAMs use their typical-only views and are
-estimates.
+of the repaired RTL: its third full route with the ECO, which `make
+flow-andradite_tmu-eco` built from a clean checkout of a5ba1cc (RTL of
+ed51ee5, engine of 170ef82; record
+[runs/closure/andradite_tmu.rst](runs/closure/andradite_tmu.rst), section
+*Repaired RTL, third full route*). Rows whose source names the second full
+route are that route's (a clean checkout of bb973ac), and rows whose source
+names the fifth route are release 1.0's top (RTL 2a71212, record sections
+*Fifth route*, *ECO with flat sessions* and *Edge abstract*), which `make`
+rebuilds at 950e7f3. The own checks other than flat timing at SS in func
+have not run on the repaired top. Timing is at the slow corner (SS, 0.63 V,
+100 C) for setup and the fast corner for hold, with 5% derates and 35 ps of
+setup uncertainty. Paths through the SRAMs use their typical-only views and
+are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -84,19 +81,19 @@ estimates.
 | DRC, LVS, equivalence, crossings, gate-level bench, engine | pass | pass; SIGNOFF PASS, 27 checks | engine sign-off, third route, read again at 18b06d7 from a clean checkout's build |
 | Engine outline | at most 7,850 um² | 7,847 um² | engine sign-off |
 | Static IR drop, engine | 0.6% (its share) | 0.37% (2.61 mV) VDD and 0.37% (2.59 mV) VSS at peak, 17.18 mW with each SRAM at its Liberty power (2.53 mW); the own check reads 0.25% VDD and 0.32% VSS in shift | engine sign-off at 3536839 and 18b06d7 from a clean checkout's build; `make check-ir`, engine's third route |
-| Core clock, top | 1.12 ns | missed: setup -17.8 ps at SS in func and mbist (`u_engine0/clm_report` into a clock gate of the arbiter, 14 endpoints, -103 ps in all), after the ECO's Vt swaps; release 1.0's top met it by +1.6 ps | top sign-off, second full route with its ECO |
-| Hold, top | met at FF in every mode | met in func, mbist and shift; missed in capture: -7.2 ps from `in_data[77]`, 4 endpoints | top sign-off, second full route with its ECO |
+| Core clock, top | 1.12 ns | setup +7.9 ps at SS in func and mbist | top sign-off, third full route with its ECO |
+| Hold, top | met at FF in every mode | met in func and mbist (+5.0 ps) and shift (+7.5 ps); missed in capture: -1.1 ps from `bus_in[290]` to `u_bus.stage_a[290]`, 1 endpoint | top sign-off, third full route with its ECO |
 | Top outline | at most 80,100 um² | 80,094 um² | top sign-off |
-| Skew through the hierarchy | 100 ps | missed: 121.6 ps at SS (560.0 to 681.6 ps over 9,994 port registers, the engines' latest) and 113.0 ps at FF; release 1.0's top read 78.5 ps | `make check-flat-timing`, second full route with its ECO |
-| Flat timing across both levels | met in every mode | missed: setup -34.1 ps at SS in func and mbist at `u_bus.stage_a[390]`; hold +2.8 ps at FF in func and mbist, +6.0 ps in shift and capture; shift and capture met at both corners | `make check-flat-timing`, second full route with its ECO |
-| Clock-pin slew, top | 60 ps at TT | met | top sign-off, second full route with its ECO |
-| Clock at the port registers, top | within 56 ps of the registers' mean | missed: the AXI reset synchronizers, which gate the AXI ready and valid outputs, 170 ps early at SS (3 of 1,948 port registers) | top sign-off, second full route with its ECO |
-| Slew and capacitance, top | Liberty limits | missed at one pin: `u_arbiter.gnt_answer[11]` D at 348.2 ps against 320 ps at SS | top sign-off, second full route with its ECO |
-| Routing, LVS, top | pass | pass: no router marker, no open or short (the detailed route ended with none against the solid abstract too); LVS clean | top sign-off, second full route with its ECO |
-| Equivalence, crossings, gate-level bench, coverage, top | pass | pass | top sign-off, second full route with its ECO |
-| Power, top | workload peak | 102.0 mW at TT with each engine at its own 17.18 mW and each SRAM at its Liberty power (4.95 mW per register file, 2.53 mW per 2048x39 SRAM); 33.3 mW of it in the top's own cells and SRAMs | top sign-off, second full route with its ECO |
-| Static IR drop, top | 1.8% (its share) | missed: 2.29% VDD (16.0 mV) and 2.25% VSS (15.7 mV) at the engines, solved at 102.0 mW with each engine at its signed-off 17.18 mW | top sign-off, second full route with its ECO |
-| Scan port budgets in shift | 0 to 2 ns against the `scan_clk` pin edge | 0 to 2 ns against `scan_clk` at the port in the constraints; signoff reads windows down to -2.773 to -0.773 ns for `scan_in` and 0.278 to 2.278 ns for `scan_out` at SS, counted from each stagger group's clock (a `tool:` row) | top sign-off (sdc), second full route with its ECO |
+| Skew through the hierarchy | 100 ps | 88.3 ps at SS in func; FF not read | `make check-flat-timing`, third full route with its ECO |
+| Flat timing across both levels | met in every mode | missed: setup -31.9 ps at SS in func at `u_engine3/prog_epoch[2]` (a top buffer's long wire into a hold cell inside the engine, 348 ps of slew); the other modes and FF not read | `make check-flat-timing`, third full route with its ECO |
+| Clock-pin slew, top | 60 ps at TT | met | top sign-off, third full route with its ECO |
+| Clock at the port registers, top | within 56 ps of the registers' mean | met | top sign-off, third full route with its ECO |
+| Slew and capacitance, top | Liberty limits | met | top sign-off, third full route with its ECO |
+| Routing, LVS, DRC, top | pass | pass | top sign-off, third full route with its ECO |
+| Equivalence, crossings, gate-level bench, coverage, mutants, levels, top | pass | pass | top sign-off, third full route with its ECO |
+| Power, top | workload peak | 102.0 mW at TT with each engine at its own 17.18 mW and each SRAM at its Liberty power (4.95 mW per register file, 2.53 mW per 2048x39 SRAM); 33.3 mW of it in the top's own cells and SRAMs | top sign-off, third full route with its ECO |
+| Static IR drop, top | 1.8% (its share) | 1.46% VDD (10.2 mV at `u_engine1`) and 1.72% VSS (12.0 mV at the reorder buffer's second register file), solved at 102.0 mW | top sign-off, third full route with its ECO |
+| Scan port budgets in shift | 0 to 2 ns against the `scan_clk` pin edge | 0 to 2 ns against `scan_clk` at the port in the constraints; signoff reads windows down to -2.775 to -0.775 ns for `scan_in` and 0.2675 to 2.267 ns for `scan_out` at SS, counted from each stagger group's clock (a `tool:` row) | top sign-off (sdc), third full route with its ECO |
 | Claim round trip | at most 3 cycles | 3 | bench `test=latency` |
 | Header in to completion out | at most 14 cycles | 12 | bench `test=latency` |
 | Operations per 1,000 cycles | at least 667 | 786 | bench `test=workload` |
@@ -106,7 +103,7 @@ estimates.
 | SLVT share | at most 28% | 8.40% in the engine, 11.14% in the top, 9.06% over both levels | `make check-slvt`, fifth route with its ECO |
 | Stagger offsets | at least 200 ps at FF | 253, 282, 288 and 287 ps at FF (595, 582, 585 and 567 ps at SS) | `make check-stagger`, second full route with its ECO |
 | Static IR drop, both levels summed | 3% at 1.25 times peak and in shift | 2.29% VDD and 1.95% VSS at 1.25 times peak, 1.32% and 1.35% in shift | `make check-ir`, fifth route with its ECO |
-| Scan chains | at most 350 flops, one length | 107 chains of 303 to 304 scan flops (top 27, engines 20 each), 306 shifts at an engine's ports with its head and tail; chains check and shift simulation pass at slow and fast line delays | `make check-chains`, `make check-shift-sim`, fifth route with its ECO |
+| Scan chains | at most 350 flops, balanced between the ports | release 1.0: 107 chains of 303 to 304 scan flops (top 27, engines 20 each), which the shift simulation passed at slow and fast line delays; with the engines' head and tail flops an engine chain shifts 305 to 306 times at its ports against the top's 303 to 304, which the chains check, now counting the flops between the ports, fails on balance. The repaired top's 27 chains hold 305 to 306 flops (second full route), so every chain shifts 305 to 306 times; the check has not run on a layout of it | `make check-chains`, `make check-shift-sim`, fifth route with its ECO; second full route's description |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff` coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | `signoff` mutants |
 | Memory BIST through the TAP, four-state reset simulation | pass | pass on the final netlists of the fifth route with its ECO | `make check-bist-sim`, `make check-fourstate` |
@@ -127,17 +124,17 @@ rebuilt. The engine's RTL and layout are those of release 1.0. Its power
 and IR are judged by signoff, which counted each `fakeram_32x46` at its
 Liberty power (2.53 mW) and 17.18 mW in all at peak, and measured 0.37%
 drop on each rail against the engine's 0.6% share. On the repaired top's
-second full route, signoff passed routing, LVS, equivalence, crossings, the
-bench, coverage, the gate-level bench, the grid, the macros and the power
-check (102.0 mW with the engines).
+third full route, signoff passed every check but capture hold and the sdc
+check's `tool:` row, power and static IR drop among them (102.0 mW; 1.46%
+VDD and 1.72% VSS against the top's 1.8%).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-* The top of the repaired RTL is not signed off. On its third full route
-  (a clean checkout of a5ba1cc) `signoff run` met setup, slew, the port
-  registers' clock and IR drop, which the second route had missed, and
-  misses capture hold at FF by 1.1 ps from `bus_in[290]` (one endpoint);
-  its drc, mutants and levels checks had not reported when this was written.
+* The top of the repaired RTL is not signed off. Its third full route (a
+  clean checkout of a5ba1cc) misses capture hold at FF by 1.1 ps from
+  `bus_in[290]` (one endpoint). HEAD's ECO reads hold again on its own
+  extraction after routing, in every mode, and mends it by footprint swaps;
+  no layout of it has finished.
 * `tool:` in shift, signoff restates each scan port's budget against the
   edge of the stagger group's generated clock at the group's multiplexer
   (up to 2.8 ns after the `scan_clk` port edge at SS), because `scan_clk`
@@ -148,17 +145,15 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   stands in for the sdc item. Naming the port as the reference pin, which
   signoff would read as the pin edge, left an OpenSTA session without an
   answer after 15 minutes.
-* The chains check counts scan flops: the top's chains hold 305 to 306
-  against the engines' 303 to 304 (305 to 306 shifts at every port pair with
-  the engines' head and tail flops), and it fails on balance. Flat timing on
-  the second route misses setup at SS by 34.1 ps at the payload bus's first
-  stage (its input reference counts from the mean of both levels'
-  registers, 60 ps after the top's) and the skew through the hierarchy by
-  21.6 ps at SS, the engines' registers arriving about 50 ps after the
-  top's; the stagger offsets are met. The shift simulation, SLVT, summed IR,
-  BIST and four-state simulations and the views have not run on the
-  repaired top; their rows above are release 1.0's, and so is the scan
-  chain description in `handoff/`.
+* Flat timing on the third full route misses setup at SS in func by
+  31.9 ps at `u_engine3/prog_epoch[2]`, where a top buffer drives a long
+  wire into a hold cell inside the engine (348 ps of slew, which the
+  engine's Liberty view does not show); the skew through the hierarchy
+  there is 88.3 ps at SS. Its other modes, the stagger offsets, the chains
+  check, the shift simulation, SLVT, summed IR, the BIST and four-state
+  simulations and the views have not run on the repaired top; their rows
+  above are older layouts', and the scan chain description in `handoff/`
+  is release 1.0's.
 * Weaknesses that no test covers are listed in *Andradite-TMU
   specification*, Open points, and in the directed cases' record.
 
