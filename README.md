@@ -85,7 +85,7 @@ are estimates.
 | Hold, top | met at FF in every mode | met in func and mbist (+5.0 ps) and shift (+7.5 ps); missed in capture: -1.1 ps from `bus_in[290]` to `u_bus.stage_a[290]`, 1 endpoint | top sign-off, third full route with its ECO |
 | Top outline | at most 80,100 um² | 80,094 um² | top sign-off |
 | Skew through the hierarchy | 100 ps | 88.3 ps at SS in func; FF not read | `make check-flat-timing`, third full route with its ECO |
-| Flat timing across both levels | met in every mode | missed: setup -31.9 ps at SS in func at `u_engine3/prog_epoch[2]` (a top buffer's long wire into a hold cell inside the engine, 348 ps of slew); the other modes and FF not read | `make check-flat-timing`, third full route with its ECO |
+| Flat timing across both levels | met in every mode | missed: setup -31.9 ps at SS in func on a path through `u_engine3/prog_epoch[2]` (348 ps of slew at a hold cell inside the engine behind a long top wire, which the engine's Liberty view does not show); the other modes and FF not read | `make check-flat-timing`, third full route with its ECO |
 | Clock-pin slew, top | 60 ps at TT | met | top sign-off, third full route with its ECO |
 | Clock at the port registers, top | within 56 ps of the registers' mean | met | top sign-off, third full route with its ECO |
 | Slew and capacitance, top | Liberty limits | met | top sign-off, third full route with its ECO |
@@ -146,9 +146,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   signoff would read as the pin edge, left an OpenSTA session without an
   answer after 15 minutes.
 * Flat timing on the third full route misses setup at SS in func by
-  31.9 ps at `u_engine3/prog_epoch[2]`, where a top buffer drives a long
-  wire into a hold cell inside the engine (348 ps of slew, which the
-  engine's Liberty view does not show); the skew through the hierarchy
+  31.9 ps on a path through `u_engine3/prog_epoch[2]`, with 348 ps of slew
+  at a hold cell inside the engine behind a long top wire, which the
+  engine's Liberty view does not show; the skew through the hierarchy
   there is 88.3 ps at SS. Its other modes, the stagger offsets, the chains
   check, the shift simulation, SLVT, summed IR, the BIST and four-state
   simulations and the views have not run on the repaired top; their rows
