@@ -11,7 +11,7 @@ receives in an epoch-ordered arbiter and merges results through a reorder
 buffer. It is built in ASAP7 at 893 MHz (1.12 ns) with 20 SRAM macros,
 staggered-shift scan in five groups and memory BIST through a 1149.1 TAP.
 
-![The repaired top after its third full route and the ECO: engines in the middle column, context-table SRAMs west, the reorder buffer's register files east, the payload bus's repeaters in the channels, the south strip and the north margin](runs/closure/andradite_tmu_third_route.png)
+![The repaired top after its fourth full route and the ECO: engines in the middle column, context-table SRAMs west, the reorder buffer's register files east, the payload bus's repeaters in the channels, the south strip and the north margin](runs/closure/andradite_tmu_fourth_route.png)
 
 The specification is in [doc/](doc/index.rst): the design and its sizes in
 *Andradite-TMU specification*, everything seen at the ports and registers in
@@ -30,17 +30,15 @@ mends all twelve in the top's RTL, its constraints and the engine's shift
 constraints' comments, with a directed bench case for each of the eleven
 that show at the ports; the engine's RTL and layout are unchanged.
 
-The last finished layout of the repaired top is its third full route, built
-from a clean checkout of a5ba1cc (record section *Repaired RTL, third full
-route*). Its `signoff run --record` gave SIGNOFF FAIL: capture hold missed
-by 1.1 ps at one endpoint (`bus_in[290]`), and the scan ports' shift
-budgets stand open on a `tool:` row. Every other check passed, among them
-setup (+7.9 ps at SS), slew, the port registers' clock, DRC, LVS, power
-(102.0 mW) and static IR drop (1.46% VDD and 1.72% VSS against 1.8%). That
-layout's build did not survive to the next session, and the run's rows in
-`runs/signoff.csv` did not land. HEAD's ECO also reads hold again after its
-own routing (879fb59), so HEAD builds a different top, and no layout of
-HEAD's flow has finished. What is open is listed below and in
+The last finished layout of the repaired top is its fourth full route,
+which `make signoff` built from a clean checkout of 642c166, whose flow and
+RTL are HEAD's (record section *Repaired RTL, fourth full route*). Its
+sign-off meets every check but the sdc check's scan-port budgets in shift,
+which stand open on a `tool:` row: setup +5.2 ps at SS, hold +5.1 ps at FF
+in func and +1.1 ps in capture, slew, the port registers' clock, DRC, LVS,
+power (102.0 mW) and static IR drop (1.46% VDD and 1.72% VSS against
+1.8%). With that row open the best verdict is SIGNOFF OPEN, so the top is
+not signed off. What is open is listed below and in
 [signoff/pending](signoff/pending) with its figures.
 
 ## Targets and results
@@ -60,11 +58,10 @@ The engine figures are from `signoff run` in full, with `--record`, on its
 third route (grid of f259a4e, RTL of 2a71212, read by signoff 1.6d, record
 [runs/closure/tmu_engine.rst](runs/closure/tmu_engine.rst)). The top's
 sign-off figures are from `signoff run` in full, with `--record`, on the top
-of the repaired RTL: its third full route with the ECO, which `make
-flow-andradite_tmu-eco` built from a clean checkout of a5ba1cc (RTL of
-ed51ee5, engine of 170ef82; record
+of the repaired RTL: its fourth full route with the ECO, which `make
+signoff` built from a clean checkout of 642c166 (RTL of ed51ee5; record
 [runs/closure/andradite_tmu.rst](runs/closure/andradite_tmu.rst), section
-*Repaired RTL, third full route*). Rows whose source names the second full
+*Repaired RTL, fourth full route*). Rows whose source names the second full
 route are that route's (a clean checkout of bb973ac), and rows whose source
 names the fifth route are release 1.0's top (RTL 2a71212, record sections
 *Fifth route*, *ECO with flat sessions* and *Edge abstract*), which `make`
@@ -81,32 +78,32 @@ are estimates.
 | DRC, LVS, equivalence, crossings, gate-level bench, engine | pass | pass; SIGNOFF PASS, 27 checks | engine sign-off, third route, read again at 18b06d7 from a clean checkout's build |
 | Engine outline | at most 7,850 um² | 7,847 um² | engine sign-off |
 | Static IR drop, engine | 0.6% (its share) | 0.37% (2.61 mV) VDD and 0.37% (2.59 mV) VSS at peak, 17.18 mW with each SRAM at its Liberty power (2.53 mW); the own check reads 0.25% VDD and 0.32% VSS in shift | engine sign-off at 3536839 and 18b06d7 from a clean checkout's build; `make check-ir`, engine's third route |
-| Core clock, top | 1.12 ns | setup +7.9 ps at SS in func and mbist | top sign-off, third full route with its ECO |
-| Hold, top | met at FF in every mode | met in func and mbist (+5.0 ps) and shift (+7.5 ps); missed in capture: -1.1 ps from `bus_in[290]` to `u_bus.stage_a[290]`, 1 endpoint | top sign-off, third full route with its ECO |
+| Core clock, top | 1.12 ns | setup +5.2 ps at SS in func and mbist | top sign-off, fourth full route with its ECO |
+| Hold, top | met at FF in every mode | +5.1 ps in func and mbist, +5.9 ps in shift, +1.1 ps in capture (`bus_in[290]`); +22.9 ps at SS | top sign-off, fourth full route with its ECO |
 | Top outline | at most 80,100 um² | 80,094 um² | top sign-off |
-| Skew through the hierarchy | 100 ps | 88.3 ps at SS in func; FF not read | `make check-flat-timing`, third full route with its ECO |
-| Flat timing across both levels | met in every mode | missed: setup -31.9 ps at SS in func on a path through `u_engine3/prog_epoch[2]` (348 ps of slew at a hold cell inside the engine behind a long top wire, which the engine's Liberty view does not show); the other modes and FF not read | `make check-flat-timing`, third full route with its ECO |
-| Clock-pin slew, top | 60 ps at TT | met | top sign-off, third full route with its ECO |
-| Clock at the port registers, top | within 56 ps of the registers' mean | met | top sign-off, third full route with its ECO |
-| Slew and capacitance, top | Liberty limits | met | top sign-off, third full route with its ECO |
-| Routing, LVS, DRC, top | pass | pass | top sign-off, third full route with its ECO |
-| Equivalence, crossings, gate-level bench, coverage, mutants, levels, top | pass | pass | top sign-off, third full route with its ECO |
-| Power, top | workload peak | 102.0 mW at TT with each engine at its own 17.18 mW and each SRAM at its Liberty power (4.95 mW per register file, 2.53 mW per 2048x39 SRAM); 33.3 mW of it in the top's own cells and SRAMs | top sign-off, third full route with its ECO |
-| Static IR drop, top | 1.8% (its share) | 1.46% VDD (10.2 mV at `u_engine1`) and 1.72% VSS (12.0 mV at the reorder buffer's second register file), solved at 102.0 mW | top sign-off, third full route with its ECO |
-| Scan port budgets in shift | 0 to 2 ns against the `scan_clk` pin edge | 0 to 2 ns against `scan_clk` at the port in the constraints; signoff reads windows down to -2.775 to -0.775 ns for `scan_in` and 0.2675 to 2.267 ns for `scan_out` at SS, counted from each stagger group's clock (a `tool:` row) | top sign-off (sdc), third full route with its ECO |
+| Skew through the hierarchy | 100 ps | 88.6 ps at SS (572.9 to 661.5 ps over 9,994 port registers), 79.7 ps at FF | `make check-flat-timing`, fourth full route with its ECO |
+| Flat timing across both levels | met in every mode | missed: setup -36.2 ps at SS in func and mbist at `u_engine3/prog_epoch[2]` (a long top wire into the engine's input hold cell, which the engine's Liberty view does not show); hold +5.1 ps at FF in func, mbist and capture, +5.9 ps in shift; shift and capture met at both corners | `make check-flat-timing`, fourth full route with its ECO |
+| Clock-pin slew, top | 60 ps at TT | met | top sign-off, fourth full route with its ECO |
+| Clock at the port registers, top | within 56 ps of the registers' mean | met | top sign-off, fourth full route with its ECO |
+| Slew and capacitance, top | Liberty limits | met | top sign-off, fourth full route with its ECO |
+| Routing, LVS, DRC, top | pass | pass | top sign-off, fourth full route with its ECO |
+| Equivalence, crossings, gate-level bench, coverage, mutants, levels, top | pass | pass | top sign-off, fourth full route with its ECO |
+| Power, top | workload peak | 102.0 mW at TT with each engine at its own 17.18 mW and each SRAM at its Liberty power (4.95 mW per register file, 2.53 mW per 2048x39 SRAM) | top sign-off, fourth full route with its ECO |
+| Static IR drop, top | 1.8% (its share) | 1.46% VDD (10.2 mV at `u_engine1`) and 1.72% VSS (12.0 mV at the reorder buffer's second register file), solved at 102.0 mW | top sign-off, fourth full route with its ECO |
+| Scan port budgets in shift | 0 to 2 ns against the `scan_clk` pin edge | 0 to 2 ns against `scan_clk` at the port in the constraints; signoff reads windows down to -2.776 to -0.776 ns for `scan_in` and 0.268 to 2.268 ns for `scan_out` at SS, counted from each stagger group's clock (a `tool:` row) | top sign-off (sdc), fourth full route with its ECO |
 | Claim round trip | at most 3 cycles | 3 | bench `test=latency` |
 | Header in to completion out | at most 14 cycles | 12 | bench `test=latency` |
 | Operations per 1,000 cycles | at least 667 | 786 | bench `test=workload` |
 | Stall cycles in the stream phase | 0 | 0 | bench `test=workload` |
 | Cells | about 126,000 (estimate) | synthesized logic 128,251 (engines 24,899 each, top 28,655); placed 145,711 with taps (engines 26,004 each on their third route, top 41,695 on its fifth); final 179,624 with taps, 28,064 of them hold cells (engines' third route, top's fifth with its ECO), 165,610 without taps | *Andradite-TMU specification*, Cell counts (`scripts/cell_counts.tcl`) |
 | ENTRIES | 16 to 32 | 20 | first synthesis |
-| SLVT share | at most 28% | 8.40% in the engine, 11.14% in the top, 9.06% over both levels | `make check-slvt`, fifth route with its ECO |
-| Stagger offsets | at least 200 ps at FF | 253, 282, 288 and 287 ps at FF (595, 582, 585 and 567 ps at SS) | `make check-stagger`, second full route with its ECO |
+| SLVT share | at most 28% | 8.40% in the engine, 12.58% in the top, 9.40% over both levels | `make check-slvt`, fourth full route with its ECO |
+| Stagger offsets | at least 200 ps at FF | 259, 289, 290 and 281 ps at FF (598, 590, 590 and 562 ps at SS) | `make check-stagger`, fourth full route with its ECO |
 | Static IR drop, both levels summed | 3% at 1.25 times peak and in shift | 2.29% VDD and 1.95% VSS at 1.25 times peak, 1.32% and 1.35% in shift | `make check-ir`, fifth route with its ECO |
-| Scan chains | at most 350 flops, balanced between the ports | release 1.0: 107 chains of 303 to 304 scan flops (top 27, engines 20 each), which the shift simulation passed at slow and fast line delays; with the engines' head and tail flops an engine chain shifts 305 to 306 times at its ports against the top's 303 to 304, which the chains check, now counting the flops between the ports, fails on balance. The repaired top's 27 chains hold 305 to 306 flops (second full route), so every chain shifts 305 to 306 times; the check has not run on a layout of it | `make check-chains`, `make check-shift-sim`, fifth route with its ECO; second full route's description |
+| Scan chains | at most 350 flops, balanced between the ports | 107 chains of 305 to 306 flops between their ports: the top's 27 of 305 to 306 scan flops, the engines' 80 of 303 to 304 with a head and a tail flop each; the shift simulation on the final netlists loads, captures and unloads every chain at slow and fast line delays | `make check-chains`, `make check-shift-sim`, fourth full route with its ECO |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff` coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | `signoff` mutants |
-| Memory BIST through the TAP, four-state reset simulation | pass | pass on the final netlists of the fifth route with its ECO | `make check-bist-sim`, `make check-fourstate` |
+| Memory BIST through the TAP, four-state reset simulation | pass | pass on the final netlists of the fourth full route with its ECO (BIST done on all five engines, none failed) | `make check-bist-sim`, `make check-fourstate` |
 | Hand-off views | build and load | both levels built and loaded, every port's worst slack equal with the stand-alone SDCs within 1 ps; the top's views read setup +1.6 ps at SS and hold +6.7 ps at FF in func and +4.8 ps in capture, as sign-off does | `make views`, fifth route with its ECO |
 | Protocol models | no error | both pass (6.6 and 1.8 million states) | `make model` |
 
@@ -123,37 +120,31 @@ each time on the engine that a `make signoff` from a clean checkout
 rebuilt. The engine's RTL and layout are those of release 1.0. Its power
 and IR are judged by signoff, which counted each `fakeram_32x46` at its
 Liberty power (2.53 mW) and 17.18 mW in all at peak, and measured 0.37%
-drop on each rail against the engine's 0.6% share. On the repaired top's
-third full route, signoff passed every check but capture hold and the sdc
-check's `tool:` row, power and static IR drop among them (102.0 mW; 1.46%
-VDD and 1.72% VSS against the top's 1.8%).
+drop on each rail against the engine's 0.6% share; a clean checkout's
+rebuild at 642c166 gave the same engine and SIGNOFF PASS again. On the
+repaired top's fourth full route, signoff passed every check but the sdc
+check's `tool:` row, capture hold and power and static IR drop among them
+(102.0 mW; 1.46% VDD and 1.72% VSS against the top's 1.8%).
 
 Open, each with its figure in [signoff/pending](signoff/pending):
 
-* The top of the repaired RTL is not signed off. Its third full route (a
-  clean checkout of a5ba1cc) misses capture hold at FF by 1.1 ps from
-  `bus_in[290]` (one endpoint). HEAD's ECO reads hold again on its own
-  extraction after routing, in every mode, and mends it by footprint swaps;
-  no layout of it has finished.
-* `tool:` in shift, signoff restates each scan port's budget against the
-  edge of the stagger group's generated clock at the group's multiplexer
-  (up to 2.8 ns after the `scan_clk` port edge at SS), because `scan_clk`
-  itself clocks no register in shift. The shift constraints time every scan
-  port 0 to 2 ns against `scan_clk` at the port, as *Andradite-TMU
-  specification*, Scan ports, and the locked limits' own comment ask, and
-  signoff's slack check and `make check-flat-timing` time them so; that
-  stands in for the sdc item. Naming the port as the reference pin, which
-  signoff would read as the pin edge, left an OpenSTA session without an
-  answer after 15 minutes.
-* Flat timing on the third full route misses setup at SS in func by
-  31.9 ps on a path through `u_engine3/prog_epoch[2]`, with 348 ps of slew
-  at a hold cell inside the engine behind a long top wire, which the
-  engine's Liberty view does not show; the skew through the hierarchy
-  there is 88.3 ps at SS. Its other modes, the stagger offsets, the chains
-  check, the shift simulation, SLVT, summed IR, the BIST and four-state
-  simulations and the views have not run on the repaired top; their rows
-  above are older layouts', and the scan chain description in `handoff/`
-  is release 1.0's.
+* The top is not signed off while the sdc check's scan-port budgets in
+  shift stand open. This is a `tool:` row: signoff restates each scan
+  port's budget against the edge of the stagger group's generated clock at
+  the group's multiplexer (up to 2.8 ns after the `scan_clk` port edge at
+  SS), because `scan_clk` itself clocks no register in shift. The shift
+  constraints time every scan port 0 to 2 ns against `scan_clk` at the
+  port, as *Andradite-TMU specification*, Scan ports, and the locked
+  limits' own comment ask, and signoff's slack check and `make
+  check-flat-timing` time them so; that stands in for the sdc item. Naming
+  the port as the reference pin, which signoff would read as the pin edge,
+  left an OpenSTA session without an answer after 15 minutes.
+* Flat timing misses setup at SS in func and mbist by 36.2 ps at
+  `u_engine3/prog_epoch[2]`. The path leaves the top's dispatch on a
+  BUFx16f whose long wire ends at the engine's input hold cell (HB4xp67),
+  and the wire and cell take 350.8 ps, which the engine's Liberty view,
+  timing at the pin, does not show. Every other mode and corner passes
+  flat, and the skew through the hierarchy is met.
 * Weaknesses that no test covers are listed in *Andradite-TMU
   specification*, Open points, and in the directed cases' record.
 
