@@ -75,6 +75,9 @@ repaired RTL, first build     top        clock tree   n/a      n/a          n/a 
 repaired RTL, 19e2422         top        global route -251 ps  -1.2 ns      +10.0 ps   n/a   + 2,796 hold buffers
 repaired RTL, first full      top        detailed     n/a      n/a          n/a        39    52 iterations, ECO stopped at its reset buffer
 repaired RTL, second full     top        GDS          -17.8 ps -103 ps      -7.2 ps    0     8 + 10 + 194 inserted cells, no router marker
+repaired RTL, third full      top        GDS          +7.9 ps  0            -1.1 ps    0     6 + 13 + 311 inserted cells, 2 router markers
+clean rebuild, 642c166        engine     GDS          +8.7 ps  0            +12.3 ps   0     as the record
+repaired RTL, fourth full     top        GDS          +5.2 ps  0            +1.1 ps    0     6 + 14 + 339 inserted cells, 3 router markers
 ============================= ========== ============ ======== ============ ========== ===== ============
 
 Engine routes are read by ``signoff``; the DRC column is its sign-off DRC

@@ -20,8 +20,8 @@ the protocol models in *Protocol models*, what chip integration needs in
 *Andradite-TMU integration notes*, and the review findings in *Design
 review*.
 
-The engine is signed off (SIGNOFF PASS at 18b06d7, and again at 1a1d15c
-and 170ef82 from a clean checkout's build); the top, and so the block, is
+The engine is signed off (SIGNOFF PASS at 18b06d7, and again at 1a1d15c,
+170ef82 and 642c166 from a clean checkout's build); the top, and so the block, is
 not. Release 1.0 (950e7f3, release record
 [runs/release_1_0.rst](runs/release_1_0.rst)) had nine faults that cases
 at its ports found, and the repaired RTL three more (*Design review*,
@@ -33,12 +33,12 @@ that show at the ports; the engine's RTL and layout are unchanged.
 The last finished layout of the repaired top is its fourth full route,
 which `make signoff` built from a clean checkout of 642c166, whose flow and
 RTL are HEAD's (record section *Repaired RTL, fourth full route*). Its
-sign-off meets every check but the sdc check's scan-port budgets in shift,
-which stand open on a `tool:` row: setup +5.2 ps at SS, hold +5.1 ps at FF
+`signoff run --record` gave SIGNOFF OPEN (27 passed): every check but the
+sdc check's scan-port budgets in shift, which stand open on a `tool:` row,
+was met: setup +5.2 ps at SS, hold +5.1 ps at FF
 in func and +1.1 ps in capture, slew, the port registers' clock, DRC, LVS,
 power (102.0 mW) and static IR drop (1.46% VDD and 1.72% VSS against
-1.8%). With that row open the best verdict is SIGNOFF OPEN, so the top is
-not signed off. What is open is listed below and in
+1.8%). With that row open the top is not signed off. What is open is listed below and in
 [signoff/pending](signoff/pending) with its figures.
 
 ## Targets and results
@@ -65,8 +65,9 @@ signoff` built from a clean checkout of 642c166 (RTL of ed51ee5; record
 route are that route's (a clean checkout of bb973ac), and rows whose source
 names the fifth route are release 1.0's top (RTL 2a71212, record sections
 *Fifth route*, *ECO with flat sessions* and *Edge abstract*), which `make`
-rebuilds at 950e7f3. The own checks other than flat timing at SS in func
-have not run on the repaired top. Timing is at the slow corner (SS, 0.63 V,
+rebuilds at 950e7f3. The summed IR check and the hand-off views had not
+finished on the fourth full route when this was written, so their rows are
+release 1.0's. Timing is at the slow corner (SS, 0.63 V,
 100 C) for setup and the fast corner for hold, with 5% derates and 35 ps of
 setup uncertainty. Paths through the SRAMs use their typical-only views and
 are estimates.
