@@ -1230,7 +1230,7 @@ read 0.37% at peak on the same layout. On the top, sign-off counts each
 engine at the 17.18 mW of the engine's own sign-off and each SRAM at its
 Liberty power (4.95 mW for each ``fakeregfile_128x64``, 2.53 mW for each
 ``fakeram7_2048x39``), 102.0 mW in all over the peak window, 33.3 mW of it
-in the top's own cells and SRAMs. On the repaired top's third full route,
+in the top's own cells and SRAMs. On the repaired top's fourth full route,
 with the extra M7 pair over the engine column and the extra M5 pair in the
 reorder buffer's read column, it measured 1.46% on VDD (10.2 mV over
 ``u_engine1``) and 1.72% on VSS (12.0 mV at the reorder buffer's second

@@ -65,9 +65,7 @@ signoff` built from a clean checkout of 642c166 (RTL of ed51ee5; record
 route are that route's (a clean checkout of bb973ac), and rows whose source
 names the fifth route are release 1.0's top (RTL 2a71212, record sections
 *Fifth route*, *ECO with flat sessions* and *Edge abstract*), which `make`
-rebuilds at 950e7f3. The summed IR check and the hand-off views had not
-finished on the fourth full route when this was written, so their rows are
-release 1.0's. Timing is at the slow corner (SS, 0.63 V,
+rebuilds at 950e7f3. Timing is at the slow corner (SS, 0.63 V,
 100 C) for setup and the fast corner for hold, with 5% derates and 35 ps of
 setup uncertainty. Paths through the SRAMs use their typical-only views and
 are estimates.
@@ -100,12 +98,12 @@ are estimates.
 | ENTRIES | 16 to 32 | 20 | first synthesis |
 | SLVT share | at most 28% | 8.40% in the engine, 12.58% in the top, 9.40% over both levels | `make check-slvt`, fourth full route with its ECO |
 | Stagger offsets | at least 200 ps at FF | 259, 289, 290 and 281 ps at FF (598, 590, 590 and 562 ps at SS) | `make check-stagger`, fourth full route with its ECO |
-| Static IR drop, both levels summed | 3% at 1.25 times peak and in shift | 2.29% VDD and 1.95% VSS at 1.25 times peak, 1.32% and 1.35% in shift | `make check-ir`, fifth route with its ECO |
+| Static IR drop, both levels summed | 3% at 1.25 times peak and in shift | 1.44% on each rail at 1.25 times peak (engine 0.37%, top 0.78%), 0.93% VDD and 0.99% VSS in shift, with the specification's SRAM estimates | `make check-ir`, fourth full route with its ECO |
 | Scan chains | at most 350 flops, balanced between the ports | 107 chains of 305 to 306 flops between their ports: the top's 27 of 305 to 306 scan flops, the engines' 80 of 303 to 304 with a head and a tail flop each; the shift simulation on the final netlists loads, captures and unloads every chain at slow and fast line delays | `make check-chains`, `make check-shift-sim`, fourth full route with its ECO |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff` coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | `signoff` mutants |
 | Memory BIST through the TAP, four-state reset simulation | pass | pass on the final netlists of the fourth full route with its ECO (BIST done on all five engines, none failed) | `make check-bist-sim`, `make check-fourstate` |
-| Hand-off views | build and load | both levels built and loaded, every port's worst slack equal with the stand-alone SDCs within 1 ps; the top's views read setup +1.6 ps at SS and hold +6.7 ps at FF in func and +4.8 ps in capture, as sign-off does | `make views`, fifth route with its ECO |
+| Hand-off views | build and load | both levels built and loaded, every port's worst slack equal with the stand-alone SDCs within 1 ps; the top's views read setup +5.2 ps at SS in func | `make views`, fourth full route with its ECO |
 | Protocol models | no error | both pass (6.6 and 1.8 million states) | `make model` |
 
 ## What is closed and what is open
@@ -159,7 +157,7 @@ Debian for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run`): lint, then side by side the locked limits, the design file, the bench, its coverage and mutants on the RTL under `signoff`, and the engine through placement with the floorplan and scan checks and `signoff run --early` on both levels (29 minutes from a clean clone of b1f16f1 with an empty HOME, beside a top layout run, 14 of them in the mutants) |
+| `make ci` | what CI runs (`.ci/run`): lint, then side by side the locked limits, the design file, the bench, its coverage and mutants on the RTL under `signoff`, and the engine through placement with the floorplan and scan checks and `signoff run --early` on both levels (18 minutes from a clean clone of 603be3a with an empty HOME, beside the own checks) |
 | `make lint` | Verilator lint of both levels |
 | `make bench` | the top-level testbench's twelve runs on the RTL |
 | `make units` | unit benches of the memories, BIST, TAP and clock units, each with a planted fault |
