@@ -164,12 +164,15 @@ flow_top_eco = FLOW_LEVEL=andradite_tmu FLOW_ODB=$(1) FLOW_SPEF=$(or $(5),$(call
 
 # The flat sessions read the top's netlist as insert_find wrote it and the
 # routed engine once for each instance, each with its level's extraction;
-# they run side by side, each into a file of its own.
-flow_top_flat = FLOW_CORNER=$(2) FLOW_MODE=$(1) FLOW_FLAT_TOP=$(FLOW_TOP_ECO)/flat_top.v \
+# they run four side by side, each into a file of its own. After the insert
+# step's routing they read its netlist and extraction ($(3), $(4)) into
+# files tagged $(5).
+flow_top_flat = FLOW_CORNER=$(2) FLOW_MODE=$(1) FLOW_FLAT_TOP=$(or $(3),$(FLOW_TOP_ECO)/flat_top.v) \
   FLOW_FLAT_ENGINE=$(FLOW_ENGINE_ECO)/6_final.v FLOW_FLAT_ENGINE_SPEF=$(FLOW_ENGINE_ECO)/6_final.spef \
-  FLOW_FLAT_TOP_SPEF=$(call flow_results,andradite_tmu)/6_final.spef FLOW_FLAT_FILE=$(FLOW_TOP_ECO)/flat_$(2)_$(1).txt \
-  sta -no_init -no_splash -exit flow/andradite_tmu/eco_flat.tcl > $(FLOW_OUT)/andradite_tmu/eco_flat_$(2)_$(1).log 2>&1 \
-  || { tail -20 $(FLOW_OUT)/andradite_tmu/eco_flat_$(2)_$(1).log; exit 1; }
+  FLOW_FLAT_TOP_SPEF=$(or $(4),$(call flow_results,andradite_tmu)/6_final.spef) FLOW_FLAT_FILE=$(FLOW_TOP_ECO)/flat$(5)_$(2)_$(1).txt \
+  $(6) sta -no_init -no_splash -exit flow/andradite_tmu/eco_flat.tcl > $(FLOW_OUT)/andradite_tmu/eco_flat$(5)_$(2)_$(1).log 2>&1 \
+  || { tail -20 $(FLOW_OUT)/andradite_tmu/eco_flat$(5)_$(2)_$(1).log; exit 1; }
+FLOW_FLAT_RUNS := func-slow mbist-slow shift-slow capture-slow func-fast mbist-fast shift-fast capture-fast
 
 $(call flow_stamp,andradite_tmu,eco): flow-always
 	@mkdir -p $(dir $@)
@@ -208,10 +211,13 @@ $(FLOW_TOP_ECO)/6_final.gds: $(call flow_results,andradite_tmu)/6_final.gds $(ca
 	  FLOW_INSERT_FILE=$(FLOW_TOP_ECO)/insert.txt \
 	    $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,slow,$$mode,insert_find); \
 	done
-	pids=""; for run in func-slow func-fast mbist-fast capture-fast; do \
-	  ( $(call flow_top_flat,$${run%-*},$${run#*-}) ) & pids="$$pids $$!"; \
-	done; for pid in $$pids; do wait $$pid || exit 1; done
-	cat $(foreach run,slow_func fast_func fast_mbist fast_capture,$(FLOW_TOP_ECO)/flat_$(run).txt) > $(FLOW_TOP_ECO)/flat.txt
+	for wave in "$(wordlist 1,4,$(FLOW_FLAT_RUNS))" "$(wordlist 5,8,$(FLOW_FLAT_RUNS))"; do \
+	  pids=""; for run in $$wave; do \
+	    ( $(call flow_top_flat,$${run%-*},$${run#*-}) ) & pids="$$pids $$!"; \
+	  done; for pid in $$pids; do wait $$pid || exit 1; done; \
+	done
+	cat $(foreach run,$(FLOW_FLAT_RUNS),$(FLOW_TOP_ECO)/flat_$(lastword $(subst -, ,$(run)))_$(firstword $(subst -, ,$(run))).txt) > $(FLOW_TOP_ECO)/flat.txt
+	grep -h "^eco_flat: .* setup through" $(FLOW_OUT)/andradite_tmu/eco_flat_*.log
 	FLOW_INSERT_FILE=$(FLOW_TOP_ECO)/insert.txt FLOW_INSERT_CELLS=$(FLOW_TOP_ECO)/insert_cells.txt \
 	  FLOW_FLAT_FILE=$(FLOW_TOP_ECO)/flat.txt \
 	  $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,fast,capture,insert)
@@ -239,6 +245,12 @@ $(FLOW_TOP_ECO)/6_final.gds: $(call flow_results,andradite_tmu)/6_final.gds $(ca
 	  FLOW_INSERT_CELLS=$(FLOW_TOP_ECO)/insert_cells.txt \
 	    $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,slow,$$mode,insert_trim,$(FLOW_TOP_ECO)/6_final.spef); \
 	done
+	pids=""; for run in func-slow mbist-slow; do \
+	  ( $(call flow_top_flat,$${run%-*},$${run#*-},$(FLOW_TOP_ECO)/6_final.v,$(FLOW_TOP_ECO)/6_final.spef,_routed,FLOW_FLAT_SETUP_LIMIT=5) ) & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || exit 1; done
+	cat $(FLOW_TOP_ECO)/flat_routed_slow_func.txt $(FLOW_TOP_ECO)/flat_routed_slow_mbist.txt > $(FLOW_TOP_ECO)/flat_routed.txt
+	FLOW_FLAT_FILE=$(FLOW_TOP_ECO)/flat_routed.txt \
+	  $(call flow_top_eco,$(FLOW_TOP_ECO)/6_final.odb,slow,func,flat_trim,$(FLOW_TOP_ECO)/6_final.spef)
 	for round in 1 2 3; do \
 	  rm -f $(FLOW_TOP_ECO)/hold_swaps.txt; \
 	  for run in fast:func fast:mbist fast:shift fast:capture slow:shift slow:capture; do \

@@ -18,6 +18,8 @@
 #   insert_extract   the SPEF of the insert step's routing, in FLOW_ECO_RESULTS
 #   insert_trim  slow corner on that SPEF: inserted cells on setup misses one
 #                flavour faster
+#   flat_trim    slow corner on that SPEF: the top's cells into engine inputs
+#                that the flat sessions read under 5 ps, faster
 #   names        nets that share a cell's name renamed, for the netlists
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 source [file join $root flow andradite_tmu setup.tcl]
@@ -373,6 +375,41 @@ proc eco_hold {engine direction} {
   return $worst
 }
 
+# The input pin of the buffer that drives a pin's net
+proc eco_input_of_driver {pin} {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} { error "eco: [get_full_name $pin] has [llength $driver] drivers" }
+  return [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+}
+
+# A location moved just outside any block or macro that covers it
+proc eco_outside_blocks {x y} {
+  if {![info exists ::block_boxes]} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set ::block_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend ::block_boxes [list [expr {[$box xMin] / double($units) - 2.0}] [expr {[$box xMax] / double($units) + 2.0}] \
+        [expr {[$box yMin] / double($units) - 2.0}] [expr {[$box yMax] / double($units) + 2.0}]]
+    }
+  }
+  foreach box $::block_boxes {
+    lassign $box x0 x1 y0 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [expr {$x - $x0}] $x0 $y [expr {$x1 - $x}] $x1 $y [expr {$y - $y0}] $x $y0 [expr {$y1 - $y}] $x $y1]
+    set best 1e9
+    foreach {distance nx ny} $moves {
+      if {$distance < $best} {
+        set best $distance
+        set moved [list $nx $ny]
+      }
+    }
+    return $moved
+  }
+  return [list $x $y]
+}
+
 if {$step eq "insert"} {
   set block [ord::get_db_block]
   set handle [open $::env(FLOW_INSERT_FILE)]
@@ -392,9 +429,11 @@ if {$step eq "insert"} {
   close $handle
 
   # The flat sessions' findings (eco_flat.tcl): hold at the top's registers
-  # from the engines in each mode at fast, and setup through each engine's
-  # reset pin at slow.
+  # from the engines in each mode at fast, setup through the engines' inputs
+  # in every mode at both corners, and through each engine's reset pin at
+  # slow.
   set flat_hold [dict create]
+  set flat_setup [dict create]
   set flat_reset [dict create]
   set handle [open $::env(FLOW_FLAT_FILE)]
   foreach line [split [string trim [read $handle]] "\n"] {
@@ -402,6 +441,11 @@ if {$step eq "insert"} {
     if {$kind eq "hold"} {
       lassign $line kind name slack found_mode engine
       dict set flat_hold $found_mode $name [list $slack $engine]
+    } elseif {$kind eq "setup"} {
+      lassign $line kind name slack found_mode found_corner slew
+      if {![dict exists $flat_setup $name] || $slack < [lindex [dict get $flat_setup $name] 0]} {
+        dict set flat_setup $name [list $slack $slew $found_mode $found_corner]
+      }
     } elseif {$kind eq "reset"} {
       lassign $line kind engine slack
       dict set flat_reset $engine $slack
@@ -599,6 +643,77 @@ if {$step eq "insert"} {
     }
   }
 
+  # The engines' other inputs
+  # A long top wire into an engine input reaches the engine's first cell,
+  # often an input hold cell (HB4xp67), with a slew that the view does not
+  # see: on the fourth full route u_engine3's prog_epoch[2] register missed
+  # flat setup at SS by 36.2 ps behind 65 fF of wire from one BUFx16f, with
+  # 348 ps of slew at the hold cell. Every input under 20 ps of flat setup
+  # whose first cell sees over 60 ps of slew takes a buffer just outside the
+  # engine's edge at the pin, and repeaters at most 120 um apart back to the
+  # net's driver. Inputs under 20 ps with a sharp slew are slow inside the
+  # top, which the views see and the setup sessions mend.
+  set input_buffers 0
+  set input_pins 0
+  set input_sharp {}
+  set input_master BUFx4f_ASAP7_75t_L
+  dict for {name entry} $flat_setup {
+    lassign $entry slack slew found_mode found_corner
+    if {$slack >= 20.0 || [string match */rst_n $name]} continue
+    if {$slew <= 60.0} {
+      lappend input_sharp [format "%s (%.1f ps in %s at %s, slew %.1f ps)" $name $slack $found_mode $found_corner $slew]
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set iterm [eco_iterm $pin]
+    lassign [eco_location $iterm] px py
+    set box [[$iterm getInst] getBBox]
+    set units [$block getDbUnitsPerMicron]
+    set edges [list \
+      [expr {$px - [$box xMin] / double($units)}] -2.0 0.0 \
+      [expr {[$box xMax] / double($units) - $px}] 2.0 0.0 \
+      [expr {$py - [$box yMin] / double($units)}] 0.0 -2.0 \
+      [expr {[$box yMax] / double($units) - $py}] 0.0 2.0]
+    set nearest 1e9
+    foreach {distance dx dy} $edges {
+      if {$distance < $nearest} {
+        set nearest $distance
+        set bx [expr {$px + $dx}]
+        set by [expr {$py + $dy}]
+      }
+    }
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} {
+      puts "eco: engine input $name has no driving cell at the top, left as it is"
+      continue
+    }
+    lassign [eco_location $driver] dx dy
+    insert_buffer -buffer_cell $input_master -load_pins $pin -location [list $bx $by] \
+      -buffer_name eco_engine_input_$input_buffers
+    incr input_buffers
+    set length [expr {abs($bx - $dx) + abs($by - $dy)}]
+    set segments [expr {max(1, int(ceil($length / 120.0)))}]
+    set load $pin
+    for {set index [expr {$segments - 1}]} {$index > 0} {incr index -1} {
+      set load [eco_input_of_driver $load]
+      set fraction [expr {double($index) / $segments}]
+      set location [eco_outside_blocks [expr {$dx + ($bx - $dx) * $fraction}] [expr {$dy + ($by - $dy) * $fraction}]]
+      insert_buffer -buffer_cell $input_master -load_pins $load -location $location \
+        -buffer_name eco_engine_input_$input_buffers
+      incr input_buffers
+    }
+    incr input_pins
+    puts [format "eco: engine input %s (%.1f ps in %s at %s, slew %.1f ps), driver %.0f um away, %d cells" \
+      $name $slack $found_mode $found_corner $slew $length $segments]
+  }
+  puts "eco: engine inputs, $input_buffers cells at $input_pins pins, [llength $input_sharp] more under 20 ps with a sharp slew"
+  foreach entry $input_sharp {
+    puts "eco:   sharp $entry"
+  }
+
   # Flat hold at the top's registers
   # A top register's data pin whose flat hold from an engine is under 5 ps,
   # as listed in func and mbist, and in capture less the delay that the
@@ -735,7 +850,7 @@ if {$step eq "insert"} {
   set handle [open $::env(FLOW_INSERT_CELLS) w]
   puts $handle [join $inserted "\n"]
   close $handle
-  puts "eco: insert, $clock_buffers capture clock buffers, $slew_buffers slew buffers, $reset_buffers reset buffers, $flat_cells flat hold cells, [expr {[llength $inserted] - $clock_buffers - $slew_buffers - $reset_buffers - $flat_cells}] port hold cells; $moved cells moved, [dict size $dirty] nets to route again"
+  puts "eco: insert, $clock_buffers capture clock buffers, $slew_buffers slew buffers, $reset_buffers reset buffers, $input_buffers engine input buffers, $flat_cells flat hold cells, [expr {[llength $inserted] - $clock_buffers - $slew_buffers - $reset_buffers - $input_buffers - $flat_cells}] port hold cells; $moved cells moved, [dict size $dirty] nets to route again"
 
   # fillers back; the detailed router runs in sessions of its own
   # (insert_route)
@@ -932,6 +1047,60 @@ if {$step eq "hold_apply"} {
     if {!$mended} { puts "eco: hold $found_mode $endpoint ($slack ps), no swap keeps setup" }
   }
   puts "eco: hold, $applied cells slowed, $refused swaps taken back for setup or slew, worst setup [format %.1f [eco_worst max]] ps in $mode, $slew_over pins over the slew limit"
+  eco_write
+  exit
+}
+
+# Flat setup into the engines after routing, at the slow corner
+# The flat sessions read the ECO's netlist and extraction again and list
+# every engine input under 5 ps of setup (FLOW_FLAT_FILE). The cells of the
+# top's worst path into each such pin change to a faster flavour, the
+# slowest first and one for each 6 ps wanted, since this session sees only
+# the engine's view and cannot read the flat slack again.
+if {$step eq "flat_trim"} {
+  set handle [open $::env(FLOW_FLAT_FILE)]
+  set wanted [dict create]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    if {$line eq ""} continue
+    lassign $line kind name slack found_mode found_corner slew
+    if {$kind eq "reset"} continue
+    if {$kind ne "setup"} { error "eco: unread line in $::env(FLOW_FLAT_FILE): $line" }
+    if {$slack < 5.0 && (![dict exists $wanted $name] || $slack < [dict get $wanted $name])} { dict set wanted $name $slack }
+  }
+  close $handle
+  set swaps 0
+  dict for {name slack} $wanted {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+    if {$path eq ""} { error "eco: no setup path to $name on the views" }
+    set cells {}
+    set previous ""
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $point_pin direction] eq "output"} {
+        set cell [get_cells -of_objects $point_pin]
+        set master [get_property $cell ref_name]
+        set faster [eco_flavour $master -1]
+        if {$faster ne "" && ![regexp {^(HB|DFF|SDF|DHL|DLL|ICG)} $master]} {
+          lappend cells [list [expr {$arrival - $previous}] $cell $faster]
+        }
+      }
+      set previous $arrival
+    }
+    set count [expr {int(ceil((5.0 - $slack) / 6.0))}]
+    set changed {}
+    foreach entry [lrange [lsort -real -decreasing -index 0 $cells] 0 [expr {$count - 1}]] {
+      lassign $entry delay cell faster
+      replace_cell $cell $faster
+      lappend changed "[get_full_name $cell] to $faster"
+      incr swaps
+    }
+    puts [format "eco: flat trim %s (%.1f ps flat, %.1f ps on the view now), %s" $name $slack \
+      [get_property [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0] slack] \
+      [expr {[llength $changed] ? [join $changed {, }] : "no cell left to swap"}]]
+  }
+  puts "eco: flat trim, [dict size $wanted] engine inputs under 5 ps, $swaps swaps, worst setup [format %.1f [eco_worst max]] ps at slow"
   eco_write
   exit
 }

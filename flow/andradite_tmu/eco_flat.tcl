@@ -1,10 +1,10 @@
 # andradite_tmu: the ECO's flat look at the top with its engines (OpenSTA)
 # The top's sessions time the engines by their views, which read hold into
 # the top's registers 4 to 15 ps kinder than the flat netlists with both
-# levels' parasitics, and take the engines' reset checks with an ideal input
-# slew. This session reads the top's netlist as the ECO's insert_find session
-# wrote it, the routed engine's netlist once for each instance, and each
-# level's own extraction, and lists for the insert step:
+# levels' parasitics, and take every engine input's checks with an ideal
+# slew at the pin. This session reads the top's netlist as the ECO wrote it,
+# the routed engine's netlist once for each instance, and each level's own
+# extraction, and lists for the insert step:
 #   hold PIN SLACK MODE ENGINE   fast corner: a top register's data pin
 #                         whose worst hold path starts in ENGINE and keeps
 #                         less than FLOW_FLAT_LIST_LIMIT ps (5 unless set,
@@ -13,6 +13,10 @@
 #                         pin can fall under it). Paths from ports and from
 #                         the top's registers read the same on the views and
 #                         are the insert step's and the earlier steps' work.
+#   setup PIN SLACK MODE CORNER SLEW   either corner: an engine input whose
+#                         worst setup path keeps less than FLOW_FLAT_SETUP_LIMIT
+#                         ps (20 unless set), with the slew at its first cell
+#                         inside the engine
 #   reset ENGINE SLACK    slow corner, func: the worst setup through the
 #                         engine's rst_n pin
 # FLOW_FLAT_TOP, FLOW_FLAT_ENGINE, FLOW_FLAT_TOP_SPEF, FLOW_FLAT_ENGINE_SPEF,
@@ -36,10 +40,69 @@ foreach engine $engines {
 set ::env(FLOW_ROOT) $root
 set ::clock_tree_built 1
 read_sdc [file join $root constraints andradite_tmu $mode.sdc]
+# In shift the top's constraints bound the paths into the engines with -to
+# on the engines' input pins, which match nothing in the flat netlist. The
+# flat timing check puts the same bound on them through those pins, after
+# proving that scan_en deselects every endpoint behind them, and so does
+# this session, without the proof.
+if {$mode eq "shift"} {
+  set crossing {}
+  foreach engine $engines {
+    foreach pin [get_pins [get_full_name $engine]/*] {
+      set port [regsub {^.*/} [get_full_name $pin] ""]
+      if {[get_property $pin direction] ne "input" || $port in {clk test_mode} || [string match scan_* $port]} continue
+      lappend crossing $pin
+    }
+  }
+  set_max_delay 3000 -ignore_clock_latency -through $crossing
+  set_false_path -hold -through $crossing
+}
 set_propagated_clock [all_clocks]
 
 set handle [open [check_env FLOW_FLAT_FILE] a]
-if {$corner eq "fast"} {
+
+# Setup through every engine input
+# Each input's worst setup is read at the cells that it drives inside the
+# engine, which only paths through the pin reach.
+set setup_limit [check_env FLOW_FLAT_SETUP_LIMIT 20.0]
+set inputs_timed 0
+set inputs_untimed 0
+set short {}
+foreach engine $engines {
+  foreach pin [get_pins [get_full_name $engine]/*] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[regsub {^.*/} [get_full_name $pin] ""] eq "clk"} continue
+    set slack ""
+    set slew 0.0
+    foreach load [get_fanout -from $pin -flat -pin_levels 1] {
+      set load_slack [get_property $load slack_max]
+      if {$load_slack eq "" || $load_slack > 1e20} continue
+      if {$slack eq "" || $load_slack < $slack} { set slack $load_slack }
+      set slew [expr {max($slew, [get_property $load slew_max])}]
+    }
+    if {$slack eq ""} {
+      incr inputs_untimed
+      continue
+    }
+    incr inputs_timed
+    if {$slack < $setup_limit} { lappend short [list $slack [get_full_name $pin] $slew] }
+  }
+}
+if {$inputs_timed == 0} { check_fail "no engine input with a timed setup path in $mode at $corner" }
+set short [lsort -real -index 0 $short]
+foreach entry $short {
+  lassign $entry slack name slew
+  puts $handle [list setup $name [format %.1f $slack] $mode $corner [format %.1f $slew]]
+}
+puts "eco_flat: $mode at $corner, setup through $inputs_timed engine inputs, $inputs_untimed untimed, [llength $short] under $setup_limit ps"
+foreach entry [lrange $short 0 29] {
+  lassign $entry slack name slew
+  set path [lindex [find_timing_paths -through [get_pins [string map {[ \\[ ] \\]} $name]] -path_delay max -group_path_count 1] 0]
+  puts [format "eco_flat:   %-36s %7.1f ps, slew %5.1f ps at its first cell, from %s to %s" $name $slack $slew \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+if {$corner eq "fast" && $mode ne "shift"} {
   set listed 0
   set from_top 0
   set left {}
@@ -65,7 +128,7 @@ if {$corner eq "fast"} {
   foreach entry [lrange $left 0 19] {
     puts "eco_flat:   $entry"
   }
-} else {
+} elseif {$corner eq "slow" && $mode eq "func"} {
   foreach engine $engines {
     set pin [get_pins [get_full_name $engine]/rst_n]
     set path [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1] 0]
