@@ -289,8 +289,8 @@ kind as well (S2).
        the engines' capture clocks and HB1xp67 cells on capture hold from
        the ports where setup at SS leaves room, routes the touched nets
        again, and slow sessions make the new cells faster where setup
-       misses: capture hold +4.8 ps at FF on the fifth route with its ECO
-       (-19.0 ps before the insert step). The fast sessions still need a
+       misses: capture hold +1.1 ps at FF on the fourth full route with
+       its ECO. The fast sessions still need a
        setup guard at SS (a delay cell on ``cpl_ready`` cost 94 ps on the
        third route, and 34 ps, 21 ps once made SLVT, in a run of the insert
        step before ports got their own rule). DRT-1231 is the router's: a
@@ -328,7 +328,8 @@ kind as well (S2).
        14 ps, and the skew through the hierarchy was 123 ps at SS.
      - serious
      - The ECO levels the four pins after routing by Vt swaps between each
-       engine's multiplexer and its pin (78.5 ps on the fifth route).
+       engine's multiplexer and its pin (88.6 ps at SS and 79.7 ps at FF
+       on the fourth full route).
      - ``make check-flat-timing``
    * - S9
      - The engines' views take their checks with ideally driven inputs and
@@ -343,14 +344,18 @@ kind as well (S2).
        west edges, and its detailed route did not converge, so it was
        taken back. The views still take ideal input slews. Instead, flat
        sessions in the top's ECO read both netlists with both levels'
-       extractions, and the insert step feeds engines 0 and 1's reset from
-       a buffer at the synchronizer's end of the tree and puts delay cells
-       at the top registers whose flat hold from an engine is short, with
-       at most three buffers on each engine's capture clock (trials G and
-       G2 found the route and the hold into engine 1 at SS that this
-       needs). On the fifth route with that ECO, flat timing passes in
-       every mode at both corners (setup +4.4 ps at SS, hold +3.2 ps at
-       FF).
+       extractions. They list setup through every engine input in every
+       mode at SS and FF, and the insert step feeds the engines' reset
+       from a buffer at the synchronizer's end of the tree and buffers
+       every other input under 20 ps whose first cell sees a slow slew,
+       at the pin and back to its driver. It also puts delay cells at the
+       top registers whose flat hold from an engine is short, with at most
+       three buffers on each engine's capture clock (trials G and G2 found
+       the route and the hold into engine 1 at SS that this needs). After
+       routing, flat setup into the engines is read again and the top's
+       cells into a short input go faster. The fourth full route, whose
+       ECO read only the reset pins, missed flat setup by 36.2 ps at SS
+       into ``u_engine3``.
      - ``make check-flat-timing``
 
 Review of the closure changes

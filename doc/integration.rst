@@ -439,8 +439,11 @@ Peak power is taken over the peak phase of the testbench's workload run
 view's own Liberty power. On the engine it counted 17.18 mW, 2.53 mW of it
 for each ``fakeram_32x46``, and measured 0.37% on each rail against the
 0.6% share (run record *Engine*, section *Clean rebuild under the changed
-limits*). Sign-off has not measured the top under this rule, because the
-top of the current RTL has not been routed yet. The project's own IR check
+limits*). On the top's fourth full route with its ECO (run record *Top*,
+section *Repaired RTL, fourth full route*) it counted 102.0 mW with each
+engine at its own 17.18 mW, and measured 1.46% on VDD (at ``u_engine1``)
+and 1.72% on VSS (at the reorder buffer's second register file) against
+the top's 1.8% share. The project's own IR check
 (``make check-ir``, ``checks/ir.py``) sums both levels and covers shift. It
 takes 0.5, 1.0 and 1.8 mW for each 32x46, 128x64 and 2048x39 macro in place
 of the views' own Liberty power, and its figures are estimates.
@@ -468,28 +471,26 @@ of 2a71212), with the gate-level workload's activity, the own check reads:
      - 0.320%
      - 0.6%
 
-On the top's fifth route with its ECO (run record *Top*, section *ECO with
-flat sessions*), the same check reads for the whole block:
+On the top's fourth full route with its ECO (run record *Top*, section
+*Repaired RTL, fourth full route*), the same check reads for the whole
+block, both levels summed:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 15 15 20
+   :widths: 40 20 20 20
 
    * - Mode
-     - Power of the top level
      - VDD drop
      - VSS drop
-     - Sum with the engine
-   * - func, at peak
-     - 60.4 mW
-     - 1.46%
-     - 1.19%
-     - 2.29% and 1.95% at 1.25 times peak
+     - Limit
+   * - func, at 1.25 times peak
+     - 1.44%
+     - 1.44%
+     - 3%
    * - shift, flops at 50%
-     - 45.9 mW
-     - 1.07%
-     - 1.03%
-     - 1.32% and 1.35%
+     - 0.93%
+     - 0.99%
+     - 3%
 
 The bumps are taken as in ``signoff/andradite_tmu.bumps.toml``, written by
 ``scripts/bump_sources.py``.
@@ -507,13 +508,12 @@ skew of 81 ps and a port-register skew of 52 ps.
 
 The top's tree is levelled at about 570 ps at SS from the ``clk`` pin to the
 engines' registers and the top's register groups, and after routing the ECO
-levels the four engines' clock pins once more. On the fifth route they
-arrive at 341 to 347 ps at SS from the ``clk`` pin, and the port registers
-on ``clk`` of both levels between 581.9 and 660.4 ps at SS and between 366.5
-and 445.0 ps at FF, 78.5 ps apart at both corners against the 100 ps that
-the specification allows, read flat by ``make check-flat-timing`` on the
-fifth route with its ECO (run record *Top*, section *ECO with flat
-sessions*). In capture, the ECO puts two or three buffers between each
+levels the four engines' clock pins once more. On the fourth full route
+with its ECO the port registers on ``clk`` of both levels arrive between
+572.9 and 661.5 ps at SS, 88.6 ps apart, and 79.7 ps apart at FF, against
+the 100 ps that the specification allows, read flat by ``make
+check-flat-timing`` (run record *Top*, section *Repaired RTL, fourth full
+route*). In capture, the ECO puts two or three buffers between each
 engine's direct clock gate and its group's OR, so that the engines' outputs
 keep their hold into the top at FF and the paths into the engines keep
 theirs at SS. Shift and func do not pass through these buffers. The core
@@ -568,8 +568,9 @@ The top synthesizes to 8,194 scan flops and each engine to 6,072, which gives
 303 or 304 scan flops a chain. An engine chain also passes a head and a tail
 flop at the top and is two shifts longer at the ports. A load or
 unload therefore takes 306 shifts, and shorter chains are padded at the
-start. On the fifth route's final netlists the chains check passes on
-these lengths (run record *Top*, section *Fifth route*).
+start. On the final netlists of the fourth full route the chains check
+passes on these lengths (run record *Top*, section *Repaired RTL, fourth
+full route*).
 
 The chain description (``handoff/andradite_tmu_scan_chains.json``, written
 by ``make scan-description`` from the routed layouts) is a JSON file with
@@ -581,7 +582,7 @@ shift order from ``scan_in``. The engine chains follow under
 engine's own chain, and gives its head and tail flop with clock and active
 edge in fields of their own (the length and the flop list leave them out).
 The description in ``handoff/`` is that of the engine's third route and the
-top's fifth route.
+top's fourth full route.
 
 Shift and capture
 ~~~~~~~~~~~~~~~~~
@@ -660,8 +661,9 @@ line of 24 ``BUFx4`` cells delays a rising edge by about 410 ps at FF and
 800 ps at SS, and the requirement is at least 200 ps between adjacent groups
 at FF. The offsets are measured by ``make check-stagger`` from the latest
 register clock arrival of one group to the earliest of the next, and are
-handed over in ``handoff/stagger_offsets.txt``. On the fifth route with its
-ECO (run record *Top*, section *ECO with flat sessions*) they are:
+handed over in ``handoff/stagger_offsets.txt``. On the fourth full route
+with its ECO (run record *Top*, section *Repaired RTL, fourth full route*)
+they are:
 
 .. list-table::
    :header-rows: 1
@@ -671,17 +673,17 @@ ECO (run record *Top*, section *ECO with flat sessions*) they are:
      - FF
      - SS
    * - top to ``u_engine0``
-     - 213 ps
-     - 535 ps
-   * - ``u_engine0`` to ``u_engine1``
-     - 252 ps
-     - 564 ps
-   * - ``u_engine1`` to ``u_engine2``
-     - 312 ps
+     - 259 ps
      - 598 ps
+   * - ``u_engine0`` to ``u_engine1``
+     - 289 ps
+     - 590 ps
+   * - ``u_engine1`` to ``u_engine2``
+     - 290 ps
+     - 590 ps
    * - ``u_engine2`` to ``u_engine3``
-     - 294 ps
-     - 580 ps
+     - 281 ps
+     - 562 ps
 
 Test access port and memory BIST
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -831,15 +833,23 @@ cycles after its start edge.
 What is not signed off
 ----------------------
 
-Release 1.0 is not signed off. The README lists the open items, each with its
-figure in ``signoff/pending``. The top's layout of this release (its fifth
-route with its ECO) matches the engines' abstract, passes routing, DRC and
-LVS, and meets setup at SS and hold at FF in all four modes and the slew
-and capacitance limits. Its routing check reads the engines' edge abstract
-(section Outline and pins), and with the solid one it would read 32
-spacing markers at the engines' west pins, all to the rectangle. Timing
-across both levels, read flat, is met in every mode at both corners.
-The scan ports are timed against ``scan_clk`` at the port, as above, while
-the locked sign-off limit counts their budget from the registers' mean
-clock arrival, and signoff's own power and IR checks do not run on the
-locked SRAM power of 0, so the project's IR check stands in.
+The block is not signed off. The layout of record is the repaired top's
+fourth full route with its ECO, built by ``make signoff`` from a clean
+checkout of 642c166, on the engine's third route. Its ``signoff run
+--record`` passed every check but one, among them setup at SS (+5.2 ps),
+hold at FF in every mode (+1.1 ps in capture), slew and capacitance,
+routing, DRC, LVS, power and static IR drop. The open check is the sdc
+check's scan-port budgets in shift. Signoff counts each scan port's budget
+from the clock of its stagger group, up to 2.8 ns after the ``scan_clk``
+port edge at SS, where the constraints time every scan port 0 to 2 ns
+against ``scan_clk`` at the port, as above. That row is a fault of the
+tool, and the slack check and the flat timing check, which time the ports
+at the port, stand in for it.
+
+Timing across both levels, read flat by ``make check-flat-timing``, misses
+setup at SS in func and mbist by 36.2 ps at ``u_engine3``'s
+``prog_epoch[2]`` register. The path crosses the die on one top buffer
+whose long wire ends at the engine's input hold cell, and the engine's
+view, timed at the pin, does not show the slew that reaches that cell.
+Every other mode and corner is met flat. The README and
+``signoff/pending`` list each open item with its figure.

@@ -1422,28 +1422,35 @@ endpoint or an input port is left out where its setup at SS is below 10 ps
 plus three times the delay needed (at least 12 ps), because a delay cell
 costs about three times at SS what it gives at FF. After an incremental
 route of the touched nets, slow sessions make the new cells faster where
-setup, or hold into an engine at SS, misses. On the fifth route with its
-ECO capture hold is +4.8 ps at FF and +10.8 ps at SS.
+setup, or hold into an engine at SS, misses. On the fourth full route
+with its ECO capture hold is +1.1 ps at FF and +22.9 ps at SS.
 
 The engines' timing views are single values taken with ideally driven
 inputs, and they put no limit on the slew at an input. The top is therefore
-free to drive an engine input slowly, and on the fifth route it drives
-1,122 of them slower than 150 ps at SS. Flat timing then reads the core
-reset into ``u_engine0`` 36 ps short of setup where the views read it as met.
-A limit of 100 ps on every data input of the views, which the top's repair
-then met, brought every engine input under 70 ps, but the repair put most
-of its 1,500 extra buffers at the engines' west edges, where the pins are
-densest, and detailed routing no longer converged. The limit was taken back.
-Instead, the ECO reads the block flat before its insert step: OpenSTA
-sessions load the top's netlist, the routed engine's netlist for each
-instance and each level's own extraction, and list the top registers whose
-hold from an engine keeps under 5 ps (func, mbist and capture at FF) and
-the setup through each engine's reset pin at SS. The insert step feeds every
-engine under 20 ps of reset setup (engines 0 and 1) from one BUFx6f at the
-engines' west edge, driven from the synchronizer's end of the reset tree,
-and puts an HB1xp67 at a listed register for each 11 ps wanted, where setup
-allows. On the fifth route this took 84 cells, and flat timing is met in
-every mode at both corners (setup +4.4 ps at SS, hold +3.2 ps at FF).
+free to drive an engine input slowly, and on release 1.0's fifth route it
+drove 1,122 of them slower than 150 ps at SS. A limit of 100 ps on every
+data input of the views, which the top's repair then met, brought every
+engine input under 70 ps, but the repair put most of its 1,500 extra
+buffers at the engines' west edges, where the pins are densest, and
+detailed routing no longer converged. The limit was taken back. Instead,
+the ECO reads the block flat before its insert step. OpenSTA sessions load
+the top's netlist, the routed engine's netlist for each instance and each
+level's own extraction. In every mode at SS and FF they list each engine
+input whose worst setup path keeps under 20 ps, with the slew at its first
+cell inside the engine. At FF they also list the top registers whose hold
+from an engine keeps under 5 ps (func, mbist and capture). The insert step
+feeds every engine under 20 ps of reset setup from one BUFx6f at the
+engines' west edge, driven from the synchronizer's end of the reset tree.
+Every other listed input whose first cell sees more than 60 ps of slew
+takes a BUFx4f just outside the engine's edge at the pin, and repeaters
+back to the net's driver at most 120 um apart. A listed register takes an
+HB1xp67 for each 11 ps wanted, where setup allows. After the incremental
+route the flat sessions read setup into the engines again on the ECO's own
+extraction, and the top's cells on the worst path into any input under
+5 ps change to a faster flavour. On the fourth full route, whose ECO read
+only the reset pins, flat setup missed by 36.2 ps at SS into ``u_engine3``
+behind 65 fF of top wire and 348 ps of slew at the engine's input hold
+cell.
 
 Two points of the register and command rules are known and not covered
 by a test. A migration or claim that
