@@ -85,7 +85,7 @@ foreach engine $engines {
       continue
     }
     incr inputs_timed
-    if {$slack < $setup_limit} { lappend short [list $slack [get_full_name $pin] $slew] }
+    if {$slack < $setup_limit} { lappend short [list $slack [get_full_name $pin] $slew $pin] }
   }
 }
 if {$inputs_timed == 0} { check_fail "no engine input with a timed setup path in $mode at $corner" }
@@ -96,8 +96,8 @@ foreach entry $short {
 }
 puts "eco_flat: $mode at $corner, setup through $inputs_timed engine inputs, $inputs_untimed untimed, [llength $short] under $setup_limit ps"
 foreach entry [lrange $short 0 29] {
-  lassign $entry slack name slew
-  set path [lindex [find_timing_paths -through [get_pins [string map {[ \\[ ] \\]} $name]] -path_delay max -group_path_count 1] 0]
+  lassign $entry slack name slew pin
+  set path [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1] 0]
   puts [format "eco_flat:   %-36s %7.1f ps, slew %5.1f ps at its first cell, from %s to %s" $name $slack $slew \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
