@@ -375,6 +375,14 @@ proc eco_hold {engine direction} {
   return $worst
 }
 
+# An engine's pin by its full name, which as a pattern matches nothing
+proc eco_engine_pin {name} {
+  foreach pin [get_pins -of_objects [get_cells [lindex [split $name /] 0]]] {
+    if {[get_full_name $pin] eq $name} { return $pin }
+  }
+  error "eco: no pin $name"
+}
+
 # The input pin of the buffer that drives a pin's net
 proc eco_input_of_driver {pin} {
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
@@ -664,7 +672,7 @@ if {$step eq "insert"} {
       lappend input_sharp [format "%s (%.1f ps in %s at %s, slew %.1f ps)" $name $slack $found_mode $found_corner $slew]
       continue
     }
-    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set pin [eco_engine_pin $name]
     set iterm [eco_iterm $pin]
     lassign [eco_location $iterm] px py
     set box [[$iterm getInst] getBBox]
@@ -1070,7 +1078,7 @@ if {$step eq "flat_trim"} {
   close $handle
   set swaps 0
   dict for {name slack} $wanted {
-    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set pin [eco_engine_pin $name]
     set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
     if {$path eq ""} { error "eco: no setup path to $name on the views" }
     set cells {}
