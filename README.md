@@ -31,8 +31,10 @@ constraints' comments, with a directed bench case for each of the eleven
 that show at the ports; the engine's RTL and layout are unchanged.
 
 The last finished layout of the repaired top is its fourth full route,
-which `make signoff` built from a clean checkout of 642c166, whose flow and
-RTL are HEAD's (record section *Repaired RTL, fourth full route*). Its
+which `make signoff` built from a clean checkout of 642c166, whose RTL is
+HEAD's (record section *Repaired RTL, fourth full route*). HEAD's top ECO
+differs from 642c166's: its flat sessions read setup through every engine
+input, and its insert step buffers the short ones (below). Its
 `signoff run --record` gave SIGNOFF OPEN (27 passed): every check but the
 sdc check's scan-port budgets in shift, which stand open on a `tool:` row,
 was met: setup +5.2 ps at SS, hold +5.1 ps at FF
@@ -143,7 +145,12 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   BUFx16f whose long wire ends at the engine's input hold cell (HB4xp67),
   and the wire and cell take 350.8 ps, which the engine's Liberty view,
   timing at the pin, does not show. Every other mode and corner passes
-  flat, and the skew through the hierarchy is met.
+  flat, and the skew through the hierarchy is met. HEAD's ECO reads setup
+  flat through every engine input: on the same routed database (rebuilt
+  from a clean checkout of 24ef754) its session at SS in func lists
+  `u_engine3/op_epoch[2]` at -36.2 ps into that register, with 341 ps of
+  slew at the hold cell, and three more inputs of `u_engine2` and
+  `u_engine3` under 20 ps. No layout with HEAD's ECO has finished yet.
 * Weaknesses that no test covers are listed in *Andradite-TMU
   specification*, Open points, and in the directed cases' record.
 
@@ -165,7 +172,7 @@ Debian for the protocol models.
 | `make flow-tmu_engine-place`, `make flow-andradite_tmu-place` | a level through placement; stages are redone when their inputs' content changes |
 | `make flow-LEVEL-cts`, `-grt`, `-route`, `-final` | the later stages, `-final` ending in the GDS |
 | `make flow-tmu_engine-eco` | the engine's ECO on its routed database (Vt swaps), whose results the engine's sign-off and the top read |
-| `make flow-andradite_tmu-eco` | the top's ECO on its routed database: Vt swaps that level the engines' clock pins and mend setup and slew at SS and hold at FF in every mode, then flat sessions on both levels' netlists and an insert step (capture clock buffers, a reset buffer for each group of engines under 20 ps of flat reset setup, delay cells for capture hold from the ports and for flat hold), its incremental route and slow sessions on a new extraction, and last the engines onto their edge abstract for the checks; the top's sign-off reads its results |
+| `make flow-andradite_tmu-eco` | the top's ECO on its routed database: Vt swaps that level the engines' clock pins and mend setup and slew at SS and hold at FF in every mode, then flat sessions on both levels' netlists and an insert step (capture clock buffers, a reset buffer for each group of engines under 20 ps of flat reset setup, a buffer and repeaters on each other engine input under 20 ps of flat setup behind a slow slew, delay cells for capture hold from the ports and for flat hold), its incremental route and slow sessions on a new extraction, flat setup into the engines read again with faster flavours where short, and last the engines onto their edge abstract for the checks; the top's sign-off reads its results |
 | `make signoff` | every level from its sources to GDS, `signoff run` in full at both levels with `--record` (the engine's beside the top's flow), then the own checks, the hand-off views and the scan chain description |
 | `make views` | hand-off views of each level in `build/views/`: GDS, LEF for routing and edge LEF for checking, Liberty per corner, netlist, SPEF per corner, a stand-alone SDC per mode and corner, the scan chain description, and a load test of the folder (`make views-bad` shows it failing on three bad inputs) |
 | `make scan-description` | the scan chain description of both routed levels, written to `handoff/` |
