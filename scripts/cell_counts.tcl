@@ -8,8 +8,8 @@ set origins {
   taps     {TAP_* PHY_EDGE_ROW_*}
   macros   {}
   clock    {clkbuf_* clkload* clock_* sram_clock_buffer_* result_clock_delay_* engine_clock_* eco_capture_clock_*}
-  hold     {hold* eco_flat_hold_*}
-  repair   {input* output* wire* load_slew* rebuffer* clone* split* max_cap* max_length* place* eco_slew_* eco_engine_reset*}
+  hold     {hold* eco_flat_hold_* eco_port_hold_*}
+  repair   {input* output* wire* load_slew* rebuffer* clone* split* max_cap* max_length* place* eco_slew_* eco_engine_reset* eco_engine_input_*}
 }
 
 set counts [dict create]
