@@ -103,19 +103,19 @@ levels. ``ENTRIES`` stays 20.
      - 0
      - 28,655
    * - Top, placement
-     - 28,817
-     - 3,709
+     - 29,538
+     - 3,683
      - 0
-     - 151
+     - 146
      - 9,018
-     - 41,695
+     - 42,385
    * - Top, final
-     - 28,846
-     - 4,003
-     - 1,689
-     - 5,056
+     - 29,552
+     - 4,002
+     - 1,664
+     - 4,560
      - 9,018
-     - 48,612
+     - 48,796
    * - Block, netlist (four engines and the top)
      - 128,251
      - 0
@@ -124,23 +124,22 @@ levels. ``ENTRIES`` stays 20.
      - 0
      - 128,251
    * - Block, final (four engines and the top)
-     - 120,350
-     - 11,687
-     - 5,509
-     - 28,064
+     - 121,056
+     - 11,686
+     - 5,484
+     - 27,568
      - 14,014
-     - 179,624
+     - 179,808
 
 The netlist rows are the flow's flat synthesis of the current RTL, with the
 macros left out. The other rows count the layouts of record with
 ``scripts/cell_counts.tcl``, which sorts cells by the names that the flow
 gives them and leaves fill and macros out. They are the engine's third
-route and the top's fifth route, each after its ECO (the top's with the
-insert step of its capture clock buffers, slew buffer, reset buffer and
-delay cells).
-Each new layout of record is counted again into this table.
+route and the repaired top's fifth full route, each after its ECO (the
+top's with the insert step of its capture clock buffers, slew buffer,
+engine input buffers and delay cells).
 
-Without taps the final layouts hold 165,610 cells against the plan's
+Without taps the final layouts hold 165,794 cells against the plan's
 126,000, and most of the difference is hold repair. On the second route
 5,326 of the engine's 5,765 hold cells lay on scan links. Such a path runs
 from one flop straight to the SI pin of the next and has almost no delay,
@@ -148,9 +147,9 @@ so hold at the fast corner, with the engine's 20 ps margin, is met there
 with delay cells. At the top, 1,026 of the second route's 2,691 hold cells
 were on scan links and the rest on functional paths. The top's later routes
 repair hold in every mode's own constraints after global routing, which
-took its hold cells to 4,566 on the fifth route, and the ECO's delay
-cells for capture hold from the ports and for hold across the hierarchy to
-5,056. Note that the engine is placed by timing and removes the
+took its hold cells to 4,207 on the fifth full route, and the ECO's
+delay cells for capture hold from the ports and for hold across the
+hierarchy to 4,560. Note that the engine is placed by timing and removes the
 2,068 buffers of its netlist first, so its synthesis column lies below the
 netlist and repair adds buffers of its own. The top is placed by wirelength
 and keeps them.
@@ -243,8 +242,8 @@ about 1,150 of them sit behind the bus flops. Scan insertion replaces each
 flop by one ``SDFH`` flop and adds no cells, but its chain links take hold
 cells in layout, as above.
 
-In layout the top adds 3,709 repair buffers and 9,018 taps at placement, and
-then 1,679 clock tree cells and 4,566 hold cells (fifth route). Its die is sized by the
+In layout the top adds 3,683 repair buffers and 9,018 taps at placement, and
+then 1,664 clock tree cells and 4,560 hold cells (fifth full route, after its ECO). Its die is sized by the
 engine column, the SRAMs and the wiring rather than by its cells. The rows
 outside the engines and SRAMs cover about 34,800 um², and the logic fills
 16% of them at placement. Taps go into every row whether it holds logic or not, so

@@ -11,7 +11,7 @@ receives in an epoch-ordered arbiter and merges results through a reorder
 buffer. It is built in ASAP7 at 893 MHz (1.12 ns) with 20 SRAM macros,
 staggered-shift scan in five groups and memory BIST through a 1149.1 TAP.
 
-![The repaired top after its fourth full route and the ECO: engines in the middle column, context-table SRAMs west, the reorder buffer's register files east, the payload bus's repeaters in the channels, the south strip and the north margin](runs/closure/andradite_tmu_fourth_route.png)
+![The repaired top after its fifth full route and the ECO: engines in the middle column, context-table SRAMs west, the reorder buffer's register files east, the payload bus's repeaters in the channels, the south strip and the north margin](runs/closure/andradite_tmu_fifth_route.png)
 
 The specification is in [doc/](doc/index.rst): the design and its sizes in
 *Andradite-TMU specification*, everything seen at the ports and registers in
@@ -30,18 +30,19 @@ mends all twelve in the top's RTL, its constraints and the engine's shift
 constraints' comments, with a directed bench case for each of the eleven
 that show at the ports; the engine's RTL and layout are unchanged.
 
-The last finished layout of the repaired top is its fourth full route,
-which `make signoff` built from a clean checkout of 642c166, whose RTL is
-HEAD's (record section *Repaired RTL, fourth full route*). HEAD's top ECO
-differs from 642c166's: its flat sessions read setup through every engine
-input, and its insert step buffers the short ones (below). Its
-`signoff run --record` gave SIGNOFF OPEN (27 passed): every check but the
-sdc check's scan-port budgets in shift, which stand open on a `tool:` row,
-was met: setup +5.2 ps at SS, hold +5.1 ps at FF
-in func and +1.1 ps in capture, slew, the port registers' clock, DRC, LVS,
-power (102.0 mW) and static IR drop (1.46% VDD and 1.72% VSS against
-1.8%). With that row open the top is not signed off. What is open is listed below and in
-[signoff/pending](signoff/pending) with its figures.
+The last finished layout of the repaired top is its fifth full route,
+which `make signoff` built from a clean checkout of 24ef754 with the top
+ECO's `eco.tcl` of the commit after it (record section *Repaired RTL, fifth
+full route*). Its ECO reads setup flat through every engine input and
+buffered the four epoch inputs of `u_engine2` and `u_engine3` that it found
+short, among them the fourth full route's -36.2 ps miss. On the ECO's own
+extraction flat setup at SS is then met in func and mbist (+12.7 ps). Its
+`signoff run --record` failed on one endpoint: capture hold at FF misses
+by 0.17 ps at `bus_in[290]`. The rows of the table below that name the
+fifth full route are its figures. The rows that name the fourth full route
+(642c166) are that layout's, where the fifth full route's sign-off or own
+check had not been read when this was written. What is open is listed below
+and in [signoff/pending](signoff/pending) with its figures.
 
 ## Targets and results
 
@@ -63,11 +64,8 @@ sign-off figures are from `signoff run` in full, with `--record`, on the top
 of the repaired RTL: its fourth full route with the ECO, which `make
 signoff` built from a clean checkout of 642c166 (RTL of ed51ee5; record
 [runs/closure/andradite_tmu.rst](runs/closure/andradite_tmu.rst), section
-*Repaired RTL, fourth full route*). Rows whose source names the second full
-route are that route's (a clean checkout of bb973ac), and rows whose source
-names the fifth route are release 1.0's top (RTL 2a71212, record sections
-*Fifth route*, *ECO with flat sessions* and *Edge abstract*), which `make`
-rebuilds at 950e7f3. Timing is at the slow corner (SS, 0.63 V,
+*Repaired RTL, fourth full route*), or its fifth full route where a row
+names it (section *Repaired RTL, fifth full route*). Timing is at the slow corner (SS, 0.63 V,
 100 C) for setup and the fast corner for hold, with 5% derates and 35 ps of
 setup uncertainty. Paths through the SRAMs use their typical-only views and
 are estimates.
@@ -80,10 +78,10 @@ are estimates.
 | Engine outline | at most 7,850 um² | 7,847 um² | engine sign-off |
 | Static IR drop, engine | 0.6% (its share) | 0.37% (2.61 mV) VDD and 0.37% (2.59 mV) VSS at peak, 17.18 mW with each SRAM at its Liberty power (2.53 mW); the own check reads 0.25% VDD and 0.32% VSS in shift | engine sign-off at 3536839 and 18b06d7 from a clean checkout's build; `make check-ir`, engine's third route |
 | Core clock, top | 1.12 ns | setup +5.2 ps at SS in func and mbist | top sign-off, fourth full route with its ECO |
-| Hold, top | met at FF in every mode | +5.1 ps in func and mbist, +5.9 ps in shift, +1.1 ps in capture (`bus_in[290]`); +22.9 ps at SS | top sign-off, fourth full route with its ECO |
+| Hold, top | met at FF in every mode | missed in capture by 0.17 ps (`bus_in[290]` to `u_bus.stage_a[290]`, 1 of 18,319 endpoints); the ECO's own extraction reads +5.1 ps in func and mbist, +5.9 ps in shift and +22.9 ps at SS | top sign-off, fifth full route with its ECO |
 | Top outline | at most 80,100 um² | 80,094 um² | top sign-off |
 | Skew through the hierarchy | 100 ps | 88.6 ps at SS (572.9 to 661.5 ps over 9,994 port registers), 79.7 ps at FF | `make check-flat-timing`, fourth full route with its ECO |
-| Flat timing across both levels | met in every mode | missed: setup -36.2 ps at SS in func and mbist at `u_engine3/prog_epoch[2]` (a long top wire into the engine's input hold cell, which the engine's Liberty view does not show); hold +5.1 ps at FF in func, mbist and capture, +5.9 ps in shift; shift and capture met at both corners | `make check-flat-timing`, fourth full route with its ECO |
+| Flat timing across both levels | met in every mode | setup +12.7 ps at SS in func and mbist (`u_engine3/s7_op[19]`), with the top on the ECO's own extraction; the other modes and FF not yet read on this layout. The fourth full route missed setup by 36.2 ps at SS at `u_engine3/prog_epoch[2]` | `checks/flat_timing.tcl` on the fifth full route with its ECO |
 | Clock-pin slew, top | 60 ps at TT | met | top sign-off, fourth full route with its ECO |
 | Clock at the port registers, top | within 56 ps of the registers' mean | met | top sign-off, fourth full route with its ECO |
 | Slew and capacitance, top | Liberty limits | met | top sign-off, fourth full route with its ECO |
@@ -96,7 +94,7 @@ are estimates.
 | Header in to completion out | at most 14 cycles | 12 | bench `test=latency` |
 | Operations per 1,000 cycles | at least 667 | 786 | bench `test=workload` |
 | Stall cycles in the stream phase | 0 | 0 | bench `test=workload` |
-| Cells | about 126,000 (estimate) | synthesized logic 128,251 (engines 24,899 each, top 28,655); placed 145,711 with taps (engines 26,004 each on their third route, top 41,695 on its fifth); final 179,624 with taps, 28,064 of them hold cells (engines' third route, top's fifth with its ECO), 165,610 without taps | *Andradite-TMU specification*, Cell counts (`scripts/cell_counts.tcl`) |
+| Cells | about 126,000 (estimate) | synthesized logic 128,251 (engines 24,899 each, top 28,655); placed 146,401 with taps (engines 26,004 each on their third route, top 42,385 on its fifth full route); final 179,808 with taps, 27,568 of them hold cells (engines' third route, top's fifth full route with its ECO), 165,794 without taps | *Andradite-TMU specification*, Cell counts (`scripts/cell_counts.tcl`), fifth full route |
 | ENTRIES | 16 to 32 | 20 | first synthesis |
 | SLVT share | at most 28% | 8.40% in the engine, 12.58% in the top, 9.40% over both levels | `make check-slvt`, fourth full route with its ECO |
 | Stagger offsets | at least 200 ps at FF | 259, 289, 290 and 281 ps at FF (598, 590, 590 and 562 ps at SS) | `make check-stagger`, fourth full route with its ECO |
@@ -140,17 +138,15 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   check-flat-timing` time them so; that stands in for the sdc item. Naming
   the port as the reference pin, which signoff would read as the pin edge,
   left an OpenSTA session without an answer after 15 minutes.
-* Flat timing misses setup at SS in func and mbist by 36.2 ps at
-  `u_engine3/prog_epoch[2]`. The path leaves the top's dispatch on a
-  BUFx16f whose long wire ends at the engine's input hold cell (HB4xp67),
-  and the wire and cell take 350.8 ps, which the engine's Liberty view,
-  timing at the pin, does not show. Every other mode and corner passes
-  flat, and the skew through the hierarchy is met. HEAD's ECO reads setup
-  flat through every engine input: on the same routed database (rebuilt
-  from a clean checkout of 24ef754) its session at SS in func lists
-  `u_engine3/op_epoch[2]` at -36.2 ps into that register, with 341 ps of
-  slew at the hold cell, and three more inputs of `u_engine2` and
-  `u_engine3` under 20 ps. No layout with HEAD's ECO has finished yet.
+* Capture hold at FF misses by 0.17 ps at `bus_in[290]` into
+  `u_bus.stage_a[290]` on the fifth full route, through an HB4xp67 and the
+  port's BUFx2 that are already the slowest flavour, so the ECO's closing
+  hold round had no swap for it. The fourth full route kept +1.1 ps there.
+* Flat timing on the fifth full route has been read only at SS in func and
+  mbist, on the ECO's own extraction of the top (setup +12.7 ps, skew
+  through the hierarchy 88.5 ps). `make check-flat-timing` on signoff's
+  extraction, the other own checks and the hand-off views of this layout
+  had not finished when this was written.
 * Weaknesses that no test covers are listed in *Andradite-TMU
   specification*, Open points, and in the directed cases' record.
 
