@@ -35,8 +35,9 @@ which `make signoff` built from a clean checkout of 24ef754 with the top
 ECO's `eco.tcl` of the commit after it (record section *Repaired RTL, fifth
 full route*). Its ECO reads setup flat through every engine input and
 buffered the four epoch inputs of `u_engine2` and `u_engine3` that it found
-short, among them the fourth full route's -36.2 ps miss. On the ECO's own
-extraction flat setup at SS is then met in func and mbist (+12.7 ps). Its
+short, among them the fourth full route's -36.2 ps miss. `make
+check-flat-timing` then passes in every mode at both corners (setup
++12.7 ps at SS). Its
 `signoff run --record` failed on one endpoint: capture hold at FF misses
 by 0.17 ps at `bus_in[290]`. The rows of the table below that name the
 fifth full route are its figures. The rows that name the fourth full route
@@ -80,15 +81,15 @@ are estimates.
 | Core clock, top | 1.12 ns | setup +5.2 ps at SS in func and mbist | top sign-off, fourth full route with its ECO |
 | Hold, top | met at FF in every mode | missed in capture by 0.17 ps (`bus_in[290]` to `u_bus.stage_a[290]`, 1 of 18,319 endpoints); the ECO's own extraction reads +5.1 ps in func and mbist, +5.9 ps in shift and +22.9 ps at SS | top sign-off, fifth full route with its ECO |
 | Top outline | at most 80,100 um² | 80,094 um² | top sign-off |
-| Skew through the hierarchy | 100 ps | 88.6 ps at SS (572.9 to 661.5 ps over 9,994 port registers), 79.7 ps at FF | `make check-flat-timing`, fourth full route with its ECO |
-| Flat timing across both levels | met in every mode | setup +12.7 ps at SS in func and mbist (`u_engine3/s7_op[19]`), with the top on the ECO's own extraction; the other modes and FF not yet read on this layout. The fourth full route missed setup by 36.2 ps at SS at `u_engine3/prog_epoch[2]` | `checks/flat_timing.tcl` on the fifth full route with its ECO |
+| Skew through the hierarchy | 100 ps | 88.5 ps at SS (572.9 to 661.5 ps over 9,994 port registers), 79.6 ps at FF | `make check-flat-timing`, fifth full route with its ECO |
+| Flat timing across both levels | met in every mode | met in every mode at both corners: setup +12.7 ps at SS in func and mbist (`u_engine3/s7_op[19]`), hold +5.1 ps at FF in func, mbist and capture, +5.9 ps in shift | `make check-flat-timing`, fifth full route with its ECO |
 | Clock-pin slew, top | 60 ps at TT | met | top sign-off, fourth full route with its ECO |
 | Clock at the port registers, top | within 56 ps of the registers' mean | met | top sign-off, fourth full route with its ECO |
 | Slew and capacitance, top | Liberty limits | met | top sign-off, fourth full route with its ECO |
 | Routing, LVS, DRC, top | pass | pass | top sign-off, fourth full route with its ECO |
 | Equivalence, crossings, gate-level bench, coverage, mutants, levels, top | pass | pass | top sign-off, fourth full route with its ECO |
 | Power, top | workload peak | 102.0 mW at TT with each engine at its own 17.18 mW and each SRAM at its Liberty power (4.95 mW per register file, 2.53 mW per 2048x39 SRAM) | top sign-off, fourth full route with its ECO |
-| Static IR drop, top | 1.8% (its share) | 1.46% VDD (10.2 mV at `u_engine1`) and 1.72% VSS (12.0 mV at the reorder buffer's second register file), solved at 102.0 mW | top sign-off, fourth full route with its ECO |
+| Static IR drop, top | 1.8% (its share) | 1.46% VDD (10.2 mV) and 1.72% VSS (12.0 mV) | top sign-off, fifth full route with its ECO |
 | Scan port budgets in shift | 0 to 2 ns against the `scan_clk` pin edge | 0 to 2 ns against `scan_clk` at the port in the constraints; signoff reads windows down to -2.776 to -0.776 ns for `scan_in` and 0.268 to 2.268 ns for `scan_out` at SS, counted from each stagger group's clock (a `tool:` row) | top sign-off (sdc), fourth full route with its ECO |
 | Claim round trip | at most 3 cycles | 3 | bench `test=latency` |
 | Header in to completion out | at most 14 cycles | 12 | bench `test=latency` |
@@ -96,10 +97,10 @@ are estimates.
 | Stall cycles in the stream phase | 0 | 0 | bench `test=workload` |
 | Cells | about 126,000 (estimate) | synthesized logic 128,251 (engines 24,899 each, top 28,655); placed 146,401 with taps (engines 26,004 each on their third route, top 42,385 on its fifth full route); final 179,808 with taps, 27,568 of them hold cells (engines' third route, top's fifth full route with its ECO), 165,794 without taps | *Andradite-TMU specification*, Cell counts (`scripts/cell_counts.tcl`), fifth full route |
 | ENTRIES | 16 to 32 | 20 | first synthesis |
-| SLVT share | at most 28% | 8.40% in the engine, 12.58% in the top, 9.40% over both levels | `make check-slvt`, fourth full route with its ECO |
-| Stagger offsets | at least 200 ps at FF | 259, 289, 290 and 281 ps at FF (598, 590, 590 and 562 ps at SS) | `make check-stagger`, fourth full route with its ECO |
+| SLVT share | at most 28% | 8.40% in the engine, 12.59% in the top, 9.40% over both levels | `make check-slvt`, fifth full route with its ECO |
+| Stagger offsets | at least 200 ps at FF | 259, 289, 290 and 281 ps at FF (598, 590, 590 and 562 ps at SS) | `make check-stagger`, fifth full route with its ECO |
 | Static IR drop, both levels summed | 3% at 1.25 times peak and in shift | 1.44% on each rail at 1.25 times peak (engine 0.37%, top 0.78%), 0.93% VDD and 0.99% VSS in shift, with the specification's SRAM estimates | `make check-ir`, fourth full route with its ECO |
-| Scan chains | at most 350 flops, balanced between the ports | 107 chains of 305 to 306 flops between their ports: the top's 27 of 305 to 306 scan flops, the engines' 80 of 303 to 304 with a head and a tail flop each; the shift simulation on the final netlists loads, captures and unloads every chain at slow and fast line delays | `make check-chains`, `make check-shift-sim`, fourth full route with its ECO |
+| Scan chains | at most 350 flops, balanced between the ports | 107 chains of 305 to 306 flops between their ports: the top's 27 of 305 to 306 scan flops, the engines' 80 of 303 to 304 with a head and a tail flop each; the shift simulation on the final netlists loads, captures and unloads every chain at slow and fast line delays | `make check-chains`, fifth full route with its ECO; `make check-shift-sim`, fourth full route with its ECO |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff` coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | `signoff` mutants |
 | Memory BIST through the TAP, four-state reset simulation | pass | pass on the final netlists of the fourth full route with its ECO (BIST done on all five engines, none failed) | `make check-bist-sim`, `make check-fourstate` |
@@ -142,11 +143,9 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   `u_bus.stage_a[290]` on the fifth full route, through an HB4xp67 and the
   port's BUFx2 that are already the slowest flavour, so the ECO's closing
   hold round had no swap for it. The fourth full route kept +1.1 ps there.
-* Flat timing on the fifth full route has been read only at SS in func and
-  mbist, on the ECO's own extraction of the top (setup +12.7 ps, skew
-  through the hierarchy 88.5 ps). `make check-flat-timing` on signoff's
-  extraction, the other own checks and the hand-off views of this layout
-  had not finished when this was written.
+* The shift and BIST simulations, the four-state simulation, the summed IR
+  check and the hand-off views had not finished on the fifth full route
+  when this was written; their figures above are the fourth full route's.
 * Weaknesses that no test covers are listed in *Andradite-TMU
   specification*, Open points, and in the directed cases' record.
 
