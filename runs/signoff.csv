@@ -9,19 +9,19 @@ andradite_tmu,bench_ops_per_kcycle,786
 andradite_tmu,bench_peak_end_ns,6595
 andradite_tmu,bench_peak_start_ns,4007
 andradite_tmu,bench_stream_stall_cycles,0
-andradite_tmu,cell_area_um2,6807.94
+andradite_tmu,cell_area_um2,6808.64
 andradite_tmu,core_area_um2,78873.5
 andradite_tmu,die_area_um2,80093.9
 andradite_tmu,excepted_endpoints,13530
 andradite_tmu,exceptions,36
-andradite_tmu,hold_slack_ns,0.001053
+andradite_tmu,hold_slack_ns,-0.000171
 andradite_tmu,max_delays_ns,9.12
 andradite_tmu,period_ns,1.12
-andradite_tmu,power_mw,101.955
-andradite_tmu,setup_slack_ns,0.005198
+andradite_tmu,power_mw,101.956
+andradite_tmu,setup_slack_ns,0.014674
 andradite_tmu,synth_cells,29352
 andradite_tmu,timed_endpoints,76760
-andradite_tmu,wire_length_um,693250
+andradite_tmu,wire_length_um,693176
 tmu_engine,bench_claim_round_trip_cycles,3
 tmu_engine,bench_cycles,5995
 tmu_engine,bench_latency_cycles,12

@@ -38,7 +38,8 @@ buffered the four epoch inputs of `u_engine2` and `u_engine3` that it found
 short, among them the fourth full route's -36.2 ps miss. `make
 check-flat-timing` then passes in every mode at both corners (setup
 +12.7 ps at SS). Its
-`signoff run --record` failed on one endpoint: capture hold at FF misses
+`signoff run --record` gave SIGNOFF FAIL (26 passed, failed: slack, open:
+sdc) on one endpoint: capture hold at FF misses
 by 0.17 ps at `bus_in[290]`. The rows of the table below that name the
 fifth full route are its figures. The rows that name the fourth full route
 (642c166) are that layout's, where the fifth full route's sign-off or own
@@ -143,9 +144,10 @@ Open, each with its figure in [signoff/pending](signoff/pending):
   `u_bus.stage_a[290]` on the fifth full route, through an HB4xp67 and the
   port's BUFx2 that are already the slowest flavour, so the ECO's closing
   hold round had no swap for it. The fourth full route kept +1.1 ps there.
-* The shift and BIST simulations, the four-state simulation, the summed IR
-  check and the hand-off views had not finished on the fifth full route
-  when this was written; their figures above are the fourth full route's.
+* The summed IR check and the hand-off views had not finished on the fifth
+  full route when this was written; their figures above are the fourth
+  full route's. Its shift simulation at both line delays, BIST through the
+  TAP and the four-state simulation passed on the final netlists.
 * Weaknesses that no test covers are listed in *Andradite-TMU
   specification*, Open points, and in the directed cases' record.
 
