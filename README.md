@@ -101,10 +101,10 @@ are estimates.
 | SLVT share | at most 28% | 8.40% in the engine, 12.59% in the top, 9.40% over both levels | `make check-slvt`, fifth full route with its ECO |
 | Stagger offsets | at least 200 ps at FF | 259, 289, 290 and 281 ps at FF (598, 590, 590 and 562 ps at SS) | `make check-stagger`, fifth full route with its ECO |
 | Static IR drop, both levels summed | 3% at 1.25 times peak and in shift | 1.44% on each rail at 1.25 times peak (engine 0.37%, top 0.78%), 0.93% VDD and 0.99% VSS in shift, with the specification's SRAM estimates | `make check-ir`, fourth full route with its ECO |
-| Scan chains | at most 350 flops, balanced between the ports | 107 chains of 305 to 306 flops between their ports: the top's 27 of 305 to 306 scan flops, the engines' 80 of 303 to 304 with a head and a tail flop each; the shift simulation on the final netlists loads, captures and unloads every chain at slow and fast line delays | `make check-chains`, fifth full route with its ECO; `make check-shift-sim`, fourth full route with its ECO |
+| Scan chains | at most 350 flops, balanced between the ports | 107 chains of 305 to 306 flops between their ports: the top's 27 of 305 to 306 scan flops, the engines' 80 of 303 to 304 with a head and a tail flop each; the shift simulation on the final netlists loads, captures and unloads every chain at slow and fast line delays | `make check-chains`, `make check-shift-sim`, fifth full route with its ECO |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff` coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | `signoff` mutants |
-| Memory BIST through the TAP, four-state reset simulation | pass | pass on the final netlists of the fourth full route with its ECO (BIST done on all five engines, none failed) | `make check-bist-sim`, `make check-fourstate` |
+| Memory BIST through the TAP, four-state reset simulation | pass | pass on the final netlists of the fifth full route with its ECO (BIST done, none failed) | `make check-bist-sim`, `make check-fourstate` |
 | Hand-off views | build and load | both levels built and loaded, every port's worst slack equal with the stand-alone SDCs within 1 ps; the top's views read setup +5.2 ps at SS in func | `make views`, fourth full route with its ECO |
 | Protocol models | no error | both pass (6.6 and 1.8 million states) | `make model` |
 
